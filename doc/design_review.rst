@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. design_review.rst  Pasubio-RX plan review findings
+.. ===========================================================================
+
+==============================
+Pasubio-RX plan review
+==============================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it step by step and recomputing its budgets.
+Every fault that could be shown with a failing case is listed below, and
+every one is fixed in the Pasubio-RX specification. Rows R1 to R13 come from
+that review and rows S1 to S3 from a second reading of the plan. Section
+numbers refer to the specification.
+
+1 Findings
+==========
+
+The findings are given below with their severity, their fix and the
+testbench run or layout run that covers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one marker kept per lane and markers 8 blocks apart, a lane 10
+       blocks ahead never holds the same marker number as the late lane, so
+       alignment hangs. At 16 blocks of skew the late lane sees the common
+       marker 16 blocks after the last lock, past the 12 allowed.
+     - high
+     - Markers every fourth block with a 4-bit sequence number, each lane's
+       start taken from its latest marker, 8 blocks of skew at most, and a
+       lane read once its start block has arrived (sections 2.5 and 6).
+     - wake_skew, at skews of 0, 3, 4, 7 and 8 blocks with each lane last
+       to lock, checking alignment within 12 blocks of the last lock
+   * - R2
+     - Taking pix_eol from the LINE_END block makes the last beat of a line
+       wait for the next block in lane order, 26.96 to 29.93 ns after its
+       word, against 25.48 ns.
+     - high
+     - pix_eol comes from a beat count loaded at LINE_START, and LINE_END
+       only checks it (section 2.6).
+     - workload, latency figure at zero skew with the line end on each lane
+   * - R3
+     - Loading the crossing read pointer in one cycle, from 63 to 68 for
+       example, changes three Gray bits at once. A lane that samples it
+       mid-change can decode up to 71, see a full FIFO and drop a block.
+     - high
+     - The core loads its own binary read address, and the crossing pointer
+       steps one Gray code per core cycle until it catches up (section 4.1).
+     - wake_skew, with an assertion that every crossing pointer moves by
+       one Gray code or not at all, and marker loads of up to 63 entries
+   * - R4
+     - Counted at the pixel port with markers consumed, throughput reaches
+       at most (4/11)(1 - 1/I) for a marker interval I, and the lane
+       down-spread alone brings a full count to 0.3627, below 4/11.
+     - medium
+     - Every lane block accounted for at the outputs is counted over at
+       least 2,000 blocks and held to 0.36, and a drain figure of 0.98 is
+       added (section 8.2).
+     - workload and backpressure, which print the two figures
+   * - R5
+     - A confirm tracker held by a false candidate stopped the search, so in
+       about 9% of wakes the true offset was untested after four blocks,
+       and at a lock count of 4 a wrong offset locked in 3.2% of lanes.
+     - medium
+     - Search slots on a fixed schedule, confirm trackers beside them, and
+       LOCK_COUNT 6 by default (section 3.1).
+     - lock_search, at random offsets of every class, with a case that
+       fills the trackers and an assertion of the lock bound
+   * - R6
+     - Memory read data is valid for one cycle only, and pix_ready arrives
+       355 ps into the cycle, too late to stop a read already issued, so a
+       block read just before a stall is lost.
+     - medium
+     - Reads are issued against credits of a four-entry output FIFO that
+       passes beats through when empty (section 8.1).
+     - backpressure, dropping pix_ready in every phase of a group while
+       the backlog drains
+   * - R7
+     - After an overflow under a 600-cycle stall, the leading lane realigns
+       on a marker written before its first dropped block and then runs up
+       to 16 blocks ahead while the link stays ALIGNED.
+     - high
+     - Any overflow flushes all four FIFOs and clears the marker records,
+       only markers written after the flush are used, and the marker sent
+       every 256 groups is checked on all lanes in one read round
+       (section 6).
+     - overflow, checking every delivered block against the model after
+       realignment
+   * - R8
+     - A core reset while the lane clocks are stopped after sleep clears
+       the read pointer but leaves the write pointer at its old value, so
+       the lane overflows after the next wake.
+     - high
+     - Every wake and core reset begin with a flush handshake whose request
+       stays pending while a lane clock is stopped (section 4.2).
+     - sleep_stopped, pulsing core_rst_n with the lane clocks stopped, then
+       waking and checking alignment and data
+   * - R9
+     - A lane reset clears the lane's toggle while the core's reference is
+       1, so the core counts a header error that never happened.
+     - medium
+     - While either side is in reset and for two cycles after, the core
+       reloads its reference and counts nothing (section 5.4).
+     - resets and reset_random, reading every counter in the first cycle
+       after each reset ends
+   * - R10
+     - The flip-flops added up to 8,300, not 7,500, and 5,800 um2 of cells
+       left 0.066 um2 for each logic cell, below the smallest allowed. Sized
+       before the scan swap, placement started at 57%.
+     - medium
+     - The outline is sized with scan cells in and recomputed from the
+       first synthesis, and SEARCH_OFFSETS is set from the placed count with
+       buffers (sections 1.3 and 9.1).
+     - the first synthesis and placement run records in runs/, with the
+       cell count and utilization
+   * - R11
+     - With the memories at x = 50 um, the lane logic needed 68 to 80%
+       density west of them against 22% in the core area, and gaps of
+       7.75 um between pairs left room only for halos under 3.9 um.
+     - medium
+     - Memory pairs with their west face near x = 62 um, 9 um gaps with
+       soft blockages and narrow halos (section 9.2).
+     - the placement run's density map and the floorplan check in CI
+   * - R12
+     - Hold buffers for memory inputs, scan shift, PHY inputs, east outputs
+       and core to ctl paths came to 405 to 543 um2 against about 464 um2,
+       with BUFx2 as the only delay cell.
+     - medium
+     - HB1xp67 to HB4xp67 released for hold, memory clock pins at the early
+       end of the skew window, chains in clock-leaf order and a budget for
+       each class (sections 11, 12.3 and 13.1).
+     - the hold-buffer script on each routed layout, reporting every class
+       against its budget
+   * - R13
+     - With scan_en and test_mode held at 1 in the flow, no clock edge
+       passes the clock gates, so about 2,000 tracker flip-flops would show
+       shift hold misses only at sign-off.
+     - medium
+     - The flow's constraints leave scan_en and test_mode free, and case
+       analysis holds them only in the sign-off modes (section 13.2).
+     - sign-off's shift-mode hold on the first routed layout
+   * - S1
+     - The marker address and sequence number had no safe crossing from the
+       lane clock to core_clk, so the core could sample a record while it
+       changed.
+     - high
+     - The record is held stable and handed over by a toggle, and the core
+       uses only its own copies (section 3.3).
+     - wake_skew, with markers arriving at every phase of the core clock,
+       and reset_random
+   * - S2
+     - When the lane clocks start at different times, a lane could write
+       after its flush while its FIFO's read pointer was still the old one.
+     - high
+     - A four-phase flush handshake in which no lane leaves flush before
+       every read side is reset (section 4.2).
+     - sleep_stopped, with the lane clocks started in turn, reset_random and
+       murphi_cases
+   * - S3
+     - Eight confirm trackers can all be taken by wrong offsets in the
+       block that tests the true one, so the lock bound did not hold.
+     - medium
+     - TRACKERS = SEARCH_OFFSETS / 2 + 2, and the search schedule repeats
+       until the lane locks (section 3.1).
+     - lock_search, with the case that fills the trackers, checking the
+       lock bound and CNT_TRK_BUSY

@@ -1,0 +1,806 @@
+.. ===========================================================================
+.. plan.rst  Pasubio-RX specification
+.. ===========================================================================
+
+==========================
+Pasubio-RX specification
+==========================
+
+1 Design
+========
+
+Pasubio-RX is the Embedded DisplayPort 128b/132b link receiver, with Panel
+Replay, of a laptop timing controller. A PHY outside the block recovers four
+UHBR13.5 lanes and delivers each of them as 40-bit words on its own recovered
+clock. The block finds block lock on every lane, aligns the lanes after each
+wake, separates video from secondary data, and delivers a 128-bit valid/ready
+pixel stream and 64-bit selective-update descriptors to the frame-buffer
+controller. It is built in ASAP7 as the single flat level pasubio_rx, with
+its core at 1.125 GHz, about 48,000 placed cells and nine memories. Its ports
+and registers are specified in Pasubio-RX ports and registers.
+
+1.1 Data flow
+-------------
+
+Data flows from west to east. Each lane front end captures its PHY words at
+the west edge, searches for block lock on the sync headers, gears the words
+into 132-bit blocks, descrambles the payload and flags control, training and
+resync blocks. It writes every 128-bit payload into its lane FIFO, a pair of
+two-clock memories that is written on the lane clock and read on core_clk.
+
+In the core domain the deskew controller aligns the four lanes on resync
+markers after every wake and then reads them in stream order, one lane block
+per core cycle. The parser sends video blocks through a four-entry output
+FIFO to the pixel port and hands selective-update rectangles to the region
+tracker. The region tracker checks each rectangle against the panel geometry
+and queues it as a descriptor in a single-port memory in front of the
+descriptor port. Registers and error counters are reached over AXI4-Lite on
+ctl_clk.
+
+The block is hardened flat. At this size a partition would add views, flat
+timing and a divided IR budget for no gain, so the four lane front ends are
+kept apart by placement regions instead.
+
+1.2 Units
+---------
+
+The RTL has one module per file. The units are listed below with a first size
+estimate at 33 search offsets, which the counts of the first synthesis
+replace.
+
+================ ============ ============================================ ============ ============
+Unit             Domain       Function                                     Cells (est.) Flops (est.)
+================ ============ ============================================ ============ ============
+rx_lane (x4)     lane_clkN    word capture, lock search, gearbox,          4 x 10,000   4 x 1,300
+                              descrambler, block flags
+lane_fifo (x4)   lane_clkN,   two memories, 64 x 4 flag store, Gray        4 x 600      4 x 300
+                 core_clk     pointers, flush handshake, synchronizers
+rx_deskew        core_clk     marker alignment, read scheduler, read       1,200        250
+                              data capture
+rx_parser        core_clk     block decode, line count, frame tag,         1,500        300
+                              rectangle extraction
+pix_fifo         core_clk     four-entry output FIFO, pixel port           1,000        530
+rx_region        core_clk     rectangle check against the panel size       500          150
+desc_queue       core_clk     descriptor queue, prefetch registers,        600          200
+                              descriptor port
+rx_events        core_clk     error counters, interrupt status             1,500        350
+rx_regs          ctl_clk      AXI4-Lite slave, registers, interrupt        1,500        350
+Total                                                                      about 50,000 about 8,500
+================ ============ ============================================ ============ ============
+
+Every macro and special cell sits behind a wrapper: mem_2clk_64x64
+(fakeregfile_64x64), mem_1p_256x64 (fakeram_256x64), clock_gate (ICGx1, with
+its test enable driven in test mode and shift), sync_2ff and reset_sync.
+
+1.3 Sizing parameter
+--------------------
+
+SEARCH_OFFSETS is the number of sync-header offsets that a lane tests per
+block during lock search (section 3.1). It moves the size of the block more
+than anything else, because each search slot follows its offset through the
+word stream with its own bit pointer and header extraction, at about 200
+cells a slot. It is planned at 33, which tests all 132 offsets in four
+blocks, and is accepted from 12 to 66.
+
+The parameter is set at the first synthesis, within its range, so that the
+placed count with clock, repair and hold buffers comes nearest 48,000 cells.
+The lane estimate of section 1.2 counts eight confirm trackers. The 18
+trackers that 33 offsets need add about 2,000 cells to each lane, and each
+offset removed saves about 300 cells a lane with its share of trackers. With
+about 7,000 buffers added, the parameter is therefore expected near 20
+(estimate).
+
+The number of confirm trackers follows the parameter as
+TRACKERS = SEARCH_OFFSETS / 2 + 2. Beside the true offset, a search block at
+33 offsets tests 32 wrong ones, each of which passes with probability 1/8.
+With eight trackers, eight or more of them pass in about 4% of searches, fill
+every tracker and drop the true pass, which then waits a whole schedule and
+breaks the lock bound. With SEARCH_OFFSETS / 2 + 2 trackers such a drop is
+far rarer than a false lock over the whole accepted range (section 14).
+
+2 Link layer as received
+========================
+
+2.1 Lanes and blocks
+--------------------
+
+Each lane carries a serial stream of 132-bit blocks, delivered by the PHY
+as 40-bit words on the lane's own clock. Bit 0 of phy_laneN_data is the
+earliest bit in time. Ten blocks span 33 words.
+
+A block is a 4-bit sync header followed by a 128-bit payload. Header bit 0
+is the first bit of the block. The header value H is read with bit 0 as
+its least significant bit. The two sync-header codes are given below. Any
+other header value is a header error.
+
+========= ========== ========================================================
+H         Block      Payload
+========= ========== ========================================================
+4'h3      data       video data, or fill outside a line
+4'hC      control    control block, type in payload bits 7:0
+========= ========== ========================================================
+
+2.2 Scrambling
+--------------
+
+Payloads are scrambled with the self-synchronizing polynomial
+1 + x^39 + x^58, and headers are not scrambled. Payload bits are taken in
+transmission order, across block boundaries, with headers left out. The
+descrambled bit is d(n) = s(n) XOR s(n-39) XOR s(n-58), where s is the
+received scrambled payload sequence. Payload bit 0 of a block is its first
+payload bit in time.
+
+2.3 Block striping and stream order
+-----------------------------------
+
+The stream is striped over the lanes in order, so stream block 4k + N is
+carried on lane N. A group is the four blocks 4k to 4k + 3. Control blocks
+that act on the link (training and resync markers) are sent in every lane of
+a group at once.
+
+2.4 Control block types
+-----------------------
+
+The control block types are given below. Payload fields are little-endian
+bit fields. Types not in the table are dropped.
+
+====== ================= ====================================================
+Type   Name              Fields and action
+====== ================= ====================================================
+0x0F   TRAINING          consumed
+0x1E   RESYNC_MARKER     bits 11:8 sequence number, consumed
+0x2D   FRAME_START       frame tag increments, next video beat has pix_sof
+0x3C   LINE_START        bits 23:8 beat count of the line
+0x4B   LINE_END          the beat count must have reached 0
+0x5A   SDP               bits 15:8 packet type, 0x01 is a rectangle
+====== ================= ====================================================
+
+A selective-update rectangle is an SDP of type 0x01 with x in bits 29:16,
+y in bits 45:32, width in bits 61:48 and height in bits 77:64. The two bits
+above each 14-bit field are ignored. Other SDP types are counted in
+CNT_SDP_OTHER and dropped.
+
+2.5 Resync markers
+------------------
+
+After a wake, the source sends a resync marker group in every fourth group,
+for at least 128 groups. Its sequence number counts up by one from marker to
+marker, modulo 16. Once the link is aligned, the source sends a marker group
+every 256 groups, and the sequence number goes on counting.
+
+2.6 Lines and frames
+--------------------
+
+A line is a LINE_START block, then exactly its beat count of data blocks,
+then a LINE_END block. Every data block in a line leaves as one pixel beat.
+pix_eol is set on the beat that brings the count to 0, so the last beat of a
+line never waits for the LINE_END block. A LINE_END that finds the count not
+yet at 0, and a LINE_START inside an open line, are line length errors. The
+open line is closed without pix_eol. Data blocks outside a line are fill and
+are dropped. Training blocks, markers and SDPs may stand between the blocks
+of a line and do not count as beats.
+
+The frame tag is an 8-bit counter, cleared by a core reset, that counts
+FRAME_START blocks. The first video beat after a FRAME_START carries
+pix_sof.
+
+3 Lane front end
+================
+
+3.1 Capture and lock search
+---------------------------
+
+The lane captures each word in a register at the west edge. The lock search
+tests the 132 possible header offsets on a fixed schedule. The search counts
+blocks of 132 bits from the first word after the lane leaves flush. In
+search block b, search slot i tests offset i + SEARCH_OFFSETS x (b mod B),
+where B = ceil(132 / SEARCH_OFFSETS), and offsets of 132 or more are not
+tested. The schedule repeats until the lane locks, so every offset is tested
+once every B blocks.
+
+A tested offset passes when its 4 header bits equal one of the two
+sync-header codes, so a wrong offset passes with probability 1/8. A pass is
+handed to a free confirm tracker. There are TRACKERS = SEARCH_OFFSETS / 2 + 2
+trackers, rounded down (18 at 33), so that a true pass finds every tracker
+busy far less often than a false lock occurs. A tracker checks the header at
+its offset in each following block and frees itself at the first invalid
+one. A tracker that frees itself in a block is free for the passes of that
+same block. Where several passes meet in one block, the lower slot takes the
+lower free tracker. A pass is handed over even when a tracker already follows
+its offset. A pass that finds every tracker busy is dropped, and each search
+block with a dropped pass is counted in the lane's CNT_TRK_BUSY. A tracker
+that has seen LOCK_COUNT valid headers in a row, the first pass included,
+locks the lane at its offset, and every other tracker is freed.
+
+The lane therefore locks within B + LOCK_COUNT - 1 blocks of its first word
+when no pass is dropped, which is 9 blocks at 33 offsets and LOCK_COUNT 6. A
+wrong offset locks with probability about 131 x 8^-LOCK_COUNT per search
+(5 x 10^-4 at LOCK_COUNT 6).
+
+The search logic is clock-gated while the lane is locked.
+
+3.2 Gearbox, descrambler and flags
+----------------------------------
+
+Once locked, the gearbox cuts the stream into blocks at the lock offset.
+The block whose header completed the lock only primes the descrambler and is
+not written. Every later block is written into the lane FIFO, one 128-bit
+payload and four flags an entry. The flags are given below.
+
+====== ============ =========================================================
+Flag   Name         Set for
+====== ============ =========================================================
+0      CONTROL      header 4'hC
+1      TRAINING     control block of type TRAINING
+2      MARKER       control block of type RESYNC_MARKER
+3      HDR_ERR      header neither 4'h3 nor 4'hC
+====== ============ =========================================================
+
+A block with a header error is counted in CNT_HDR_ERR, sets HDR_ERR and is
+passed on as a data block. Four blocks in a row with header errors lose the
+lock, and the lane searches again.
+
+3.3 Marker record
+-----------------
+
+Each lane keeps a record of its latest marker written since the last flush.
+The record holds the 7-bit FIFO write pointer of the marker's entry and its
+sequence number, with a valid bit that a flush clears. The record is handed
+to the core by a toggle through a two-stage synchronizer, and the core
+copies it when the toggle arrives. The record then stays unchanged for at
+least three lane cycles, because blocks are at least three lane cycles
+apart, while the copy is made within four core cycles of the toggle. The
+core uses only its own copies of the records.
+
+4 Lane FIFO and flush
+=====================
+
+4.1 FIFO
+--------
+
+Each lane FIFO stores payloads in two 64 x 64 two-clock memories at one
+address (the low and high halves), and the four flags in a 64 x 4 flip-flop
+store beside them. Write and read pointers are 7 bits wide and cross the
+clock boundary in Gray code through two-stage synchronizers. The memory
+words and the flag store are read only behind the synchronized write
+pointer.
+
+The core keeps its read address in binary and may load it in one cycle.
+The read pointer that crosses to the lane steps by one Gray code per core
+cycle until it equals the read address, so that the lane never samples a
+jump. While it lags, the lane sees the FIFO fuller than it is, never
+emptier.
+
+A read address may be ahead of the write pointer by up to 8 blocks, when a
+lane's start block has not arrived. The distance write pointer minus read
+address, modulo 128, is then 120 or more, and the lane is read only once
+the distance falls into 1 to 64. The lane takes its FIFO as full only when
+the write pointer is exactly 64 ahead of the synchronized read pointer, so a
+read pointer that leads the write pointer never blocks a write.
+
+Before the link is aligned (SEARCH and ALIGN), the core advances the read
+address of every lane whose FIFO holds more than 32 blocks, one block a
+cycle, and discards what it passes. The marker records always point at
+blocks that are still held, and the FIFOs cannot overflow while the link
+waits for a sparse marker.
+
+4.2 Flush handshake
+-------------------
+
+The flush handshake resets both pointers of every lane FIFO together. It
+has four phases.
+
+1. The core raises flush request to all lanes.
+2. Each lane, on its own clock, enters flush. It clears its lock, its
+   search, its gearbox, its write pointer and its marker record, samples
+   LOCK_COUNT, and raises its acknowledgment. It stays in flush while the
+   request is high.
+3. When every acknowledgment is high, the core clears its read address and
+   crossing read pointer of every lane, then lowers the request.
+4. Each lane leaves flush when it sees the request low, and lowers its
+   acknowledgment. The core raises a new request only after every
+   acknowledgment is low.
+
+A lane whose clock is stopped holds the handshake in phase 2, so every other
+lane stays in flush and writes nothing. No write pointer can therefore run
+ahead of a read pointer that has not yet been reset. The request is high
+while the core is in reset and in SLEEP.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The block has six clock ports. In functional mode each port carries the
+clock of its name, and in shift mode one test clock, scan_clk, is applied to
+all six. The clocks are given below. Setup uncertainty is 3% of each period,
+and hold uncertainty is 10 ps on every clock.
+
+============== ========== =========== ======================================
+Clock          Period     Setup unc.  Source and relation
+============== ========== =========== ======================================
+core_clk       889 ps     26.7 ps     controller PLL, shared with the
+                                      frame-buffer neighbors
+ctl_clk        1778 ps    53.3 ps     the same PLL divided by two outside
+                                      the block, synchronous with core_clk
+lane_clk0..3   2963 ps    88.9 ps     PHY clock recovery, down-spread
+                                      spectrum, asynchronous to every
+                                      other clock
+scan_clk       5000 ps    150 ps      tester, shift mode only
+============== ========== =========== ======================================
+
+Every rising edge of ctl_clk coincides with a rising edge of core_clk at the
+ports, and the two clocks are timed against each other in both directions.
+A path from either domain to the other is a synchronous path of one core_clk
+period and carries no exception. The lane clocks run at 337.5 MHz with spread
+spectrum and have no phase relation to each other or to the core. Everything
+that passes between a lane domain and the core passes through the lane FIFO
+(section 4).
+
+5.2 Modes
+---------
+
+The block has two modes, set by two static ports as given below. Case
+analysis holds both ports in each sign-off mode.
+
+====== ========= ========== =================================================
+Mode   scan_en   test_mode  Use
+====== ========= ========== =================================================
+func   0         0          normal operation, the main mode
+shift  1         1          scan shift at 200 MHz through 16 chains
+====== ========= ========== =================================================
+
+5.3 Reset synchronizers
+-----------------------
+
+Each domain has its own active-low reset port (core_rst_n, ctl_rst_n and
+lane_rst_n0 to lane_rst_n3). The port is asynchronous and passes a
+two-stage synchronizer on its own clock, whose output is the synchronous
+reset of every register of that domain. Registers use synchronous reset
+because no ASAP7 scan flip-flop has an asynchronous one. In test mode the
+synchronizer is bypassed, so the reset of each domain follows its port and
+the tester controls it directly. Datapath registers that need no reset value
+have none.
+
+5.4 Effect of each reset
+------------------------
+
+A lane reset clears that lane's front end, its write side and its toggle
+synchronizers. The core sees the lane's reset through a synchronizer as a
+loss of lock and realigns the link. Lane events are not counted while the
+lane is in reset and for two core cycles after.
+
+A core reset clears the deskew controller, the parser, the region tracker,
+the descriptor queue, the output FIFO, the counters and INT_STATUS. The
+flush request is high during the reset, so every lane enters flush as soon
+as its clock runs, and the link starts again from SLEEP.
+
+A control reset returns every register to its reset value. ENABLE then
+reads 0, so the core ends the stream at a block boundary and returns to
+SLEEP.
+
+The minimum length of each reset is given below, with its clock running.
+
+=============== ======================== ====================================
+Reset           Minimum length           What it must cover
+=============== ======================== ====================================
+lane_rst_nN     16 lane_clkN cycles      synchronizer, the core's view of it
+core_rst_n      16 core_clk cycles       synchronizer, output FIFO, queue
+ctl_rst_n       16 ctl_clk cycles        synchronizer, AXI handshake
+=============== ======================== ====================================
+
+6 Deskew controller
+===================
+
+The deskew controller has the states SLEEP, SEARCH, ALIGN and ALIGNED.
+
+* SLEEP holds the flush request high. The link is awake while
+  sb_wake and CTRL.ENABLE are both 1, and SLEEP then moves to SEARCH.
+* SEARCH runs the flush handshake, then waits until all four lanes are
+  locked, and moves to ALIGN.
+* ALIGN waits until all four core copies of the marker records are valid.
+  It takes the highest sequence number as the common one, reading the
+  numbers as a window of at most 8 around lane 0's. Each lane's read
+  address is loaded with its marker's pointer plus 4 for each number that
+  lane is behind, modulo 128, in one core cycle, and the state moves to
+  ALIGNED.
+* ALIGNED reads the lanes in lane order, one block a cycle, as long as the
+  next lane holds its next block and the output FIFO has a credit.
+  sb_link_up is high.
+
+In ALIGNED, a marker read on lane 0 must be followed by markers with the
+same sequence number on lanes 1, 2 and 3 in the same read round, and a
+marker on another lane must have one on lane 0 in its round. A failed
+check, the loss of lock of any lane, an overflow, or a lane reset flushes
+all four FIFOs, clears the marker records and returns the link to SEARCH.
+A link that is no longer awake stops reading at the next block boundary and
+returns to SLEEP. The blocks already read leave through the output FIFO.
+
+The largest lane-to-lane skew is 8 blocks. The last lane to lock holds a
+marker within 4 blocks of its lock, and the start block of the latest lane
+arrives at most 8 blocks later, so the link aligns within 12 blocks of the
+last lock. Alignment aliases only past 64 blocks of skew.
+
+7 Parser, region tracker and descriptor queue
+=============================================
+
+7.1 Parser
+----------
+
+The parser takes the aligned stream from the deskew controller, at most one
+block a cycle in stream order, and decodes each block by its flags and, for
+a control block, by its type (section 2.4). A data block inside a line
+becomes one 128-bit beat on pix_data, a block with a header error included.
+Training blocks and markers are consumed here, since the deskew controller
+has already checked the markers. Control blocks of other types are dropped.
+
+A line is open from its LINE_START to its LINE_END. The beat count is loaded
+from the LINE_START block and counts down with every beat, and the beat that
+brings it to 0 carries pix_eol. Data blocks of an open line that arrive after
+the count has reached 0 are dropped as fill. A LINE_END outside an open line
+is ignored. When the link leaves ALIGNED, the parser closes an open line
+without pix_eol and counts no line length error, because the loss of
+alignment is counted in CNT_REALIGN.
+
+The frame tag is kept in the parser. An SDP of type 0x01 is handed to the
+region tracker with its four fields and the frame tag in force when the SDP
+is decoded.
+
+7.2 Region tracker
+------------------
+
+The region tracker accepts a rectangle when its width and height are not
+zero and it lies inside the panel, by the rule and with the PANEL values
+given in Pasubio-RX ports and registers, section 3.3. An accepted rectangle
+becomes one 64-bit descriptor in the layout of that document, section 1.2. A
+rejected rectangle is counted in CNT_RECT_REJECT and sets RECT_REJECT.
+
+7.3 Descriptor queue
+--------------------
+
+The queue stores descriptors in one single-port fakeram_256x64 memory and
+offers them at the descriptor port from a two-entry prefetch register, so
+desc_valid streams without a gap while the memory port is free. An enqueue
+takes the memory port in the cycle in which it arrives, and a read that
+refills the prefetch register waits for the next free cycle. The capacity,
+the order, the drop rule and the delay from an empty queue are given in
+Pasubio-RX ports and registers, section 3.3.
+
+8 Pipeline and latency
+======================
+
+The latency of a block is measured from the lane clock edge that samples
+the last word needed for that block and for every block before it in stream
+order, to the core clock edge at which it is offered at pix_data with
+pix_ready high. It is at most 5 lane cycles plus 12 core cycles (25.48 ns).
+
+8.1 Latency budget
+------------------
+
+The latency budget is divided into stages as given below. The core stages
+count from the lane edge that ends the lane stages.
+
+============ =========== =====================================================
+Stage        Cycles      Work
+============ =========== =====================================================
+L1           1 lane      capture the word at the west edge
+L2           1 lane      gearbox emits the 132-bit block
+L3           1 lane      descramble the payload, decode the flags
+L4           1 lane      memory write, flag store write, Gray write pointer
+spare        1 lane
+C1 to C3     3 core      two-stage pointer synchronizer and sampling phase
+C4, C5       2 core      empty compare and read issue, memory read and
+                         capture
+C6 to C8     3 core      lane order, lane 3 being read three cycles after
+                         lane 0
+C9, C10      2 core      parser decode, pixel output register
+spare        2 core
+Total        5 lane,
+             12 core
+============ =========== =====================================================
+
+The memories read synchronously, with data 218 ps after the read clock and
+valid in that cycle only, so a read that has been issued cannot be held.
+Reads are therefore issued against credits from the output FIFO, which holds
+at least one entry for each read in flight and passes a beat straight
+through while it is empty. The four entries keep one read a cycle going only
+while the loop from read issue to the return of its credit is at most four
+core cycles. A fall of pix_ready, which arrives 355 ps into the cycle, never
+loses a block already read, and the latency with the output ready is
+unchanged.
+
+8.2 Throughput
+--------------
+
+Each lane brings 40 bits per lane cycle and a block is 132 bits, so one lane
+delivers a block every 3.3 lane cycles, which is 11 core cycles at the ratio
+of 1125 to 337.5 MHz. The four lanes together deliver 4 blocks every 11 core
+cycles. The core takes one lane block every cycle, control blocks included,
+so it is busy about 36% of the time and drains a backlog at one block a
+cycle.
+
+The testbench measures both rates in the runs given below, and prints each
+figure as a line FIGURE NAME VALUE.
+
+========================== ============ ========= ===========================
+Figure                     Run          Limit     Measured over
+========================== ============ ========= ===========================
+lane_blocks_per_cycle      workload     >= 0.36   lane blocks accounted for
+                                                  at the outputs, control
+                                                  blocks included, per core
+                                                  cycle, over at least 2,000
+                                                  lane blocks
+latency_ns                 workload     <= 25.48  the worst aligned latency
+                                                  of the run
+drain_blocks_per_cycle     backpressure >= 0.98   lane blocks taken per core
+                                                  cycle while the backlog
+                                                  drains
+========================== ============ ========= ===========================
+
+The workload runs all four lanes at full rate with the output ready. Its
+limit lies 1% below 4/11, because the down-spread lowers the mean lane rate
+by about 0.25% and the blocks in flight at both ends of the window are not
+counted. The backpressure run holds pix_ready low until every FIFO holds
+about 40 blocks, then raises it. Its limit leaves 2% of a drain of about 250
+core cycles for the restart of the reads and the end of the backlog.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as tall as it is wide. It is sized so
+that cells and macros fill 54% of the core when placement starts, with
+every flip-flop counted as its scan cell. The platform bars its smallest
+cells (xp and x1p sizes), so a logic cell averages about 0.09 um2. By the
+estimate of section 1.2, about 8,500 scan flip-flops of 0.3645 um2 and
+41,700 other cells take about 6,850 um2. The eight fakeregfile_64x64
+(8.36 x 28.0 um) and the fakeram_256x64 (16.72 x 42.0 um) take 2,575 um2.
+The core then needs about 17,450 um2, which at 1.3 to 1 is about 116 um wide
+and 150 um tall. The outline is recomputed from the cell count of the first
+synthesis by the same rule, and the sections below scale with it.
+
+9.2 Lane bands and memories
+---------------------------
+
+The west part of the core holds the four lane front ends in horizontal
+bands of about 37 um each, with lane 0 to the north. Each lane's pins and
+clock port lie at the middle of its band on the west edge, and each lane's
+logic is kept in its band by a placement region.
+
+Each lane's two memories stand back to back at the east end of its band,
+with their west face about 62 um from the west edge of the core. The
+memories have all their pins on one edge, so the low half is placed R0 with
+its pins facing west to the lane logic, and the high half is placed MY with
+its pins facing east to the core logic. The four pairs form a column about
+16.7 um wide, with gaps of about 9 um between the pairs. The gaps carry the
+wiring from the lanes to the core, so they get soft placement blockages, and
+the memories get narrow halos.
+
+By the estimate at 33 offsets, the lane logic with the write sides of the
+FIFOs fills about 57% of the area west of the column, and the core logic
+about 32% of the area east of it. The first placement's density map fixes
+the final position of the column.
+
+9.3 Core logic, queue and registers
+-----------------------------------
+
+The core logic fills the east part, with the pixel port registers along the
+east edge. The queue memory stands in the south-east corner, placed R0 so
+that its pins face the core logic, next to the descriptor pins. The register
+block lies along the south edge next to its pins.
+
+9.4 Pins
+--------
+
+The signal pins are placed by edge as given below, with the ports listed in
+Pasubio-RX ports and registers, section 1.
+
+====== ======================================= ====== ========================
+Edge   Ports                                   Pins   Placement
+====== ======================================= ====== ========================
+West   lane clocks, lane resets, PHY data      168    each lane at the middle
+                                                      of its band
+East   pixel stream, descriptor port           198    descriptor pins to the
+                                                      south, beside the queue
+South  core_clk, ctl_clk, core and control     153    the two clocks side by
+       resets, AXI4-Lite, sideband, scan              side at the middle
+====== ======================================= ====== ========================
+
+10 Power grid
+=============
+
+10.1 Layers
+-----------
+
+The cell rails run on M1 and M2. Straps on M5 cross every memory's M4 supply
+pins, and straps on M6 and M7 carry the grid up to M8 and M9. M8 and M9
+carry only power, and the block's supply pins are on M9. Signals route on M1
+to M7. The M9 straps lie under the bump columns of section 10.2, one strap
+of the column's net under each.
+
+10.2 Feed points
+----------------
+
+The chip's bump array feeds the block directly over its M9 straps. The bumps
+stand on a 30 um pitch in both directions, at x = 15 + 30i um and
+y = 15 + 30j um from the lower-left corner of the die, wherever such a point
+lies inside the core. The columns alternate between the nets, with VDD where
+i is even and VSS where i is odd. The feed points for the planned outline
+are given below, and the IR analysis takes them as the points at which each
+net is fed on M9.
+
+====== ==================== ===============================================
+Net    x (um)               y (um)
+====== ==================== ===============================================
+VDD    15, 75               15, 45, 75, 105, 135
+VSS    45, 105              15, 45, 75, 105, 135
+====== ==================== ===============================================
+
+Each net is then fed at ten points. A recomputed outline gets its points by
+the same rule.
+
+10.3 IR drop
+------------
+
+The limit of 3% static IR drop on each rail covers the
+drop from the chip's supply to every cell, and in a hierarchy the levels'
+drops add. The block's own share is 2.5% of the supply, from its feed points
+to every cell and memory supply pin, and the chip keeps 0.5% for its own
+levels down to the feed points. The block is analysed at the workload's
+power, with 2.0 mW on each fakeregfile_64x64 and 3.5 mW on the
+fakeram_256x64. The memories alone draw 19.5 mW, so the grid over the memory
+column is the densest.
+
+11 Clock trees
+==============
+
+Every clock is built as its own tree. The limits below hold from the clock
+port to every flip-flop and macro clock pin, at every corner and in both
+modes.
+
+=============================== ==========
+Limit                           Value
+=============================== ==========
+insertion delay                 <= 350 ps
+skew within each domain         <= 80 ps
+=============================== ==========
+
+The neighbors' trees are built to 350 ps as well, so no clock can be skewed
+for hold beyond the window above. The memories' clock pins hang on the
+register trees of their domains rather than on a tree of their own, and may
+sit at the early end of the domain's window where that saves hold delay on
+their inputs. Each lane tree is local to its band and kept shallow, because
+the PHY inputs have only 100 ps of minimum input delay against the lane
+clock at the pin. The ctl_clk tree is matched to the insertion of the
+core_clk tree, because the two domains are timed against each other. Clock
+buffers are LVT cells, and the trunks are routed with a non-default rule.
+
+12 Timing budgets and hold
+==========================
+
+12.1 Port budgets
+-----------------
+
+The port budgets are given below. The PHY inputs
+are timed against the lane clock at the pin, and every other port against
+the mean clock arrival at its registers, so port registers stay near the
+middle of their domain's window.
+
+===================== ========= ================ ================ ===========
+Ports                 Clock     Input delay      Output delay     Reference
+                                (max, min)       (max, min)
+===================== ========= ================ ================ ===========
+phy_laneN_data        lane_clkN 1.19 ns, 0.10 ns                  pin
+pix_ready, desc_ready core_clk  355 ps, 0                         mean
+pix and desc outputs  core_clk                   355 ps, -25 ps   mean
+AXI and sideband      ctl_clk   710 ps, 0        710 ps, 0        mean
+scan_in, scan_out     scan_clk  1.0 ns, 0        1.0 ns, 0        mean
+===================== ========= ================ ================ ===========
+
+The -25 ps minimum output delay is the neighbor's 25 ps hold requirement.
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF in both
+modes. The scan ports are timed in shift mode only.
+
+12.2 Clock-domain crossings
+---------------------------
+
+Paths between core_clk and ctl_clk are timed as synchronous paths in both
+directions (section 5.1). The two clocks may reach their ports up to 10 ps
+apart, so the constraints add 10 ps of setup and hold uncertainty between
+them in both directions. Between a lane clock and core_clk, only the
+synchronizers of the lane FIFO receive data, and every such path has a
+maximum delay of 889 ps from launch to capture without clock latency, with
+no hold check. This bounds the spread of the Gray pointer bits and keeps the
+marker record settled long before the core copies it. A reset port reaches
+the first stage of its synchronizer under the same kind of bound, one period
+of its own clock.
+
+12.3 Hold
+---------
+
+Clock skew is not spent on hold beyond the window of section 11, so hold is
+fixed with data delay. Hold buffers must stay under 8% of the standard-cell
+area. The HB1xp67 to HB4xp67 delay cells are released from the platform's
+bar for hold repair only, because they give about 1.7 times the delay per
+area of BUFx2. The hold-buffer budget is divided by class as given below,
+and the hold-buffer script reports each class against it on every routed
+layout.
+
+=============================================== ============ ==============
+Class                                           Timed pins   Budget (um2)
+=============================================== ============ ==============
+PHY inputs against the lane clock at the pin    160          40
+memory inputs (50 ps hold at every corner)      about 700    160
+east outputs (25 ps hold at the neighbor)       196          40
+paths between core_clk and ctl_clk              about 300    40
+scan shift                                      about 8,500  200
+reserve                                                      60
+Total                                                        540
+=============================================== ============ ==============
+
+13 Scan
+=======
+
+13.1 Chains
+-----------
+
+Every flip-flop is swapped for an SDFH scan cell after the floorplan, and
+the cells are stitched by placement after global placement into 16 chains
+of about 530 flip-flops. Every chain spans several domains, and within a
+domain it follows the leaves of the clock tree, so neighbors in a chain
+share a leaf buffer. A lockup latch (DLLx1) stands at every change of domain
+in a chain. No chain ends on the first stage of a synchronizer. SDFH has
+only an inverted output, so every chain inverts. Clock gates are enabled in
+shift mode through their test enable. Until the chains are stitched,
+scan_out is driven low.
+
+13.2 Shift mode in the flow
+---------------------------
+
+The flow's constraints leave scan_en and test_mode free, so that repair
+sees both the functional and the shift paths, including those behind the
+clock gates. Case analysis holds the two ports only in the two sign-off
+modes of section 5.2.
+
+14 Sizes and margins
+====================
+
+The main sizes and margins follow from the figures of the earlier sections
+as given below. Figures marked (est.) rest on the unit estimate of section
+1.2 and are replaced by those of the first synthesis and placement.
+
+==================== ==================================================== ==================
+Size or margin       Derivation                                           Value
+==================== ==================================================== ==================
+Final utilization    54% at the start of placement (section 9.1), plus    about 58% (est.)
+                     about 7,000 clock, repair and hold buffers of about
+                     0.09 um2, 630 um2 on a core of 17,450 um2
+Hold-buffer budget   8% of 6,850 um2 of standard cells, of which section  548 um2 (est.)
+                     12.3 assigns 540 um2
+Latency limit        5 x 2963 ps + 12 x 889 ps                            25.483 ns
+Latency margin       1 lane and 2 core spare stages (section 8.1)         4.74 ns
+Stall absorbed       64 entries less 8 blocks of skew and 4 for the       572 core cycles
+                     pointer crossing and the blocks in flight, at one
+                     block per lane every 11 core cycles,
+                     (64 - 8 - 4) x 11
+Lock bound           B + LOCK_COUNT - 1, with B = ceil(132 / 33) = 4      9 blocks
+Lock bound range     B = 11 at 12 offsets and B = 2 at 66                 16 to 7 blocks
+False-lock rate      131 wrong offsets x 8^-6                             5 x 10^-4 a search
+Drop, 8 trackers     8 or more passes among 32 wrong offsets at 1/8       4 x 10^-2 a search
+Drop, TRACKERS       SEARCH_OFFSETS / 2 + 2 or more passes among          at most 2 x 10^-5
+                     SEARCH_OFFSETS - 1 wrong offsets, worst at 13        a search
+                     offsets, 5 x 10^-9 at 33
+Skew limit           a marker every 4 blocks, so 4 + 8 = 12 blocks from   8 blocks
+                     the last lock, which meets the requirement's 12
+Read-ahead window    a start block up to 8 blocks ahead gives a distance  120 to 127
+                     of 128 - 8 or more, apart from the readable 1 to 64
+Pin pitch            150 um for 198 east pins, 116 um for 153 south pins  0.75 um or more
+==================== ==================================================== ==================
+
+15 Protocol models
+==================
+
+.. include:: models.rst
