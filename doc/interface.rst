@@ -276,5 +276,7 @@ CNT_OVERFLOW, sets OVERFLOW, and makes the link realign (plan, section 6).
 -------------------------
 
 The read pointers of all four lanes are loaded in one core cycle when the
-link enters ALIGNED. No block is read in that cycle. The first read of
-the aligned stream is issued in the next cycle, on lane 0.
+link enters ALIGNED. No block is read in that cycle or the next, because
+the test for a waiting block is registered. The first read of the aligned
+stream is issued on lane 0, two core cycles after the load at the
+earliest, and later when lane 0's start block has not yet arrived.
