@@ -46,7 +46,15 @@ module pix_fifo
   assign pull         = port_load & ~stored_empty;
   assign push         = beat_valid & ~(port_load & stored_empty);
 
-  assign head_entry = entry[head];
+  // Head pointer values past the last entry never occur; they select entry 0
+  always_comb begin
+    head_entry = entry[0];
+    for (int index = 1; index < PIX_FIFO_DEPTH; index++) begin
+      if (head == 3'(index)) begin
+        head_entry = entry[index];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
