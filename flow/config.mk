@@ -1,0 +1,90 @@
+# ===========================================================================
+# config.mk  Pasubio-RX layout settings for ASAP7
+# ===========================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR   = $(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME            = pasubio_rx
+export DESIGN_NICKNAME        = pasubio_rx
+export PLATFORM               = asap7
+
+export SYNTH_NETLIST_FILES    = $(ROOT_DIR)/build/synth/pasubio_rx.v
+export SDC_FILE               = $(ROOT_DIR)/constraints/flow.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+
+export ADDITIONAL_LEFS        = $(KIT_DIR)/lef/fakeregfile_64x64.lef \
+                                $(KIT_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS        = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                                $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The memories have no layout of their own.
+export GDS_ALLOW_EMPTY        = fake.*
+
+# The platform sets this list after the design does, so it is overridden.
+# DFFHQx4 is barred because it has no scan twin. HB1xp67 to HB4xp67 stay
+# barred by *xp* until hold repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER      = M1
+export MAX_ROUTING_LAYER      = M7
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Sized for 54% at the start of placement with every flip-flop counted as
+# its scan cell: 6,635 um2 of cells, 2,575 um2 of memories and about
+# 116 um2 of taps and ties over 17,268 um2 of core (115.236 x 149.85 um,
+# 2,134 sites by 555 rows). The die is 1.3 times as tall as it is wide.
+export DIE_AREA               = 0 0 117.396 152.615
+export CORE_AREA              = 1.080 1.350 116.316 151.200
+
+# Memory column of the lane pairs
+export MEMORY_WEST_FACE       = 62.0
+export MEMORY_PAIR_GAP        = 9.0
+export MEMORY_HALO            = 1.0
+export MACRO_ROWS_HALO_X      = 1.0
+export MACRO_ROWS_HALO_Y      = 1.0
+
+# Memories, keep-outs and regions are set with the outline, and pins at the
+# end of the floorplan. A footprint script also makes the flow skip its own
+# pin placer, which would move those pins again.
+export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS         = $(FLOW_DIR)/pins.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/layer_rc.tcl

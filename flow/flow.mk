@@ -1,0 +1,73 @@
+# ===========================================================================
+# flow.mk  Floorplan and placement targets
+# ===========================================================================
+
+LAYOUT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_ROOT    := $(abspath $(LAYOUT_DIR)/..)
+
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_CORES   ?= 6
+LAYOUT_CPUS    ?= 0-5
+LAYOUT_ARGS    ?=
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/pasubio_rx/base
+LAYOUT_SDC_DIR ?= $(LAYOUT_ROOT)/constraints
+
+# The runner and its script command come from the tools' make include.
+LAYOUT_MAKE     = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
+                  -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk \
+                  WORK_HOME=$(LAYOUT_WORK) \
+                  OPENROAD_EXE=$(PNR_EXE) \
+                  NUM_CORES=$(LAYOUT_CORES) \
+                  $(LAYOUT_ARGS)
+
+# The netlist is copied in, not synthesized, so its stamps are kept from
+# forcing every stage again.
+LAYOUT_KEEP     = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place floorplan-check floorplan-check-case layout-runner layout-constraints
+
+layout-runner:
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include the tools' make file"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# The flow reads a copy of the SDC from its results folder, so the files
+# that the SDC sources are copied beside it.
+layout-constraints:
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_SDC_DIR)/*.sdc $(LAYOUT_RESULTS)/
+
+floorplan: layout-runner layout-constraints
+	$(LAYOUT_MAKE) floorplan
+	$(call stage_def,2_floorplan)
+
+place: layout-runner layout-constraints
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) place
+	$(call stage_def,2_floorplan)
+	$(call stage_def,3_3_place_gp)
+	$(call stage_def,3_4_place_resized)
+	$(call stage_def,3_place)
+
+stage_def = cd $(LAYOUT_WORK) && RESULTS_DIR=$(LAYOUT_RESULTS) STAGE=$(1) \
+            taskset -c $(LAYOUT_CPUS) $(PNR_RUN) $(LAYOUT_DIR)/stage_def.tcl > /dev/null
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+floorplan-check:
+	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py \
+	  --def $(LAYOUT_RESULTS)/3_place.def \
+	  --start-def $(LAYOUT_RESULTS)/2_floorplan.def \
+	  --config $(LAYOUT_DIR)/config.mk
+
+# A floorplan with a mirrored memory must fail the check, on that memory.
+floorplan-check-case:
+	@out="$$(python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --only macros \
+	  --def $(LAYOUT_ROOT)/tests/cases/floorplan_bad_orient.def \
+	  --config $(LAYOUT_DIR)/config.mk 2>&1)"; status=$$?; echo "$$out"; \
+	test $$status -ne 0 && echo "$$out" | grep -q "u_fifo2.u_mem_hi.u_macro orientation N, expected FN"
