@@ -54,11 +54,12 @@ export MAX_ROUTING_LAYER      = M7
 # ---------------------------------------------------------------------------
 
 # Sized for 54% at the start of placement with every flip-flop counted as
-# its scan cell: 6,635 um2 of cells, 2,575 um2 of memories and about
-# 116 um2 of taps and ties over 17,268 um2 of core (115.236 x 149.85 um,
-# 2,134 sites by 555 rows). The die is 1.3 times as tall as it is wide.
-export DIE_AREA               = 0 0 117.396 152.615
-export CORE_AREA              = 1.080 1.350 116.316 151.200
+# its scan cell, by scripts/size_die.py on the netlist at 27 search offsets:
+# 5,894 um2 of cells with scan, 2,575 um2 of memories and about 140 um2 of
+# taps over a core of 110.808 x 143.910 um. The die is 1.3 times as tall as
+# it is wide.
+export DIE_AREA               = 0 0 112.968 146.858
+export CORE_AREA              = 1.080 1.350 111.888 145.260
 
 # Memory column of the lane pairs
 export MEMORY_WEST_FACE       = 62.0

@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst  Table of layout runs
+.. ===========================================================================
+
+======================
+Pasubio-RX layout runs
+======================
+
+The table below lists every run that decided something, in order. WNS and
+TNS are the setup slack of core_clk at the slow corner (SS, 5% derate), and
+hold is the worst hold slack at the fast corner once clock trees exist.
+Cells and area count standard cells without taps and memories. A dash marks
+a figure that the stage does not have yet. Each run has its own record in
+this folder, under the run's number.
+
+===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
+Run   Purpose                  Stage     WNS (ps) TNS (ps) Hold   Overflow DRC   Cells   Area um2
+===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
+r01   first synthesis, 33      placement +45.6    0        --     --       --    51,174  6,833
+r02   sizing trial, 27         placement +57.3    0        --     --       --    44,418  6,113
+r03   main flow, 27            placement +34.9    0        --     --       --    44,327  6,111
+===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
