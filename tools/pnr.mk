@@ -21,3 +21,47 @@ place-report:
 	STAGE_ODB=$(PLACE_WORK)/results/asap7/pasubio_rx/base/$(PLACE_STAGE).odb \
 	STAGE_SDC=$(PLACE_WORK)/results/asap7/pasubio_rx/base/3_place.sdc \
 	$(PNR_RUN) flow/place_report.tcl 2>&1 | grep -E "^(FIGURE|PATH)|ERROR" | tee $(PLACE_WORK)/$(PLACE_STAGE)_report.txt
+
+# ---------------------------------------------------------------------------
+# Gate after placement
+# ---------------------------------------------------------------------------
+
+# Fails on open constraints, a constraint that matches nothing, an illegal
+# macro or an unconnected supply pin.
+GATE_STAGE ?= 3_place
+GATE_WORK  ?= build/layout
+GATE_SDC   ?= constraints/flow.sdc
+
+.PHONY: gate
+
+gate:
+	cd $(CURDIR) && \
+	SLOW_LIBS="$$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	GATE_ODB=$(GATE_WORK)/results/asap7/pasubio_rx/base/$(GATE_STAGE).odb \
+	GATE_SDC=$(GATE_SDC) \
+	$(PNR_RUN) flow/gate.tcl > $(GATE_WORK)/gate.log 2>&1; status=$$?; \
+	grep -E "GATE|STA-0366|STA-0367|not found" $(GATE_WORK)/gate.log; \
+	if grep -q -E "STA-036[0-9].*not found" $(GATE_WORK)/gate.log; then echo "GATE FAIL a constraint matches nothing"; exit 1; fi; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Netlist of a saved stage
+# ---------------------------------------------------------------------------
+
+NETLIST_STAGE ?= 3_place
+NETLIST_WORK  ?= build/layout
+
+.PHONY: stage-netlist
+
+stage-netlist:
+	RESULTS_DIR=$(NETLIST_WORK)/results/asap7/pasubio_rx/base STAGE=$(NETLIST_STAGE) \
+	$(PNR_RUN) flow/stage_netlist.tcl > $(NETLIST_WORK)/$(NETLIST_STAGE)_netlist.log 2>&1
+	test -s $(NETLIST_WORK)/results/asap7/pasubio_rx/base/$(NETLIST_STAGE).v
+
+# The gate must fail on a constraint that matches nothing.
+.PHONY: gate-case
+
+gate-case:
+	@if $(MAKE) -s gate GATE_SDC=tests/cases/gate_unmatched.sdc GATE_WORK=$(GATE_WORK); then \
+	  echo "gate passed a constraint that matches nothing"; exit 1; \
+	else echo "gate failed on the unmatched constraint, as it must"; fi
