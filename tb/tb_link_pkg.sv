@@ -1,0 +1,462 @@
+// ============================================================================
+// tb_link_pkg.sv  Link source, lane striping and serializers
+// ============================================================================
+
+package tb_link_pkg;
+
+  import rx_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Transmitted stream, in stream order
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int        index;
+    bit [13:0] width;
+    bit [13:0] height;
+  } panel_t;
+
+  class link_stream;
+
+    block_t  blocks[$];
+    realtime arrival[$];
+    realtime first_word[$];
+    bit      marker_group[$];
+    panel_t  panels[$];
+    int      corrupted[LANES];
+    int      last_corrupted[LANES];
+
+    function int groups();
+      return marker_group.size();
+    endfunction
+
+    function void set_panel(bit [13:0] width, bit [13:0] height);
+      panel_t panel;
+      panel.index  = blocks.size();
+      panel.width  = width;
+      panel.height = height;
+      panels.push_back(panel);
+    endfunction
+
+    function panel_t panel_at(int index);
+      panel_t found;
+      found.index  = 0;
+      found.width  = 0;
+      found.height = 0;
+      foreach (panels[i])
+        if (panels[i].index <= index)
+          found = panels[i];
+      return found;
+    endfunction
+
+    // Every block of the group sampled, or lost to a stopped lane clock
+    function bit group_complete(int group);
+      for (int lane = 0; lane < LANES; lane++)
+        if (arrival[4 * group + lane] == -1)
+          return 0;
+      return 1;
+    endfunction
+
+    // Earliest sampling time of a group's four blocks, or -1 if one is missing
+    function realtime group_arrival(int group);
+      realtime earliest = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        realtime time_sampled = arrival[4 * group + lane];
+        if (time_sampled < 0)
+          return -1;
+        if (earliest < 0 || time_sampled < earliest)
+          earliest = time_sampled;
+      end
+      return earliest;
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Source: groups, markers and content
+  // --------------------------------------------------------------------------
+
+  class stream_source;
+
+    link_stream stream;
+
+    // Marker schedule
+    bit        awake;
+    bit        link_up;
+    bit        dense_on_loss;
+    int        dense_left;
+    int        since_marker;
+    bit [3:0]  marker_number;
+    int        marker_offset;
+    int        first_group;
+
+    // Content mix
+    int        line_min;
+    int        line_max;
+    int        lines_per_frame;
+    int        fill_max;
+    int        sdp_per_line;
+    int        sdp_other_percent;
+    int        reject_percent;
+    int        training_percent;
+    bit        quiet;
+    bit [13:0] panel_width;
+    bit [13:0] panel_height;
+
+    // Injection
+    int        corrupt[LANES];
+    int        marker_skew_lane;
+
+    block_t    content[$];
+    block_t    directed[$];
+    int        frame_lines_left;
+    int        serial;
+
+    function new(link_stream stream);
+      this.stream       = stream;
+      awake             = 0;
+      link_up           = 0;
+      dense_on_loss     = 1;
+      line_min          = 4;
+      line_max          = 24;
+      lines_per_frame   = 6;
+      fill_max          = 2;
+      sdp_per_line      = 1;
+      sdp_other_percent = 20;
+      reject_percent    = 25;
+      training_percent  = 2;
+      quiet             = 0;
+      panel_width       = 14'd1920;
+      panel_height      = 14'd1080;
+      marker_skew_lane  = -1;
+      frame_lines_left  = 0;
+      serial            = 1;
+      marker_number          = 4'($urandom);
+      foreach (corrupt[lane])
+        corrupt[lane] = 0;
+    endfunction
+
+    function bit [127:0] random_bits();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function void wake();
+      awake         = 1;
+      dense_left    = 128;
+      since_marker  = 0;
+      marker_offset = $urandom_range(0, 3);
+      first_group   = stream.groups();
+    endfunction
+
+    function void sleep();
+      awake = 0;
+    endfunction
+
+    // The source resends dense markers when it sees the link drop.
+    function void link_lost();
+      if (dense_on_loss && awake) begin
+        dense_left   = 128;
+        since_marker = 3;
+      end
+    endfunction
+
+    // Groups until the next marker group
+    function int groups_to_marker();
+      if (dense_left > 0)
+        return 4 - since_marker;
+      return 256 - since_marker;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Content
+    // ------------------------------------------------------------------
+
+    function block_t video_block();
+      bit [127:0] payload = random_bits();
+      payload[31:0] = serial;
+      serial++;
+      return data_block(payload);
+    endfunction
+
+    function block_t random_rectangle(bit accepted);
+      bit [13:0] x, y, width, height;
+      if (accepted) begin
+        x      = $urandom_range(0, panel_width - 1);
+        y      = $urandom_range(0, panel_height - 1);
+        width  = $urandom_range(1, panel_width - x);
+        height = $urandom_range(1, panel_height - y);
+      end else begin
+        x      = $urandom_range(0, panel_width - 1);
+        y      = $urandom_range(0, panel_height - 1);
+        width  = $urandom_range(1, panel_width - x);
+        height = $urandom_range(1, panel_height - y);
+        case ($urandom_range(0, 4))
+          0: width  = 0;
+          1: height = 0;
+          2: width  = panel_width - x + 1;
+          3: height = panel_height - y + 1;
+          default: begin
+            x     = 14'h3FFF;
+            width = 14'h3FFF;
+          end
+        endcase
+      end
+      return rectangle_block(x, y, width, height, random_bits());
+    endfunction
+
+    function block_t random_sdp();
+      bit [7:0] packet;
+      if ($urandom_range(0, 99) < sdp_other_percent) begin
+        do
+          packet = 8'($urandom);
+        while (packet == SDP_RECTANGLE);
+        return sdp_block(packet, random_bits());
+      end
+      return random_rectangle($urandom_range(0, 99) >= reject_percent);
+    endfunction
+
+    function void add_line();
+      int beats = $urandom_range(line_min, line_max);
+      int sdp_at = sdp_per_line > 0 ? $urandom_range(0, beats) : -1;
+      if (frame_lines_left == 0) begin
+        content.push_back(control_block(TYPE_FRAME_START, random_bits()));
+        frame_lines_left = lines_per_frame;
+      end
+      frame_lines_left--;
+      content.push_back(line_start_block(16'(beats), random_bits()));
+      for (int beat = 0; beat < beats; beat++) begin
+        if (beat == sdp_at)
+          content.push_back(random_sdp());
+        content.push_back(video_block());
+      end
+      content.push_back(control_block(TYPE_LINE_END, random_bits()));
+      for (int extra = $urandom_range(0, fill_max); extra > 0; extra--)
+        content.push_back(data_block(random_bits()));
+    endfunction
+
+    function block_t next_content();
+      if (directed.size() > 0)
+        return directed.pop_front();
+      if (content.size() == 0) begin
+        if (quiet)
+          return data_block(random_bits());
+        add_line();
+      end
+      return content.pop_front();
+    endfunction
+
+    // Outstanding content that is not plain fill
+    function bit idle();
+      return quiet && content.size() == 0 && directed.size() == 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Groups
+    // ------------------------------------------------------------------
+
+    function void add_group();
+      bit     marker;
+      bit     training;
+      block_t block;
+
+      if (dense_left > 0)
+        marker = since_marker >= 3 || stream.groups() == first_group + marker_offset;
+      else
+        marker = since_marker >= 255;
+      training = !marker && $urandom_range(0, 99) < training_percent;
+
+      if (marker) begin
+        marker_number++;
+        since_marker = 0;
+      end else begin
+        since_marker++;
+      end
+      if (dense_left > 0)
+        dense_left--;
+
+      stream.marker_group.push_back(marker);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (marker) begin
+          bit [3:0] number = marker_number;
+          if (lane == marker_skew_lane)
+            number = marker_number + 1;
+          block = marker_block(number, random_bits());
+        end else if (training) begin
+          block = control_block(TYPE_TRAINING, random_bits());
+        end else begin
+          block = next_content();
+          if (corrupt[lane] > 0) begin
+            do
+              block.header = 4'($urandom);
+            while (valid_header(block.header));
+            corrupt[lane]--;
+            stream.corrupted[lane]++;
+            stream.last_corrupted[lane] = stream.blocks.size();
+          end
+        end
+        stream.blocks.push_back(block);
+        stream.arrival.push_back(-1);
+        stream.first_word.push_back(-1);
+      end
+      if (marker)
+        marker_skew_lane = -1;
+    endfunction
+
+    function void ensure_group(int group);
+      while (stream.groups() <= group)
+        add_group();
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // One lane: scrambler, bit offset, skew and 40-bit words
+  // --------------------------------------------------------------------------
+
+  typedef enum int {JUNK_RANDOM, JUNK_TRACKER_FILL, JUNK_ZERO} junk_t;
+
+  class lane_serializer;
+
+    int             lane;
+    stream_source   source;
+    link_stream     stream;
+    scrambler_model scrambler;
+
+    bit [255:0]     pending_bits;
+    int             pending_count;
+    int             block_end[$];
+    int             block_index[$];
+    int             completing[$];
+    int             start_position;
+
+    bit             streaming;
+    int             delay_bits;
+    int             next_group;
+    junk_t          junk;
+    int             pattern_left;
+    realtime        first_real;
+
+    function new(int lane, stream_source source);
+      this.lane     = lane;
+      this.source   = source;
+      this.stream   = source.stream;
+      scrambler     = new({$urandom, $urandom});
+      pending_count = 0;
+      streaming     = 0;
+      start_position = -1;
+      junk          = JUNK_RANDOM;
+      pattern_left  = 0;
+      first_real    = -1;
+    endfunction
+
+    // Start at the source's current group after delay_bits of junk.
+    function void start(int group, int delay_bits);
+      streaming       = 1;
+      next_group      = group;
+      this.delay_bits = delay_bits;
+      first_real      = -1;
+      start_position  = -1;
+    endfunction
+
+    function void stop();
+      streaming = 0;
+    endfunction
+
+    function void append(bit [131:0] bits, int count);
+      for (int n = 0; n < count; n++)
+        pending_bits[pending_count + n] = bits[n];
+      pending_count += count;
+    endfunction
+
+    function bit [131:0] junk_bits(int count);
+      bit [131:0] bits;
+      for (int n = 0; n < count; n++) begin
+        if (pattern_left > 0) begin
+          // 1,1,0,0 in time order reads as 4'h3 or 4'hC at every second offset
+          bits[n] = (pattern_left % 4) >= 2;
+          pattern_left--;
+        end else begin
+          case (junk)
+            JUNK_ZERO: bits[n] = 0;
+            default:   bits[n] = 1'($urandom);
+          endcase
+        end
+      end
+      return bits;
+    endfunction
+
+    function void refill();
+      block_t     block;
+      bit [131:0] bits;
+      int         index;
+      int         count;
+
+      if (!streaming || !source.awake) begin
+        append(junk_bits(40), 40);
+        return;
+      end
+      if (delay_bits > 0) begin
+        count = delay_bits > 40 ? 40 : delay_bits;
+        append(junk_bits(count), count);
+        delay_bits -= count;
+        return;
+      end
+
+      source.ensure_group(next_group);
+      index = 4 * next_group + lane;
+      block = stream.blocks[index];
+      next_group++;
+      bits = {scrambler.scramble(block.payload), block.header};
+      if (first_real < 0 && start_position < 0)
+        start_position = pending_count;
+      block_index.push_back(index);
+      block_end.push_back(pending_count + 131);
+      append(bits, 132);
+    endfunction
+
+    // Word for the next edge. Blocks that it finishes go to completing[], and
+    // starts_stream tells that it holds the first header bit since start().
+    function bit [39:0] next_word(output bit starts_stream);
+      bit [39:0] word;
+      starts_stream = 0;
+      while (pending_count < 40)
+        refill();
+      word = pending_bits[39:0];
+      pending_bits = pending_bits >> 40;
+      pending_count -= 40;
+      while (block_end.size() > 0 && block_end[0] < 40) begin
+        completing.push_back(block_index[0]);
+        void'(block_end.pop_front());
+        void'(block_index.pop_front());
+      end
+      foreach (block_end[i])
+        block_end[i] -= 40;
+      if (start_position >= 0) begin
+        if (start_position < 40) begin
+          starts_stream  = 1;
+          start_position = -1;
+        end else begin
+          start_position -= 40;
+        end
+      end
+      return word;
+    endfunction
+
+    // Words lost while the lane clock was stopped
+    function void skip_words(int count);
+      bit starts_stream;
+      for (int n = 0; n < count; n++)
+        void'(next_word(starts_stream));
+      foreach (completing[i])
+        stream.arrival[completing[i]] = -2;
+      foreach (block_index[i])
+        stream.arrival[block_index[i]] = -2;
+      completing.delete();
+      block_index.delete();
+      block_end.delete();
+      first_real = -1;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1895 @@
+// ============================================================================
+// tb_pasubio_rx.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_pasubio_rx;
+
+  import rx_model_pkg::*;
+  import tb_link_pkg::*;
+  import tb_scoreboard_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int SEARCH_OFFSETS = rx_pkg::SEARCH_OFFSETS_DEFAULT;
+  localparam int SEARCH_BLOCKS  = (132 + SEARCH_OFFSETS - 1) / SEARCH_OFFSETS;
+  localparam int TRACKERS       = SEARCH_OFFSETS / 2 + 2;
+
+  localparam bit [11:0] ADDR_ID          = 12'h000;
+  localparam bit [11:0] ADDR_CTRL        = 12'h004;
+  localparam bit [11:0] ADDR_PANEL       = 12'h008;
+  localparam bit [11:0] ADDR_LOCK        = 12'h00C;
+  localparam bit [11:0] ADDR_STATUS      = 12'h010;
+  localparam bit [11:0] ADDR_INT_STATUS  = 12'h014;
+  localparam bit [11:0] ADDR_INT_ENABLE  = 12'h018;
+  localparam bit [11:0] ADDR_QUEUE_LEVEL = 12'h01C;
+  localparam bit [11:0] ADDR_CNT_CLEAR   = 12'h020;
+  localparam bit [11:0] ADDR_COUNTERS    = 12'h040;
+
+  localparam bit [31:0] ID_VALUE = 32'h5052_5831;
+  localparam bit [1:0]  OKAY     = 2'd0;
+  localparam bit [1:0]  SLVERR   = 2'd2;
+
+  localparam bit [1:0]  STATE_SLEEP   = 2'd0;
+  localparam bit [1:0]  STATE_SEARCH  = 2'd1;
+  localparam bit [1:0]  STATE_ALIGN   = 2'd2;
+  localparam bit [1:0]  STATE_ALIGNED = 2'd3;
+
+  localparam real LANE_TO_CORE = 2.963 / 0.889;
+  localparam real SPREAD       = 0.003;
+  localparam real SPREAD_CYCLE = 8000.0;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         core_clk = 0;
+  logic         ctl_clk  = 0;
+  logic [3:0]   lane_clk = 0;
+  logic         core_rst_n;
+  logic         ctl_rst_n;
+  logic [3:0]   lane_rst_n;
+  logic [39:0]  phy_data [4];
+
+  logic         pix_valid;
+  logic         pix_ready;
+  logic         pix_sof;
+  logic         pix_eol;
+  logic [127:0] pix_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [63:0]  desc_data;
+
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic         sb_wake;
+  logic         sb_irq;
+  logic         sb_link_up;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  pasubio_rx dut (
+    .lane_clk0      (lane_clk[0]),
+    .lane_clk1      (lane_clk[1]),
+    .lane_clk2      (lane_clk[2]),
+    .lane_clk3      (lane_clk[3]),
+    .lane_rst_n0    (lane_rst_n[0]),
+    .lane_rst_n1    (lane_rst_n[1]),
+    .lane_rst_n2    (lane_rst_n[2]),
+    .lane_rst_n3    (lane_rst_n[3]),
+    .phy_lane0_data (phy_data[0]),
+    .phy_lane1_data (phy_data[1]),
+    .phy_lane2_data (phy_data[2]),
+    .phy_lane3_data (phy_data[3]),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_sof        (pix_sof),
+    .pix_eol        (pix_eol),
+    .pix_data       (pix_data),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .core_clk       (core_clk),
+    .ctl_clk        (ctl_clk),
+    .core_rst_n     (core_rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awprot     (axi_awprot),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arprot     (axi_arprot),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .sb_wake        (sb_wake),
+    .sb_irq         (sb_irq),
+    .sb_link_up     (sb_link_up),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tb_axi_master axi (
+    .clk     (ctl_clk),
+    .awaddr  (axi_awaddr),
+    .awprot  (axi_awprot),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .araddr  (axi_araddr),
+    .arprot  (axi_arprot),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string          test_name;
+  bit             verbose;
+  real            core_period;
+  real            ctl_period;
+  real            lane_period;
+  realtime        watchdog_ns;
+  int             errors;
+
+  link_stream     stream;
+  stream_source   source;
+  lane_serializer serializer [4];
+  scoreboard      board;
+
+  bit             bench_ready;
+  bit   [3:0]     lane_running;
+  bit   [3:0]     first_word_pending;
+  bit             monitors_on;
+  bit             core_in_reset;
+  bit             ctl_in_reset;
+  realtime        core_reset_edge;
+  realtime        ctl_reset_edge;
+  int             lane_delay_bits [4];
+
+  // Expected values kept by the bench, apart from the parser's
+  int unsigned    expect_low  [COUNTERS];
+  int unsigned    expect_high [COUNTERS];
+  bit   [7:0]     interrupt_must;
+  bit   [7:0]     interrupt_may;
+  bit             stop_requested;
+  bit             interrupt_either;
+
+  // Link timing
+  realtime        wake_time;
+  realtime        link_up_time;
+  realtime        link_down_time;
+  int             link_ups;
+  int             link_downs;
+
+  // Output tracking
+  bit             latency_check;
+  bit             caught_up;
+  int             current_start;
+  realtime        worst_latency;
+  realtime        latency_bound;
+  realtime        need_time;
+  int             need_start;
+  int             need_upto;
+  realtime        first_beat_time;
+  int             first_beat_index;
+  realtime        last_beat_time;
+  int             last_beat_index;
+  int             beats_seen;
+  int             descriptors_seen;
+  realtime        beat_launch_time;
+  bit             pix_was_valid;
+  bit             pix_was_stalled;
+  logic [130:0]   pix_held;
+  bit             desc_was_stalled;
+  logic [63:0]    desc_held;
+  realtime        last_core_edge;
+  bit             track_drain;
+  realtime        drain_release;
+  realtime        drain_first_time;
+  int             drain_first_index;
+  realtime        drain_last_time;
+  int             drain_last_index;
+  bit             drain_done;
+  int             beat_lane_last;
+  event           beat_done;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // ctl_clk toggles on every core_clk rising edge, so it rises with every
+  // second one in the same time step.
+  initial begin
+    realtime high;
+    realtime low;
+    wait (bench_ready);
+    high = real'(int'(core_period * 500.0)) / 1000.0;
+    low  = core_period - high;
+    #(1.0);
+    forever begin
+      core_clk = 1;
+      ctl_clk  = ~ctl_clk;
+      #(high);
+      core_clk = 0;
+      #(low);
+    end
+  end
+
+  // Lane clocks share one down-spread profile and have their own phases.
+  function automatic real lane_period_at(realtime now);
+    real position = now / SPREAD_CYCLE;
+    real fraction = position - $floor(position);
+    real triangle = fraction < 0.5 ? 2.0 * fraction : 2.0 - 2.0 * fraction;
+    return lane_period * (1.0 + SPREAD * triangle);
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : lane_clocks
+    initial begin
+      real period;
+      wait (bench_ready);
+      #(1.0 + lane_period * ($urandom_range(0, 999) / 1000.0));
+      forever begin
+        if (!lane_running[n]) begin
+          lane_clk[n] = 0;
+          wait (lane_running[n]);
+        end
+        period = lane_period_at($realtime);
+        lane_clk[n] = 1;
+        #(period / 2.0);
+        lane_clk[n] = 0;
+        #(period - period / 2.0);
+      end
+    end
+
+    // Word drivers
+    always @(posedge lane_clk[n]) begin
+      bit starts;
+      if (bench_ready) begin
+        foreach (serializer[n].completing[i])
+          stream.arrival[serializer[n].completing[i]] = $realtime;
+        serializer[n].completing.delete();
+        if (first_word_pending[n]) begin
+          serializer[n].first_real = $realtime;
+          first_word_pending[n] = 0;
+        end
+        phy_data[n] <= serializer[n].next_word(starts);
+        first_word_pending[n] = starts;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR: %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    errors += axi.failures;
+    if (board != null)
+      $display("%0d beats and %0d descriptors checked, %0d alignments, %0d losses",
+               board.beats_checked, board.descriptors_checked, link_ups, link_downs);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (bench_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+
+  function automatic realtime need_of(int start, int index);
+    if (start != need_start || index < need_upto) begin
+      need_start = start;
+      need_upto  = start;
+      need_time  = 0;
+    end
+    while (need_upto <= index) begin
+      if (stream.arrival[need_upto] > need_time)
+        need_time = stream.arrival[need_upto];
+      need_upto++;
+    end
+    return need_time;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int      index;
+    int      start;
+    realtime latency;
+    realtime need;
+
+    if (monitors_on && !core_in_reset) begin
+
+      // Pixel port
+      if (pix_was_stalled && (!pix_valid || {pix_sof, pix_eol, pix_data} != pix_held))
+        fail("pix_valid or pixel beat changed while pix_ready was low");
+      if (pix_valid && !pix_was_valid)
+        beat_launch_time = last_core_edge;
+      if (pix_valid && pix_ready) begin
+        if (!board.check_beat(pix_data, pix_sof, pix_eol, index, start)) begin
+          fail(board.message);
+          if (verbose) begin
+            board.describe();
+            for (int b = board.stream.blocks.size() - 1; b >= 0; b--)
+              if (board.stream.blocks[b].payload[31:0] == pix_data[31:0]
+                  && board.stream.blocks[b].header != SYNC_CONTROL)
+                $display("  beat found at block %0d", b);
+          end
+          finish_run();
+        end
+        beats_seen++;
+        if (verbose)
+          $display("%0.3f beat block %0d lane %0d sof %0d eol %0d", $realtime, index,
+                   index % 4, pix_sof, pix_eol);
+        need    = need_of(start, index);
+        latency = beat_launch_time - need;
+        if (need < 0 || latency < 0)
+          fail($sformatf("beat of block %0d left previous its block arrived", index));
+        if (start != current_start) begin
+          current_start = start;
+          caught_up     = 0;
+        end
+        if (latency <= latency_bound)
+          caught_up = 1;
+        if (latency_check && caught_up) begin
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency > latency_bound)
+            fail($sformatf("block %0d (lane %0d) latency %0.3f ns over %0.3f ns",
+                           index, index % 4, latency, latency_bound));
+          if (first_beat_index < 0) begin
+            first_beat_index = index;
+            first_beat_time  = $realtime;
+          end
+          last_beat_index = index;
+          last_beat_time  = $realtime;
+        end
+        if (track_drain && !drain_done && $realtime > drain_release) begin
+          if (drain_first_index < 0) begin
+            drain_first_index = index;
+            drain_first_time  = $realtime;
+          end else if (latency <= latency_bound + 4 * core_period) begin
+            drain_done = 1;
+          end
+          drain_last_index = index;
+          drain_last_time  = $realtime;
+        end
+        beat_launch_time = $realtime;
+        beat_lane_last   = index % 4;
+        -> beat_done;
+      end
+      pix_was_stalled = pix_valid && !pix_ready;
+      pix_held        = {pix_sof, pix_eol, pix_data};
+      pix_was_valid   = pix_valid && !pix_ready;
+
+      // Descriptor port
+      if (desc_was_stalled && (!desc_valid || desc_data != desc_held))
+        fail("desc_valid or descriptor changed while desc_ready was low");
+      if (desc_valid && desc_ready) begin
+        if (!board.check_descriptor(desc_data, index)) begin
+          fail(board.message);
+          finish_run();
+        end
+        descriptors_seen++;
+      end
+      desc_was_stalled = desc_valid && !desc_ready;
+      desc_held        = desc_data;
+    end else begin
+      pix_was_stalled  = 0;
+      desc_was_stalled = 0;
+      pix_was_valid    = 0;
+    end
+
+    // Outputs held low in reset
+    if (monitors_on && core_in_reset && $realtime > core_reset_edge + 4.5 * core_period
+        && (pix_valid || desc_valid))
+      fail("pix_valid or desc_valid high while the core is in reset");
+
+    last_core_edge = $realtime;
+  end
+
+  // Control side in reset, and the link state seen at sb_link_up
+  always @(posedge ctl_clk) begin
+    if (monitors_on && ctl_in_reset && $realtime > ctl_reset_edge + 4.5 * ctl_period
+        && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid
+            || sb_irq || sb_link_up))
+      fail($sformatf("control outputs high %0.1f cycles into reset (port %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d sb_irq %0d sb_link_up %0d",
+                     ($realtime - ctl_reset_edge) / ctl_period, ctl_rst_n, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, sb_irq,
+                     sb_link_up));
+  end
+
+  always @(posedge sb_link_up) begin
+    if (monitors_on) begin
+      link_up_time = $realtime;
+      link_ups++;
+      if (verbose)
+        $display("%0.3f sb_link_up rises", $realtime);
+      source.link_up = 1;
+      interrupt_must[INT_LINK_UP] = 1;
+    end
+  end
+
+  always @(negedge sb_link_up) begin
+    if (monitors_on) begin
+      link_down_time = $realtime;
+      link_downs++;
+      if (verbose)
+        $display("%0.3f sb_link_up falls", $realtime);
+      source.link_up = 0;
+      source.link_lost();
+      board.link_lost($realtime, 0);
+      if (!stop_requested && !ctl_in_reset && !core_in_reset) begin
+        expect_low[CNT_REALIGN]++;
+        expect_high[CNT_REALIGN]++;
+        interrupt_must[INT_LINK_DOWN] = 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register(input bit [11:0] address, input bit [31:0] value);
+    logic [1:0] response;
+    axi.write(address, value, response);
+    if (response != OKAY)
+      fail($sformatf("write of %h to %h answered %0d", value, address, response));
+  endtask
+
+  task automatic read_register(input bit [11:0] address, output bit [31:0] value);
+    logic [1:0]  response;
+    logic [31:0] data;
+    axi.read(address, data, response);
+    value = data;
+    if (response != OKAY)
+      fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected,
+                                 input bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value,
+                     expected, mask));
+  endtask
+
+  task automatic read_status(output bit [3:0] locked, output bit [1:0] state,
+                             output bit link_up);
+    bit [31:0] value;
+    read_register(ADDR_STATUS, value);
+    locked  = value[3:0];
+    state   = value[5:4];
+    link_up = value[6];
+    if (value[31:7] != 0)
+      fail($sformatf("STATUS reserved bits read %h", value));
+  endtask
+
+  // ==========================================================================
+  // Set-up steps
+  // ==========================================================================
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles) @(posedge ctl_clk);
+  endtask
+
+  task automatic wait_lane(input int lane, input int cycles);
+    repeat (cycles) @(posedge lane_clk[lane]);
+  endtask
+
+  function automatic void reset_expectations();
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_low[k]  = 0;
+      expect_high[k] = 0;
+    end
+    interrupt_must   = 0;
+    interrupt_may    = 0;
+    interrupt_either = 0;
+  endfunction
+
+  task automatic build(input bit random_start);
+    stream = new();
+    source = new(stream);
+    for (int n = 0; n < 4; n++)
+      serializer[n] = new(n, source);
+    board = new(stream);
+    stream.set_panel(0, 0);
+    reset_expectations();
+
+    lane_period   = core_period * LANE_TO_CORE;
+    ctl_period    = 2.0 * core_period;
+    latency_bound = 5.0 * lane_period * (1.0 + SPREAD) + 12.0 * core_period;
+
+    scan_en    = 0;
+    test_mode  = 0;
+    scan_in    = 0;
+    sb_wake    = 0;
+    pix_ready  = 1;
+    desc_ready = 1;
+    for (int n = 0; n < 4; n++)
+      phy_data[n] = 0;
+    if (random_start) begin
+      core_rst_n = 1;
+      ctl_rst_n  = 1;
+      lane_rst_n = 4'hF;
+      pix_ready  = 1'($urandom);
+      desc_ready = 1'($urandom);
+    end else begin
+      core_rst_n = 0;
+      ctl_rst_n  = 0;
+      lane_rst_n = 0;
+    end
+    core_in_reset = !random_start;
+    ctl_in_reset  = !random_start;
+
+    lane_running       = 4'hF;
+    first_word_pending = 0;
+    monitors_on        = 0;
+    errors             = 0;
+    link_ups           = 0;
+    link_downs         = 0;
+    stop_requested     = 0;
+    latency_check      = 0;
+    caught_up          = 0;
+    current_start      = -1;
+    worst_latency      = 0;
+    need_start         = -1;
+    need_upto          = 0;
+    first_beat_index   = -1;
+    last_beat_index    = -1;
+    beats_seen         = 0;
+    descriptors_seen   = 0;
+    track_drain        = 0;
+    drain_done         = 0;
+    drain_first_index  = -1;
+    bench_ready        = 1;
+  endtask
+
+  // Every reset at its minimum length, then released together
+  task automatic reset_all();
+    core_rst_n <= 0;
+    ctl_rst_n  <= 0;
+    lane_rst_n <= 0;
+    core_in_reset  = 1;
+    ctl_in_reset   = 1;
+    core_reset_edge = $realtime;
+    ctl_reset_edge  = $realtime;
+    fork
+      wait_core(16);
+      wait_ctl(16);
+      for (int n = 0; n < 4; n++)
+        if (lane_running[n])
+          wait_lane(n, 16);
+    join
+    #(lane_period * 17);
+    @(posedge ctl_clk);
+    core_rst_n <= 1;
+    ctl_rst_n  <= 1;
+    lane_rst_n <= 4'hF;
+    wait_ctl(3);
+    core_in_reset = 0;
+    ctl_in_reset  = 0;
+    board.link_lost($realtime, 1);
+    reset_expectations();
+  endtask
+
+  task automatic configure(input bit [13:0] width, input bit [13:0] height);
+    source.panel_width  = width;
+    source.panel_height = height;
+    write_register(ADDR_PANEL, {2'b0, height, 2'b0, width});
+    stream.set_panel(width, height);
+    write_register(ADDR_INT_ENABLE, 32'hFF);
+    write_register(ADDR_CTRL, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // Wake, lock and alignment
+  // ==========================================================================
+
+  // Start every lane at the source's next group after its own bit delay.
+  task automatic start_stream(input int delays [4]);
+    int group;
+    source.wake();
+    group = stream.groups();
+
+    // Blocks of the last stream that a lane never sent before the sleep
+    for (int index = 0; index < 4 * group; index++)
+      if (stream.arrival[index] == -1)
+        stream.arrival[index] = -2;
+    for (int n = 0; n < 4; n++) begin
+      lane_delay_bits[n] = delays[n];
+      serializer[n].start(group, delays[n]);
+    end
+  endtask
+
+  task automatic wake_link(input int delays [4]);
+    stop_requested = 0;
+    @(posedge ctl_clk);
+    start_stream(delays);
+    sb_wake <= 1;
+    @(posedge ctl_clk);
+    wake_time = $realtime;
+  endtask
+
+  function automatic int lock_blocks(int lock_count);
+    return SEARCH_BLOCKS + (lock_count < 2 ? 2 : lock_count) - 1;
+  endfunction
+
+  // Poll STATUS from a wake until sb_link_up and judge lock and alignment time.
+  task automatic watch_wake(input int lock_count, input bit check_lock,
+                            input realtime timeout, output realtime lock_time [4]);
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  start;
+    realtime  last_lock;
+    realtime  bound;
+    realtime  block_time = 132.0 / 40.0 * lane_period * (1.0 + SPREAD);
+    int       last_lane;
+
+    for (int n = 0; n < 4; n++)
+      lock_time[n] = -1;
+    start = $realtime;
+    while (!sb_link_up && $realtime - start < timeout) begin
+      read_status(locked, state, link);
+      if (verbose)
+        $display("%0.3f STATUS locked %b state %0d", axi.read_taken_time, locked, state);
+      for (int n = 0; n < 4; n++)
+        if (locked[n] && lock_time[n] < 0)
+          lock_time[n] = axi.read_taken_time;
+    end
+    if (!sb_link_up) begin
+      fail($sformatf("link not aligned %0.1f ns after the wake (LOCKED %b, STATE %0d)",
+                     timeout, locked, state));
+      return;
+    end
+
+    // Lanes that locked in the last poll
+    read_status(locked, state, link);
+    last_lock = 0;
+    last_lane = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (lock_time[n] < 0)
+        lock_time[n] = link_up_time;
+      if (lock_time[n] > last_lock) begin
+        last_lock = lock_time[n];
+        last_lane = n;
+      end
+    end
+
+    if (verbose)
+      for (int n = 0; n < 4; n++)
+        $display("wake %0.3f: lane %0d first word %0.3f locked %0.3f, link up %0.3f",
+                 wake_time, n, serializer[n].first_real, lock_time[n], link_up_time);
+
+    // Lock within the search bound of each lane's first word
+    if (check_lock)
+      for (int n = 0; n < 4; n++) begin
+        realtime first = serializer[n].first_real;
+        if (first < wake_time)
+          first = wake_time;
+        bound = first + lock_blocks(lock_count) * block_time
+                + 8 * lane_period + 8 * core_period + 6 * ctl_period;
+        if (lock_time[n] > bound)
+          fail($sformatf("lane %0d locked at %0.3f ns, bound %0.3f ns (first word %0.3f ns)",
+                         n, lock_time[n], bound, first));
+
+        // One chance pass in the junk ahead of the stream may count.
+        if (lock_time[n] < serializer[n].first_real + (lock_count - 2) * block_time / (1.0 + SPREAD))
+          fail($sformatf("lane %0d locked at %0.3f ns, before LOCK_COUNT %0d headers arrived",
+                         n, lock_time[n], lock_count));
+      end
+
+    // Alignment within 12 blocks of the last lock
+    bound = last_lock + 12 * block_time + 8 * core_period + 2 * ctl_period;
+    if (link_up_time > bound)
+      fail($sformatf("sb_link_up at %0.3f ns, %0.1f blocks after the last lock (lane %0d)",
+                     link_up_time, (link_up_time - last_lock) / block_time, last_lane));
+  endtask
+
+  task automatic wait_link_up(input realtime timeout);
+    realtime start = $realtime;
+    while (!sb_link_up && $realtime - start < timeout)
+      @(posedge ctl_clk);
+    if (!sb_link_up)
+      fail($sformatf("link not aligned within %0.1f ns", timeout));
+  endtask
+
+  task automatic wait_groups(input int count);
+    int target = stream.groups() + count;
+    while (stream.groups() < target)
+      @(posedge core_clk);
+  endtask
+
+  // Let the content run out and every output leave.
+  task automatic quiesce();
+    source.quiet = 1;
+    while (!source.idle())
+      @(posedge core_clk);
+    wait_groups(12);
+    wait_core(400);
+  endtask
+
+  task automatic resume();
+    source.quiet = 0;
+  endtask
+
+  // Drop sb_wake and keep the lanes fed until the link sleeps.
+  task automatic sleep_link();
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  start;
+    quiesce();
+    stop_requested = 1;
+    @(posedge ctl_clk);
+    sb_wake <= 0;
+    start = $realtime;
+    do
+      read_status(locked, state, link);
+    while ((state != STATE_SLEEP || locked != 0) && $realtime - start < 2000.0);
+    if (state != STATE_SLEEP || locked != 0)
+      fail($sformatf("link not asleep after sb_wake fell (STATE %0d, LOCKED %b)", state,
+                     locked));
+    if (sb_link_up)
+      fail("sb_link_up still high in SLEEP");
+    source.sleep();
+  endtask
+
+  // ==========================================================================
+  // Counter and interrupt checks at a quiet point
+  // ==========================================================================
+
+  function automatic bit parser_counter(int number);
+    return number == CNT_RECT_REJECT || number == CNT_LINE_ERR || number == CNT_SDP_OTHER;
+  endfunction
+
+  function automatic int counter_of_interrupt(int bit_number);
+    case (bit_number)
+      INT_RECT_REJECT: return CNT_RECT_REJECT;
+      INT_LINE_ERR:    return CNT_LINE_ERR;
+      default:         return -1;
+    endcase
+  endfunction
+
+  // Away from a quiet point the parser may not have reached every block
+  // sent, so its counters are only bounded by the model.
+  task automatic check_counters(input string where, input bit quiet = 1);
+    bit [31:0] value;
+    bit [31:0] interrupts;
+    bit [31:0] enables;
+    string     expected;
+
+    board.parse_all();
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_register(ADDR_COUNTERS + 4 * k, value);
+      if (value[31:16] != 0)
+        fail($sformatf("%s: counter %0d upper bits read %h", where, k, value));
+      if (parser_counter(k) && !quiet) begin
+        if (value[15:0] > board.counter_most(k))
+          fail($sformatf("%s: counter %0d reads %0d, more than the model's %0d", where, k,
+                         value[15:0], board.counter_most(k)));
+      end else if (parser_counter(k)) begin
+        if (!board.counter_matches(k, value[15:0], expected))
+          fail($sformatf("%s: counter %0d reads %0d, model gives%s", where, k, value[15:0],
+                         expected));
+      end else if (value[15:0] < expect_low[k] || value[15:0] > expect_high[k]) begin
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d", where, k,
+                       value[15:0], expect_low[k], expect_high[k]));
+      end
+    end
+
+    read_register(ADDR_INT_STATUS, interrupts);
+    for (int b = 0; b < 8; b++) begin
+      int  counter = counter_of_interrupt(b);
+      bit  must    = interrupt_must[b];
+      bit  may     = interrupt_may[b] || must;
+      if (counter >= 0) begin
+        must = quiet && !interrupt_either && board.interrupt_expected(counter);
+        may  = board.interrupt_expected(counter);
+      end
+      if (interrupts[b] && !may)
+        fail($sformatf("%s: INT_STATUS bit %0d set without its event", where, b));
+      if (!interrupts[b] && must)
+        fail($sformatf("%s: INT_STATUS bit %0d clear after its event", where, b));
+    end
+    if (interrupts[31:8] != 0)
+      fail($sformatf("%s: INT_STATUS reserved bits read %h", where, interrupts));
+    read_register(ADDR_INT_ENABLE, enables);
+    wait_ctl(2);
+    if (sb_irq != |(interrupts[7:0] & enables[7:0]))
+      fail($sformatf("%s: sb_irq %0d with INT_STATUS %h and INT_ENABLE %h", where, sb_irq,
+                     interrupts, enables));
+  endtask
+
+  task automatic clear_counters(input bit [31:0] mask);
+    write_register(ADDR_CNT_CLEAR, mask);
+    board.counters_cleared(mask);
+    for (int k = 0; k < COUNTERS; k++)
+      if (mask[k]) begin
+        expect_low[k]  = 0;
+        expect_high[k] = 0;
+      end
+  endtask
+
+  task automatic clear_interrupts();
+    write_register(ADDR_INT_STATUS, 32'hFF);
+    board.interrupts_cleared();
+    interrupt_must   = 0;
+    interrupt_may    = 0;
+    interrupt_either = 0;
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  function automatic void random_delays(output int delays [4], input int skew_blocks,
+                                        input int last_lane);
+    int smallest = 131;
+    for (int n = 0; n < 4; n++) begin
+      delays[n] = $urandom_range(40, 131);
+      if (n != last_lane && delays[n] < smallest)
+        smallest = delays[n];
+    end
+    if (last_lane >= 0)
+      delays[last_lane] = skew_blocks * 132 + $urandom_range(0, smallest - 40);
+  endfunction
+
+  task automatic bring_up(input int delays [4], input bit check_lock);
+    realtime lock_time [4];
+    wake_link(delays);
+    watch_wake(6, check_lock, 4000.0, lock_time);
+  endtask
+
+  task automatic start_of_run(input bit [13:0] width = 14'd1920,
+                              input bit [13:0] height = 14'd1080);
+    build(0);
+    reset_all();
+    monitors_on = 1;
+    configure(width, height);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Shared test steps
+  // --------------------------------------------------------------------------
+
+  // Header errors on one lane's next content blocks, counted as they are sent
+  task automatic inject_header_errors(input int lane, input int count);
+    int previous = stream.corrupted[lane];
+    source.corrupt[lane] += count;
+    while (stream.corrupted[lane] < previous + count)
+      @(posedge core_clk);
+    expect_low[CNT_HDR_ERR + lane]  += count;
+    expect_high[CNT_HDR_ERR + lane] += count;
+    interrupt_must[INT_HDR_ERR] = 1;
+  endtask
+
+  // Wait for the sparse marker schedule, far from the next marker group.
+  task automatic wait_sparse(input int room);
+    while (source.dense_left > 0 || source.groups_to_marker() < room)
+      @(posedge core_clk);
+  endtask
+
+  task automatic expect_link_drop(input realtime timeout);
+    realtime start = $realtime;
+    while (sb_link_up && $realtime - start < timeout)
+      @(posedge ctl_clk);
+    if (sb_link_up)
+      fail("link still aligned where a realignment was expected");
+  endtask
+
+  task automatic pulse_pix_ready(input int low_cycles);
+    @(posedge core_clk);
+    pix_ready <= 0;
+    wait_core(low_cycles);
+    pix_ready <= 1;
+  endtask
+
+  function automatic real blocks_per_cycle(int first_index, realtime first_time,
+                                           int last_index, realtime last_time);
+    real cycles = (last_time - first_time) / core_period;
+    if (cycles <= 0)
+      return 0;
+    return real'(last_index - first_index) / cycles;
+  endfunction
+
+  task automatic push_rectangle(input bit [13:0] x, input bit [13:0] y,
+                                input bit [13:0] width, input bit [13:0] height);
+    source.directed.push_back(rectangle_block(x, y, width, height, source.random_bits()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int      delays [4];
+    int      window_first;
+    int      window_last;
+    realtime window_start;
+    realtime window_end;
+    real     rate;
+
+    watchdog_ns = 20000.0;
+    start_of_run();
+    random_delays(delays, 0, -1);
+    bring_up(delays, 1);
+    latency_check = 1;
+
+    while (first_beat_index < 0 || last_beat_index - first_beat_index < 2400)
+      @(posedge core_clk);
+    window_first = first_beat_index;
+    window_last  = last_beat_index;
+    window_start = first_beat_time;
+    window_end   = last_beat_time;
+
+    quiesce();
+    check_counters("workload");
+
+    rate = blocks_per_cycle(window_first, window_start, window_last, window_end);
+    $display("FIGURE lane_blocks_per_cycle %0.4f", rate);
+    $display("FIGURE latency_ns %0.3f", worst_latency);
+    if (rate < 0.36)
+      fail($sformatf("throughput %0.4f lane blocks per core cycle", rate));
+    if (worst_latency > 25.483)
+      fail($sformatf("worst aligned latency %0.3f ns", worst_latency));
+    if (!caught_up)
+      fail("the stream never reached the aligned latency");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Back-pressure and backlog drain
+  // --------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    int  delays [4];
+    real rate;
+    bit  toggling;
+
+    watchdog_ns = 25000.0;
+    start_of_run();
+    source.sdp_per_line = 2;
+    random_delays(delays, 2, 1);
+    bring_up(delays, 1);
+
+    // Descriptor port stalls at random
+    toggling = 1;
+    fork
+      while (toggling) begin
+        @(posedge core_clk);
+        desc_ready <= ($urandom_range(0, 99) < 60);
+      end
+    join_none
+
+    // pix_ready drops after a beat of each lane, at each cycle of a group
+    for (int phase = 0; phase < 11; phase++)
+      for (int length = 1; length <= 13; length += 3) begin
+        do
+          @(beat_done);
+        while (beat_lane_last != phase % 4);
+        wait_core(phase);
+        pulse_pix_ready(length);
+      end
+    toggling = 0;
+    desc_ready <= 1;
+    wait_core(600);
+
+    // Backlog of about 40 blocks a lane, then drain
+    pix_ready <= 0;
+    wait_core(440);
+    @(posedge core_clk);
+    drain_release = $realtime;
+    track_drain   = 1;
+    pix_ready <= 1;
+    while (!drain_done && $realtime - drain_release < 3000.0)
+      @(posedge core_clk);
+    if (!drain_done)
+      fail("the backlog did not drain");
+
+    rate = blocks_per_cycle(drain_first_index, drain_first_time, drain_last_index,
+                            drain_last_time);
+    $display("FIGURE drain_blocks_per_cycle %0.4f", rate);
+    if (rate < 0.98)
+      fail($sformatf("drain rate %0.4f lane blocks per core cycle", rate));
+    if (drain_last_index - drain_first_index < 100)
+      fail($sformatf("drain window of only %0d blocks", drain_last_index - drain_first_index));
+
+    quiesce();
+    check_counters("backpressure");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wake at each skew with each lane last
+  // --------------------------------------------------------------------------
+
+  task automatic test_wake_skew();
+    int skews [5] = '{0, 3, 4, 7, 8};
+    int delays [4];
+
+    watchdog_ns = 60000.0;
+    start_of_run();
+    latency_check = 1;
+    foreach (skews[s])
+      for (int last = 0; last < 4; last++) begin
+        random_delays(delays, skews[s], last);
+        bring_up(delays, 1);
+        wait_groups(20);
+        sleep_link();
+      end
+    check_counters("wake_skew");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lock search
+  // --------------------------------------------------------------------------
+
+  task automatic test_lock_search();
+    int      delays [4];
+    realtime lock_time [4];
+    bit [31:0] value;
+
+    watchdog_ns = 60000.0;
+    start_of_run();
+
+    // Offsets in every search block class, with headers split across words
+    for (int wake = 0; wake < 2 * SEARCH_BLOCKS; wake++) begin
+      for (int n = 0; n < 4; n++) begin
+        int group  = (wake + n) % SEARCH_BLOCKS;
+        int offset = group * SEARCH_OFFSETS + $urandom_range(0, SEARCH_OFFSETS - 1);
+        if (n == wake % 4)
+          offset = offset - offset % 40 + 37 + (wake % 3);
+        delays[n] = 40 + offset % 132;
+      end
+      wake_link(delays);
+      watch_wake(6, 1, 4000.0, lock_time);
+      wait_groups(6);
+      sleep_link();
+    end
+
+    // A new LOCK_COUNT takes effect at the next wake
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_LOCK, 10);
+    expect_register(ADDR_LOCK, 10, 32'hF);
+    write_register(ADDR_CTRL, 1);
+    random_delays(delays, 1, 2);
+    wake_link(delays);
+    watch_wake(10, 1, 4000.0, lock_time);
+    wait_groups(6);
+    sleep_link();
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_LOCK, 6);
+    write_register(ADDR_CTRL, 1);
+
+    // Junk that passes at every second offset fills every tracker. It lasts
+    // two blocks, so a tracker that it fed still needs LOCK_COUNT - 2 chance
+    // passes to lock falsely.
+    for (int n = 0; n < 4; n++) begin
+      serializer[n].pattern_left = 2 * 132;
+      delays[n] = 3 * 132 + $urandom_range(0, 131);
+    end
+    wake_link(delays);
+    watch_wake(6, 0, 4000.0, lock_time);
+    expect_low[CNT_TRK_BUSY]      = 1;
+    expect_high[CNT_TRK_BUSY]     = 1000;
+    expect_low[CNT_TRK_BUSY + 1]  = 1;
+    expect_high[CNT_TRK_BUSY + 1] = 1000;
+    expect_low[CNT_TRK_BUSY + 2]  = 1;
+    expect_high[CNT_TRK_BUSY + 2] = 1000;
+    expect_low[CNT_TRK_BUSY + 3]  = 1;
+    expect_high[CNT_TRK_BUSY + 3] = 1000;
+    wait_groups(10);
+
+    // Single header errors and three in a row keep the lock
+    source.training_percent = 0;
+    wait_sparse(30);
+    for (int n = 0; n < 4; n++)
+      inject_header_errors(n, 1);
+    inject_header_errors(2, 3);
+    wait_groups(20);
+    if (!sb_link_up)
+      fail("three header errors in a row dropped the link");
+
+    // Four in a row lose the lock, and the link realigns
+    wait_sparse(30);
+    inject_header_errors(3, 4);
+    expect_link_drop(1000.0);
+    wait_link_up(6000.0);
+    wait_groups(30);
+    quiesce();
+    check_counters("lock_search");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Selective-update rectangles and the descriptor queue
+  // --------------------------------------------------------------------------
+
+  task automatic test_sdp_rect();
+    int        delays [4];
+    bit [31:0] value;
+    bit [13:0] width  = 14'd640;
+    bit [13:0] height = 14'd480;
+
+    watchdog_ns = 40000.0;
+    start_of_run(width, height);
+    source.sdp_per_line = 0;
+    random_delays(delays, 3, 0);
+    bring_up(delays, 1);
+    latency_check = 1;
+
+    // Accepted, at the bounds and inside
+    push_rectangle(0, 0, 1, 1);
+    push_rectangle(0, 0, width, height);
+    push_rectangle(width - 1, height - 1, 1, 1);
+    push_rectangle(10, 20, width - 10, height - 20);
+    source.directed.push_back(rectangle_block(5, 6, 7, 8, {128{1'b1}}));
+
+    // Rejected at each bound, zero size and overflowing sums
+    push_rectangle(0, 0, 0, 5);
+    push_rectangle(0, 0, 5, 0);
+    push_rectangle(width - 5, 0, 6, 1);
+    push_rectangle(0, height - 5, 1, 6);
+    push_rectangle(width, 0, 1, 1);
+    push_rectangle(0, height, 1, 1);
+    push_rectangle(14'h3FFF, 0, 14'h3FFF, 1);
+    push_rectangle(0, 14'h3FFF, 1, 14'h3FFF);
+    push_rectangle(1, 1, 14'h3FFF, 1);
+
+    // Other packet types
+    source.directed.push_back(sdp_block(8'h00, source.random_bits()));
+    source.directed.push_back(sdp_block(8'h02, source.random_bits()));
+    source.directed.push_back(sdp_block(8'hFF, source.random_bits()));
+    for (int k = 0; k < 30; k++) begin
+      source.directed.push_back(source.random_sdp());
+      source.add_line();
+      while (source.content.size() > 0)
+        source.directed.push_back(source.content.pop_front());
+    end
+    quiesce();
+    check_counters("rectangles");
+    expect_register(ADDR_QUEUE_LEVEL, 0);
+
+    // Queue full while desc_ready is low
+    desc_ready <= 0;
+    for (int k = 0; k < 260; k++)
+      source.directed.push_back(source.random_rectangle(1));
+    quiesce();
+    expect_register(ADDR_QUEUE_LEVEL, 256, 32'h1FF);
+    expect_low[CNT_DESC_DROP]  = 4;
+    expect_high[CNT_DESC_DROP] = 4;
+    interrupt_must[INT_DESC_DROP] = 1;
+    check_counters("queue full");
+    board.allow_descriptor_drop = 1;
+    desc_ready <= 1;
+    wait_core(600);
+    expect_register(ADDR_QUEUE_LEVEL, 0);
+    if (descriptors_seen < 256 + 5)
+      fail($sformatf("only %0d descriptors left the queue", descriptors_seen));
+
+    // A new panel size applies to later packets
+    width  = 14'd1200;
+    height = 14'd800;
+    write_register(ADDR_PANEL, {2'b0, height, 2'b0, width});
+    stream.set_panel(width, height);
+    source.panel_width  = width;
+    source.panel_height = height;
+    resume();
+    source.sdp_per_line = 2;
+    wait_groups(150);
+    quiesce();
+    board.allow_descriptor_drop = 0;
+    check_counters("new panel");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  task automatic check_slave_error(input bit [11:0] address);
+    logic [1:0]  response;
+    logic [31:0] data;
+    axi.read(address, data, response);
+    if (response != SLVERR || data != 0)
+      fail($sformatf("read of unmapped %h answered %0d with %h", address, response, data));
+    axi.write(address, 32'hFFFF_FFFF, response);
+    if (response != SLVERR)
+      fail($sformatf("write to unmapped %h answered %0d", address, response));
+  endtask
+
+  task automatic test_regs();
+    int          delays [4];
+    bit [31:0]   value;
+    bit [31:0]   previous;
+    logic [31:0] read_data;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    logic [1:0]  response;
+    bit          read_first;
+    bit [11:0]   unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h088, 12'h0FC, 12'h100,
+                                  12'h800, 12'hFFC};
+
+    watchdog_ns = 40000.0;
+    build(0);
+    reset_all();
+    monitors_on = 1;
+
+    // Reset values
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, 0);
+    expect_register(ADDR_PANEL, 0);
+    expect_register(ADDR_LOCK, 6);
+    expect_register(ADDR_STATUS, 0);
+    expect_register(ADDR_INT_STATUS, 0);
+    expect_register(ADDR_INT_ENABLE, 0);
+    expect_register(ADDR_QUEUE_LEVEL, 0);
+    expect_register(ADDR_CNT_CLEAR, 0);
+    for (int k = 0; k < COUNTERS; k++)
+      expect_register(ADDR_COUNTERS + 4 * k, 0);
+    if (sb_irq || sb_link_up)
+      fail("sb_irq or sb_link_up high after reset");
+
+    // Read-write bits, reserved bits read 0
+    write_register(ADDR_PANEL, 32'hFFFF_FFFF);
+    expect_register(ADDR_PANEL, 32'h3FFF_3FFF);
+    write_register(ADDR_PANEL, 32'h1234_5678);
+    expect_register(ADDR_PANEL, 32'h1234_1678);
+    write_register(ADDR_LOCK, 32'hFFFF_FFF9);
+    expect_register(ADDR_LOCK, 32'h9);
+    write_register(ADDR_LOCK, 6);
+    write_register(ADDR_INT_ENABLE, 32'hFFFF_FF5A);
+    expect_register(ADDR_INT_ENABLE, 32'h5A);
+    write_register(ADDR_INT_ENABLE, 0);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 0);
+
+    // Byte enables
+    write_register(ADDR_PANEL, 32'h0000_0000);
+    axi.write(ADDR_PANEL, 32'h2A55_3AA5, response, 4'b0101);
+    expect_register(ADDR_PANEL, 32'h0055_00A5);
+    write_register(ADDR_PANEL, 0);
+
+    // Read-only registers ignore writes
+    write_register(ADDR_ID, 0);
+    expect_register(ADDR_ID, ID_VALUE);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 0);
+    write_register(ADDR_QUEUE_LEVEL, 32'hFFFF_FFFF);
+    expect_register(ADDR_QUEUE_LEVEL, 0);
+    write_register(ADDR_COUNTERS, 32'hFFFF_FFFF);
+    expect_register(ADDR_COUNTERS, 0);
+    write_register(ADDR_INT_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_INT_STATUS, 0);
+
+    // Unmapped addresses
+    write_register(ADDR_PANEL, 32'h0123_0456);
+    foreach (unmapped[a])
+      check_slave_error(unmapped[a]);
+    expect_register(ADDR_PANEL, 32'h0123_0456);
+
+    // Address and data apart, in either order
+    axi.write(ADDR_PANEL, 32'h0200_0300, response, 4'hF, 3);
+    expect_register(ADDR_PANEL, 32'h0200_0300);
+    axi.write(ADDR_PANEL, 32'h0280_0380, response, 4'hF, -3);
+    expect_register(ADDR_PANEL, 32'h0280_0380);
+
+    // Read and write meeting in one cycle
+    axi.write_with_read(ADDR_PANEL, 32'h0111_0222, ADDR_PANEL, read_data, read_response,
+                        write_response, read_first);
+    if (read_data != 32'h0280_0380)
+      fail($sformatf("read beside a write returned %h, expected the old %h", read_data,
+                     32'h0280_0380));
+    if (!read_first)
+      fail("the write answered previous the read that met it");
+    if (read_response != OKAY || write_response != OKAY)
+      fail("read and write in one cycle not answered OKAY");
+    expect_register(ADDR_PANEL, 32'h0111_0222);
+    axi.write_with_read(ADDR_INT_ENABLE, 32'h3C, ADDR_INT_ENABLE, read_data,
+                        read_response, write_response, read_first);
+    if (read_data != 0)
+      fail($sformatf("INT_ENABLE read beside its write returned %h", read_data));
+    expect_register(ADDR_INT_ENABLE, 32'h3C);
+
+    // Events set INT_STATUS and counters
+    configure(14'd800, 14'd600);
+    source.sdp_per_line     = 2;
+    source.reject_percent   = 50;
+    random_delays(delays, 1, 3);
+    bring_up(delays, 1);
+    source.directed.push_back(line_start_block(5, source.random_bits()));
+    source.directed.push_back(source.video_block());
+    source.directed.push_back(control_block(TYPE_LINE_END, source.random_bits()));
+    wait_groups(100);
+    quiesce();
+    check_counters("events");
+
+    // Interrupt enables gate sb_irq
+    read_register(ADDR_INT_STATUS, previous);
+    for (int b = 0; b < 8; b++) begin
+      write_register(ADDR_INT_ENABLE, 1 << b);
+      wait_ctl(2);
+      if (sb_irq != previous[b])
+        fail($sformatf("sb_irq %0d with only INT_ENABLE bit %0d and INT_STATUS %h", sb_irq,
+                       b, previous));
+    end
+    write_register(ADDR_INT_ENABLE, 32'hFF);
+
+    // Write 1 to clear, one bit at a time; 0 leaves bits alone
+    write_register(ADDR_INT_STATUS, 0);
+    expect_register(ADDR_INT_STATUS, previous);
+    for (int b = 0; b < 8; b++) begin
+      write_register(ADDR_INT_STATUS, 1 << b);
+      previous[b] = 0;
+      expect_register(ADDR_INT_STATUS, previous);
+    end
+    board.interrupts_cleared();
+    interrupt_must = 0;
+    wait_ctl(2);
+    if (sb_irq)
+      fail("sb_irq high with INT_STATUS clear");
+
+    // Each clear bit clears its own counter
+    for (int k = 0; k < COUNTERS; k++) begin
+      bit [31:0] counts [COUNTERS];
+      for (int j = 0; j < COUNTERS; j++)
+        read_register(ADDR_COUNTERS + 4 * j, counts[j]);
+      clear_counters(1 << k);
+      for (int j = 0; j < COUNTERS; j++)
+        expect_register(ADDR_COUNTERS + 4 * j, j == k ? 0 : counts[j]);
+    end
+    expect_register(ADDR_CNT_CLEAR, 0);
+    check_counters("cleared");
+
+    // Clear and interrupt clear against a burst of one event a cycle
+    clear_against_events();
+    quiesce();
+    clear_interrupts();
+    clear_counters(32'h3FFFF);
+    check_counters("end of registers");
+  endtask
+
+  // A backlog of rejected rectangles drains at one decode a core cycle. The
+  // counter then counts every core cycle, so a clear that met an event shows
+  // as a count one too low.
+  task automatic clear_against_events();
+    logic [1:0] response;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    realtime     first_read;
+    realtime     second_read;
+    realtime     clear_edge;
+    int          window;
+    int          ctl_cycles;
+    int          expected;
+
+    source.sdp_per_line = 0;
+    quiesce();
+    for (int k = 0; k < 40; k++)
+      source.directed.push_back(source.video_block());
+    source.directed.push_front(line_start_block(40, source.random_bits()));
+    source.directed.push_back(control_block(TYPE_LINE_END, source.random_bits()));
+    for (int k = 0; k < 200; k++)
+      source.directed.push_back(rectangle_block(0, 0, 0, 0, source.random_bits()));
+    pix_ready <= 0;
+    while (source.directed.size() > 0)
+      @(posedge core_clk);
+    wait_groups(4);
+    wait_core(100);
+    clear_counters(1 << CNT_RECT_REJECT);
+    pix_ready <= 1;
+
+    // Density of the burst from two reads
+    wait_core(60);
+    axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, first_value, response);
+    first_read = axi.read_taken_time;
+    axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, second_value, response);
+    second_read = axi.read_taken_time;
+    window = int'((second_read - first_read) / core_period);
+    if (second_value - first_value != window) begin
+      fail($sformatf("burst of rejects not one a cycle (%0d in %0d cycles), clear check not run",
+                     second_value - first_value, window));
+      return;
+    end
+
+    // Clear, then read while the burst goes on
+    axi.write(ADDR_CNT_CLEAR, 1 << CNT_RECT_REJECT, response);
+    clear_edge = axi.write_done_time;
+    axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, first_value, response);
+    first_read = axi.read_taken_time;
+    expected = int'((first_read - clear_edge) / core_period) - 1;
+    if (first_value != expected)
+      fail($sformatf("counter cleared at %0.3f ns and read at %0.3f ns gives %0d, expected %0d",
+                     clear_edge, first_read, first_value, expected));
+
+    // Interrupt bit cleared while events go on stays set
+    axi.write(ADDR_INT_STATUS, 1 << INT_RECT_REJECT, response);
+    expect_register(ADDR_INT_STATUS, 1 << INT_RECT_REJECT, 1 << INT_RECT_REJECT);
+    wait_core(300);
+    board.parse_all();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic pulse_lane_reset(input int lane, input int cycles);
+    @(posedge lane_clk[lane]);
+    lane_rst_n[lane] <= 0;
+    wait_lane(lane, cycles);
+    lane_rst_n[lane] <= 1;
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    core_in_reset   = 1;
+    core_reset_edge = $realtime;
+    stop_requested  = 1;
+    wait_core(cycles);
+    core_rst_n <= 1;
+    wait_core(3);
+    core_in_reset  = 0;
+    stop_requested = 0;
+    board.link_lost($realtime, 1);
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_low[k]  = 0;
+      expect_high[k] = 0;
+    end
+    interrupt_must = 0;
+    interrupt_may  = 0;
+  endtask
+
+  // A control reset may or may not clear the core's counters and INT_STATUS.
+  task automatic pulse_ctl_reset(input int cycles);
+    @(posedge ctl_clk);
+    ctl_rst_n <= 0;
+    ctl_in_reset   = 1;
+    ctl_reset_edge = $realtime;
+    stop_requested = 1;
+    wait_ctl(cycles);
+    ctl_rst_n <= 1;
+    for (int k = 0; k < COUNTERS; k++)
+      expect_low[k] = 0;
+    fork
+      begin
+        wait_ctl(2);
+        if (ctl_rst_n)
+          ctl_in_reset = 0;
+      end
+    join_none
+    interrupt_may    = interrupt_may | interrupt_must;
+    interrupt_must   = 0;
+    interrupt_either = 1;
+  endtask
+
+  // Read in the first cycle after the control reset ends
+  task automatic read_after_ctl_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    realtime     taken;
+    realtime     release_edge = $realtime;
+    axi.read_when_ready(ADDR_ID, data, response, taken);
+    ctl_in_reset = 0;
+    if (data != ID_VALUE || response != OKAY)
+      fail($sformatf("first read after the control reset returned %h, response %0d", data,
+                     response));
+    if (taken < release_edge + 1.5 * ctl_period)
+      fail("a read was taken while the control domain was in reset");
+    if (taken > release_edge + 4.5 * ctl_period)
+      fail($sformatf("first read after the control reset taken %0.1f cycles late",
+                     (taken - release_edge) / ctl_period));
+  endtask
+
+  // Back to SLEEP with the lanes still fed, then a fresh wake
+  task automatic relink(input int skew);
+    int delays [4];
+    random_delays(delays, skew, $urandom_range(0, 3));
+    stop_requested = 1;
+    @(posedge ctl_clk);
+    sb_wake <= 0;
+    wait_ctl(40);
+    source.sleep();
+    configure(14'd1920, 14'd1080);
+    bring_up(delays, 0);
+  endtask
+
+  task automatic test_resets();
+    int delays [4];
+
+    watchdog_ns = 80000.0;
+    start_of_run();
+    random_delays(delays, 2, 0);
+    bring_up(delays, 1);
+    wait_groups(30);
+
+    // Each lane reset alone, mid-traffic
+    for (int n = 0; n < 4; n++) begin
+      pulse_lane_reset(n, 16);
+      check_counters($sformatf("lane %0d reset", n), 0);
+      wait_link_up(6000.0);
+      wait_groups(20);
+    end
+
+    // Core reset alone, mid-traffic
+    pulse_core_reset(16);
+    check_counters("core reset", 0);
+    wait_link_up(6000.0);
+    wait_groups(20);
+
+    // Control reset alone, with a read waiting for its end
+    fork
+      pulse_ctl_reset(16);
+      begin
+        wait (!ctl_rst_n);
+        @(posedge ctl_rst_n);
+        read_after_ctl_reset();
+      end
+    join
+    expect_register(ADDR_CTRL, 0);
+    expect_register(ADDR_PANEL, 0);
+    stream.set_panel(0, 0);
+    check_counters("control reset", 0);
+    relink(3);
+    wait_groups(20);
+
+    // All resets together at their minimum lengths
+    quiesce();
+    @(posedge ctl_clk);
+    sb_wake <= 0;
+    source.sleep();
+    reset_all();
+    check_counters("all resets", 0);
+    resume();
+    relink(1);
+    wait_groups(20);
+
+    // Resets at each cycle of a crossing: flush handshake, lane event, clear
+    for (int phase = 0; phase < 4; phase++) begin
+      quiesce();
+      @(posedge ctl_clk);
+      sb_wake <= 0;
+      wait_ctl(20);
+      source.sleep();
+      resume();
+      random_delays(delays, 0, -1);
+      wake_link(delays);
+      wait_core(phase);
+      pulse_core_reset(16);
+      check_counters($sformatf("core reset in the flush, phase %0d", phase), 0);
+      wait_link_up(6000.0);
+      wait_groups(10);
+
+      source.training_percent = 0;
+      wait_sparse(30);
+      begin
+        int previous = stream.corrupted[phase];
+        source.corrupt[phase] = 1;
+        while (stream.corrupted[phase] == previous)
+          @(posedge core_clk);
+        while (stream.arrival[stream.last_corrupted[phase]] < 0)
+          @(posedge lane_clk[phase]);
+      end
+      wait_lane(phase, phase);
+      pulse_lane_reset(phase, 16);
+      expect_high[CNT_HDR_ERR + phase] += 1;
+      interrupt_may[INT_HDR_ERR] = 1;
+      check_counters($sformatf("lane reset after a header error, phase %0d", phase), 0);
+      wait_link_up(6000.0);
+      wait_groups(10);
+
+      quiesce();
+      clear_counters(32'h3FFFF);
+      wait_ctl(phase);
+      fork
+        pulse_ctl_reset(16);
+        begin
+          wait (!ctl_rst_n);
+          @(posedge ctl_rst_n);
+          read_after_ctl_reset();
+        end
+      join
+      for (int k = 0; k < COUNTERS; k++)
+        expect_low[k] = 0;
+      check_counters($sformatf("control reset after a clear, phase %0d", phase), 0);
+      relink(0);
+      resume();
+      wait_groups(10);
+    end
+    quiesce();
+    check_counters("resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random start state
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_random();
+    int delays [4];
+
+    watchdog_ns = 20000.0;
+    build(1);
+
+    // The design runs from whatever state it powered up in, unjudged.
+    repeat (200) begin
+      @(posedge core_clk);
+      sb_wake    <= 1'($urandom);
+      pix_ready  <= 1'($urandom);
+      desc_ready <= 1'($urandom);
+    end
+    sb_wake    <= 0;
+    pix_ready  <= 1;
+    desc_ready <= 1;
+    reset_all();
+    monitors_on = 1;
+    check_counters("after reset from a random state");
+    configure(14'd1920, 14'd1080);
+    random_delays(delays, 4, 2);
+    bring_up(delays, 1);
+    latency_check = 1;
+    wait_groups(200);
+    quiesce();
+    check_counters("reset_random");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Overflow and loss of lock
+  // --------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    int delays [4];
+
+    watchdog_ns = 40000.0;
+    start_of_run();
+    random_delays(delays, 5, 3);
+    bring_up(delays, 1);
+    wait_groups(30);
+
+    // A long stall overflows the leading lane
+    @(posedge core_clk);
+    pix_ready <= 0;
+    expect_link_drop(1200.0);
+    wait_core(50);
+    pix_ready <= 1;
+    for (int n = 0; n < 4; n++)
+      expect_high[CNT_OVERFLOW + n] = 64;
+    interrupt_must[INT_OVERFLOW] = 1;
+    wait_link_up(6000.0);
+    wait_groups(60);
+    begin
+      bit [31:0] total = 0;
+      bit [31:0] value;
+      for (int n = 0; n < 4; n++) begin
+        read_register(ADDR_COUNTERS + 4 * (CNT_OVERFLOW + n), value);
+        total += value;
+      end
+      if (total == 0)
+        fail("no FIFO write counted as dropped after the stall");
+    end
+
+    // Loss of lock on one lane
+    source.training_percent = 0;
+    wait_sparse(30);
+    inject_header_errors(1, 4);
+    expect_link_drop(1000.0);
+    wait_link_up(6000.0);
+    wait_groups(40);
+
+    // A marker group whose numbers disagree
+    wait_sparse(0);
+    while (source.groups_to_marker() > 2)
+      @(posedge core_clk);
+    source.marker_skew_lane = 2;
+    expect_low[CNT_MARKER_ERR]++;
+    expect_high[CNT_MARKER_ERR]++;
+    interrupt_must[INT_MARKER_ERR] = 1;
+    expect_link_drop(4000.0);
+    wait_link_up(6000.0);
+    wait_groups(40);
+
+    quiesce();
+    check_counters("overflow");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset with the lane clocks stopped, staggered lane clock starts
+  // --------------------------------------------------------------------------
+
+  task automatic test_sleep_stopped();
+    int      delays [4];
+    realtime starts [4];
+    realtime wake_at;
+    int      order [4];
+
+    watchdog_ns = 40000.0;
+    start_of_run();
+    random_delays(delays, 2, 1);
+    bring_up(delays, 1);
+    wait_groups(40);
+    sleep_link();
+
+    // Core reset while every lane clock is stopped
+    lane_running = 0;
+    #(200.0);
+    pulse_core_reset(16);
+    #(300.0);
+    lane_running = 4'hF;
+    #(100.0);
+    check_counters("core reset with lane clocks stopped");
+    random_delays(delays, 3, 2);
+    bring_up(delays, 0);
+    latency_check = 1;
+    wait_groups(80);
+    sleep_link();
+    latency_check = 0;
+
+    // Wake with the lane clocks starting up to 30 blocks apart
+    for (int round = 0; round < 2; round++) begin
+      lane_running = 0;
+      #(100.0);
+      for (int n = 0; n < 4; n++) begin
+        delays[n] = 0;
+        starts[n] = $urandom_range(0, 30 * 132 * 1000 / 40) / 1000.0 * lane_period;
+      end
+      starts[round == 0 ? 3 : 0] = 30.0 * 132.0 / 40.0 * lane_period;
+      stop_requested = 0;
+      @(posedge ctl_clk);
+      start_stream(delays);
+      sb_wake <= 1;
+      wake_at = $realtime;
+      for (int step = 0; step < 4; step++) begin
+        int      next = -1;
+        realtime soonest = 0;
+        for (int n = 0; n < 4; n++)
+          if (!lane_running[n] && (next < 0 || starts[n] < soonest)) begin
+            next    = n;
+            soonest = starts[n];
+          end
+        if (wake_at + soonest > $realtime)
+          #(wake_at + soonest - $realtime);
+        serializer[next].skip_words(int'(($realtime - wake_at) / lane_period));
+        lane_running[next] = 1;
+      end
+      wait_link_up(8000.0);
+      wait_groups(60);
+      sleep_link();
+    end
+    check_counters("sleep_stopped");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases from the protocol models
+  // --------------------------------------------------------------------------
+
+  task automatic test_murphi_cases();
+    int delays [4];
+
+    watchdog_ns = 60000.0;
+    start_of_run();
+
+    // Realignment on sparse markers gives the largest pointer loads.
+    source.dense_on_loss    = 0;
+    source.training_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      random_delays(delays, round == 0 ? 0 : 8, round == 0 ? -1 : 1);
+      bring_up(delays, 1);
+      wait_sparse(40);
+      inject_header_errors(round, 4);
+      expect_link_drop(1000.0);
+      wait_link_up(12000.0);
+      wait_groups(40);
+      sleep_link();
+    end
+
+    // Marker records copied at every phase of the lane clocks
+    source.dense_on_loss = 1;
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 4; n++)
+        delays[n] = 40 + $urandom_range(0, 131) + (round % 3) * 132;
+      bring_up(delays, 1);
+      wait_groups(16);
+      sleep_link();
+    end
+    check_counters("murphi_cases");
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.889;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    watchdog_ns = 60000.0;
+    $display("test %s, core_clk %0.3f ns, SEARCH_OFFSETS %0d", test_name, core_period,
+             SEARCH_OFFSETS);
+    case (test_name)
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "wake_skew":     test_wake_skew();
+      "lock_search":   test_lock_search();
+      "sdp_rect":      test_sdp_rect();
+      "regs":          test_regs();
+      "resets":        test_resets();
+      "reset_random":  test_reset_random();
+      "overflow":      test_overflow();
+      "sleep_stopped": test_sleep_stopped();
+      "murphi_cases":  test_murphi_cases();
+      default: begin
+        build(0);
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
