@@ -37,7 +37,7 @@ coverage:
 # Landing checks
 # --------------------------------------------------------------------------
 
-CI_LAYOUT  := $(BUILD)/layout
+CI_LAYOUT  := $(BUILD)/ci/layout
 CI_PLACED  := $(CI_LAYOUT)/results/asap7/$(TOP)/base
 CI_CHECKS  := lock,design,bench,mutants
 
