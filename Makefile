@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/pnr.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+include scripts/checks.mk
 
 # --------------------------------------------------------------------------
 # Function

@@ -1,0 +1,189 @@
+# ============================================================================
+# checks.mk  Checks of the targets that sign-off does not measure
+# ============================================================================
+
+CHECKS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
+
+include $(CHECKS_ROOT)/tools/checks.mk
+
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+YOSYS       ?= yosys
+VERILATOR   ?= verilator
+CHECKS_JOBS ?= 3
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CASES       := $(CHECKS_ROOT)/tests/cases
+
+LAYOUT_BASE ?= $(CHECKS_ROOT)/build/layout/results/asap7/pasubio_rx/base
+
+# ============================================================================
+# Kit views, read in place
+# ============================================================================
+
+KIT     ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEF  = $(KIT)/lef
+KIT_LIB  = $(KIT)/lib/NLDM
+
+CHECK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(KIT_LEF)/fakeregfile_64x64.lef \
+             $(KIT_LEF)/fakeram_256x64.lef
+
+# Cell libraries of one corner (SS, TT or FF). The memories have one view,
+# which serves every corner.
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+                $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+MEMORY_LIBS   = $(KIT_LIB)/fakeregfile_64x64.lib $(KIT_LIB)/fakeram_256x64.lib
+MEMORY_MODELS = $(CHECKS_ROOT)/tb/models/fakeregfile_64x64.v $(CHECKS_ROOT)/tb/models/fakeram_256x64.v
+
+# A bad case passes only when its check fails with the expected message:
+# $(call expect_failure,COMMAND,MESSAGE)
+expect_failure = out="$$($(1) 2>&1)"; status=$$?; echo "$$out"; \
+                 if [ $$status -ne 0 ] && echo "$$out" | grep -q -- "$(2)"; then \
+                   echo "PASS: the bad case failed as expected"; \
+                 else \
+                   echo "FAIL: the bad case did not fail with: $(2)"; exit 1; \
+                 fi
+
+CHECKS = check-holdbuf check-clocks check-slvt check-util check-xprop check-scan
+
+.PHONY: check-all check-cases $(CHECKS) $(addsuffix -case,$(CHECKS)) check-scan-small
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+HOLDBUF_DEF ?= $(LAYOUT_BASE)/6_final.def
+
+check-holdbuf:
+	@$(PYTHON) -B $(CHECKS_DIR)/hold_buffers.py --def $(HOLDBUF_DEF) --lef $(CHECK_LEFS)
+
+check-holdbuf-case:
+	@$(call expect_failure,$(PYTHON) -B $(CHECKS_DIR)/hold_buffers.py \
+	  --def $(CASES)/holdbuf_excess.def --lef $(CHECK_LEFS),FAIL: hold cells take .* over 8%)
+
+# ============================================================================
+# Clock insertion delay and skew
+# ============================================================================
+
+CLOCK_DEF     ?= $(LAYOUT_BASE)/6_final.def
+CLOCK_SPEF    ?= $(LAYOUT_BASE)/6_final.spef
+CLOCK_SDC     ?= $(CHECKS_ROOT)/constraints/functional.sdc
+CLOCK_CORNERS ?= SS TT FF
+
+# One session a corner. An empty CLOCK_SPEF extracts the wires in the session.
+clock_session = CLOCK_CORNER=$(1) CLOCK_DEF=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(4) \
+                CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(strip $(call corner_libs,$(1)) $(MEMORY_LIBS))" \
+                CLOCK_RCX_RULES=$(KIT)/rcx_patterns.rules CLOCK_WORK=$(CHECKS_WORK) \
+                $(OPENROAD) -no_init -exit -threads $(CHECKS_JOBS) $(CHECKS_DIR)/clock_insertion.tcl
+
+clock_lines = grep -E "^(corner|SS|TT|FF|FIGURE|FAIL|PASS|no parasitics)"
+
+check-clocks:
+	@mkdir -p $(CHECKS_WORK)
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS_WORK)/clocks_$$corner.log; \
+	  if ! $(call clock_session,$${corner},$(CLOCK_DEF),$(CLOCK_SDC),$(CLOCK_SPEF)) > $$log 2>&1; then failed=1; fi; \
+	  $(clock_lines) $$log || tail -5 $$log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: clock insertion or skew missed, or a session failed"; exit 1; fi
+
+check-clocks-case:
+	@mkdir -p $(CHECKS_WORK)
+	@$(call expect_failure,$(call clock_session,SS,$(CASES)/clock_deep.def,$(CASES)/clock_deep.sdc,$(CASES)/clock_deep.spef),FAIL: core_clk insertion .* over 350 ps)
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+SLVT_DEF ?= $(LAYOUT_BASE)/6_final.def
+
+check-slvt:
+	@$(PYTHON) -B $(CHECKS_DIR)/slvt_share.py --def $(SLVT_DEF) --lef $(CHECK_LEFS)
+
+check-slvt-case:
+	@$(call expect_failure,$(PYTHON) -B $(CHECKS_DIR)/slvt_share.py \
+	  --def $(CASES)/slvt_excess.def --lef $(CHECK_LEFS),FAIL: 2 of 6 cells are SLVT)
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+UTIL_START_DEF ?= $(LAYOUT_BASE)/2_floorplan.def
+UTIL_END_DEF   ?= $(LAYOUT_BASE)/3_place.def
+
+check-util:
+	@$(PYTHON) -B $(CHECKS_DIR)/utilization.py --start $(UTIL_START_DEF) --end $(UTIL_END_DEF) --lef $(CHECK_LEFS)
+
+check-util-case:
+	@$(call expect_failure,$(PYTHON) -B $(CHECKS_DIR)/utilization.py --start $(CASES)/util_overfull.def \
+	  --end $(CASES)/util_overfull.def --lef $(CHECK_LEFS),FAIL: starting utilization .* beyond)
+
+# ============================================================================
+# Control outputs after reset, four-state
+# ============================================================================
+
+XPROP_RTL     = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(filter-out %/rx_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv)))
+XPROP_BENCH   = $(CHECKS_ROOT)/tests/xprop/tb_xprop.sv
+XPROP_CELLS  ?= $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-xprop:
+	@mkdir -p $(CHECKS_WORK)
+	@$(call sim_four_state,tb_xprop,$(XPROP_RTL) $(MEMORY_MODELS) $(XPROP_BENCH),$(XPROP_CELLS)) \
+	  > $(CHECKS_WORK)/xprop.log 2>&1; status=$$?; \
+	grep -E "xprop|FIGURE|PASS|ERROR|error" $(CHECKS_WORK)/xprop.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL: control outputs unknown after reset, or the simulation failed"; exit 1; fi
+
+check-xprop-case:
+	@$(call expect_failure,$(call sim_four_state,tb_xprop,$(CASES)/xprop_unreset_irq.sv $(XPROP_BENCH)),sb_irq is X or Z)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_NETLIST ?= $(LAYOUT_BASE)/6_final.v
+SCAN_CHAINS  ?= $(CHECKS_ROOT)/build/layout/scan_chains.txt
+SCAN_CLOCKS   = core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
+SCAN_HIGH     = scan_en test_mode core_rst_n ctl_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3
+
+scan_shift = $(PYTHON) -B $(CHECKS_DIR)/scan_shift.py --netlist $(1) --chains $(2) --top $(3) \
+             --clocks $(4) --high $(5) --liberty $(call corner_libs,TT) --models $(MEMORY_MODELS) \
+             --work $(CHECKS_WORK)/$(6) --verilator "$(VERILATOR)" --yosys "$(YOSYS)" --jobs $(CHECKS_JOBS)
+
+check-scan:
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),pasubio_rx,$(SCAN_CLOCKS),$(SCAN_HIGH),scan)
+
+check-scan-small:
+	@$(call scan_shift,$(CASES)/scan_small.v,$(CASES)/scan_small.chains,scan_small,core_clk lane_clk0,scan_en test_mode core_rst_n,scan_small)
+
+check-scan-case:
+	@$(call expect_failure,$(call scan_shift,$(CASES)/scan_broken.v,$(CASES)/scan_small.chains,scan_broken,core_clk lane_clk0,scan_en test_mode core_rst_n,scan_broken),FAIL: chain 0: .* bits wrong)
+
+# ============================================================================
+# All
+# ============================================================================
+
+# Every check runs, and the summary counts those that passed.
+check-all:
+	@passed=0; failed=0; missed=""; \
+	for check in $(CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	test -z "$$missed" || echo "missed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-cases:
+	@passed=0; failed=0; \
+	for check in $(addsuffix -case,$(CHECKS)); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
