@@ -227,7 +227,10 @@ CNT_CLEAR reads as 0. All counters are also cleared by a core reset.
 ----------------------
 
 The slave serves one access at a time. A write needs both its address and
-its data, in any order or in the same cycle. When a read address and a
+its data, in any order or in the same cycle. It takes effect at the ctl_clk
+edge that launches axi_bvalid, one ctl_clk cycle after the edge that accepts
+the later of the two, or later while a read response is still waiting to
+be taken. When a read address and a
 complete write are both pending in the same cycle, the read is served
 first and returns the value from before the write, and the write follows.
 A new access is accepted only after the response of the previous one has
@@ -240,7 +243,7 @@ A counter clear and an event of that counter in the same core cycle leave
 the counter at 1: the clear acts first and the event is counted. An
 INT_STATUS write of 1 and a new event of that bit in the same cycle leave
 the bit set. A clear reaches the core domain in the core cycle after the
-ctl_clk edge that completes the write, and a read samples the counters at
+ctl_clk edge at which the write takes effect (section 3.1), and a read samples the counters at
 the ctl_clk edge that accepts the read address.
 
 Lane events (header errors, overflows, dropped passes) reach the core

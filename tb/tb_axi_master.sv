@@ -31,6 +31,8 @@ module tb_axi_master (
 
   bit      busy;
   int      failures;
+  realtime drive_delay;
+  realtime edge_time;
   realtime write_done_time;
   realtime read_taken_time;
 
@@ -51,12 +53,24 @@ module tb_axi_master (
   end
 
   // --------------------------------------------------------------------------
+  // Clock steps
+  // --------------------------------------------------------------------------
+
+  // The inputs hold their values from just before the edge, and the outputs
+  // change only after drive_delay, away from the edge that samples them.
+  task automatic tick();
+    @(posedge clk);
+    edge_time = $realtime;
+    #(drive_delay);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Access ownership
   // --------------------------------------------------------------------------
 
   task automatic acquire();
     while (busy)
-      @(posedge clk);
+      tick();
     busy = 1;
   endtask
 
@@ -85,71 +99,71 @@ module tb_axi_master (
 
     while (!(address_done && data_done)) begin
       if (cycle == address_at && !address_done) begin
-        awaddr  <= address;
-        awvalid <= 1;
+        awaddr  = address;
+        awvalid = 1;
       end
       if (cycle == data_at && !data_done) begin
-        wdata  <= data;
-        wstrb  <= strobe;
-        wvalid <= 1;
+        wdata  = data;
+        wstrb  = strobe;
+        wvalid = 1;
       end
-      @(posedge clk);
+      tick();
       if (awvalid && awready) begin
         address_done = 1;
-        awvalid <= 0;
+        awvalid      = 0;
       end
       if (wvalid && wready) begin
         data_done = 1;
-        wvalid <= 0;
+        wvalid    = 0;
       end
       cycle++;
       if (cycle > TIMEOUT) begin
         timed_out("write address or data");
-        awvalid <= 0;
-        wvalid  <= 0;
+        awvalid = 0;
+        wvalid  = 0;
         return;
       end
     end
-    write_done_time = $realtime;
+    write_done_time = edge_time;
   endtask
 
   task automatic response_phase(output logic [1:0] response);
     int cycle = 0;
-    bready <= 1;
+    bready = 1;
     do begin
-      @(posedge clk);
+      tick();
       cycle++;
     end while (!bvalid && cycle < TIMEOUT);
     response = bresp;
-    bready <= 0;
+    bready   = 0;
     if (cycle >= TIMEOUT)
       timed_out("write response");
   endtask
 
   task automatic read_phase(input logic [11:0] address);
     int cycle = 0;
-    araddr  <= address;
-    arvalid <= 1;
+    araddr  = address;
+    arvalid = 1;
     do begin
-      @(posedge clk);
+      tick();
       cycle++;
     end while (!arready && cycle < TIMEOUT);
-    arvalid <= 0;
-    read_taken_time = $realtime;
+    arvalid         = 0;
+    read_taken_time = edge_time;
     if (cycle >= TIMEOUT)
       timed_out("read address");
   endtask
 
   task automatic data_phase(output logic [31:0] data, output logic [1:0] response);
     int cycle = 0;
-    rready <= 1;
+    rready = 1;
     do begin
-      @(posedge clk);
+      tick();
       cycle++;
     end while (!rvalid && cycle < TIMEOUT);
     data     = rdata;
     response = rresp;
-    rready <= 0;
+    rready   = 0;
     if (cycle >= TIMEOUT)
       timed_out("read data");
   endtask
@@ -162,7 +176,7 @@ module tb_axi_master (
                        output logic [1:0] response,
                        input logic [3:0] strobe = 4'hF, input int data_lead = 0);
     acquire();
-    @(posedge clk);
+    tick();
     write_phase(address, data, strobe, data_lead);
     response_phase(response);
     release_port();
@@ -171,7 +185,7 @@ module tb_axi_master (
   task automatic read(input logic [11:0] address, output logic [31:0] data,
                       output logic [1:0] response);
     acquire();
-    @(posedge clk);
+    tick();
     read_phase(address);
     data_phase(data, response);
     release_port();
@@ -193,53 +207,53 @@ module tb_axi_master (
     int cycle        = 0;
 
     acquire();
-    @(posedge clk);
-    awaddr  <= write_address;
-    awvalid <= 1;
-    wdata   <= write_data;
-    wstrb   <= 4'hF;
-    wvalid  <= 1;
-    araddr  <= read_address;
-    arvalid <= 1;
-    bready  <= 1;
-    rready  <= 1;
+    tick();
+    awaddr     = write_address;
+    awvalid    = 1;
+    wdata      = write_data;
+    wstrb      = 4'hF;
+    wvalid     = 1;
+    araddr     = read_address;
+    arvalid    = 1;
+    bready     = 1;
+    rready     = 1;
     read_first = 0;
     while (!(read_back && write_back) && cycle < TIMEOUT) begin
-      @(posedge clk);
+      tick();
       cycle++;
       if (awvalid && awready) begin
         address_done = 1;
-        awvalid <= 0;
+        awvalid      = 0;
       end
       if (wvalid && wready) begin
         data_done = 1;
-        wvalid <= 0;
+        wvalid    = 0;
       end
       if (arvalid && arready) begin
-        read_done = 1;
-        arvalid <= 0;
-        read_taken_time = $realtime;
+        read_done       = 1;
+        arvalid         = 0;
+        read_taken_time = edge_time;
       end
       if (rvalid && rready && !read_back) begin
         read_back     = 1;
         read_data     = rdata;
         read_response = rresp;
         read_first    = !write_back;
-        rready <= 0;
+        rready        = 0;
       end
       if (bvalid && bready && !write_back) begin
         write_back     = 1;
         write_response = bresp;
-        bready <= 0;
+        bready         = 0;
       end
     end
     if (cycle >= TIMEOUT)
       timed_out("read and write in one cycle");
-    awvalid <= 0;
-    wvalid  <= 0;
-    arvalid <= 0;
-    bready  <= 0;
-    rready  <= 0;
+    awvalid = 0;
+    wvalid  = 0;
+    arvalid = 0;
+    bready  = 0;
+    rready  = 0;
     release_port();
   endtask
 

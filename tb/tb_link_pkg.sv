@@ -322,8 +322,7 @@ package tb_link_pkg;
     link_stream     stream;
     scrambler_model scrambler;
 
-    bit [255:0]     pending_bits;
-    int             pending_count;
+    bit             pending[$];
     int             block_end[$];
     int             block_index[$];
     int             completing[$];
@@ -333,55 +332,104 @@ package tb_link_pkg;
     int             delay_bits;
     int             next_group;
     junk_t          junk;
-    int             pattern_left;
+    int             pattern_bits;
     realtime        first_real;
+    int             redraws;
 
     function new(int lane, stream_source source);
-      this.lane     = lane;
-      this.source   = source;
-      this.stream   = source.stream;
-      scrambler     = new({$urandom, $urandom});
-      pending_count = 0;
-      streaming     = 0;
+      this.lane      = lane;
+      this.source    = source;
+      this.stream    = source.stream;
+      scrambler      = new({$urandom, $urandom});
+      streaming      = 0;
       start_position = -1;
-      junk          = JUNK_RANDOM;
-      pattern_left  = 0;
-      first_real    = -1;
+      junk           = JUNK_RANDOM;
+      pattern_bits   = 0;
+      first_real     = -1;
+      redraws        = 0;
     endfunction
 
-    // Start at the source's current group after delay_bits of junk.
-    function void start(int group, int delay_bits);
-      streaming       = 1;
-      next_group      = group;
-      this.delay_bits = delay_bits;
-      first_real      = -1;
-      start_position  = -1;
+    // Start at the source's group after delay_bits of junk. A random stream may
+    // pass lock_count times in a row at a wrong offset and lock the lane there
+    // by chance, so the stream is built up to the latest true lock and its
+    // junk and scrambler seed are drawn again until no wrong offset does. The
+    // seed changes no written payload, because the lock block primes the
+    // descrambler.
+    function void start(int group, int delay_bits, int lock_count, int window_blocks);
+      int kept_bits   = pending.size();
+      int kept_blocks = block_end.size();
+      bit found;
+
+      do begin
+        while (pending.size() > kept_bits)
+          void'(pending.pop_back());
+        while (block_end.size() > kept_blocks) begin
+          void'(block_end.pop_back());
+          void'(block_index.pop_back());
+        end
+        scrambler       = new({$urandom, $urandom});
+        streaming       = 1;
+        next_group      = group;
+        this.delay_bits = delay_bits;
+        first_real      = -1;
+        start_position  = -1;
+        while (start_position < 0
+               || pending.size() < start_position + (window_blocks + lock_count) * 132)
+          refill();
+        found = false_lock(lock_count, start_position + window_blocks * 132);
+        if (found)
+          redraws++;
+      end while (found);
+      pattern_bits = 0;
     endfunction
 
     function void stop();
       streaming = 0;
     endfunction
 
+    function bit [3:0] header_at(int position);
+      return {pending[position + 3], pending[position + 2], pending[position + 1],
+              pending[position]};
+    endfunction
+
+    // A run of lock_count valid headers at an offset other than the stream's,
+    // whose last header starts before last_start
+    function bit false_lock(int lock_count, int last_start);
+      int span = 132 * (lock_count - 1);
+      for (int position = 0; position + span < last_start; position++) begin
+        bit passes = 1;
+        if ((position - start_position) % 132 == 0)
+          continue;
+        for (int step = 0; step < lock_count && passes; step++)
+          passes = valid_header(header_at(position + 132 * step));
+        if (passes)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function void append(bit [131:0] bits, int count);
       for (int n = 0; n < count; n++)
-        pending_bits[pending_count + n] = bits[n];
-      pending_count += count;
+        pending.push_back(bits[n]);
     endfunction
 
     function bit [131:0] junk_bits(int count);
       bit [131:0] bits;
-      for (int n = 0; n < count; n++) begin
-        if (pattern_left > 0) begin
-          // 1,1,0,0 in time order reads as 4'h3 or 4'hC at every second offset
-          bits[n] = (pattern_left % 4) >= 2;
-          pattern_left--;
-        end else begin
-          case (junk)
-            JUNK_ZERO: bits[n] = 0;
-            default:   bits[n] = 1'($urandom);
-          endcase
-        end
-      end
+      for (int n = 0; n < count; n++)
+        case (junk)
+          JUNK_ZERO: bits[n] = 0;
+          default:   bits[n] = 1'($urandom);
+        endcase
+      return bits;
+    endfunction
+
+    // The last pattern_bits of the delay repeat 1,1,0,0 in time order, which
+    // reads as 4'h3 or 4'hC at every second offset.
+    function bit [131:0] delay_junk(int count);
+      bit [131:0] bits = junk_bits(count);
+      for (int n = 0; n < count; n++)
+        if (delay_bits - n <= pattern_bits)
+          bits[n] = ((delay_bits - n) % 4) >= 2;
       return bits;
     endfunction
 
@@ -397,7 +445,7 @@ package tb_link_pkg;
       end
       if (delay_bits > 0) begin
         count = delay_bits > 40 ? 40 : delay_bits;
-        append(junk_bits(count), count);
+        append(delay_junk(count), count);
         delay_bits -= count;
         return;
       end
@@ -408,9 +456,9 @@ package tb_link_pkg;
       next_group++;
       bits = {scrambler.scramble(block.payload), block.header};
       if (first_real < 0 && start_position < 0)
-        start_position = pending_count;
+        start_position = pending.size();
       block_index.push_back(index);
-      block_end.push_back(pending_count + 131);
+      block_end.push_back(pending.size() + 131);
       append(bits, 132);
     endfunction
 
@@ -419,11 +467,10 @@ package tb_link_pkg;
     function bit [39:0] next_word(output bit starts_stream);
       bit [39:0] word;
       starts_stream = 0;
-      while (pending_count < 40)
+      while (pending.size() < 40)
         refill();
-      word = pending_bits[39:0];
-      pending_bits = pending_bits >> 40;
-      pending_count -= 40;
+      for (int n = 0; n < 40; n++)
+        word[n] = pending.pop_front();
       while (block_end.size() > 0 && block_end[0] < 40) begin
         completing.push_back(block_index[0]);
         void'(block_end.pop_front());
@@ -442,18 +489,20 @@ package tb_link_pkg;
       return word;
     endfunction
 
-    // Words lost while the lane clock was stopped
+    // Words lost while the lane clock was stopped. A block that had begun is
+    // lost, and the blocks queued behind it are still sent whole.
     function void skip_words(int count);
       bit starts_stream;
       for (int n = 0; n < count; n++)
         void'(next_word(starts_stream));
       foreach (completing[i])
         stream.arrival[completing[i]] = -2;
-      foreach (block_index[i])
-        stream.arrival[block_index[i]] = -2;
       completing.delete();
-      block_index.delete();
-      block_end.delete();
+      while (block_end.size() > 0 && block_end[0] - 131 < 0) begin
+        stream.arrival[block_index[0]] = -2;
+        void'(block_end.pop_front());
+        void'(block_index.pop_front());
+      end
       first_real = -1;
     endfunction
 

@@ -91,6 +91,24 @@ module tb_pasubio_rx;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // Outputs as they stood just before the last rising edge of their clock
+  logic         seen_pix_valid;
+  logic         seen_pix_sof;
+  logic         seen_pix_eol;
+  logic [127:0] seen_pix_data;
+  logic         seen_desc_valid;
+  logic [63:0]  seen_desc_data;
+  logic         seen_awready;
+  logic         seen_wready;
+  logic [1:0]   seen_bresp;
+  logic         seen_bvalid;
+  logic         seen_arready;
+  logic [31:0]  seen_rdata;
+  logic [1:0]   seen_rresp;
+  logic         seen_rvalid;
+  logic         seen_sb_irq;
+  logic         seen_sb_link_up;
+
   pasubio_rx dut (
     .lane_clk0      (lane_clk[0]),
     .lane_clk1      (lane_clk[1]),
@@ -149,21 +167,21 @@ module tb_pasubio_rx;
     .awaddr  (axi_awaddr),
     .awprot  (axi_awprot),
     .awvalid (axi_awvalid),
-    .awready (axi_awready),
+    .awready (seen_awready),
     .wdata   (axi_wdata),
     .wstrb   (axi_wstrb),
     .wvalid  (axi_wvalid),
-    .wready  (axi_wready),
-    .bresp   (axi_bresp),
-    .bvalid  (axi_bvalid),
+    .wready  (seen_wready),
+    .bresp   (seen_bresp),
+    .bvalid  (seen_bvalid),
     .bready  (axi_bready),
     .araddr  (axi_araddr),
     .arprot  (axi_arprot),
     .arvalid (axi_arvalid),
-    .arready (axi_arready),
-    .rdata   (axi_rdata),
-    .rresp   (axi_rresp),
-    .rvalid  (axi_rvalid),
+    .arready (seen_arready),
+    .rdata   (seen_rdata),
+    .rresp   (seen_rresp),
+    .rvalid  (seen_rvalid),
     .rready  (axi_rready)
   );
 
@@ -176,6 +194,7 @@ module tb_pasubio_rx;
   real            core_period;
   real            ctl_period;
   real            lane_period;
+  realtime        drive_delay;
   realtime        watchdog_ns;
   int             errors;
 
@@ -193,6 +212,7 @@ module tb_pasubio_rx;
   realtime        core_reset_edge;
   realtime        ctl_reset_edge;
   int             lane_delay_bits [4];
+  int             lock_setting;
 
   // Expected values kept by the bench, apart from the parser's
   int unsigned    expect_low  [COUNTERS];
@@ -246,7 +266,10 @@ module tb_pasubio_rx;
   // ==========================================================================
 
   // ctl_clk toggles on every core_clk rising edge, so it rises with every
-  // second one in the same time step.
+  // second one in the same time step. The outputs are sampled here, ahead of
+  // the edge, because the simulator may show the bench either side of the
+  // design's registers at the edge. The bench drives every input a quarter
+  // period after the edge for the same reason.
   initial begin
     realtime high;
     realtime low;
@@ -255,6 +278,9 @@ module tb_pasubio_rx;
     low  = core_period - high;
     #(1.0);
     forever begin
+      sample_core_outputs();
+      if (!ctl_clk)
+        sample_ctl_outputs();
       core_clk = 1;
       ctl_clk  = ~ctl_clk;
       #(high);
@@ -262,6 +288,28 @@ module tb_pasubio_rx;
       #(low);
     end
   end
+
+  function automatic void sample_core_outputs();
+    seen_pix_valid  = pix_valid;
+    seen_pix_sof    = pix_sof;
+    seen_pix_eol    = pix_eol;
+    seen_pix_data   = pix_data;
+    seen_desc_valid = desc_valid;
+    seen_desc_data  = desc_data;
+  endfunction
+
+  function automatic void sample_ctl_outputs();
+    seen_awready    = axi_awready;
+    seen_wready     = axi_wready;
+    seen_bresp      = axi_bresp;
+    seen_bvalid     = axi_bvalid;
+    seen_arready    = axi_arready;
+    seen_rdata      = axi_rdata;
+    seen_rresp      = axi_rresp;
+    seen_rvalid     = axi_rvalid;
+    seen_sb_irq     = sb_irq;
+    seen_sb_link_up = sb_link_up;
+  endfunction
 
   // Lane clocks share one down-spread profile and have their own phases.
   function automatic real lane_period_at(realtime now);
@@ -289,9 +337,8 @@ module tb_pasubio_rx;
       end
     end
 
-    // Word drivers
+    // Words sampled at the rising edge
     always @(posedge lane_clk[n]) begin
-      bit starts;
       if (bench_ready) begin
         foreach (serializer[n].completing[i])
           stream.arrival[serializer[n].completing[i]] = $realtime;
@@ -300,7 +347,14 @@ module tb_pasubio_rx;
           serializer[n].first_real = $realtime;
           first_word_pending[n] = 0;
         end
-        phy_data[n] <= serializer[n].next_word(starts);
+      end
+    end
+
+    // Word drivers, on the falling edge
+    always @(negedge lane_clk[n]) begin
+      bit starts;
+      if (bench_ready) begin
+        phy_data[n] = serializer[n].next_word(starts);
         first_word_pending[n] = starts;
       end
     end
@@ -317,9 +371,14 @@ module tb_pasubio_rx;
 
   task automatic finish_run();
     errors += axi.failures;
-    if (board != null)
+    if (board != null) begin
+      int redraws = 0;
+      foreach (serializer[n])
+        redraws += serializer[n].redraws;
       $display("%0d beats and %0d descriptors checked, %0d alignments, %0d losses",
                board.beats_checked, board.descriptors_checked, link_ups, link_downs);
+      $display("%0d lane streams drawn again to avoid a chance lock", redraws);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -363,17 +422,18 @@ module tb_pasubio_rx;
     if (monitors_on && !core_in_reset) begin
 
       // Pixel port
-      if (pix_was_stalled && (!pix_valid || {pix_sof, pix_eol, pix_data} != pix_held))
+      if (pix_was_stalled
+          && (!seen_pix_valid || {seen_pix_sof, seen_pix_eol, seen_pix_data} != pix_held))
         fail("pix_valid or pixel beat changed while pix_ready was low");
-      if (pix_valid && !pix_was_valid)
+      if (seen_pix_valid && !pix_was_valid)
         beat_launch_time = last_core_edge;
-      if (pix_valid && pix_ready) begin
-        if (!board.check_beat(pix_data, pix_sof, pix_eol, index, start)) begin
+      if (seen_pix_valid && pix_ready) begin
+        if (!board.check_beat(seen_pix_data, seen_pix_sof, seen_pix_eol, index, start)) begin
           fail(board.message);
           if (verbose) begin
             board.describe();
             for (int b = board.stream.blocks.size() - 1; b >= 0; b--)
-              if (board.stream.blocks[b].payload[31:0] == pix_data[31:0]
+              if (board.stream.blocks[b].payload[31:0] == seen_pix_data[31:0]
                   && board.stream.blocks[b].header != SYNC_CONTROL)
                 $display("  beat found at block %0d", b);
           end
@@ -382,7 +442,7 @@ module tb_pasubio_rx;
         beats_seen++;
         if (verbose)
           $display("%0.3f beat block %0d lane %0d sof %0d eol %0d", $realtime, index,
-                   index % 4, pix_sof, pix_eol);
+                   index % 4, seen_pix_sof, seen_pix_eol);
         need    = need_of(start, index);
         latency = beat_launch_time - need;
         if (need < 0 || latency < 0)
@@ -420,22 +480,22 @@ module tb_pasubio_rx;
         beat_lane_last   = index % 4;
         -> beat_done;
       end
-      pix_was_stalled = pix_valid && !pix_ready;
-      pix_held        = {pix_sof, pix_eol, pix_data};
-      pix_was_valid   = pix_valid && !pix_ready;
+      pix_was_stalled = seen_pix_valid && !pix_ready;
+      pix_held        = {seen_pix_sof, seen_pix_eol, seen_pix_data};
+      pix_was_valid   = seen_pix_valid && !pix_ready;
 
       // Descriptor port
-      if (desc_was_stalled && (!desc_valid || desc_data != desc_held))
+      if (desc_was_stalled && (!seen_desc_valid || seen_desc_data != desc_held))
         fail("desc_valid or descriptor changed while desc_ready was low");
-      if (desc_valid && desc_ready) begin
-        if (!board.check_descriptor(desc_data, index)) begin
+      if (seen_desc_valid && desc_ready) begin
+        if (!board.check_descriptor(seen_desc_data, index)) begin
           fail(board.message);
           finish_run();
         end
         descriptors_seen++;
       end
-      desc_was_stalled = desc_valid && !desc_ready;
-      desc_held        = desc_data;
+      desc_was_stalled = seen_desc_valid && !desc_ready;
+      desc_held        = seen_desc_data;
     end else begin
       pix_was_stalled  = 0;
       desc_was_stalled = 0;
@@ -444,7 +504,7 @@ module tb_pasubio_rx;
 
     // Outputs held low in reset
     if (monitors_on && core_in_reset && $realtime > core_reset_edge + 4.5 * core_period
-        && (pix_valid || desc_valid))
+        && (seen_pix_valid || seen_desc_valid))
       fail("pix_valid or desc_valid high while the core is in reset");
 
     last_core_edge = $realtime;
@@ -453,11 +513,12 @@ module tb_pasubio_rx;
   // Control side in reset, and the link state seen at sb_link_up
   always @(posedge ctl_clk) begin
     if (monitors_on && ctl_in_reset && $realtime > ctl_reset_edge + 4.5 * ctl_period
-        && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid
-            || sb_irq || sb_link_up))
-      fail($sformatf("control outputs high %0.1f cycles into reset (port %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d sb_irq %0d sb_link_up %0d",
-                     ($realtime - ctl_reset_edge) / ctl_period, ctl_rst_n, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, sb_irq,
-                     sb_link_up));
+        && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid
+            || seen_sb_irq || seen_sb_link_up))
+      fail($sformatf({"control outputs high %0.1f cycles into reset (awready %0d wready %0d ",
+                      "arready %0d bvalid %0d rvalid %0d sb_irq %0d sb_link_up %0d)"},
+                     ($realtime - ctl_reset_edge) / ctl_period, seen_awready, seen_wready,
+                     seen_arready, seen_bvalid, seen_rvalid, seen_sb_irq, seen_sb_link_up));
   end
 
   always @(posedge sb_link_up) begin
@@ -544,6 +605,32 @@ module tb_pasubio_rx;
     repeat (cycles) @(posedge lane_clk[lane]);
   endtask
 
+  // Drive points, away from the edges that sample the inputs
+  task automatic core_slot();
+    @(posedge core_clk);
+    #(drive_delay);
+  endtask
+
+  task automatic ctl_slot();
+    @(posedge ctl_clk);
+    #(drive_delay);
+  endtask
+
+  task automatic drive_lane_reset(input int lane, input logic value);
+    if (lane_running[lane])
+      @(negedge lane_clk[lane]);
+    lane_rst_n[lane] = value;
+  endtask
+
+  task automatic drive_lane_resets(input logic value);
+    fork
+      drive_lane_reset(0, value);
+      drive_lane_reset(1, value);
+      drive_lane_reset(2, value);
+      drive_lane_reset(3, value);
+    join
+  endtask
+
   function automatic void reset_expectations();
     for (int k = 0; k < COUNTERS; k++) begin
       expect_low[k]  = 0;
@@ -565,6 +652,8 @@ module tb_pasubio_rx;
 
     lane_period   = core_period * LANE_TO_CORE;
     ctl_period    = 2.0 * core_period;
+    drive_delay   = core_period / 4.0;
+    axi.drive_delay = drive_delay;
     latency_bound = 5.0 * lane_period * (1.0 + SPREAD) + 12.0 * core_period;
 
     scan_en    = 0;
@@ -588,6 +677,7 @@ module tb_pasubio_rx;
     end
     core_in_reset = !random_start;
     ctl_in_reset  = !random_start;
+    lock_setting  = 6;
 
     lane_running       = 4'hF;
     first_word_pending = 0;
@@ -614,9 +704,10 @@ module tb_pasubio_rx;
 
   // Every reset at its minimum length, then released together
   task automatic reset_all();
-    core_rst_n <= 0;
-    ctl_rst_n  <= 0;
-    lane_rst_n <= 0;
+    core_slot();
+    core_rst_n = 0;
+    ctl_rst_n  = 0;
+    drive_lane_resets(0);
     core_in_reset  = 1;
     ctl_in_reset   = 1;
     core_reset_edge = $realtime;
@@ -629,10 +720,10 @@ module tb_pasubio_rx;
           wait_lane(n, 16);
     join
     #(lane_period * 17);
-    @(posedge ctl_clk);
-    core_rst_n <= 1;
-    ctl_rst_n  <= 1;
-    lane_rst_n <= 4'hF;
+    ctl_slot();
+    core_rst_n = 1;
+    ctl_rst_n  = 1;
+    drive_lane_resets(1);
     wait_ctl(3);
     core_in_reset = 0;
     ctl_in_reset  = 0;
@@ -663,17 +754,19 @@ module tb_pasubio_rx;
     for (int index = 0; index < 4 * group; index++)
       if (stream.arrival[index] == -1)
         stream.arrival[index] = -2;
+    // The lane may leave flush up to 4 blocks after its first header.
     for (int n = 0; n < 4; n++) begin
       lane_delay_bits[n] = delays[n];
-      serializer[n].start(group, delays[n]);
+      serializer[n].start(group, delays[n], lock_setting < 2 ? 2 : lock_setting,
+                          lock_blocks(lock_setting) + 4);
     end
   endtask
 
   task automatic wake_link(input int delays [4]);
     stop_requested = 0;
-    @(posedge ctl_clk);
+    ctl_slot();
     start_stream(delays);
-    sb_wake <= 1;
+    sb_wake = 1;
     @(posedge ctl_clk);
     wake_time = $realtime;
   endtask
@@ -789,8 +882,8 @@ module tb_pasubio_rx;
     realtime  start;
     quiesce();
     stop_requested = 1;
-    @(posedge ctl_clk);
-    sb_wake <= 0;
+    ctl_slot();
+    sb_wake = 0;
     start = $realtime;
     do
       read_status(locked, state, link);
@@ -864,8 +957,8 @@ module tb_pasubio_rx;
       fail($sformatf("%s: INT_STATUS reserved bits read %h", where, interrupts));
     read_register(ADDR_INT_ENABLE, enables);
     wait_ctl(2);
-    if (sb_irq != |(interrupts[7:0] & enables[7:0]))
-      fail($sformatf("%s: sb_irq %0d with INT_STATUS %h and INT_ENABLE %h", where, sb_irq,
+    if (seen_sb_irq != |(interrupts[7:0] & enables[7:0]))
+      fail($sformatf("%s: sb_irq %0d with INT_STATUS %h and INT_ENABLE %h", where, seen_sb_irq,
                      interrupts, enables));
   endtask
 
@@ -951,10 +1044,11 @@ module tb_pasubio_rx;
   endtask
 
   task automatic pulse_pix_ready(input int low_cycles);
-    @(posedge core_clk);
-    pix_ready <= 0;
+    core_slot();
+    pix_ready = 0;
     wait_core(low_cycles);
-    pix_ready <= 1;
+    #(drive_delay);
+    pix_ready = 1;
   endtask
 
   function automatic real blocks_per_cycle(int first_index, realtime first_time,
@@ -1027,9 +1121,12 @@ module tb_pasubio_rx;
     // Descriptor port stalls at random
     toggling = 1;
     fork
-      while (toggling) begin
-        @(posedge core_clk);
-        desc_ready <= ($urandom_range(0, 99) < 60);
+      begin
+        while (toggling) begin
+          core_slot();
+          desc_ready = ($urandom_range(0, 99) < 60);
+        end
+        desc_ready = 1;
       end
     join_none
 
@@ -1043,16 +1140,16 @@ module tb_pasubio_rx;
         pulse_pix_ready(length);
       end
     toggling = 0;
-    desc_ready <= 1;
     wait_core(600);
 
     // Backlog of about 40 blocks a lane, then drain
-    pix_ready <= 0;
+    core_slot();
+    pix_ready = 0;
     wait_core(440);
-    @(posedge core_clk);
+    core_slot();
     drain_release = $realtime;
     track_drain   = 1;
-    pix_ready <= 1;
+    pix_ready     = 1;
     while (!drain_done && $realtime - drain_release < 3000.0)
       @(posedge core_clk);
     if (!drain_done)
@@ -1121,6 +1218,7 @@ module tb_pasubio_rx;
     // A new LOCK_COUNT takes effect at the next wake
     write_register(ADDR_CTRL, 0);
     write_register(ADDR_LOCK, 10);
+    lock_setting = 10;
     expect_register(ADDR_LOCK, 10, 32'hF);
     write_register(ADDR_CTRL, 1);
     random_delays(delays, 1, 2);
@@ -1130,14 +1228,16 @@ module tb_pasubio_rx;
     sleep_link();
     write_register(ADDR_CTRL, 0);
     write_register(ADDR_LOCK, 6);
+    lock_setting = 6;
     write_register(ADDR_CTRL, 1);
 
-    // Junk that passes at every second offset fills every tracker. It lasts
-    // two blocks, so a tracker that it fed still needs LOCK_COUNT - 2 chance
-    // passes to lock falsely.
+    // Junk that passes at every second offset fills every tracker. It ends
+    // where the stream starts, well after the search has begun, and spans two
+    // whole search blocks wherever they fall. A tracker that it fed still needs
+    // three chance passes to lock falsely, which the source redraws.
     for (int n = 0; n < 4; n++) begin
-      serializer[n].pattern_left = 2 * 132;
-      delays[n] = 3 * 132 + $urandom_range(0, 131);
+      serializer[n].pattern_bits = 3 * 132 + 4;
+      delays[n] = 6 * 132 + $urandom_range(0, 131);
     end
     wake_link(delays);
     watch_wake(6, 0, 4000.0, lock_time);
@@ -1221,7 +1321,8 @@ module tb_pasubio_rx;
     expect_register(ADDR_QUEUE_LEVEL, 0);
 
     // Queue full while desc_ready is low
-    desc_ready <= 0;
+    core_slot();
+    desc_ready = 0;
     for (int k = 0; k < 260; k++)
       source.directed.push_back(source.random_rectangle(1));
     quiesce();
@@ -1231,7 +1332,8 @@ module tb_pasubio_rx;
     interrupt_must[INT_DESC_DROP] = 1;
     check_counters("queue full");
     board.allow_descriptor_drop = 1;
-    desc_ready <= 1;
+    core_slot();
+    desc_ready = 1;
     wait_core(600);
     expect_register(ADDR_QUEUE_LEVEL, 0);
     if (descriptors_seen < 256 + 5)
@@ -1296,7 +1398,7 @@ module tb_pasubio_rx;
     expect_register(ADDR_CNT_CLEAR, 0);
     for (int k = 0; k < COUNTERS; k++)
       expect_register(ADDR_COUNTERS + 4 * k, 0);
-    if (sb_irq || sb_link_up)
+    if (seen_sb_irq || seen_sb_link_up)
       fail("sb_irq or sb_link_up high after reset");
 
     // Read-write bits, reserved bits read 0
@@ -1378,8 +1480,8 @@ module tb_pasubio_rx;
     for (int b = 0; b < 8; b++) begin
       write_register(ADDR_INT_ENABLE, 1 << b);
       wait_ctl(2);
-      if (sb_irq != previous[b])
-        fail($sformatf("sb_irq %0d with only INT_ENABLE bit %0d and INT_STATUS %h", sb_irq,
+      if (seen_sb_irq != previous[b])
+        fail($sformatf("sb_irq %0d with only INT_ENABLE bit %0d and INT_STATUS %h", seen_sb_irq,
                        b, previous));
     end
     write_register(ADDR_INT_ENABLE, 32'hFF);
@@ -1395,7 +1497,7 @@ module tb_pasubio_rx;
     board.interrupts_cleared();
     interrupt_must = 0;
     wait_ctl(2);
-    if (sb_irq)
+    if (seen_sb_irq)
       fail("sb_irq high with INT_STATUS clear");
 
     // Each clear bit clears its own counter
@@ -1429,27 +1531,30 @@ module tb_pasubio_rx;
     realtime     second_read;
     realtime     clear_edge;
     int          window;
-    int          ctl_cycles;
     int          expected;
 
+    // The stall must stay within the 52 blocks a lane FIFO absorbs, so the
+    // backlog is held to about 45 blocks a lane.
     source.sdp_per_line = 0;
     quiesce();
-    for (int k = 0; k < 40; k++)
+    source.directed.push_back(line_start_block(8, source.random_bits()));
+    for (int k = 0; k < 8; k++)
       source.directed.push_back(source.video_block());
-    source.directed.push_front(line_start_block(40, source.random_bits()));
     source.directed.push_back(control_block(TYPE_LINE_END, source.random_bits()));
-    for (int k = 0; k < 200; k++)
+    for (int k = 0; k < 150; k++)
       source.directed.push_back(rectangle_block(0, 0, 0, 0, source.random_bits()));
-    pix_ready <= 0;
+    core_slot();
+    pix_ready = 0;
     while (source.directed.size() > 0)
       @(posedge core_clk);
-    wait_groups(4);
-    wait_core(100);
+    wait_groups(2);
+    wait_core(20);
     clear_counters(1 << CNT_RECT_REJECT);
-    pix_ready <= 1;
+    core_slot();
+    pix_ready = 1;
 
     // Density of the burst from two reads
-    wait_core(60);
+    wait_core(20);
     axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, first_value, response);
     first_read = axi.read_taken_time;
     axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, second_value, response);
@@ -1463,7 +1568,7 @@ module tb_pasubio_rx;
 
     // Clear, then read while the burst goes on
     axi.write(ADDR_CNT_CLEAR, 1 << CNT_RECT_REJECT, response);
-    clear_edge = axi.write_done_time;
+    clear_edge = axi.write_done_time + ctl_period;
     axi.read(ADDR_COUNTERS + 4 * CNT_RECT_REJECT, first_value, response);
     first_read = axi.read_taken_time;
     expected = int'((first_read - clear_edge) / core_period) - 1;
@@ -1483,20 +1588,20 @@ module tb_pasubio_rx;
   // --------------------------------------------------------------------------
 
   task automatic pulse_lane_reset(input int lane, input int cycles);
-    @(posedge lane_clk[lane]);
-    lane_rst_n[lane] <= 0;
+    drive_lane_reset(lane, 0);
     wait_lane(lane, cycles);
-    lane_rst_n[lane] <= 1;
+    drive_lane_reset(lane, 1);
   endtask
 
   task automatic pulse_core_reset(input int cycles);
-    @(posedge core_clk);
-    core_rst_n <= 0;
+    core_slot();
+    core_rst_n = 0;
     core_in_reset   = 1;
     core_reset_edge = $realtime;
     stop_requested  = 1;
     wait_core(cycles);
-    core_rst_n <= 1;
+    #(drive_delay);
+    core_rst_n = 1;
     wait_core(3);
     core_in_reset  = 0;
     stop_requested = 0;
@@ -1511,13 +1616,14 @@ module tb_pasubio_rx;
 
   // A control reset may or may not clear the core's counters and INT_STATUS.
   task automatic pulse_ctl_reset(input int cycles);
-    @(posedge ctl_clk);
-    ctl_rst_n <= 0;
+    ctl_slot();
+    ctl_rst_n = 0;
     ctl_in_reset   = 1;
     ctl_reset_edge = $realtime;
     stop_requested = 1;
     wait_ctl(cycles);
-    ctl_rst_n <= 1;
+    #(drive_delay);
+    ctl_rst_n = 1;
     for (int k = 0; k < COUNTERS; k++)
       expect_low[k] = 0;
     fork
@@ -1555,8 +1661,8 @@ module tb_pasubio_rx;
     int delays [4];
     random_delays(delays, skew, $urandom_range(0, 3));
     stop_requested = 1;
-    @(posedge ctl_clk);
-    sb_wake <= 0;
+    ctl_slot();
+    sb_wake = 0;
     wait_ctl(40);
     source.sleep();
     configure(14'd1920, 14'd1080);
@@ -1604,8 +1710,8 @@ module tb_pasubio_rx;
 
     // All resets together at their minimum lengths
     quiesce();
-    @(posedge ctl_clk);
-    sb_wake <= 0;
+    ctl_slot();
+    sb_wake = 0;
     source.sleep();
     reset_all();
     check_counters("all resets", 0);
@@ -1616,8 +1722,8 @@ module tb_pasubio_rx;
     // Resets at each cycle of a crossing: flush handshake, lane event, clear
     for (int phase = 0; phase < 4; phase++) begin
       quiesce();
-      @(posedge ctl_clk);
-      sb_wake <= 0;
+      ctl_slot();
+      sb_wake = 0;
       wait_ctl(20);
       source.sleep();
       resume();
@@ -1681,14 +1787,15 @@ module tb_pasubio_rx;
 
     // The design runs from whatever state it powered up in, unjudged.
     repeat (200) begin
-      @(posedge core_clk);
-      sb_wake    <= 1'($urandom);
-      pix_ready  <= 1'($urandom);
-      desc_ready <= 1'($urandom);
+      core_slot();
+      sb_wake    = 1'($urandom);
+      pix_ready  = 1'($urandom);
+      desc_ready = 1'($urandom);
     end
-    sb_wake    <= 0;
-    pix_ready  <= 1;
-    desc_ready <= 1;
+    core_slot();
+    sb_wake    = 0;
+    pix_ready  = 1;
+    desc_ready = 1;
     reset_all();
     monitors_on = 1;
     check_counters("after reset from a random state");
@@ -1715,11 +1822,12 @@ module tb_pasubio_rx;
     wait_groups(30);
 
     // A long stall overflows the leading lane
-    @(posedge core_clk);
-    pix_ready <= 0;
+    core_slot();
+    pix_ready = 0;
     expect_link_drop(1200.0);
     wait_core(50);
-    pix_ready <= 1;
+    #(drive_delay);
+    pix_ready = 1;
     for (int n = 0; n < 4; n++)
       expect_high[CNT_OVERFLOW + n] = 64;
     interrupt_must[INT_OVERFLOW] = 1;
@@ -1802,9 +1910,9 @@ module tb_pasubio_rx;
       end
       starts[round == 0 ? 3 : 0] = 30.0 * 132.0 / 40.0 * lane_period;
       stop_requested = 0;
-      @(posedge ctl_clk);
+      ctl_slot();
       start_stream(delays);
-      sb_wake <= 1;
+      sb_wake = 1;
       wake_at = $realtime;
       for (int step = 0; step < 4; step++) begin
         int      next = -1;

@@ -121,7 +121,14 @@ package tb_scoreboard_pkg;
       loss_time.push_back(now);
       loss_reset.push_back(core_reset);
       if (core_reset) begin
-        candidate entry = fresh_candidate(stream.blocks.size(), epochs() - 1);
+        candidate entry;
+        int       group = stream.groups();
+
+        // The source builds a wake's first groups ahead of the lanes, so the
+        // next alignment may start in any group not yet received in full.
+        while (group > 0 && !stream.group_complete(group - 1))
+          group--;
+        entry = fresh_candidate(4 * group, epochs() - 1);
         entry.placeholder = 1;
         candidates.delete();
         candidates.push_back(entry);
