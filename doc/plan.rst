@@ -282,9 +282,12 @@ the distance falls into 1 to 64. The lane takes its FIFO as full only when
 the write pointer is exactly 64 ahead of the synchronized read pointer, so a
 read pointer that leads the write pointer never blocks a write.
 
-Before the link is aligned (SEARCH and ALIGN), the core advances the read
-address of every lane whose FIFO holds more than 32 blocks, one block a
-cycle, and discards what it passes. The marker records always point at
+Before the link is aligned, from the cycle after the read side is cleared
+in phase 3 of the flush handshake until ALIGN ends, the core advances the
+read address of every lane whose FIFO holds more than 32 blocks, one block a
+cycle, and discards what it passes. Trimming starts before the handshake
+ends, so that a lane whose clock stops before it lowers its acknowledgment
+cannot let the other lanes overflow. The marker records always point at
 blocks that are still held, and the FIFOs cannot overflow while the link
 waits for a sparse marker.
 
@@ -309,6 +312,12 @@ A lane whose clock is stopped holds the handshake in phase 2, so every other
 lane stays in flush and writes nothing. No write pointer can therefore run
 ahead of a read pointer that has not yet been reset. The request is high
 while the core is in reset and in SLEEP.
+
+A lane clock that stops while the link is awake, after its lane has locked
+and written a marker, leaves the link waiting for that lane's blocks, and
+an alignment may rest on that lane's old record. The link recovers at the
+next sleep, lane reset or core reset. Lane clocks must therefore stop only
+in SLEEP.
 
 5 Clocks, modes and resets
 ==========================
@@ -370,8 +379,11 @@ have none.
 5.4 Effect of each reset
 ------------------------
 
-A lane reset clears that lane's front end, its write side and its toggle
-synchronizers. The core sees the lane's reset through a synchronizer as a
+A lane reset clears that lane's front end, its marker record and its
+toggle synchronizers. It leaves the write pointer as it is, because a
+pointer cleared by a reset would cross to a core that is still reading the
+lane as a jump of several Gray bits. The flush that follows clears it
+before the lane can write again. The core sees the lane's reset through a synchronizer as a
 loss of lock and realigns the link. Lane events are not counted while the
 lane is in reset and for two core cycles after.
 
@@ -418,6 +430,9 @@ same sequence number on lanes 1, 2 and 3 in the same read round, and a
 marker on another lane must have one on lane 0 in its round. A failed
 check, the loss of lock of any lane, an overflow, or a lane reset flushes
 all four FIFOs, clears the marker records and returns the link to SEARCH.
+The same events in SEARCH or ALIGN start the flush again. A new flush
+request, like the one of SLEEP, rises only once every acknowledgment of the
+previous handshake is low.
 A link that is no longer awake stops reading at the next block boundary and
 returns to SLEEP. The blocks already read leave through the output FIFO.
 

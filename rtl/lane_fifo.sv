@@ -98,8 +98,11 @@ module lane_fifo
   assign drop       = wr_valid && !lane_flush && full;
   assign write_next = write_binary + 7'd1;
 
+  // Only a flush clears the write pointer. Clearing it on a lane reset would
+  // send a jump of several Gray bits to a core that may still be reading the
+  // lane, and the core flushes the lane before it can write again anyway.
   always_ff @(posedge lane_clk) begin
-    if (lane_rst || lane_flush) begin
+    if (lane_flush) begin
       write_binary <= 7'd0;
       write_gray   <= 7'd0;
     end else if (write) begin

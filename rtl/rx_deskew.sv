@@ -101,7 +101,12 @@ module rx_deskew
   assign aligned   = (link_state == LINK_ALIGNED);
 
   assign settled     = (searching & (flush_phase == PHASE_LOCK)) | aligning | aligned;
-  assign trim_enable = (searching & (flush_phase == PHASE_LOCK)) | aligning;
+  // Trimming starts as soon as the read side is clear, so that a lane whose
+  // clock stops before it lowers its acknowledgment cannot let the others
+  // overflow while the release waits.
+  assign trim_enable = (searching & (flush_phase == PHASE_RELEASE))
+                     | (searching & (flush_phase == PHASE_LOCK))
+                     | aligning;
 
   assign all_acks_high = &flush_ack;
   assign all_acks_low  = ~|flush_ack;
