@@ -65,3 +65,13 @@ gate-case:
 	@if $(MAKE) -s gate GATE_SDC=tests/cases/gate_unmatched.sdc GATE_WORK=$(GATE_WORK); then \
 	  echo "gate passed a constraint that matches nothing"; exit 1; \
 	else echo "gate failed on the unmatched constraint, as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Clock-tree step
+# ---------------------------------------------------------------------------
+
+# The layout's hook builds the trees, so the flow's own call keeps them.
+# The builder spends skew on timing unless it is bounded, and the trees
+# take no inverters.
+export CTS_ARGS        = -keep_tree
+export CLOCK_TREE_ARGS = -max_skew 40 -no_inverters
