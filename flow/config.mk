@@ -31,6 +31,7 @@ export ADDITIONAL_LIBS        = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                 $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The memories have no layout of their own.
@@ -83,6 +84,36 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The pins are placed with the floorplan, so the flow skips its placement
+# without pins, and the chains are stitched after the timing-driven one.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_FILE        = $(WORK_HOME)/scan_chains.txt
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The trees are built by the hook before the flow's own step, which then
+# keeps them (its arguments come with the runner).
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+
+# Repair runs after the constraints are read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export LAYOUT_SDC             = $(ROOT_DIR)/constraints/flow.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 
 # ---------------------------------------------------------------------------
 # Final report

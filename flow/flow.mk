@@ -1,5 +1,5 @@
 # ===========================================================================
-# flow.mk  Floorplan and placement targets
+# flow.mk  Layout targets from floorplan to GDS
 # ===========================================================================
 
 LAYOUT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -25,7 +25,7 @@ LAYOUT_MAKE     = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
 # forcing every stage again.
 LAYOUT_KEEP     = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place floorplan-check floorplan-check-case layout-runner layout-constraints
+.PHONY: floorplan place cts grt route finish floorplan-check floorplan-check-case layout-runner layout-constraints
 
 layout-runner:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include the tools' make file"; exit 1; }
@@ -51,9 +51,44 @@ place: layout-runner layout-constraints
 	$(call stage_def,3_3_place_gp)
 	$(call stage_def,3_4_place_resized)
 	$(call stage_def,3_place)
+	$(call stage_report,3_place,none)
+
+cts: layout-runner
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) cts
+	$(call stage_def,4_cts)
+	$(call stage_report,4_cts,placed)
+
+grt: layout-runner
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) grt
+	$(call stage_def,5_1_grt)
+	$(call stage_report,5_1_grt,global)
+
+# Detailed routing, antenna repair and filler cells
+route: layout-runner
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) route
+	$(call stage_def,5_2_route)
+	$(call stage_def,5_route)
+	$(call stage_report,5_route,routed)
+
+# Final report and GDS. The platform has no metal fill rules, so the fill
+# step only copies the routed design.
+finish: layout-runner
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) finish
+	$(call stage_def,6_1_fill)
+	$(call stage_report,6_final,routed)
 
 stage_def = cd $(LAYOUT_WORK) && RESULTS_DIR=$(LAYOUT_RESULTS) STAGE=$(1) \
             taskset -c $(LAYOUT_CPUS) $(PNR_RUN) $(LAYOUT_DIR)/stage_def.tcl > /dev/null
+
+# Slack by clock at the slow, typical and fast corners, clock arrival and
+# size in reports/.../STAGE_summary.txt, and a picture as $(LAYOUT_WORK)/STAGE.png
+stage_report = $(LAYOUT_MAKE) $(LAYOUT_KEEP) run RUN_SCRIPT=$(LAYOUT_DIR)/stage_report.tcl \
+               RUN_LOG_NAME_STEM=$(1)_summary REPORT_STAGE=$(1) REPORT_WIRING=$(2) \
+               CORNERS="slow typical fast" > /dev/null && \
+               cat $(LAYOUT_WORK)/reports/asap7/pasubio_rx/base/$(1)_summary.txt && \
+               cd $(LAYOUT_WORK) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_RESULTS)/$(1).def \
+               IMAGE_PNG=$(LAYOUT_WORK)/$(1).png taskset -c $(LAYOUT_CPUS) \
+               openroad -exit -no_splash $(LAYOUT_DIR)/stage_image.tcl > /dev/null
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,156 @@
+# ===========================================================================
+# clock_tree.tcl  Clock trees, one a clock, memories on them
+# ===========================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform's clock wire is about 51 ohm/um, and the trunks run on M5
+# at about 19.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# Lane regions
+# ---------------------------------------------------------------------------
+
+# The legalizer keeps every cell outside a region's group out of the
+# region, so the lane trees, and every later buffer of lane logic, would
+# be pushed into the channels at the east end of the bands. The regions
+# have placed the lane logic and are removed before the trees are built.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ---------------------------------------------------------------------------
+# Memory clock pins off the trees
+# ---------------------------------------------------------------------------
+
+# The builder would put every memory on a macro tree of its own, clocked
+# well before the registers, so the pins come off now and go back onto the
+# register trees below.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend memory_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+# One call builds the six trees. Each lane's search gate is balanced
+# within its lane tree. Leaf clusters are kept small, because the lane
+# registers spread thinly over their bands and clusters of 40 left their
+# clock pins at 66 ps of slew at the typical corner, over the 60 allowed.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+clock_tree_synthesis \
+  -buf_list                     $clock_buffers \
+  -root_buf                     BUFx12f_ASAP7_75t_L \
+  -sink_clustering_size         24 \
+  -sink_clustering_max_diameter 30 \
+  -apply_ndr                    half \
+  {*}[env_var_or_empty CLOCK_TREE_ARGS]
+
+# ---------------------------------------------------------------------------
+# Memory clock pins onto the register trees
+# ---------------------------------------------------------------------------
+
+# Each memory clock pin gets a buffer of its own beside the pin, fed from
+# the net that feeds the nearest leaf buffer of its clock, so it sits at
+# the depth of the registers. A memory clock pin has 25 fF, as much as a
+# whole leaf cluster, so it is never hung on a tree net directly.
+set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set memory_count 0
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # Nearest leaf buffer of this tree
+  set feed ""
+  set feed_distance 0
+  set frontier [list [$block findNet $root_name]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} {
+          continue
+        }
+        set out [[$cell findITerm Y] getNet]
+        set leaf 1
+        foreach sink [$out getITerms] {
+          if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+            set leaf 0
+          }
+        }
+        if {!$leaf} {
+          lappend next $out
+          continue
+        }
+        set box [$cell getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$feed eq "" || $distance < $feed_distance} {
+          set feed $net
+          set feed_distance $distance
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$feed eq ""} {
+    utl::error FLW 941 "No leaf buffer found on $root_name."
+  }
+
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$memory_count]
+  set clock_net [odb::dbNet_create $block clknet_memory_$memory_count]
+  $clock_net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  incr memory_count
+}
+utl::info FLW 942 "Hung $memory_count memory clock pins on the register trees."
+
+# ---------------------------------------------------------------------------
+# ctl_clk matched to core_clk
+# ---------------------------------------------------------------------------
+
+# Midpoint of the earliest and latest register clock arrival, slow corner
+proc clock_midpoint {clock} {
+  with_output_to_variable text {
+    report_clock_latency -clock $clock -corner slow -digits 1
+  }
+  regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The two domains are timed against each other, so the control tree is
+# delayed at its root by buffers (about 14 ps each at the slow corner)
+# until its middle comes within half a buffer of the core tree's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ctl_root [[$block findBTerm ctl_clk] getNet]
+set ctl_delay_count 0
+set step_ps 14.0
+while {[clock_midpoint core_clk] - [clock_midpoint ctl_clk] > $step_ps / 2 && $ctl_delay_count < 8} {
+  insert_buffer -net [$ctl_root getName] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -buffer_name clkbuf_ctl_delay_$ctl_delay_count -net_name clknet_ctl_delay_$ctl_delay_count
+  incr ctl_delay_count
+  estimate_parasitics -placement
+}
+utl::info FLW 943 [format "ctl_clk delayed by %d buffers, middle %.1f ps against %.1f ps of core_clk." \
+  $ctl_delay_count [clock_midpoint ctl_clk] [clock_midpoint core_clk]]
