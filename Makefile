@@ -7,7 +7,7 @@ CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 JOBS    ?= 8
 
-.PHONY: all bench mutants coverage model ci signoff views clean
+.PHONY: all bench mutants coverage model ci signoff views
 
 all: bench
 
@@ -40,7 +40,7 @@ coverage:
 
 CI_LAYOUT  := $(BUILD)/ci/layout
 CI_PLACED  := $(CI_LAYOUT)/results/asap7/$(TOP)/base
-CI_CHECKS  := lock,design,bench,mutants
+CI_CHECKS  := lock,design,bench,mutants,coverage
 
 .PHONY: ci-function ci-layout ci-equiv ci-early ci-floorplan
 
@@ -68,3 +68,45 @@ ci-early:
 ci-floorplan:
 	$(MAKE) floorplan-check LAYOUT_WORK=$(abspath $(CI_LAYOUT))
 	$(MAKE) floorplan-check-case
+
+# --------------------------------------------------------------------------
+# Layout to GDS, sign-off and hand-off views
+# --------------------------------------------------------------------------
+
+LAYOUT      := $(BUILD)/layout
+FINAL       := $(LAYOUT)/results/asap7/$(TOP)/base
+VIEWS       := $(BUILD)/views
+LAYOUT_CPUS ?= 0-7
+
+.PHONY: layout feed-points signoff-run
+
+layout:
+	$(MAKE) synth
+	$(MAKE) floorplan place cts grt route finish LAYOUT_WORK=$(abspath $(LAYOUT)) \
+	  LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_CORES=$(JOBS)
+
+# Rewrites the committed feed points when the grid has moved
+feed-points:
+	python3 scripts/feed_points.py $(FINAL)/6_final.def signoff/feed_points.toml
+	git diff --exit-code signoff/feed_points.toml
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/$(TOP)
+
+# Rebuilds the block from a clean checkout, then runs sign-off and the
+# project's own checks of the targets that sign-off does not measure.
+signoff:
+	$(MAKE) layout
+	$(MAKE) feed-points
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) check-all || status=1; \
+	$(MAKE) check-cases || status=1; \
+	exit $$status
+
+views:
+	$(MAKE) views-timing VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(FINAL)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/functional.sdc constraints/derates.sdc $(VIEWS)/
+	ls -l $(VIEWS)
