@@ -75,3 +75,29 @@ gate-case:
 # take no inverters.
 export CTS_ARGS        = -keep_tree
 export CLOCK_TREE_ARGS = -max_skew 40 -no_inverters
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One session a corner, so that each timing model gets its own corner's
+# delays.
+VIEW_WORK ?= build/layout
+VIEW_DIR  ?= build/views
+VIEW_BASE  = $(VIEW_WORK)/results/asap7/pasubio_rx/base
+view_libs  = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+.PHONY: views-timing
+
+views-timing:
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=SS VIEW_LIBS="$(call view_libs,SLOW)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
+	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
+	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_SS.log 2>&1
+	VIEW_CORNER=TT VIEW_LIBS="$(call view_libs,TYPICAL)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
+	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
+	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_TT.log 2>&1
+	VIEW_CORNER=FF VIEW_LIBS="$(call view_libs,FAST)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
+	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
+	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1
+	ls $(VIEW_DIR)/pasubio_rx_SS.lib $(VIEW_DIR)/pasubio_rx_TT.lib $(VIEW_DIR)/pasubio_rx_FF.lib $(VIEW_DIR)/pasubio_rx.lef
