@@ -87,12 +87,13 @@ placed count with clock, repair and hold buffers comes nearest 48,000 cells.
 The first synthesis at 33 offsets gave 48,385 cells (6,473 flip-flops), and
 placement added about 6% to that. Synthesis at 22, 24 and 27 offsets gave
 38,087, 39,910 and 41,508 cells, so each offset costs about 920 cells over
-the four lanes. At 27 offsets placement holds 44,418 standard cells before
-the clock trees and hold repair, which are expected to add 3,000 to 4,000,
-so SEARCH_OFFSETS is set to 27. The schedule then spans B = 5 blocks, with
-three idle tests in its last block, and the lock bound is 10 blocks at
-LOCK_COUNT 6. The runs that measured these counts are recorded with the
-project's runs.
+the four lanes. At 27 offsets placement held 44,418 standard cells before the clock trees
+and hold repair, and the first routed layout 46,090 with them, fewer than
+expected. At 29 offsets (43,222 cells after synthesis) the routed layout
+holds 47,923 cells, the nearest to 48,000, so SEARCH_OFFSETS is set to 29.
+The schedule then spans B = 5 blocks, with 13 idle tests in its last block,
+and the lock bound is 10 blocks at LOCK_COUNT 6. The runs that measured
+these counts are recorded with the project's runs.
 
 The number of confirm trackers follows the parameter as
 TRACKERS = SEARCH_OFFSETS / 2 + 2. Beside the true offset, a search block at
@@ -205,7 +206,7 @@ once every B blocks.
 A tested offset passes when its 4 header bits equal one of the two
 sync-header codes, so a wrong offset passes with probability 1/8. A pass is
 handed to a free confirm tracker. There are TRACKERS = SEARCH_OFFSETS / 2 + 2
-trackers, rounded down (15 at 27), so that a true pass finds every tracker
+trackers, rounded down (16 at 29), so that a true pass finds every tracker
 busy far less often than a false lock occurs. A tracker checks the header at
 its offset in each following block and frees itself at the first invalid
 one. A tracker that frees itself in a block is free for the passes of that
@@ -217,7 +218,7 @@ that has seen LOCK_COUNT valid headers in a row, the first pass included,
 locks the lane at its offset, and every other tracker is freed.
 
 The lane therefore locks within B + LOCK_COUNT - 1 blocks of its first word
-when no pass is dropped, which is 10 blocks at 27 offsets and LOCK_COUNT 6. A
+when no pass is dropped, which is 10 blocks at 29 offsets and LOCK_COUNT 6. A
 wrong offset locks with probability about 131 x 8^-LOCK_COUNT per search
 (5 x 10^-4 at LOCK_COUNT 6).
 
@@ -805,7 +806,7 @@ Stall absorbed       64 entries less 8 blocks of skew and 4 for the       572 co
                      pointer crossing and the blocks in flight, at one
                      block per lane every 11 core cycles,
                      (64 - 8 - 4) x 11
-Lock bound           B + LOCK_COUNT - 1, with B = ceil(132 / 27) = 5      10 blocks
+Lock bound           B + LOCK_COUNT - 1, with B = ceil(132 / 29) = 5      10 blocks
 Lock bound range     B = 11 at 12 offsets and B = 2 at 66                 16 to 7 blocks
 False-lock rate      131 wrong offsets x 8^-6                             5 x 10^-4 a search
 Drop, 8 trackers     8 or more passes among 32 wrong offsets at 1/8       4 x 10^-2 a search

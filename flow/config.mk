@@ -55,12 +55,11 @@ export MAX_ROUTING_LAYER      = M7
 # ---------------------------------------------------------------------------
 
 # Sized for 54% at the start of placement with every flip-flop counted as
-# its scan cell, by scripts/size_die.py on the netlist at 27 search offsets:
-# 5,894 um2 of cells with scan, 2,575 um2 of memories and about 140 um2 of
-# taps over a core of 110.808 x 143.910 um. The die is 1.3 times as tall as
-# it is wide.
-export DIE_AREA               = 0 0 112.968 146.858
-export CORE_AREA              = 1.080 1.350 111.888 145.260
+# its scan cell, by scripts/size_die.py on the netlist at 29 search offsets:
+# 43,222 cells, 2,575 um2 of memories and about 140 um2 of taps over a core
+# of 112.050 x 145.530 um. The die is 1.3 times as tall as it is wide.
+export DIE_AREA               = 0 0 114.210 148.473
+export CORE_AREA              = 1.080 1.350 113.130 146.880
 
 # Memory column of the lane pairs
 export MEMORY_WEST_FACE       = 62.0

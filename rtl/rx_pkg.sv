@@ -5,7 +5,7 @@
 package rx_pkg;
 
   // Lock search size
-  localparam int SEARCH_OFFSETS_DEFAULT = 27;
+  localparam int SEARCH_OFFSETS_DEFAULT = 29;
 
   // Sync headers
   localparam logic [3:0] SH_DATA    = 4'h3;

@@ -19,4 +19,6 @@ Run   Purpose                  Stage     WNS (ps) TNS (ps) Hold   Overflow DRC  
 r01   first synthesis, 33      placement +45.6    0        --     --       --    51,174  6,833
 r02   sizing trial, 27         placement +57.3    0        --     --       --    44,418  6,113
 r03   main flow, 27            placement +34.9    0        --     --       --    44,327  6,111
+r04   first route, 27          GDS       +102.4   0        +10.1  0        0     46,090  6,278
+r05   sizing trial, 29         route     +136.9   0        +13.6  0        0     47,923  6,540
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
