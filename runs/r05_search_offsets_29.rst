@@ -19,7 +19,7 @@ The counts are given below.
 SEARCH_OFFSETS   Synthesis    Flip-flops   Routed cells  core_clk setup SS
 ================ ============ ============ ============= ==================
 27 (r04)         41,430       6,321        46,090        +102.4 ps
-29               43,222       6,373        47,923        +136.9 ps at grt
+29               43,222       6,373        47,923        +142.2 ps
 ================ ============ ============ ============= ==================
 
 The routed count at 29 offsets is the nearest to 48,000, so SEARCH_OFFSETS

@@ -20,5 +20,5 @@ r01   first synthesis, 33      placement +45.6    0        --     --       --   
 r02   sizing trial, 27         placement +57.3    0        --     --       --    44,418  6,113
 r03   main flow, 27            placement +34.9    0        --     --       --    44,327  6,111
 r04   first route, 27          GDS       +102.4   0        +10.1  0        0     46,090  6,278
-r05   sizing trial, 29         route     +136.9   0        +13.6  0        0     47,923  6,540
+r05   sizing trial, 29         route     +142.2   0        +13.6  0        0     47,923  6,540
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
