@@ -101,6 +101,7 @@
       "+test=backpressure",
       "+test=wake_skew",
       "+test=lock_search",
+      "+test=lock_sweep",
       "+test=sdp_rect",
       "+test=regs",
       "+test=resets",

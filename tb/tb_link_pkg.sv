@@ -489,6 +489,18 @@ package tb_link_pkg;
       return word;
     endfunction
 
+    // Lock probe: the given bits in time order, then zeros
+    function void load_probe(bit bits[$]);
+      streaming      = 0;
+      junk           = JUNK_ZERO;
+      pending        = bits;
+      start_position = -1;
+      first_real     = -1;
+      block_end.delete();
+      block_index.delete();
+      completing.delete();
+    endfunction
+
     // Words lost while the lane clock was stopped. A block that had begun is
     // lost, and the blocks queued behind it are still sent whole.
     function void skip_words(int count);

@@ -261,6 +261,10 @@ module tb_pasubio_rx;
   int             beat_lane_last;
   event           beat_done;
 
+  // Lock probes
+  bit   [3:0]     probing;
+  realtime        probe_edges [4][$];
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -339,6 +343,8 @@ module tb_pasubio_rx;
 
     // Words sampled at the rising edge
     always @(posedge lane_clk[n]) begin
+      if (probing[n])
+        probe_edges[n].push_back($realtime);
       if (bench_ready) begin
         foreach (serializer[n].completing[i])
           stream.arrival[serializer[n].completing[i]] = $realtime;
@@ -515,8 +521,7 @@ module tb_pasubio_rx;
     if (monitors_on && ctl_in_reset && $realtime > ctl_reset_edge + 4.5 * ctl_period
         && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid
             || seen_sb_irq || seen_sb_link_up))
-      fail($sformatf({"control outputs high %0.1f cycles into reset (awready %0d wready %0d ",
-                      "arready %0d bvalid %0d rvalid %0d sb_irq %0d sb_link_up %0d)"},
+      fail($sformatf("control outputs high %0.1f cycles into reset (%b %b %b %b %b %b %b)",
                      ($realtime - ctl_reset_edge) / ctl_period, seen_awready, seen_wready,
                      seen_arready, seen_bvalid, seen_rvalid, seen_sb_irq, seen_sb_link_up));
   end
@@ -698,6 +703,7 @@ module tb_pasubio_rx;
     descriptors_seen   = 0;
     track_drain        = 0;
     drain_done         = 0;
+    probing            = 0;
     drain_first_index  = -1;
     bench_ready        = 1;
   endtask
@@ -724,6 +730,12 @@ module tb_pasubio_rx;
     core_rst_n = 1;
     ctl_rst_n  = 1;
     drive_lane_resets(1);
+
+    // Test mode bypasses the synchronizers, so the resets end at the ports
+    if (test_mode) begin
+      core_in_reset = 0;
+      ctl_in_reset  = 0;
+    end
     wait_ctl(3);
     core_in_reset = 0;
     ctl_in_reset  = 0;
@@ -972,6 +984,20 @@ module tb_pasubio_rx;
       end
   endtask
 
+  // Each clear bit clears its own counter and no other
+  task automatic clear_one_by_one(input bit [31:0] mask);
+    for (int k = 0; k < COUNTERS; k++) begin
+      bit [31:0] counts [COUNTERS];
+      if (!mask[k])
+        continue;
+      for (int j = 0; j < COUNTERS; j++)
+        read_register(ADDR_COUNTERS + 4 * j, counts[j]);
+      clear_counters(1 << k);
+      for (int j = 0; j < COUNTERS; j++)
+        expect_register(ADDR_COUNTERS + 4 * j, j == k ? 0 : counts[j]);
+    end
+  endtask
+
   task automatic clear_interrupts();
     write_register(ADDR_INT_STATUS, 32'hFF);
     board.interrupts_cleared();
@@ -994,6 +1020,15 @@ module tb_pasubio_rx;
     end
     if (last_lane >= 0)
       delays[last_lane] = skew_blocks * 132 + $urandom_range(0, smallest - 40);
+  endfunction
+
+  // One lane ahead of the other three by up to skew_blocks
+  function automatic void lead_delays(output int delays [4], input int skew_blocks,
+                                      input int first_lane);
+    int lead = $urandom_range(80, 131);
+    for (int n = 0; n < 4; n++)
+      delays[n] = lead + skew_blocks * 132 - $urandom_range(0, 40);
+    delays[first_lane] = lead;
   endfunction
 
   task automatic bring_up(input int delays [4], input bit check_lock);
@@ -1185,6 +1220,16 @@ module tb_pasubio_rx;
         wait_groups(20);
         sleep_link();
       end
+
+    // One lane a marker or two ahead of the others at alignment
+    foreach (skews[s])
+      if (skews[s] >= 4)
+        for (int first = 0; first < 4; first++) begin
+          lead_delays(delays, skews[s], first);
+          bring_up(delays, 1);
+          wait_groups(20);
+          sleep_link();
+        end
     check_counters("wake_skew");
   endtask
 
@@ -1261,14 +1306,194 @@ module tb_pasubio_rx;
     if (!sb_link_up)
       fail("three header errors in a row dropped the link");
 
-    // Four in a row lose the lock, and the link realigns
-    wait_sparse(30);
-    inject_header_errors(3, 4);
-    expect_link_drop(1000.0);
-    wait_link_up(6000.0);
-    wait_groups(30);
+    // Four in a row lose the lock on any lane, and the link realigns
+    for (int n = 0; n < 4; n++) begin
+      wait_sparse(30);
+      inject_header_errors(n, 4);
+      expect_link_drop(1000.0);
+      wait_link_up(6000.0);
+      wait_groups(30);
+    end
     quiesce();
     check_counters("lock_search");
+    clear_one_by_one(32'hF0F);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lock search at every offset, from known search starts
+  // --------------------------------------------------------------------------
+
+  localparam int       PROBE_BLOCKS = 48;
+  localparam bit [3:0] HEADER_BAD   = 4'hE;
+
+  // A pattern of n periods passes at 2n lower offsets, one tracker each
+  localparam int       PATTERNS     = (TRACKERS - 1) / 2 + 1;
+
+  // Every header stands between 1,0,1 and 1,0,1 among zeros, so no other
+  // offset reads a sync-header code. A run of 1,1,0,0 ahead of each of the
+  // first SEARCH_BLOCKS headers passes at every second lower offset, which
+  // hands the true pass to a higher tracker.
+  function automatic void probe_bits(output bit bits [$], input int delay,
+                                     input bit [3:0] headers [PROBE_BLOCKS],
+                                     input int pattern);
+    int total = delay + 132 * PROBE_BLOCKS + 8;
+    bits.delete();
+    repeat (total)
+      bits.push_back(1'b0);
+    for (int k = 0; k < PROBE_BLOCKS; k++) begin
+      int first = delay + 132 * k;
+      for (int i = 0; i < 4; i++)
+        bits[first + i] = headers[k][i];
+      bits[first - 3] = 1;
+      bits[first - 1] = 1;
+      bits[first + 4] = 1;
+      bits[first + 6] = 1;
+      if (k < SEARCH_BLOCKS)
+        for (int i = 0; i < 4 * pattern; i++)
+          bits[first - 4 - 4 * pattern + i] = (i % 4) < 2;
+    end
+  endfunction
+
+  function automatic void probe_headers(output bit [3:0] headers [PROBE_BLOCKS],
+                                        input int error_block);
+    foreach (headers[k])
+      headers[k] = $urandom_range(0, 1) ? SYNC_DATA : SYNC_CONTROL;
+    headers[error_block] = HEADER_BAD;
+  endfunction
+
+  // Last block of the first run of valid headers of the given length
+  function automatic int run_end(bit [3:0] headers [PROBE_BLOCKS], int length);
+    int run = 0;
+    foreach (headers[k]) begin
+      run = valid_header(headers[k]) ? run + 1 : 0;
+      if (run == length)
+        return k;
+    end
+    return PROBE_BLOCKS;
+  endfunction
+
+  // Sampling edge of the last header bit of a probe block, -1 until it comes
+  function automatic realtime probe_arrival(int lane, int delay, int block);
+    int word = (delay + 132 * block + 3) / 40;
+    if (word >= probe_edges[lane].size())
+      return -1;
+    return probe_edges[lane][word];
+  endfunction
+
+  // The lane clocks stop in flush and the probes are loaded. After the wake
+  // each lane leaves flush when its clock starts again, so its search blocks
+  // stand at a fixed place in its probe. A lane must lock after LOCK_COUNT
+  // valid headers in a row and within the search bound of the first run that
+  // is long enough.
+  task automatic probe_wake(input int delays [4], input int patterns [4],
+                            input int error_blocks [4], input int lock_count);
+    bit [3:0] headers [4][PROBE_BLOCKS];
+    bit       bits [$];
+    bit       starts;
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  seen [4];
+    realtime  start;
+    realtime  block_time = 132.0 / 40.0 * lane_period * (1.0 + SPREAD);
+    int       last_error = 0;
+
+    wait_ctl(12);
+    lane_running = 0;
+    #(2.0 * lane_period);
+    for (int n = 0; n < 4; n++) begin
+      probe_headers(headers[n], error_blocks[n]);
+      probe_bits(bits, delays[n], headers[n], patterns[n]);
+      serializer[n].load_probe(bits);
+      phy_data[n] = serializer[n].next_word(starts);
+      probe_edges[n].delete();
+      seen[n] = -1;
+      if (error_blocks[n] > last_error)
+        last_error = error_blocks[n];
+    end
+    ctl_slot();
+    sb_wake = 1;
+    wait_ctl(40);
+    probing      = 4'hF;
+    lane_running = 4'hF;
+    start        = $realtime;
+
+    // Lock times
+    do begin
+      read_status(locked, state, link);
+      for (int n = 0; n < 4; n++)
+        if (locked[n] && seen[n] < 0)
+          seen[n] = axi.read_taken_time;
+    end while (locked != 4'hF && $realtime - start < (PROBE_BLOCKS - 8) * block_time);
+    if ($realtime - start < (last_error + 3) * block_time)
+      #((last_error + 3) * block_time - ($realtime - start));
+
+    // Back to sleep
+    ctl_slot();
+    sb_wake = 0;
+    start = $realtime;
+    do
+      read_status(locked, state, link);
+    while ((state != STATE_SLEEP || locked != 0) && $realtime - start < 1000.0);
+    if (state != STATE_SLEEP || locked != 0)
+      fail($sformatf("probe link not asleep (STATE %0d, LOCKED %b)", state, locked));
+    probing = 0;
+
+    for (int n = 0; n < 4; n++) begin
+      int      earliest = run_end(headers[n], lock_count < 2 ? 2 : lock_count);
+      int      latest   = run_end(headers[n], lock_blocks(lock_count));
+      realtime low      = probe_arrival(n, delays[n], earliest);
+      realtime high     = probe_arrival(n, delays[n], latest);
+      if (verbose)
+        $display("probe lane %0d delay %0d pattern %0d error %0d: locked %0.3f, %0.3f to %0.3f",
+                 n, delays[n], patterns[n], error_blocks[n], seen[n], low, high);
+      if (seen[n] < 0) begin
+        fail($sformatf("probe lane %0d (delay %0d) never locked", n, delays[n]));
+        continue;
+      end
+      if (low < 0 || seen[n] < low)
+        fail($sformatf("probe lane %0d (delay %0d) locked at %0.3f ns, before block %0d ended the run",
+                       n, delays[n], seen[n], earliest));
+      if (high >= 0 && seen[n] > high + 3.0 * block_time + 4.0 * ctl_period)
+        fail($sformatf("probe lane %0d (delay %0d) locked at %0.3f ns, bound at block %0d (%0.3f ns)",
+                       n, delays[n], seen[n], latest, high));
+      if (error_blocks[n] > latest) begin
+        expect_low[CNT_HDR_ERR + n]++;
+        expect_high[CNT_HDR_ERR + n]++;
+        interrupt_must[INT_HDR_ERR] = 1;
+      end
+    end
+  endtask
+
+  task automatic test_lock_sweep();
+    int delays [4];
+    int patterns [4];
+    int error_blocks [4];
+
+    watchdog_ns = 120000.0;
+    start_of_run();
+
+    // Each lane meets every offset at LOCK_COUNT 6, then a few at 2, 3 and 15.
+    // Most probes put a header error just past the bound, and the rest one
+    // just short of LOCK_COUNT headers.
+    for (int wake = 0; wake < 168; wake++) begin
+      int lock_count = wake < 132 ? 6 : wake < 144 ? 2 : wake < 156 ? 3 : 15;
+      if (lock_count != lock_setting) begin
+        write_register(ADDR_CTRL, 0);
+        write_register(ADDR_LOCK, lock_count);
+        write_register(ADDR_CTRL, 1);
+        lock_setting = lock_count;
+      end
+      for (int n = 0; n < 4; n++) begin
+        bit past = (wake + n) % 4 != 3;
+        delays[n]       = 160 + (wake + 33 * n) % 132;
+        error_blocks[n] = past ? lock_blocks(lock_count) : lock_count - 1;
+        patterns[n]     = (past && lock_count > SEARCH_BLOCKS) ? (wake + 3 * n) % PATTERNS : 0;
+      end
+      probe_wake(delays, patterns, error_blocks, lock_count);
+    end
+    check_counters("lock_sweep");
+    clear_one_by_one(32'hF);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1500,15 +1725,7 @@ module tb_pasubio_rx;
     if (seen_sb_irq)
       fail("sb_irq high with INT_STATUS clear");
 
-    // Each clear bit clears its own counter
-    for (int k = 0; k < COUNTERS; k++) begin
-      bit [31:0] counts [COUNTERS];
-      for (int j = 0; j < COUNTERS; j++)
-        read_register(ADDR_COUNTERS + 4 * j, counts[j]);
-      clear_counters(1 << k);
-      for (int j = 0; j < COUNTERS; j++)
-        expect_register(ADDR_COUNTERS + 4 * j, j == k ? 0 : counts[j]);
-    end
+    clear_one_by_one(32'h3FFFF);
     expect_register(ADDR_CNT_CLEAR, 0);
     check_counters("cleared");
 
@@ -1771,6 +1988,22 @@ module tb_pasubio_rx;
       resume();
       wait_groups(10);
     end
+
+    // Test mode: each domain's reset follows its port
+    quiesce();
+    ctl_slot();
+    sb_wake = 0;
+    source.sleep();
+    wait_ctl(20);
+    test_mode = 1;
+    reset_all();
+    check_counters("resets in test mode", 0);
+    resume();
+    relink(2);
+    wait_groups(20);
+    pulse_lane_reset(0, 16);
+    wait_link_up(6000.0);
+    wait_groups(20);
     quiesce();
     check_counters("resets");
   endtask
@@ -1815,33 +2048,37 @@ module tb_pasubio_rx;
   task automatic test_overflow();
     int delays [4];
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     start_of_run();
-    random_delays(delays, 5, 3);
-    bring_up(delays, 1);
-    wait_groups(30);
 
-    // A long stall overflows the leading lane
-    core_slot();
-    pix_ready = 0;
-    expect_link_drop(1200.0);
-    wait_core(50);
-    #(drive_delay);
-    pix_ready = 1;
-    for (int n = 0; n < 4; n++)
-      expect_high[CNT_OVERFLOW + n] = 64;
-    interrupt_must[INT_OVERFLOW] = 1;
-    wait_link_up(6000.0);
-    wait_groups(60);
-    begin
-      bit [31:0] total = 0;
+    // A long stall overflows the leading lane, each lane in turn
+    for (int first = 0; first < 4; first++) begin
       bit [31:0] value;
-      for (int n = 0; n < 4; n++) begin
-        read_register(ADDR_COUNTERS + 4 * (CNT_OVERFLOW + n), value);
-        total += value;
+      lead_delays(delays, 3, first);
+      bring_up(delays, 1);
+      wait_groups(30);
+      core_slot();
+      pix_ready = 0;
+      expect_link_drop(1200.0);
+      wait_core(50);
+      #(drive_delay);
+      pix_ready = 1;
+      for (int n = 0; n < 4; n++)
+        expect_high[CNT_OVERFLOW + n] = 64;
+      interrupt_must[INT_OVERFLOW] = 1;
+      wait_link_up(6000.0);
+      wait_groups(60);
+      read_register(ADDR_COUNTERS + 4 * (CNT_OVERFLOW + first), value);
+      if (value == 0)
+        fail($sformatf("no write counted as dropped on leading lane %0d after the stall", first));
+      quiesce();
+      check_counters($sformatf("overflow on lane %0d", first));
+      clear_counters(32'h3FFFF);
+      clear_interrupts();
+      if (first < 3) begin
+        sleep_link();
+        resume();
       end
-      if (total == 0)
-        fail("no FIFO write counted as dropped after the stall");
     end
 
     // Loss of lock on one lane
@@ -1985,6 +2222,7 @@ module tb_pasubio_rx;
       "backpressure":  test_backpressure();
       "wake_skew":     test_wake_skew();
       "lock_search":   test_lock_search();
+      "lock_sweep":    test_lock_sweep();
       "sdp_rect":      test_sdp_rect();
       "regs":          test_regs();
       "resets":        test_resets();
