@@ -109,13 +109,14 @@ Each reset port is asynchronous and active low. It is sampled by a
 two-stage synchronizer on its own clock, so a reset takes effect two to
 three cycles after the port falls and ends two to three cycles after the
 port rises, with the clock running. The minimum lengths and the effect of
-each reset alone are given in the plan (section 5). While the logic behind a
+each reset alone are given in the Pasubio-RX specification, section 5. While the logic behind a
 port is in reset, the port accepts no transfer.
 
 * While the control domain is in reset, axi_awready, axi_wready,
   axi_arready, axi_bvalid, axi_rvalid and sb_irq are low, and sb_link_up is
   low.
-* While the core domain is in reset, pix_valid and desc_valid are low.
+* While the core domain is in reset, pix_valid, pix_sof, pix_eol and
+  desc_valid are low.
 * While lane N is in reset, phy_laneN_data is ignored.
 
 An access that starts in the first ctl_clk cycle after the control reset
@@ -175,7 +176,7 @@ which its packet is decoded.
 
 LOCK_COUNT (bits 3:0) is the number of valid sync headers in a row at one
 offset that locks a lane. A value below 2 is taken as 2. Each lane samples
-the field while it is held in flush (plan, section 4.2), so a new value
+the field while it is held in flush (Pasubio-RX specification, section 4.2), so a new value
 takes effect at the next wake or realignment. It should be changed only
 while ENABLE is 0.
 
@@ -273,7 +274,7 @@ three core cycles after its packet is decoded.
 
 A lane FIFO holds 64 blocks. A write that finds the FIFO full, as seen
 through the synchronized read pointer, is dropped, counted in the lane's
-CNT_OVERFLOW, sets OVERFLOW, and makes the link realign (plan, section 6).
+CNT_OVERFLOW, sets OVERFLOW, and makes the link realign (Pasubio-RX specification, section 6).
 
 3.5 Marker load and reads
 -------------------------
