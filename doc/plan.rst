@@ -180,7 +180,9 @@ A line is a LINE_START block, then exactly its beat count of data blocks,
 then a LINE_END block. Every data block in a line leaves as one pixel beat.
 pix_eol is set on the beat that brings the count to 0, so the last beat of a
 line never waits for the LINE_END block. A LINE_END that finds the count not
-yet at 0, and a LINE_START inside an open line, are line length errors. The
+yet at 0, and a LINE_START inside an open line, are line length errors. A
+line stays open from its LINE_START to its LINE_END, also after its last
+beat. The
 open line is closed without pix_eol. Data blocks outside a line are fill and
 are dropped. Training blocks, markers and SDPs may stand between the blocks
 of a line and do not count as beats.

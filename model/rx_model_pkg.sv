@@ -142,6 +142,7 @@ package rx_model_pkg;
     bit [7:0]    tag;
     bit          sof_pending;
     bit          line_open;
+    bit          line_started;
     int unsigned beats_left;
 
     int unsigned line_errors;
@@ -160,6 +161,7 @@ package rx_model_pkg;
       tag         = 0;
       sof_pending = 0;
       line_open   = 0;
+      line_started = 0;
       beats_left  = 0;
       line_errors = 0;
       sdp_other   = 0;
@@ -172,6 +174,7 @@ package rx_model_pkg;
     // The link left ALIGNED, so an open line ends without pix_eol.
     function void restart();
       line_open  = 0;
+      line_started = 0;
       beats_left = 0;
     endfunction
 
@@ -180,6 +183,7 @@ package rx_model_pkg;
       other.tag         = tag;
       other.sof_pending = sof_pending;
       other.line_open   = line_open;
+      other.line_started = line_started;
       other.beats_left  = beats_left;
       other.line_errors = line_errors;
       other.sdp_other   = sdp_other;
@@ -230,17 +234,20 @@ package rx_model_pkg;
           tag++;
           sof_pending = 1;
         end
+        // A line stays open from its LINE_START to its LINE_END
         TYPE_LINE_START: begin
-          if (line_open)
+          if (line_started)
             line_errors++;
-          beats_left = block.payload[23:8];
-          line_open  = beats_left != 0;
+          beats_left   = block.payload[23:8];
+          line_open    = beats_left != 0;
+          line_started = 1;
         end
         TYPE_LINE_END: begin
           if (line_open)
             line_errors++;
-          line_open  = 0;
-          beats_left = 0;
+          line_open    = 0;
+          line_started = 0;
+          beats_left   = 0;
         end
         TYPE_SDP: begin
           if (block.payload[15:8] != SDP_RECTANGLE) begin

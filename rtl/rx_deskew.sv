@@ -58,6 +58,7 @@ module rx_deskew
   logic         aligned;
   logic         settled;
   logic         trim_enable;
+  logic         release_settled;
   logic         all_acks_high;
   logic         all_acks_low;
   logic         request_wanted;
@@ -101,10 +102,21 @@ module rx_deskew
   assign aligned   = (link_state == LINK_ALIGNED);
 
   assign settled     = (searching & (flush_phase == PHASE_LOCK)) | aligning | aligned;
-  // Trimming starts as soon as the read side is clear, so that a lane whose
-  // clock stops before it lowers its acknowledgment cannot let the others
-  // overflow while the release waits.
-  assign trim_enable = (searching & (flush_phase == PHASE_RELEASE))
+  // Trimming starts in the second cycle of the release, once the registered
+  // levels follow the cleared read addresses, so that a lane whose clock
+  // stops before it lowers its acknowledgment cannot let the others overflow
+  // while the release waits. A level from before the clear would move a read
+  // address past its write pointer.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      release_settled <= 1'b0;
+    end
+    else begin
+      release_settled <= searching & (flush_phase == PHASE_RELEASE);
+    end
+  end
+
+  assign trim_enable = (searching & (flush_phase == PHASE_RELEASE) & release_settled)
                      | (searching & (flush_phase == PHASE_LOCK))
                      | aligning;
 
