@@ -25,7 +25,8 @@ LAYOUT_MAKE     = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
 # forcing every stage again.
 LAYOUT_KEEP     = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts grt route finish floorplan-check floorplan-check-case layout-runner layout-constraints
+.PHONY: floorplan place cts grt route finish floorplan-check floorplan-check-case scan-check-case \
+        layout-runner layout-constraints
 
 layout-runner:
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set: include the tools' make file"; exit 1; }
@@ -106,3 +107,13 @@ floorplan-check-case:
 	  --def $(LAYOUT_ROOT)/tests/cases/floorplan_bad_orient.def \
 	  --config $(LAYOUT_DIR)/config.mk 2>&1)"; status=$$?; echo "$$out"; \
 	test $$status -ne 0 && echo "$$out" | grep -q "u_fifo2.u_mem_hi.u_macro orientation N, expected FN"
+
+# Chains through a functional gate or with a latch after a synchronizer
+# first stage must fail the scan check, on those two chains.
+scan-check-case:
+	@out="$$(python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --only scan \
+	  --def $(LAYOUT_ROOT)/tests/cases/scan_broken_chain.def \
+	  --config $(LAYOUT_DIR)/config.mk 2>&1)"; status=$$?; echo "$$out"; \
+	test $$status -ne 0 && \
+	echo "$$out" | grep -q "chain 5 traced back from scan_out\[5\] stops at u_logic_nand" && \
+	echo "$$out" | grep -q "synchronizer stage u_rst.stage1 shifts into scan_lockup_7"

@@ -83,6 +83,7 @@ foreach clock $domains {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops $inst
+      set domain_of([$inst getName]) $clock
     }
   }
   set ordered($clock) [curve_order $flops]
@@ -101,24 +102,75 @@ if {$scan_flops != $flop_total} {
 }
 
 # ---------------------------------------------------------------------------
+# Synchronizer pairs
+# ---------------------------------------------------------------------------
+
+# The first stage of a synchronizer may feed no flip-flop or latch but its
+# own second stage, so each pair is stitched as one unit, the second stage
+# right after the first. No chain end or lockup latch then follows a first
+# stage.
+array unset ::second_stage
+foreach clock $domains {
+  foreach flop $ordered($clock) {
+    set name [$flop getName]
+    if {![string match *stage1* $name]} {
+      continue
+    }
+    set second_name [string map {stage1 stage2} $name]
+    if {![info exists domain_of($second_name)] || $domain_of($second_name) ne $clock} {
+      utl::error FLW 937 "Synchronizer stage $name has no second stage in $clock."
+    }
+    set ::second_stage($name) [$block findInst $second_name]
+    set is_second($second_name) 1
+  }
+}
+
+foreach clock $domains {
+  set units {}
+  foreach flop $ordered($clock) {
+    set name [$flop getName]
+    if {[info exists is_second($name)]} {
+      continue
+    }
+    if {[info exists ::second_stage($name)]} {
+      lappend units [list $flop $::second_stage($name)]
+    } else {
+      lappend units [list $flop]
+    }
+  }
+  set domain_units($clock) $units
+}
+utl::info FLW 939 "[array size ::second_stage] synchronizer pairs are stitched first stage to second stage."
+
+# ---------------------------------------------------------------------------
 # Share of each domain in each chain
 # ---------------------------------------------------------------------------
 
 # Each domain is cut into 16 runs along its curve, one run a chain, and the
-# odd flip-flops go to the chains that are shortest so far.
+# odd flip-flops go to the chains that are shortest so far. A synchronizer
+# pair across a cut stays whole in the earlier run.
 set extra_start 0
 foreach clock $domains {
-  set flops $ordered($clock)
-  set base  [expr {[llength $flops] / $chain_count}]
-  set extra [expr {[llength $flops] % $chain_count}]
-  set first 0
+  set units $domain_units($clock)
+  set count [llength $ordered($clock)]
+  set base  [expr {$count / $chain_count}]
+  set extra [expr {$count % $chain_count}]
+  set boundary 0
+  set taken 0
+  set index 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set size $base
+    incr boundary $base
     if {($chain - $extra_start + $chain_count) % $chain_count < $extra} {
-      incr size
+      incr boundary
     }
-    set share($chain,$clock) [lrange $flops $first [expr {$first + $size - 1}]]
-    incr first $size
+    set run {}
+    while {$index < [llength $units] && $taken < $boundary} {
+      set unit [lindex $units $index]
+      lappend run $unit
+      incr taken [llength $unit]
+      incr index
+    }
+    set share($chain,$clock) $run
   }
   set extra_start [expr {($extra_start + $extra) % $chain_count}]
 }
@@ -132,12 +184,10 @@ foreach clock $domains {
 # or from a lane to ctl_clk. Each chain therefore runs ctl_clk, lane 3,
 # core, lane 2, core, lane 1, core, lane 0, core, with its core share cut
 # in four along the curve.
-set first_stage_pattern {*u_sync*stage1*}
-
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set core  $share($chain,core_clk)
   set piece [expr {([llength $core] + 3) / 4}]
-  set segments [list \
+  set chain_segments($chain) [list \
     [list ctl_clk   $share($chain,ctl_clk)] \
     [list lane_clk3 $share($chain,lane_clk3)] \
     [list core_clk  [lrange $core 0 [expr {$piece - 1}]]] \
@@ -147,23 +197,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [list core_clk  [lrange $core [expr {2 * $piece}] [expr {3 * $piece - 1}]]] \
     [list lane_clk0 $share($chain,lane_clk0)] \
     [list core_clk  [lrange $core [expr {3 * $piece}] end]]]
+}
 
-  # A chain must not end on the first stage of a synchronizer, so such a
-  # flip-flop moves ahead of the last one that is not.
-  set last_segment [lindex $segments end 1]
-  set last [llength $last_segment]
-  while {$last > 0 && [string match $first_stage_pattern [[lindex $last_segment [expr {$last - 1}]] getName]]} {
-    incr last -1
+# Stops the run where a first stage would drive anything but its own
+# second stage.
+proc check_follower {previous next} {
+  if {$previous eq ""} {
+    return
   }
-  if {$last == 0} {
-    utl::error FLW 933 "Chain $chain ends in synchronizer first stages only."
+  set name [$previous getName]
+  if {[info exists ::second_stage($name)] && [$::second_stage($name) getName] ne $next} {
+    utl::error FLW 938 "Synchronizer stage $name would drive $next in its chain."
   }
-  set tail [lindex $last_segment [expr {$last - 1}]]
-  set last_segment [lreplace $last_segment [expr {$last - 1}] [expr {$last - 1}]]
-  lappend last_segment $tail
-  lset segments end 1 $last_segment
-
-  set chain_segments($chain) $segments
 }
 
 # ---------------------------------------------------------------------------
@@ -193,10 +238,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$in_buffer findITerm A] connect [$scan_in getNet]
   set previous_net [output_net $in_buffer Y]
   set previous_clock ""
+  set previous_inst ""
   set position 0
 
   foreach segment $chain_segments($chain) {
-    lassign $segment clock flops
+    lassign $segment clock units
+    set flops [concat {*}$units]
     if {[llength $flops] == 0} {
       continue
     }
@@ -204,6 +251,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # Lockup latch, open while the launching clock is low, in the region of
     # the flip-flop that launches into it
     if {$previous_clock ne "" && $previous_clock ne $clock} {
+      check_follower $previous_inst "a lockup latch"
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latch_count]
       $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
@@ -219,6 +267,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     foreach flop $flops {
+      check_follower $previous_inst [$flop getName]
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous_net
@@ -231,6 +280,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The port loses its tie and gets an output buffer.
+  check_follower $previous_inst "scan_out\[$chain\]"
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]

@@ -54,6 +54,29 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    """Output pins of each macro."""
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                outputs.setdefault(macro, set())
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                outputs[macro].add(pin)
+            elif words[:1] == ["END"] and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return outputs
+
+
 def def_statements(path):
     """Yields (section, words) for each statement of a DEF file."""
     section = None
@@ -438,46 +461,61 @@ def check_pins(layout, config, sizes, report):
                   "the rest south with both core clocks at the middle")
 
 
-def trace_chains(layout):
-    """Follows scan_in[k] through SI pins to scan_out[k]; returns chain lengths."""
-    drivers = {}
-    loads = {}
+# Cells that carry the scan path, with the input that it enters by
+SCAN_PATH_INPUTS = [(r"^SDFH", "SI"), (r"^DLL", "D"), (r"^(BUF|INV|HB)", "A")]
+
+
+def trace_chains(layout, outputs):
+    """Follows each scan_out[k] back through the drivers of its path to
+    scan_in[k]. Returns, for each chain, its flip-flops and lockup latches
+    in shift order and the fault that broke the trace, if any."""
+    net_of = {}
+    driver = {}
     for name, net in layout.nets.items():
         for component, pin in net["connections"]:
-            loads.setdefault(name, []).append((component, pin))
-            drivers[(component, pin)] = name
-    net_of = {}
-    for name, net in layout.nets.items():
-        for connection in net["connections"]:
-            net_of.setdefault(connection, []).append(name)
+            net_of[(component, pin)] = name
+            if component == "PIN":
+                if layout.pins.get(pin, {}).get("direction") == "INPUT":
+                    driver[name] = ("PIN", pin)
+            elif pin in outputs.get(layout.components.get(component, {}).get("master"), ()):
+                driver[name] = (component, pin)
+
     chains = {}
     for index in range(SCAN_CHAINS):
-        net = next((n for n, c in layout.nets.items() if ("PIN", f"scan_in[{index}]") in c["connections"]), None)
-        length = 0
+        cells = []
+        fault = None
+        net = net_of.get(("PIN", f"scan_out[{index}]"))
         seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            if ("PIN", f"scan_out[{index}]") in layout.nets[net]["connections"]:
+        while fault is None:
+            if net is None:
+                fault = "an open input on its path"
                 break
-            step = None
-            for component, pin in layout.nets[net]["connections"]:
-                record = layout.components.get(component)
-                if record is None:
-                    continue
-                master = record["master"]
-                if pin == "SI" and master.startswith("SDFH"):
-                    length += 1
-                    step = (component, "QN")
-                elif pin in ("A", "D") and re.match(r"^(BUF|INV|HB|DLL)", master):
-                    step = (component, "Y" if pin == "A" else "Q")
-                if step:
-                    break
-            net = net_of.get(step, [None])[0] if step else None
-        chains[index] = length if net and ("PIN", f"scan_out[{index}]") in layout.nets[net]["connections"] else None
+            if net in seen:
+                fault = f"a loop through net {net}"
+                break
+            seen.add(net)
+            source = driver.get(net)
+            if source is None:
+                fault = f"net {net}, which has no driver"
+                break
+            component, pin = source
+            if component == "PIN":
+                if pin != f"scan_in[{index}]":
+                    fault = f"port {pin}"
+                break
+            master = layout.components[component]["master"]
+            entry = next((p for pattern, p in SCAN_PATH_INPUTS if re.match(pattern, master)), None)
+            if entry is None:
+                fault = f"{component} ({master}), which is not a scan cell, buffer or lockup latch"
+                break
+            if entry in ("SI", "D"):
+                cells.append(component)
+            net = net_of.get((component, entry))
+        chains[index] = (cells[::-1], fault)
     return chains
 
 
-def check_scan(layout, report):
+def check_scan(layout, outputs, report):
     flops = [n for n, c in layout.components.items() if re.match(r"^(DFF|SDF|ASYNC_DFF)", c["master"])]
     plain = [n for n in flops if not layout.components[n]["master"].startswith("SDFH")]
     scan = len(flops) - len(plain)
@@ -500,16 +538,40 @@ def check_scan(layout, report):
         report.note("scan", f"chains are not stitched yet: the trace of {SCAN_CHAINS} chains from "
                     "scan_in to scan_out runs on a stitched layout")
         return
-    chains = trace_chains(layout)
-    broken = [k for k, length in chains.items() if length is None]
-    total = sum(length for length in chains.values() if length)
-    if broken:
-        report.fail("scan", f"chains {broken} do not reach their scan_out")
-    elif total != scan:
+
+    chains = trace_chains(layout, outputs)
+    good = True
+    chain_of = {}
+    lengths = {}
+    for index, (cells, fault) in chains.items():
+        if fault:
+            report.fail("scan", f"chain {index} traced back from scan_out[{index}] stops at {fault}")
+            good = False
+        chain_flops = [c for c in cells if layout.components[c]["master"].startswith("SDFH")]
+        lengths[index] = len(chain_flops)
+        for flop in chain_flops:
+            if flop in chain_of:
+                report.fail("scan", f"{flop} is in chains {chain_of[flop]} and {index}")
+                good = False
+            chain_of[flop] = index
+
+        # A first stage feeds only its own second stage, never a latch or a port
+        for position, cell in enumerate(cells):
+            if "stage1" not in cell:
+                continue
+            follower = cells[position + 1] if position + 1 < len(cells) else f"scan_out[{index}]"
+            if follower != cell.replace("stage1", "stage2"):
+                report.fail("scan", f"synchronizer stage {cell} shifts into {follower} in chain {index}")
+                good = False
+
+    total = sum(lengths.values())
+    if good and total != scan:
         report.fail("scan", f"chains hold {total} of {scan} scan flip-flops")
-    else:
+        good = False
+    if good:
         report.ok("scan", f"{SCAN_CHAINS} chains hold all {scan} scan flip-flops, "
-                  f"{min(chains.values())} to {max(chains.values())} each")
+                  f"{min(lengths.values())} to {max(lengths.values())} each, "
+                  "every synchronizer first stage followed by its second")
 
 
 def check_layers(layout, config, report):
@@ -573,6 +635,7 @@ def main():
 
     config = read_config(args.config)
     sizes = read_lef_sizes(lefs)
+    outputs = read_lef_outputs(lefs)
     layout = Layout(args.def_file)
     report = Report()
     checks = args.only or CHECKS
@@ -594,7 +657,7 @@ def main():
     if "pins" in checks:
         check_pins(layout, config, sizes, report)
     if "scan" in checks:
-        check_scan(layout, report)
+        check_scan(layout, outputs, report)
     if "layers" in checks:
         check_layers(layout, config, report)
 

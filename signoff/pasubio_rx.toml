@@ -2,7 +2,7 @@
 # pasubio_rx.toml  Sign-off configuration of the flat block
 # ==========================================================================
 
-include = "signoff/pasubio_rx.limits.toml"
+include = ["signoff/pasubio_rx.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 # ctl_clk is core_clk divided by two outside the block, on the same PLL
@@ -24,6 +24,14 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# Scan ports in functional mode, where the chains are idle. The
+# specification gives them no budget, so half a core period stands.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 # Tester budgets of the shift mode, which the specification leaves open
 [[timing.port]]
