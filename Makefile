@@ -68,6 +68,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) floorplan-check LAYOUT_WORK=$(abspath $(CI_LAYOUT))
 	$(MAKE) floorplan-check-case
+	$(MAKE) scan-check-case
 
 # --------------------------------------------------------------------------
 # Layout to GDS, sign-off and hand-off views
