@@ -719,12 +719,15 @@ phy_laneN_data        lane_clkN 1.19 ns, 0.10 ns                  pin
 pix_ready, desc_ready core_clk  355 ps, 0                         mean
 pix and desc outputs  core_clk                   355 ps, -25 ps   mean
 AXI and sideband      ctl_clk   710 ps, 0        710 ps, 0        mean
-scan_in, scan_out     scan_clk  1.0 ns, 0        1.0 ns, 0        mean
+scan_in, scan_out     scan_clk  1.0 ns, 0.5 ns   1.0 ns, 0        mean
+scan_in, scan_out     core_clk  444 ps, 0        444 ps, 0        mean
 ===================== ========= ================ ================ ===========
 
 The -25 ps minimum output delay is the neighbor's 25 ps hold requirement.
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF in both
-modes. The scan ports are timed in shift mode only.
+modes. The scan ports are timed against scan_clk in shift mode. In
+functional mode the chains are idle, and the scan ports get half a core
+period against core_clk so that no port is left unconstrained.
 
 12.2 Clock-domain crossings
 ---------------------------
