@@ -829,3 +829,12 @@ Pin pitch            150 um for 198 east pins, 116 um for 153 south pins  0.75 u
 ==================
 
 .. include:: models.rst
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 5f0ebaa, after the first whole sign-off runs
+and the fixes they called for, with line and branch coverage above 99%.
+From then on an RTL change needs a reason from a sign-off report, a review
+or a failing test, and its commit message names it.
+
