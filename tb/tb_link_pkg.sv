@@ -88,6 +88,7 @@ package tb_link_pkg;
     int        since_marker;
     bit [3:0]  marker_number;
     int        marker_offset;
+    int        marker_phase;
     int        first_group;
 
     // Content mix
@@ -129,6 +130,7 @@ package tb_link_pkg;
       panel_width       = 14'd1920;
       panel_height      = 14'd1080;
       marker_skew_lane  = -1;
+      marker_phase      = -1;
       frame_lines_left  = 0;
       serial            = 1;
       marker_number          = 4'($urandom);
@@ -144,7 +146,7 @@ package tb_link_pkg;
       awake         = 1;
       dense_left    = 128;
       since_marker  = 0;
-      marker_offset = $urandom_range(0, 3);
+      marker_offset = marker_phase >= 0 ? marker_phase : $urandom_range(0, 3);
       first_group   = stream.groups();
     endfunction
 

@@ -259,6 +259,9 @@ module tb_pasubio_rx;
   int             drain_last_index;
   bit             drain_done;
   int             beat_lane_last;
+  int             watched_beat;
+  int             watched_index;
+  realtime        stopped_at [4];
   event           beat_done;
 
   // Lock probes
@@ -445,6 +448,8 @@ module tb_pasubio_rx;
           end
           finish_run();
         end
+        if (beats_seen == watched_beat)
+          watched_index = index;
         beats_seen++;
         if (verbose)
           $display("%0.3f beat block %0d lane %0d sof %0d eol %0d", $realtime, index,
@@ -510,8 +515,10 @@ module tb_pasubio_rx;
 
     // Outputs held low in reset
     if (monitors_on && core_in_reset && $realtime > core_reset_edge + 4.5 * core_period
-        && (seen_pix_valid || seen_desc_valid))
-      fail("pix_valid or desc_valid high while the core is in reset");
+        && (seen_pix_valid || seen_pix_sof || seen_pix_eol || seen_desc_valid))
+      fail($sformatf("core outputs high %0.1f cycles into reset (valid %b sof %b eol %b desc %b)",
+                     ($realtime - core_reset_edge) / core_period, seen_pix_valid,
+                     seen_pix_sof, seen_pix_eol, seen_desc_valid));
 
     last_core_edge = $realtime;
   end
@@ -701,6 +708,8 @@ module tb_pasubio_rx;
     last_beat_index    = -1;
     beats_seen         = 0;
     descriptors_seen   = 0;
+    watched_beat       = -1;
+    watched_index      = -1;
     track_drain        = 0;
     drain_done         = 0;
     probing            = 0;
@@ -1210,12 +1219,13 @@ module tb_pasubio_rx;
     int skews [5] = '{0, 3, 4, 7, 8};
     int delays [4];
 
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
     start_of_run();
     latency_check = 1;
     foreach (skews[s])
       for (int last = 0; last < 4; last++) begin
         random_delays(delays, skews[s], last);
+        resume();
         bring_up(delays, 1);
         wait_groups(20);
         sleep_link();
@@ -1226,10 +1236,28 @@ module tb_pasubio_rx;
       if (skews[s] >= 4)
         for (int first = 0; first < 4; first++) begin
           lead_delays(delays, skews[s], first);
+          resume();
           bring_up(delays, 1);
           wait_groups(20);
           sleep_link();
         end
+
+    // Each lane a marker ahead from every marker number. The common number is
+    // the highest, and a number ORed with its successor's is larger (7 and 8)
+    // or, across the wrap, lower (15 and 0). The marker phase is held so that
+    // the numbers at the load step with the first one.
+    source.marker_phase = 0;
+    for (int first = 0; first < 4; first++) begin
+      lead_delays(delays, 5, first);
+      for (int number = 0; number < 16; number++) begin
+        source.marker_number = 4'(number);
+        resume();
+        bring_up(delays, 1);
+        wait_groups(12);
+        sleep_link();
+      end
+    end
+    source.marker_phase = -1;
     check_counters("wake_skew");
   endtask
 
@@ -1326,31 +1354,36 @@ module tb_pasubio_rx;
   localparam int       PROBE_BLOCKS = 48;
   localparam bit [3:0] HEADER_BAD   = 4'hE;
 
-  // A pattern of n periods passes at 2n lower offsets, one tracker each
-  localparam int       PATTERNS     = (TRACKERS - 1) / 2 + 1;
-
   // Every header stands between 1,0,1 and 1,0,1 among zeros, so no other
   // offset reads a sync-header code. A run of 1,1,0,0 ahead of each of the
-  // first SEARCH_BLOCKS headers passes at every second lower offset, which
-  // hands the true pass to a higher tracker.
+  // first SEARCH_BLOCKS headers passes at every second offset from 8 to
+  // 2 x chance + 6 below the true one, and a 1 two bits under the run removes
+  // its lowest pass for an odd count. The chance passes hold their trackers
+  // until the run ends, so the true pass takes tracker number chance whether
+  // they fall in its own search block or in an earlier one.
   function automatic void probe_bits(output bit bits [$], input int delay,
                                      input bit [3:0] headers [PROBE_BLOCKS],
-                                     input int pattern);
-    int total = delay + 132 * PROBE_BLOCKS + 8;
+                                     input int chance);
+    int total   = delay + 132 * PROBE_BLOCKS + 8;
+    int periods = (chance + 1) / 2;
     bits.delete();
     repeat (total)
       bits.push_back(1'b0);
     for (int k = 0; k < PROBE_BLOCKS; k++) begin
       int first = delay + 132 * k;
+      int run   = first - 4 - 4 * periods;
       for (int i = 0; i < 4; i++)
         bits[first + i] = headers[k][i];
       bits[first - 3] = 1;
       bits[first - 1] = 1;
       bits[first + 4] = 1;
       bits[first + 6] = 1;
-      if (k < SEARCH_BLOCKS)
-        for (int i = 0; i < 4 * pattern; i++)
-          bits[first - 4 - 4 * pattern + i] = (i % 4) < 2;
+      if (k < SEARCH_BLOCKS) begin
+        for (int i = 0; i < 4 * periods; i++)
+          bits[run + i] = (i % 4) < 2;
+        if (chance % 2 == 1)
+          bits[run - 2] = 1;
+      end
     end
   endfunction
 
@@ -1385,7 +1418,7 @@ module tb_pasubio_rx;
   // stand at a fixed place in its probe. A lane must lock after LOCK_COUNT
   // valid headers in a row and within the search bound of the first run that
   // is long enough.
-  task automatic probe_wake(input int delays [4], input int patterns [4],
+  task automatic probe_wake(input int delays [4], input int chances [4],
                             input int error_blocks [4], input int lock_count);
     bit [3:0] headers [4][PROBE_BLOCKS];
     bit       bits [$];
@@ -1403,7 +1436,7 @@ module tb_pasubio_rx;
     #(2.0 * lane_period);
     for (int n = 0; n < 4; n++) begin
       probe_headers(headers[n], error_blocks[n]);
-      probe_bits(bits, delays[n], headers[n], patterns[n]);
+      probe_bits(bits, delays[n], headers[n], chances[n]);
       serializer[n].load_probe(bits);
       phy_data[n] = serializer[n].next_word(starts);
       probe_edges[n].delete();
@@ -1445,8 +1478,8 @@ module tb_pasubio_rx;
       realtime low      = probe_arrival(n, delays[n], earliest);
       realtime high     = probe_arrival(n, delays[n], latest);
       if (verbose)
-        $display("probe lane %0d delay %0d pattern %0d error %0d: locked %0.3f, %0.3f to %0.3f",
-                 n, delays[n], patterns[n], error_blocks[n], seen[n], low, high);
+        $display("probe lane %0d delay %0d chance %0d error %0d: locked %0.3f, %0.3f to %0.3f",
+                 n, delays[n], chances[n], error_blocks[n], seen[n], low, high);
       if (seen[n] < 0) begin
         fail($sformatf("probe lane %0d (delay %0d) never locked", n, delays[n]));
         continue;
@@ -1467,17 +1500,19 @@ module tb_pasubio_rx;
 
   task automatic test_lock_sweep();
     int delays [4];
-    int patterns [4];
+    int chances [4];
     int error_blocks [4];
 
-    watchdog_ns = 120000.0;
+    watchdog_ns = 200000.0;
     start_of_run();
 
-    // Each lane meets every offset at LOCK_COUNT 6, then a few at 2, 3 and 15.
-    // Most probes put a header error just past the bound, and the rest one
-    // just short of LOCK_COUNT headers.
-    for (int wake = 0; wake < 168; wake++) begin
-      int lock_count = wake < 132 ? 6 : wake < 144 ? 2 : wake < 156 ? 3 : 15;
+    // Each lane meets every offset twice at LOCK_COUNT 6, then a few at 2, 3
+    // and 15. Most probes put a header error just past the bound, and the rest
+    // one just short of LOCK_COUNT headers. The chance passes step the true
+    // pass through every tracker, at offsets spread over every search slot.
+    for (int wake = 0; wake < 300; wake++) begin
+      int lock_count = wake < 264 ? 6 : wake < 276 ? 2 : wake < 288 ? 3 : 15;
+      int chance     = (11 * wake / 3 + (wake < 132 ? 0 : 8)) % TRACKERS;
       if (lock_count != lock_setting) begin
         write_register(ADDR_CTRL, 0);
         write_register(ADDR_LOCK, lock_count);
@@ -1488,9 +1523,9 @@ module tb_pasubio_rx;
         bit past = (wake + n) % 4 != 3;
         delays[n]       = 160 + (wake + 33 * n) % 132;
         error_blocks[n] = past ? lock_blocks(lock_count) : lock_count - 1;
-        patterns[n]     = (past && lock_count > SEARCH_BLOCKS) ? (wake + 3 * n) % PATTERNS : 0;
+        chances[n]      = (past && lock_count > SEARCH_BLOCKS) ? chance : 0;
       end
-      probe_wake(delays, patterns, error_blocks, lock_count);
+      probe_wake(delays, chances, error_blocks, lock_count);
     end
     check_counters("lock_sweep");
     clear_one_by_one(32'hF);
@@ -1605,6 +1640,8 @@ module tb_pasubio_rx;
     bit          read_first;
     bit [11:0]   unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h088, 12'h0FC, 12'h100,
                                   12'h800, 12'hFFC};
+    bit [11:0]   others [7]   = '{ADDR_PANEL, ADDR_LOCK, ADDR_INT_STATUS, ADDR_CNT_CLEAR,
+                                  ADDR_STATUS, ADDR_ID, 12'h024};
 
     watchdog_ns = 40000.0;
     build(0);
@@ -1735,6 +1772,40 @@ module tb_pasubio_rx;
     clear_interrupts();
     clear_counters(32'h3FFFF);
     check_counters("end of registers");
+
+    // Each byte enable alone, with the receiver disabled
+    stop_requested = 1;
+    write_register(ADDR_CTRL, 0);
+    for (int b = 0; b < 4; b++) begin
+      write_register(ADDR_PANEL, 0);
+      axi.write(ADDR_PANEL, 32'hFFFF_FFFF, response, 4'(1 << b));
+      expect_register(ADDR_PANEL, 32'h3FFF_3FFF & (32'hFF << (8 * b)));
+    end
+
+    // INT_ENABLE takes byte 0 alone, and writes elsewhere leave it
+    write_register(ADDR_INT_ENABLE, 32'h5A);
+    for (int b = 0; b < 4; b++) begin
+      axi.write(ADDR_INT_ENABLE, 32'hFFFF_FFA5, response, 4'(1 << b));
+      expect_register(ADDR_INT_ENABLE, b == 0 ? 32'hA5 : 32'h5A);
+      write_register(ADDR_INT_ENABLE, 32'h5A);
+    end
+    axi.write(ADDR_INT_ENABLE, 32'hFFFF_FFFF, response, 4'b0000);
+    expect_register(ADDR_INT_ENABLE, 32'h5A);
+    axi.write(ADDR_LOCK, 32'hFFFF_FFF9, response, 4'b1110);
+    expect_register(ADDR_LOCK, 6);
+    axi.write(ADDR_CTRL, 32'hFFFF_FFFF, response, 4'b1110);
+    expect_register(ADDR_CTRL, 0);
+
+    foreach (others[a])
+      for (int lead = -2; lead <= 2; lead += 2) begin
+        write_register(ADDR_INT_ENABLE, 32'h5A);
+        axi.write(others[a], 32'h0000_00A5, response, 4'hF, lead);
+        expect_register(ADDR_INT_ENABLE, 32'h5A);
+      end
+    expect_register(ADDR_PANEL, 32'h0000_00A5);
+    expect_register(ADDR_LOCK, 32'h5);
+    write_register(ADDR_LOCK, 6);
+    write_register(ADDR_INT_ENABLE, 0);
   endtask
 
   // A backlog of rejected rectangles drains at one decode a core cycle. The
@@ -2131,6 +2202,7 @@ module tb_pasubio_rx;
     #(100.0);
     check_counters("core reset with lane clocks stopped");
     random_delays(delays, 3, 2);
+    resume();
     bring_up(delays, 0);
     latency_check = 1;
     wait_groups(80);
@@ -2147,6 +2219,7 @@ module tb_pasubio_rx;
       end
       starts[round == 0 ? 3 : 0] = 30.0 * 132.0 / 40.0 * lane_period;
       stop_requested = 0;
+      resume();
       ctl_slot();
       start_stream(delays);
       sb_wake = 1;
@@ -2175,17 +2248,213 @@ module tb_pasubio_rx;
   // Cases from the protocol models
   // --------------------------------------------------------------------------
 
+  function automatic realtime block_time();
+    return 132.0 / 40.0 * lane_period * (1.0 + SPREAD);
+  endfunction
+
+  task automatic wait_blocks(input real count);
+    #(count * block_time());
+  endtask
+
+  task automatic stop_lane_clock(input int lane);
+    lane_running[lane] = 0;
+    stopped_at[lane]   = $realtime;
+  endtask
+
+  // The PHY went on sending while the clock was stopped, from the given time.
+  task automatic start_lane_clock(input int lane, input realtime since);
+    serializer[lane].skip_words(int'(($realtime - since) / lane_period));
+    lane_running[lane] = 1;
+  endtask
+
+  // Lane clock stopped in SLEEP, after the lane has raised its acknowledgment
+  task automatic stop_in_sleep(input int lane);
+    wait_lane(lane, 20);
+    stop_lane_clock(lane);
+  endtask
+
+  task automatic wait_locked(input bit [3:0] lanes, input real blocks, input string where);
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  start = $realtime;
+    do
+      read_status(locked, state, link);
+    while ((locked & lanes) != lanes && $realtime - start < blocks * block_time());
+    if ((locked & lanes) != lanes)
+      fail($sformatf("%s: LOCKED %b after %0.1f blocks, expected lanes %b", where, locked,
+                     blocks, lanes));
+  endtask
+
+  // No beat leaves for the given time. In SEARCH the link must also stay down.
+  task automatic expect_waiting(input real blocks, input bit in_search, input string where);
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    int       beats = beats_seen;
+    int       ups   = link_ups;
+    realtime  start = $realtime;
+    while ($realtime - start < blocks * block_time()) begin
+      read_status(locked, state, link);
+      if (in_search && state != STATE_SEARCH)
+        fail($sformatf("%s: STATE %0d while the link waits", where, state));
+      wait_blocks(4);
+    end
+    if (beats_seen != beats || (in_search && link_ups != ups))
+      fail($sformatf("%s: %0d beats and %0d alignments while the link waits", where,
+                     beats_seen - beats, link_ups - ups));
+  endtask
+
+  task automatic expect_no_overflow(input string where);
+    for (int n = 0; n < 4; n++)
+      expect_register(ADDR_COUNTERS + 4 * (CNT_OVERFLOW + n), 0);
+    expect_register(ADDR_INT_STATUS, 0, 1 << INT_OVERFLOW);
+  endtask
+
+  // The first beat after a restart comes from a group sampled whole after it.
+  task automatic expect_start_after(input realtime restart, input real blocks,
+                                    input string where);
+    realtime start = $realtime;
+    watched_beat  = beats_seen;
+    watched_index = -1;
+    while (watched_index < 0 && $realtime - start < blocks * block_time())
+      @(posedge core_clk);
+    watched_beat = -1;
+    if (watched_index < 0)
+      fail($sformatf("%s: no beat within %0.1f blocks", where, blocks));
+    else if (stream.group_arrival(watched_index / 4) < restart)
+      fail($sformatf("%s: first beat from block %0d, sent before the restart", where,
+                     watched_index));
+  endtask
+
+  task automatic wait_link_blocks(input real blocks, input string where);
+    realtime start = $realtime;
+    while (!sb_link_up && $realtime - start < blocks * block_time())
+      @(posedge ctl_clk);
+    if (!sb_link_up)
+      fail($sformatf("%s: link not aligned within %0.1f blocks", where, blocks));
+  endtask
+
+  // Lane 0 stopped in SLEEP holds the flush release while the other lanes
+  // lock and write. Trimming keeps their FIFOs from overflowing.
+  task automatic case_release_overflow();
+    int      delays [4];
+    realtime restart;
+    resume();
+    random_delays(delays, 0, -1);
+    stop_in_sleep(0);
+    wake_link(delays);
+    wait_locked(4'b1110, 14, "release overflow");
+    expect_waiting(76, 1, "release overflow");
+    expect_no_overflow("release overflow");
+    restart = $realtime;
+    start_lane_clock(0, wake_time);
+    fork
+      wait_link_blocks(30, "release overflow");
+      expect_start_after(restart, 40, "release overflow");
+    join
+    wait_groups(30);
+    sleep_link();
+  endtask
+
+  // Lane 1 reset while the release waits for lane 0
+  task automatic case_reset_in_release();
+    int      delays [4];
+    realtime restart;
+    resume();
+    random_delays(delays, 0, -1);
+    stop_in_sleep(0);
+    wake_link(delays);
+    wait_locked(4'b1110, 14, "lane reset in the release");
+    wait_blocks(36);
+    drive_lane_reset(1, 0);
+    wait_blocks(6);
+    drive_lane_reset(1, 1);
+    expect_waiting(44, 1, "lane reset in the release");
+    expect_no_overflow("lane reset in the release");
+    restart = $realtime;
+    start_lane_clock(0, wake_time);
+    fork
+      wait_link_blocks(40, "lane reset in the release");
+      expect_start_after(restart, 50, "lane reset in the release");
+    join
+    wait_groups(30);
+    sleep_link();
+  endtask
+
+  // Lane 0 last to lock, with its start block not yet arrived at the load
+  task automatic case_read_ahead(input int skew);
+    int delays [4];
+    resume();
+    random_delays(delays, skew, 0);
+    bring_up(delays, 1);
+    wait_groups(30);
+    expect_no_overflow($sformatf("read ahead by %0d blocks", skew));
+    sleep_link();
+  endtask
+
+  // Lane 1 stops while locked and keeps its lock and an old marker record.
+  // The link waits for lane 1 with no beat, aligned on that record or not,
+  // and recovers at the next sleep or at a reset of lane 1.
+  task automatic case_stale_lock(input bit by_reset);
+    int    delays [4];
+    string where = by_reset ? "stale lock, lane reset" : "stale lock, sleep";
+    resume();
+    random_delays(delays, 0, -1);
+    stop_in_sleep(0);
+    wake_link(delays);
+    wait_locked(4'b1110, 14, where);
+    wait_blocks(8);
+    stop_lane_clock(1);
+    wait_blocks(18);
+    start_lane_clock(0, wake_time);
+    wait_locked(4'b0001, 16, where);
+    expect_waiting(40, 0, where);
+
+    if (by_reset) begin
+      lane_rst_n[1] = 0;
+      start_lane_clock(1, stopped_at[1]);
+      wait_lane(1, 20);
+      drive_lane_reset(1, 1);
+      expect_start_after($realtime, 50, where);
+      wait_groups(30);
+      sleep_link();
+    end else begin
+      stop_requested = 1;
+      ctl_slot();
+      sb_wake = 0;
+      wait_blocks(20);
+      start_lane_clock(1, stopped_at[1]);
+      sleep_link();
+      resume();
+      random_delays(delays, 2, 1);
+      bring_up(delays, 1);
+      wait_groups(30);
+      sleep_link();
+    end
+  endtask
+
   task automatic test_murphi_cases();
     int delays [4];
 
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
     start_of_run();
+
+    // Counterexamples of the message model
+    case_stale_lock(0);
+    case_stale_lock(1);
+    case_release_overflow();
+    case_reset_in_release();
+    case_read_ahead(3);
+    case_read_ahead(7);
+    check_counters("model counterexamples");
 
     // Realignment on sparse markers gives the largest pointer loads.
     source.dense_on_loss    = 0;
     source.training_percent = 0;
     for (int round = 0; round < 2; round++) begin
       random_delays(delays, round == 0 ? 0 : 8, round == 0 ? -1 : 1);
+      resume();
       bring_up(delays, 1);
       wait_sparse(40);
       inject_header_errors(round, 4);
@@ -2200,6 +2469,7 @@ module tb_pasubio_rx;
     for (int round = 0; round < 6; round++) begin
       for (int n = 0; n < 4; n++)
         delays[n] = 40 + $urandom_range(0, 131) + (round % 3) * 132;
+      resume();
       bring_up(delays, 1);
       wait_groups(16);
       sleep_link();
