@@ -317,8 +317,9 @@ ahead of a read pointer that has not yet been reset. The request is high
 while the core is in reset and in SLEEP.
 
 A lane clock that stops while the link is awake, after its lane has locked
-and written a marker, leaves the link waiting for that lane's blocks, and
-an alignment may rest on that lane's old record. The link recovers at the
+and written a marker, leaves the link waiting for that lane's blocks. An
+alignment on that lane's old record is refused once the other lanes'
+markers are more than three numbers ahead of it (section 6). The link recovers at the
 next sleep, lane reset or core reset. Lane clocks must therefore stop only
 in SLEEP.
 
@@ -420,7 +421,10 @@ The deskew controller has the states SLEEP, SEARCH, ALIGN and ALIGNED.
   locked, and moves to ALIGN.
 * ALIGN waits until all four core copies of the marker records are valid.
   It takes the highest sequence number as the common one, reading the
-  numbers as a window of at most 8 around lane 0's. Each lane's read
+  numbers as a window of at most 8 around lane 0's. No skew within the limit
+  puts two lanes' latest markers more than three numbers apart, so a wider
+  spread, which a stale record of a stopped lane clock gives, refuses the
+  alignment, counts a marker error and starts the flush again. Each lane's read
   address is loaded with its marker's pointer plus 4 for each number that
   lane is behind, modulo 128, in one core cycle, and the state moves to
   ALIGNED.
@@ -836,5 +840,8 @@ Pin pitch            150 um for 198 east pins, 116 um for 153 south pins  0.75 u
 The RTL is frozen at commit 5f0ebaa, after the first whole sign-off runs
 and the fixes they called for, with line and branch coverage above 99%.
 From then on an RTL change needs a reason from a sign-off report, a review
-or a failing test, and its commit message names it.
+or a failing test, and its commit message names it. One change has been
+made since: the alignment is refused when the marker numbers spread over
+more than three, after the gate-level run of murphi_cases from seed 2 showed
+beats leaving from an alignment on a stopped lane's stale record.
 

@@ -64,6 +64,9 @@ module rx_deskew
   logic         request_wanted;
   logic         lock_lost;
   logic         link_fault;
+  logic         spread_fault;
+  logic         spread_wide;
+  logic         spread_wide_next;
   logic         align_entry;
   logic         leave_aligned;
   logic         leave_pending;
@@ -125,7 +128,9 @@ module rx_deskew
 
   // Realign causes
   assign lock_lost  = |(lanes_locked & ~locked_core);
-  assign link_fault = lock_lost | (|lane_rst_core) | (|ev_overflow_core) | (aligned & ev_marker_err);
+  assign spread_fault = aligning & snapshot_valid & spread_wide;
+  assign link_fault   = lock_lost | (|lane_rst_core) | (|ev_overflow_core) | (aligned & ev_marker_err)
+                      | spread_fault;
 
   assign align_entry   = aligning & snapshot_valid & link_awake & ~link_fault;
   assign leave_aligned = aligned & (~link_awake | link_fault);
@@ -254,11 +259,27 @@ module rx_deskew
     end
   end
 
+  // No skew within the limit puts two lanes' latest markers more than three
+  // numbers apart, so a wider spread means a stale record (a lane clock that
+  // stopped while awake) and the alignment is refused.
+  always_comb begin
+    spread_wide_next = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        if ($signed({seq_offset[other][3], seq_offset[other]}) -
+            $signed({seq_offset[lane][3], seq_offset[lane]}) > 5'sd3) begin
+          spread_wide_next = 1'b1;
+        end
+      end
+    end
+  end
+
   // Record snapshot
   always_ff @(posedge core_clk) begin
     common_seq   <= common_seq_next;
     seq_snapshot <= mk_seq;
     ptr_snapshot <= mk_ptr;
+    spread_wide  <= spread_wide_next;
   end
 
   always_ff @(posedge core_clk) begin
@@ -414,7 +435,7 @@ module rx_deskew
       else if (blk_valid && blk_lane == 2'd0) begin
         marker_expected <= blk_flags[FLAG_MARKER];
       end
-      ev_marker_err <= aligned & blk_valid & marker_fail & ~ev_marker_err;
+      ev_marker_err <= (aligned & blk_valid & marker_fail & ~ev_marker_err) | spread_fault;
     end
   end
 

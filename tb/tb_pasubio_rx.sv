@@ -2409,6 +2409,12 @@ module tb_pasubio_rx;
     wait_blocks(18);
     start_lane_clock(0, wake_time);
     wait_locked(4'b0001, 16, where);
+
+    // The stopped lane's record lies too many markers back, so the
+    // alignment is refused once and counted as a marker error.
+    expect_low[CNT_MARKER_ERR]++;
+    expect_high[CNT_MARKER_ERR]++;
+    interrupt_must[INT_MARKER_ERR] = 1;
     expect_waiting(40, 0, where);
 
     if (by_reset) begin
