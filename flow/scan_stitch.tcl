@@ -308,4 +308,7 @@ if {$left != 0} {
 odb::dbInst_destroy $tie_inst
 odb::dbNet_destroy $tie_net
 
+# Supplies of the lockup latches and port buffers
+global_connect
+
 utl::info FLW 936 "Stitched $flop_total flip-flops into $chain_count chains with $latch_count lockup latches."
