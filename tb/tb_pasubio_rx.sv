@@ -387,6 +387,9 @@ module tb_pasubio_rx;
       $display("%0d beats and %0d descriptors checked, %0d alignments, %0d losses",
                board.beats_checked, board.descriptors_checked, link_ups, link_downs);
       $display("%0d lane streams drawn again to avoid a chance lock", redraws);
+      if (board.choices_cut > 0)
+        $display("%0d model choices dropped over the limit of %0d", board.choices_cut,
+                 board.max_candidates);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -936,14 +939,19 @@ module tb_pasubio_rx;
   // Away from a quiet point the parser may not have reached every block
   // sent, so its counters are only bounded by the model.
   task automatic check_counters(input string where, input bit quiet = 1);
-    bit [31:0] value;
-    bit [31:0] interrupts;
-    bit [31:0] enables;
-    string     expected;
+    bit [31:0]   value;
+    bit [31:0]   interrupts;
+    bit [31:0]   enables;
+    string       expected;
+    int unsigned counts [COUNTERS];
+    bit [31:0]   parser_mask = 0;
+    int          failures    = errors;
 
     board.parse_all();
     for (int k = 0; k < COUNTERS; k++) begin
       read_register(ADDR_COUNTERS + 4 * k, value);
+      counts[k]      = value[15:0];
+      parser_mask[k] = parser_counter(k);
       if (value[31:16] != 0)
         fail($sformatf("%s: counter %0d upper bits read %h", where, k, value));
       if (parser_counter(k) && !quiet) begin
@@ -959,6 +967,12 @@ module tb_pasubio_rx;
                        value[15:0], expect_low[k], expect_high[k]));
       end
     end
+
+    // Parser counters together, which also drops the choices they rule out
+    if (quiet && errors == failures && !board.counters_match(counts, parser_mask))
+      fail($sformatf("%s: no one model choice gives rejects %0d, line errors %0d, other SDPs %0d",
+                     where, counts[CNT_RECT_REJECT], counts[CNT_LINE_ERR],
+                     counts[CNT_SDP_OTHER]));
 
     read_register(ADDR_INT_STATUS, interrupts);
     for (int b = 0; b < 8; b++) begin
@@ -1215,6 +1229,17 @@ module tb_pasubio_rx;
   // Wake at each skew with each lane last
   // --------------------------------------------------------------------------
 
+  // The marker that a wake aligns on is not seen at the ports, and the packets
+  // ahead of the first output decide the counts. Counters are therefore checked
+  // after every wake, so that the model's choices do not multiply over wakes.
+  task automatic wake_once(input int delays [4], input int groups, input string where);
+    resume();
+    bring_up(delays, 1);
+    wait_groups(groups);
+    sleep_link();
+    check_counters(where);
+  endtask
+
   task automatic test_wake_skew();
     int skews [5] = '{0, 3, 4, 7, 8};
     int delays [4];
@@ -1225,10 +1250,7 @@ module tb_pasubio_rx;
     foreach (skews[s])
       for (int last = 0; last < 4; last++) begin
         random_delays(delays, skews[s], last);
-        resume();
-        bring_up(delays, 1);
-        wait_groups(20);
-        sleep_link();
+        wake_once(delays, 20, $sformatf("wake_skew, skew %0d, lane %0d last", skews[s], last));
       end
 
     // One lane a marker or two ahead of the others at alignment
@@ -1236,10 +1258,8 @@ module tb_pasubio_rx;
       if (skews[s] >= 4)
         for (int first = 0; first < 4; first++) begin
           lead_delays(delays, skews[s], first);
-          resume();
-          bring_up(delays, 1);
-          wait_groups(20);
-          sleep_link();
+          wake_once(delays, 20, $sformatf("wake_skew, skew %0d, lane %0d first", skews[s],
+                                          first));
         end
 
     // Each lane a marker ahead from every marker number. The common number is
@@ -1251,14 +1271,10 @@ module tb_pasubio_rx;
       lead_delays(delays, 5, first);
       for (int number = 0; number < 16; number++) begin
         source.marker_number = 4'(number);
-        resume();
-        bring_up(delays, 1);
-        wait_groups(12);
-        sleep_link();
+        wake_once(delays, 12, $sformatf("wake_skew, lane %0d first, marker %0d", first, number));
       end
     end
     source.marker_phase = -1;
-    check_counters("wake_skew");
   endtask
 
   // --------------------------------------------------------------------------

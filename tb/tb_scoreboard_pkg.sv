@@ -85,6 +85,7 @@ package tb_scoreboard_pkg;
     int          beats_checked;
     int          descriptors_checked;
     int          max_candidates;
+    int          choices_cut;
 
     function new(link_stream stream);
       this.stream           = stream;
@@ -92,6 +93,7 @@ package tb_scoreboard_pkg;
       beats_checked         = 0;
       descriptors_checked   = 0;
       max_candidates        = 400;
+      choices_cut           = 0;
       candidates.push_back(fresh_candidate(0, 0));
     endfunction
 
@@ -287,9 +289,13 @@ package tb_scoreboard_pkg;
         foreach (keys[k])
           if (keys[k] == name)
             seen = 1;
-        if (!seen && candidates.size() < max_candidates) begin
+        if (seen)
+          continue;
+        if (candidates.size() < max_candidates) begin
           candidates.push_back(survivors[s]);
           keys.push_back(name);
+        end else begin
+          choices_cut++;
         end
       end
     endfunction
@@ -416,6 +422,23 @@ package tb_scoreboard_pkg;
           return 1;
       end
       return 0;
+    endfunction
+
+    // Keep the choices that explain every masked counter at once
+    function bit counters_match(int unsigned values[COUNTERS], bit [31:0] mask);
+      candidate survivors[$];
+      foreach (candidates[c]) begin
+        bit fits = 1;
+        for (int k = 0; k < COUNTERS; k++)
+          if (mask[k] && candidates[c].count(k) - candidates[c].counter_base[k] != values[k])
+            fits = 0;
+        if (fits)
+          survivors.push_back(candidates[c]);
+      end
+      if (survivors.size() == 0)
+        return 0;
+      keep(survivors);
+      return 1;
     endfunction
 
     function int unsigned counter_most(int number);
