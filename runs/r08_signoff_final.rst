@@ -9,7 +9,8 @@ r08 Whole sign-off run on the frozen RTL
 The block was synthesized from the frozen RTL at commit bace1f1 and taken
 through the committed flow to GDS (2 min 42 s for the layout on 8 threads),
 and the whole sign-off ran on it. Every check passed but the mutant score,
-which stands in signoff/pending, and the run record, which this run wrote.
+which stood in signoff/pending, and the run record, which had not been
+written yet.
 The verdict is SIGNOFF OPEN.
 
 The slack of each mode and corner, in ns, is given below.

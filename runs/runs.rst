@@ -24,4 +24,5 @@ r05   sizing trial, 29         route     +142.2   0        +13.6  0        0    
 r06   first sign-off, 27       sign-off  +124.6   0        +6.4   0        0     46,054  6,290
 r07   sign-off, 29             sign-off  +139.6   0        +7.4   0        0     48,023  6,500
 r08   sign-off, frozen RTL     sign-off  +142.3   0        +5.0   0        0     47,798  6,500
+r09   sign-off pass            sign-off  +96.8    0        +13.6  0        0     48,689  6,507
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

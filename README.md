@@ -6,7 +6,7 @@ words from the PHY, each on its own recovered clock, finds block lock,
 descrambles and deskews the lanes, and delivers a 128-bit valid/ready pixel
 stream and 64-bit selective-update descriptors to the frame-buffer
 controller. Registers and error counters sit behind a 32-bit AXI4-Lite port.
-The block is built flat in ASAP7 with its core clock at 1.125 GHz, 47,798
+The block is built flat in ASAP7 with its core clock at 1.125 GHz, 48,689
 placed cells and nine memories.
 
 <img src="runs/pictures/place.png" width="280" alt="Placed layout of Pasubio-RX">
@@ -19,34 +19,40 @@ south-east corner. The routed layout is in runs/pictures/final.png.
 ## Targets and results
 
 The table compares the specification's targets with the figures measured
-on the layout of run r08, built from commit bace1f1.
+on the layout of run r09, built from commit e8f9aca, on which the whole
+sign-off gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | met | +142 / +248 / +290 ps | sign-off, r08 |
-| Hold, func, SS / TT / FF | met | +31.7 / +20.3 / +13.4 ps | sign-off, r08 |
-| Setup, shift, SS / TT / FF | met | +2.03 / +2.13 / +2.18 ns | sign-off, r08 |
-| Hold, shift, SS / TT / FF | met | +46.9 / +23.7 / +5.0 ps | sign-off, r08 |
-| Hold buffers | under 8% of cell area | 94.4 um2, 1.45% | own check, r08 |
-| Insertion delay, worst clock and corner | at most 350 ps | 185.7 ps (core_clk, SS) | own check, r08 |
-| Skew within a domain | at most 80 ps | 22.8 ps (lane_clk3, SS) | own check, r08 |
-| SLVT share | at most 25% of cells | 3.37% | own check, r08 |
-| Static IR drop per rail | at most 3% | 2.26% | sign-off, r08 |
-| Utilization at the start of placement | 54% | 53.84% | own check, r08 |
-| Placed cells | about 48,000 | 47,798 | sign-off, r08 |
-| Lane blocks per core cycle, workload | at least 0.36 | 0.363 | bench |
-| Aligned latency | at most 25.48 ns | 16.02 ns | bench |
-| Drain rate of a backlog | at least 0.98 | 1.00 | bench |
-| Mutants caught, all modules | at least 85% | 73.3% (22 of 30) | sign-off, r08 |
-| Mutants caught, control logic | at least 70% | 90% | sign-off, r08 |
-| Line and branch coverage | at least 90% | 99.7% and 99.6% | sign-off, r08 |
+| Setup, func, SS / TT / FF | met | +96.8 / +230 / +284 ps | sign-off, r09 |
+| Hold, func, SS / TT / FF | met | +33.2 / +24.7 / +13.6 ps | sign-off, r09 |
+| Setup, shift, SS / TT / FF | met | +1.96 / +2.08 / +2.16 ns | sign-off, r09 |
+| Hold, shift, SS / TT / FF | met | +43.3 / +26.3 / +13.6 ps | sign-off, r09 |
+| Hold buffers | under 8% of cell area | 100.2 um2, 1.54% | own check, r09 |
+| Insertion delay, worst clock and corner | at most 350 ps | 181.8 ps (core_clk, SS) | own check, r09 |
+| Skew within a domain | at most 80 ps | 26.0 ps (lane_clk3, SS) | own check, r09 |
+| SLVT share | at most 25% of cells | 4.39% | own check, r09 |
+| Static IR drop, VDD / VSS | at most 3% | 2.27% / 2.20% | sign-off, r09 |
+| Utilization at the start of placement | 54% | 53.88% | own check, r09 |
+| Placed cells | about 48,000 | 48,689 | sign-off, r09 |
+| Lane blocks per core cycle, workload | at least 0.36 | 0.363 | bench, r09 |
+| Aligned latency | at most 25.48 ns | 16.02 ns | bench, r09 |
+| Drain rate of a backlog | at least 0.98 | 1.00 | bench, r09 |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 100% | sign-off, r09 |
+| Line and branch coverage | at least 90% | 99.7% / 99.6% | sign-off, r09 |
 
-Every sign-off check passes on r08 but the mutant score of all modules,
-so the verdict is SIGNOFF OPEN and the block is not signed off. The miss
-stands in signoff/pending. The protocol model of the lane link is checked
-to a bounded depth only (specification, section 15). The block is flat, so there is
-no flat-timing script across a hierarchy. The RTL is frozen at commit 5f0ebaa (specification,
-section 16).
+The block is signed off: every sign-off check passes on r09, and the
+project's own checks (hold buffers, insertion delay and skew per corner,
+SLVT share, utilization, the four-state run and the scan shift through all
+16 chains) pass on the same layout. What is still open is listed as the
+project's own rows in signoff/pending: three seeds outside those that the
+gate-level runs use fail in the bench, the message model of the lane link
+is checked to a bounded depth only (specification, section 15), and two
+surviving mutants cannot be reached through the ports. The IR drop also
+meets the block's 2.5% share of the chip's budget. The block is flat, so
+there is no flat-timing script across a hierarchy. The RTL is frozen at
+commit 5f0ebaa with one later change, whose reason the specification,
+section 16, gives.
 
 ## Repository
 
