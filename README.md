@@ -49,7 +49,9 @@ project's own rows in signoff/pending: three seeds outside those that the
 gate-level runs use fail in the bench, the message model of the lane link
 is checked to a bounded depth only (specification, section 15), and two
 surviving mutants cannot be reached through the ports. The IR drop also
-meets the block's 2.5% share of the chip's budget. The block is flat, so
+meets the block's 2.5% share of the chip's budget. The memories have only
+a typical timing and power view, which sign-off derates by 10%, so the
+timing, power and IR figures are estimates in that respect. The block is flat, so
 there is no flat-timing script across a hierarchy. The RTL is frozen at
 commit 5f0ebaa with one later change, whose reason the specification,
 section 16, gives.
