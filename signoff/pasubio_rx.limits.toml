@@ -86,3 +86,9 @@ max    = 25.483
 [[goal]]
 figure = "bench_drain_blocks_per_cycle"
 min    = 0.98
+
+# Die outline at 54% starting utilization, 1.3 tall to 1 wide, with the
+# scan cells in: 114.21 x 148.47 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 16960
