@@ -35,6 +35,9 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(SYNTH_RTL)" \
 
 .PHONY: synth eqcheck FORCE
 
+# Targets that the main Makefile runs by their step's name
+EQUIV_STEP := eqcheck
+
 synth: $(SYNTH_DIR)/$(TOP).v
 
 # A change of settings on the command line also starts a new run.
