@@ -7,7 +7,7 @@ CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 JOBS    ?= 8
 
-.PHONY: all bench mutants coverage model ci signoff views
+.PHONY: all bench mutants coverage model ci signoff views equivalence
 
 all: bench
 
@@ -34,6 +34,9 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
+# Equivalence of a netlist with the RTL
+equivalence: $(EQUIV_STEP)
+
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
@@ -59,8 +62,8 @@ ci-layout:
 
 ci-equiv:
 	$(MAKE) stage-netlist NETLIST_WORK=$(CI_LAYOUT)
-	$(MAKE) eqcheck EQUIV_NETLIST=$(CI_PLACED)/3_place.v EQUIV_SCAN=1 \
-	  SYNTH_VT="LVT RVT SLVT" EQUIV_DIR=$(BUILD)/ci/eqcheck
+	$(MAKE) equivalence EQUIV_NETLIST=$(CI_PLACED)/3_place.v EQUIV_SCAN=1 \
+	  SYNTH_VT="LVT RVT SLVT" EQUIV_DIR=$(BUILD)/ci/equivalence
 
 ci-early:
 	signoff run $(CONFIG) --early $(CI_PLACED)/3_place.def -j $(JOBS) --out $(BUILD)/ci/early
