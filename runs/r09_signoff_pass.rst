@@ -66,3 +66,35 @@ scan shift and 0.7 um2 in the reserve, each within its budget. The worst
 setup path starts at pix_ready, whose 355 ps input delay leaves the output
 FIFO's count register 97 ps. The worst hold slack, +13.6 ps at FF in both
 modes, is the thinnest margin.
+
+Clock skew figures
+------------------
+
+The two skew figures of this run count different sinks, arrivals and
+modes, so they differ on the same layout. Both are read from the r09 layout
+and stay within the specification's 80 ps.
+
+============ ============================== ============================== ========
+Figure       Sinks                          Arrival and mode               Worst
+============ ============================== ============================== ========
+own check    edge-triggered flip-flops and  late rising arrival with OCV,  26.0 ps,
+(26.0 ps)    memory clock pins, per         functional mode only, each     lane_clk3,
+             functional clock; lockup       clock its own domain, SS, TT   SS
+             latches and clock gates left   and FF
+             out
+sign-off     register clock pins, lockup    midpoint of early and late     48.5 ps,
+(48.5 ps)    latches in; memories and       arrival, every clock of both   scan_clk,
+             clock gates left out           modes, SS, TT and FF; in shift shift, SS
+                                            mode scan_clk spans all six
+                                            trees as one clock
+============ ============================== ============================== ========
+
+Read per domain from sign-off's sink arrivals (timing sta.tsv of each mode
+and corner), the functional domains spread by at most 16.9 ps (lane_clk3,
+SS), core_clk by 13.4 ps and ctl_clk by 9.0 ps. The 48.5 ps is the spread
+of scan_clk in shift mode, from lockup latch scan_lockup_5_45 in lane 1's
+tree (127.4 ps) to scan_lockup_9_72 on the ctl_clk tree (175.9 ps), which
+is the difference of insertion between the lane trees and the ctl_clk tree
+and is absorbed by the lockup latches. The own check's larger functional
+figure comes from the memory clock pins, which it counts and sign-off does
+not, and from taking the late arrival instead of the midpoint.
