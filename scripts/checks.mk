@@ -71,10 +71,11 @@ check-holdbuf-case:
 # Clock insertion delay and skew
 # ============================================================================
 
-CLOCK_DEF     ?= $(LAYOUT_BASE)/6_final.def
-CLOCK_SPEF    ?= $(LAYOUT_BASE)/6_final.spef
-CLOCK_SDC     ?= $(CHECKS_ROOT)/constraints/functional.sdc
-CLOCK_CORNERS ?= SS TT FF
+CLOCK_DEF       ?= $(LAYOUT_BASE)/6_final.def
+CLOCK_SPEF      ?= $(LAYOUT_BASE)/6_final.spef
+CLOCK_SDC       ?= $(CHECKS_ROOT)/constraints/functional.sdc
+CLOCK_SHIFT_SDC ?= $(CHECKS_ROOT)/constraints/shift_clock.sdc
+CLOCK_CORNERS   ?= SS TT FF
 
 # One session a corner. An empty CLOCK_SPEF extracts the wires in the session.
 clock_session = CLOCK_CORNER=$(1) CLOCK_DEF=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(4) \
@@ -84,12 +85,17 @@ clock_session = CLOCK_CORNER=$(1) CLOCK_DEF=$(2) CLOCK_SDC=$(3) CLOCK_SPEF=$(4) 
 
 clock_lines = grep -E "^(corner|SS|TT|FF|FIGURE|FAIL|PASS|no parasitics)"
 
+# The functional clocks, then scan_clk of shift mode over all six trees
 check-clocks:
 	@mkdir -p $(CHECKS_WORK)
-	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	  log=$(CHECKS_WORK)/clocks_$$corner.log; \
-	  if ! $(call clock_session,$${corner},$(CLOCK_DEF),$(CLOCK_SDC),$(CLOCK_SPEF)) > $$log 2>&1; then failed=1; fi; \
-	  $(clock_lines) $$log || tail -5 $$log; \
+	@failed=0; for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc=$(CLOCK_SDC); else sdc=$(CLOCK_SHIFT_SDC); fi; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(CHECKS_WORK)/clocks_$${mode}_$$corner.log; \
+	    echo "mode $$mode"; \
+	    if ! $(call clock_session,$${corner},$(CLOCK_DEF),$$sdc,$(CLOCK_SPEF)) > $$log 2>&1; then failed=1; fi; \
+	    $(clock_lines) $$log || tail -5 $$log; \
+	  done; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: clock insertion or skew missed, or a session failed"; exit 1; fi
 
