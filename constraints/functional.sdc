@@ -23,6 +23,13 @@ set_clock_uncertainty -setup 53.4 [get_clocks ctl_clk]
 set_clock_uncertainty -setup 88.9 $lane_clocks
 set_clock_uncertainty -hold  10.0 [all_clocks]
 
+# core_clk and ctl_clk may reach their ports up to 10 ps apart, which adds
+# to the uncertainty of every path between them, in both directions.
+set_clock_uncertainty -from core_clk -to ctl_clk  -setup 63.4
+set_clock_uncertainty -from ctl_clk  -to core_clk -setup 36.7
+set_clock_uncertainty -from core_clk -to ctl_clk  -hold  20.0
+set_clock_uncertainty -from ctl_clk  -to core_clk -hold  20.0
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================
