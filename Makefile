@@ -82,12 +82,16 @@ FINAL       := $(LAYOUT)/results/asap7/$(TOP)/base
 VIEWS       := $(BUILD)/views
 LAYOUT_CPUS ?= 0-7
 
+# The layout repeats exactly only at a fixed thread count, so it is pinned
+# here and does not follow JOBS.
+LAYOUT_THREADS := 8
+
 .PHONY: layout feed-points signoff-run
 
 layout:
 	$(MAKE) synth
 	$(MAKE) floorplan place cts grt route finish LAYOUT_WORK=$(abspath $(LAYOUT)) \
-	  LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_CORES=$(JOBS)
+	  LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_CORES=$(LAYOUT_THREADS)
 
 # Rewrites the committed feed points when the grid has moved
 feed-points:
