@@ -101,3 +101,18 @@ views-timing:
 	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
 	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1
 	ls $(VIEW_DIR)/pasubio_rx_SS.lib $(VIEW_DIR)/pasubio_rx_TT.lib $(VIEW_DIR)/pasubio_rx_FF.lib $(VIEW_DIR)/pasubio_rx.lef
+
+# ---------------------------------------------------------------------------
+# DEF of the routed database for the open extractor and timer
+# ---------------------------------------------------------------------------
+
+VIEWS_EXPORT_ODB ?= build/layout/results/asap7/pasubio_rx/base/6_final.odb
+VIEWS_EXPORT_DEF ?= build/views_work/pasubio_rx.def
+
+.PHONY: views-export
+
+views-export:
+	mkdir -p $(dir $(VIEWS_EXPORT_DEF))
+	VIEW_ODB=$(VIEWS_EXPORT_ODB) VIEW_DEF=$(VIEWS_EXPORT_DEF) \
+	$(PNR_RUN) flow/views_export.tcl > $(VIEWS_EXPORT_DEF:.def=_export.log) 2>&1
+	test -s $(VIEWS_EXPORT_DEF)
