@@ -193,3 +193,9 @@ check-cases:
 	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ============================================================================
+# Hand-off parasitics and SDC
+# ============================================================================
+
+include $(CHECKS_DIR)/views.mk

@@ -1,0 +1,62 @@
+# ============================================================================
+# views.mk  Hand-off parasitics and SDC with their read-back check
+# ============================================================================
+
+VIEWS_LAYOUT  ?= $(LAYOUT_BASE)/6_final.odb
+VIEWS_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/pasubio_rx
+VIEWS_DIR     ?= $(CHECKS_ROOT)/build/views
+VIEWS_WORK    ?= $(CHECKS_ROOT)/build/views_work
+VIEWS_HELPER  ?= /opt/signoff/sdc.tcl
+VIEWS_JOBS    ?= 2
+VIEWS_MODES   ?= func shift
+VIEWS_CORNERS ?= SS TT FF
+
+VIEWS_DEF      = $(VIEWS_WORK)/pasubio_rx.def
+VIEWS_NETLIST  = $(VIEWS_WORK)/pasubio_rx.v
+VIEWS_SPEF     = $(VIEWS_DIR)/pasubio_rx.spef
+VIEWS_COMMIT   = $(shell cd $(CHECKS_ROOT) && git describe --always --dirty 2>/dev/null || echo unknown)
+
+.PHONY: views-spef views-liberty
+
+# ============================================================================
+# Cell libraries as sign-off reads them
+# ============================================================================
+
+# The clock gates' CLK to GCLK arcs carry the condition (ENA) + (!ENA * SE).
+# With SE held at 1 by case analysis the timer then passes no clock edge
+# through a gate and leaves its registers untimed, so the copies drop the
+# condition from those arcs alone, as sign-off's own copies do.
+VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
+
+views_cell_libs = $(foreach vt,RVT LVT SLVT, \
+                    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+views_libs = $(strip $(call views_cell_libs,$(1)) $(MEMORY_LIBS))
+
+views-liberty:
+	@mkdir -p $(VIEWS_LIBERTY)
+	@for corner in $(VIEWS_CORNERS); do for vt in RVT LVT SLVT; do \
+	  name=asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
+	  sed -E '/timing_type : combinational/{n;s/^( *)when : "\(ENA\) \+ \(!ENA \* SE\)";$$/\1/}' \
+	    $(KIT_LIB)/$$name > $(VIEWS_LIBERTY)/$$name; \
+	  dropped=$$(diff $(KIT_LIB)/$$name $(VIEWS_LIBERTY)/$$name | grep -c '^<'); \
+	  if [ "$$dropped" -eq 0 ]; then echo "FAIL: no clock-gate condition found in $$name"; exit 1; fi; \
+	  echo "$$name: $$dropped clock-gate conditions dropped"; \
+	done; done
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+views-spef:
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) views-export VIEWS_EXPORT_ODB=$(VIEWS_LAYOUT) VIEWS_EXPORT_DEF=$(VIEWS_DEF)
+	@SPEF_LEFS="$(CHECK_LEFS)" SPEF_DEF=$(VIEWS_DEF) SPEF_RC=$(KIT)/setRC.tcl \
+	SPEF_RULES=$(KIT)/rcx_patterns.rules SPEF_OUT=$(VIEWS_SPEF) SPEF_NETLIST=$(VIEWS_NETLIST) \
+	$(OPENROAD) -no_splash -no_init -exit -threads $(VIEWS_JOBS) $(CHECKS_ROOT)/flow/views_spef.tcl \
+	  > $(VIEWS_WORK)/spef.log 2>&1 || { tail -5 $(VIEWS_WORK)/spef.log; echo "FAIL: extraction"; exit 1; }
+	@grep -E "^via|RCX-0045" $(VIEWS_WORK)/spef.log
+	@test -s $(VIEWS_SPEF) && test -s $(VIEWS_NETLIST)
