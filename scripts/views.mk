@@ -16,7 +16,11 @@ VIEWS_NETLIST  = $(VIEWS_WORK)/pasubio_rx.v
 VIEWS_SPEF     = $(VIEWS_DIR)/pasubio_rx.spef
 VIEWS_COMMIT   = $(shell cd $(CHECKS_ROOT) && git describe --always --dirty 2>/dev/null || echo unknown)
 
-.PHONY: views-spef views-liberty
+.PHONY: views-sdc-spef views-spef views-sdc views-liberty
+
+views-sdc-spef:
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) views-spef
+	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) views-sdc
 
 # ============================================================================
 # Cell libraries as sign-off reads them
@@ -60,3 +64,21 @@ views-spef:
 	  > $(VIEWS_WORK)/spef.log 2>&1 || { tail -5 $(VIEWS_WORK)/spef.log; echo "FAIL: extraction"; exit 1; }
 	@grep -E "^via|RCX-0045" $(VIEWS_WORK)/spef.log
 	@test -s $(VIEWS_SPEF) && test -s $(VIEWS_NETLIST)
+
+# ============================================================================
+# SDC of each mode
+# ============================================================================
+
+views-sdc: views-liberty
+	@test -s $(VIEWS_SPEF) || { echo "FAIL: $(VIEWS_SPEF) is missing, run views-spef"; exit 1; }
+	@for mode in $(VIEWS_MODES); do \
+	  log=$(VIEWS_WORK)/sdc_$$mode.log; \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=constraints/$$mode.sdc VIEW_ROOT=$(CHECKS_ROOT) \
+	  VIEW_OUT=$(VIEWS_DIR)/pasubio_rx_$$mode.sdc VIEW_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEW_LIBS_SS="$(call views_libs,SS)" VIEW_LIBS_TT="$(call views_libs,TT)" VIEW_LIBS_FF="$(call views_libs,FF)" \
+	  VIEW_LEFS="$(CHECK_LEFS)" VIEW_DEF=$(VIEWS_DEF) VIEW_SPEF=$(VIEWS_SPEF) VIEW_ODB=$(VIEWS_LAYOUT) \
+	  VIEW_HELPER=$(VIEWS_HELPER) VIEW_COMMIT=$(VIEWS_COMMIT) \
+	  $(OPENROAD) -no_splash -no_init -exit -threads $(VIEWS_JOBS) $(CHECKS_ROOT)/flow/views_sdc.tcl > $$log 2>&1; \
+	  if ! grep -q "^wrote " $$log; then tail -5 $$log; echo "FAIL: $$mode SDC not written"; exit 1; fi; \
+	  grep "^wrote " $$log; \
+	done
