@@ -16,7 +16,7 @@ VIEWS_NETLIST  = $(VIEWS_WORK)/pasubio_rx.v
 VIEWS_SPEF     = $(VIEWS_DIR)/pasubio_rx.spef
 VIEWS_COMMIT   = $(shell cd $(CHECKS_ROOT) && git describe --always --dirty 2>/dev/null || echo unknown)
 
-.PHONY: views-sdc-spef views-spef views-sdc views-liberty
+.PHONY: views-sdc-spef views-spef views-sdc views-liberty views-sdc-check views-sdc-check-case
 
 views-sdc-spef:
 	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) views-spef
@@ -82,3 +82,24 @@ views-sdc: views-liberty
 	  if ! grep -q "^wrote " $$log; then tail -5 $$log; echo "FAIL: $$mode SDC not written"; exit 1; fi; \
 	  grep "^wrote " $$log; \
 	done
+
+# ============================================================================
+# Read-back against sign-off
+# ============================================================================
+
+views_check = $(PYTHON) -B $(CHECKS_DIR)/views_sdc_check.py --sdc-dir $(1) --modes $(2) --corners $(3) \
+               --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) --signoff $(VIEWS_SIGNOFF)/report.json \
+               --session $(CHECKS_DIR)/views_sdc_session.tcl --work $(4) --jobs $(VIEWS_JOBS) \
+               $(foreach corner,$(3),--libs $(corner) $(call views_libs,$(corner)))
+
+views-sdc-check: views-liberty
+	@$(call views_check,$(VIEWS_DIR),$(VIEWS_MODES),$(VIEWS_CORNERS),$(VIEWS_WORK)/check)
+
+# A copy with one constraint removed, as tests/cases/views_sdc_dropped.txt
+# describes, must fail the read-back.
+VIEWS_CASE = $(CASES)/views_sdc_dropped.txt
+
+views-sdc-check-case: views-liberty
+	@mkdir -p $(VIEWS_WORK)/case
+	@$(PYTHON) -B $(CHECKS_DIR)/views_sdc_drop.py --case $(VIEWS_CASE) --sdc-dir $(VIEWS_DIR) --out $(VIEWS_WORK)/case
+	@$(call expect_failure,$(call views_check,$(VIEWS_WORK)/case,$(shell sed -n 's/^mode: *//p' $(VIEWS_CASE)),$(shell sed -n 's/^corners: *//p' $(VIEWS_CASE)),$(VIEWS_WORK)/case/check),FAIL: read-back differs from sign-off)

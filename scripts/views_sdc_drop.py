@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+# ============================================================================
+# views_sdc_drop.py  Copy of a hand-off SDC with one line removed
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--case", required=True)
+parser.add_argument("--sdc-dir", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+fields = {}
+for line in open(args.case):
+    if line.startswith("#") or ":" not in line:
+        continue
+    key, value = line.split(":", 1)
+    fields[key.strip()] = value.strip()
+for key in ("mode", "corners", "drop"):
+    if key not in fields:
+        sys.exit(f"FAIL: {args.case} gives no '{key}:'")
+
+name = f"pasubio_rx_{fields['mode']}.sdc"
+lines = open(os.path.join(args.sdc_dir, name)).read().split("\n")
+found = [number for number, line in enumerate(lines) if line.strip() == fields["drop"]]
+if len(found) != 1:
+    sys.exit(f"FAIL: the line to drop is found {len(found)} times in {name}, not once")
+del lines[found[0]]
+os.makedirs(args.out, exist_ok=True)
+with open(os.path.join(args.out, name), "w") as handle:
+    handle.write("\n".join(lines))
+print(f"{name}: line {found[0] + 1} dropped: {fields['drop']}")
