@@ -117,4 +117,5 @@ views:
 	cp $(FINAL)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(FINAL)/6_final.spef $(VIEWS)/$(TOP).spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/functional.sdc constraints/derates.sdc $(VIEWS)/
+	$(MAKE) views-sdc-spef VIEWS_LAYOUT=$(abspath $(FINAL))/6_final.odb VIEWS_DIR=$(abspath $(VIEWS))
 	ls -l $(VIEWS)
