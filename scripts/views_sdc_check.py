@@ -70,7 +70,7 @@ def session(mode, corner):
                   for kind, value in re.findall(r"^SLACK (setup|hold) (\S+)$", text, re.M)
                   if value not in ("inf", "-inf", "INF", "-INF"))
     # A query that matched nothing leaves a constraint out without an error.
-    unmatched = re.findall(r"^Warning: .*not found.*$", text, re.M)
+    unmatched = re.findall(r"^Warning\b.*\bnot found\b.*$", text, re.M)
     if result.returncode != 0 or "ERROR" in text:
         return mode, corner, slacks, f"session failed (exit {result.returncode}), see {log}"
     if unmatched:
