@@ -19,7 +19,11 @@ set_clock_uncertainty -hold   10 [get_clocks scan_clk]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's own timing views leave the drivers out, because a timing
+# model would count the driving cell into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -3,15 +3,33 @@
 # ===========================================================================
 
 # Libraries of this corner only, so that the timing model gets its delays
+suppress_message STA 1212
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
-set_propagated_clock [all_clocks]
 
-write_timing_model -library_name pasubio_rx_$::env(VIEW_CORNER) $::env(VIEW_DIR)/pasubio_rx_$::env(VIEW_CORNER).lib
+# ---------------------------------------------------------------------------
+# Timing model of one mode
+# ---------------------------------------------------------------------------
+
+# The constraints are read as sign-off reads them, on the built tree and
+# between two reads of the parasitics, because a load that they set reaches
+# the nets only with the second read.
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# The model holds the derates in its setup and hold arcs only. Its
+# clock-to-output arcs and clock tree paths come without them, so the chip's
+# own derates must reach the instance.
+set view_library pasubio_rx_$::env(VIEW_CORNER)
+if {$::env(VIEW_MODE) ne "func"} {
+    set view_library pasubio_rx_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+}
+write_timing_model -library_name $view_library $::env(VIEW_DIR)/$view_library.lib
 
 # Abstract, netlist and parasitics once
 if {$::env(VIEW_CORNER) eq "SS"} {
