@@ -80,27 +80,29 @@ export CLOCK_TREE_ARGS = -max_skew 40 -no_inverters
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# One session a corner, so that each timing model gets its own corner's
-# delays.
+# One session a corner and mode, so that each timing model gets its own
+# corner's delays. The cell libraries are those that sign-off reads.
 VIEW_WORK ?= build/layout
 VIEW_DIR  ?= build/views
 VIEW_BASE  = $(VIEW_WORK)/results/asap7/pasubio_rx/base
-view_libs  = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+view_session = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(strip $(call timed_libs,$(1)))" \
+               VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
+               $(PNR_RUN) -threads 3 flow/views.tcl > $(VIEW_DIR)/views_$(2)_$(1).log 2>&1 || \
+               { tail -5 $(VIEW_DIR)/views_$(2)_$(1).log; exit 1; }
 
 .PHONY: views-timing
 
-views-timing:
+views-timing: liberty-clock-gates
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=SS VIEW_LIBS="$(call view_libs,SLOW)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
-	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
-	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_SS.log 2>&1
-	VIEW_CORNER=TT VIEW_LIBS="$(call view_libs,TYPICAL)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
-	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
-	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_TT.log 2>&1
-	VIEW_CORNER=FF VIEW_LIBS="$(call view_libs,FAST)" VIEW_ODB=$(VIEW_BASE)/6_final.odb \
-	VIEW_SDC=constraints/views.sdc VIEW_SPEF=$(VIEW_BASE)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
-	$(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1
-	ls $(VIEW_DIR)/pasubio_rx_SS.lib $(VIEW_DIR)/pasubio_rx_TT.lib $(VIEW_DIR)/pasubio_rx_FF.lib $(VIEW_DIR)/pasubio_rx.lef
+	$(call view_session,SS,func,constraints/views.sdc)
+	$(call view_session,TT,func,constraints/views.sdc)
+	$(call view_session,FF,func,constraints/views.sdc)
+	$(call view_session,SS,shift,constraints/views_shift.sdc)
+	$(call view_session,TT,shift,constraints/views_shift.sdc)
+	$(call view_session,FF,shift,constraints/views_shift.sdc)
+	ls $(foreach corner,SS TT FF,$(VIEW_DIR)/pasubio_rx_$(corner).lib $(VIEW_DIR)/pasubio_rx_shift_$(corner).lib) \
+	  $(VIEW_DIR)/pasubio_rx.lef
 
 # ---------------------------------------------------------------------------
 # DEF of the routed database for the open extractor and timer
