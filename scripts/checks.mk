@@ -171,6 +171,51 @@ check-scan-case:
 	@$(call expect_failure,$(call scan_shift,$(CASES)/scan_broken.v,$(CASES)/scan_small.chains,scan_broken,core_clk lane_clk0,scan_en test_mode core_rst_n,scan_broken),FAIL: chain 0: .* bits wrong)
 
 # ============================================================================
+# Hand-off timing models
+# ============================================================================
+
+VIEW_WORK    ?= $(CHECKS_ROOT)/build/layout
+VIEW_DIR     ?= $(CHECKS_ROOT)/build/views
+VIEW_NETLIST ?= $(VIEW_WORK)/results/asap7/pasubio_rx/base/6_final.v
+GATE_LIBS    ?= $(CHECKS_ROOT)/build/liberty
+
+# Sign-off's parasitics of the reference layout, one set for every corner,
+# until the hand-off SPEF is built with the views
+VIEW_SPEF    ?= /var/cache/pasubio_rx/ref_r09/signoff/parasitics/SS.spef
+
+# Cell libraries of one corner as sign-off reads them, with the clock gates'
+# SEQ views from liberty-clock-gates
+timed_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIBS)/$(notdir $(lib)),$(lib))) \
+             $(MEMORY_LIBS)
+
+.PHONY: liberty-clock-gates views-liberty-check views-liberty-check-case
+
+liberty-clock-gates:
+	@$(PYTHON) -B $(CHECKS_DIR)/liberty_clock_gates.py --out $(GATE_LIBS) \
+	  $(foreach corner,SS TT FF,$(foreach lib,$(call corner_libs,$(corner)),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+
+# The models in a harness against the flat block, per interface, mode and
+# corner. The tolerance is derived in the run record of the first run.
+LIBERTY_WORK      ?= $(CHECKS_WORK)/views_liberty
+LIBERTY_TOLERANCE ?= 10
+STA               ?= sta
+
+liberty_check = mkdir -p $(LIBERTY_WORK)/$(1) && \
+                $(foreach corner,SS TT FF,echo "$(call timed_libs,$(corner))" > $(LIBERTY_WORK)/$(1)/libs_$(corner).txt &&) \
+                $(PYTHON) -B $(CHECKS_DIR)/views_liberty_check.py --models $(VIEW_DIR) \
+                  --netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) --constraints $(CHECKS_ROOT)/constraints \
+                  --libs $(foreach corner,SS TT FF,$(LIBERTY_WORK)/$(1)/libs_$(corner).txt) \
+                  --work $(LIBERTY_WORK)/$(1) --sta $(STA) --threads $(CHECKS_JOBS) \
+                  --tolerance $(LIBERTY_TOLERANCE) --port-tolerance $(LIBERTY_TOLERANCE) $(2)
+
+views-liberty-check: liberty-clock-gates
+	@$(call liberty_check,models)
+
+# A copy of one model without one setup arc must fail the check, on that port.
+views-liberty-check-case: liberty-clock-gates
+	@$(call expect_failure,$(call liberty_check,case,--modes func --corners SS --remove $(CASES)/liberty_arc_removed.txt),phy_lane0_data\[5\] setup: no figure from the model)
+
+# ============================================================================
 # All
 # ============================================================================
 
