@@ -29,7 +29,24 @@ set view_library pasubio_rx_$::env(VIEW_CORNER)
 if {$::env(VIEW_MODE) ne "func"} {
     set view_library pasubio_rx_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
 }
-write_timing_model -library_name $view_library $::env(VIEW_DIR)/$view_library.lib
+set view_file $::env(VIEW_DIR)/$view_library.lib
+write_timing_model -library_name $view_library $view_file
+
+# The writer gives the area of the cells inside. The model carries the
+# outline instead, which is what the block takes in the chip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outline [format %.3f [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double($dbu) / $dbu}]]
+set handle [open $view_file]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*cell \("pasubio_rx"\) \{\s*area : )[0-9.]+;} $text "\\1$outline;" text]} {
+    error "no area of pasubio_rx in $view_file"
+}
+set handle [open $view_file w]
+puts -nonewline $handle $text
+close $handle
+puts "area of pasubio_rx set to the outline, $outline um2"
 
 # Abstract, netlist and parasitics once
 if {$::env(VIEW_CORNER) eq "SS"} {
