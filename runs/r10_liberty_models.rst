@@ -143,8 +143,9 @@ sources of difference add up as follows.
   axi_arvalid and ctl_clk at SS). A check that is the worst of several
   registers is convex in the slews, so a straight line between two points
   overestimates it by up to a quarter of the interval times the spread of
-  the registers' slew sensitivities. A spread of 0.8 ps per ps gives 4 ps
-  on each of the clock and data axes. The error is pessimistic, and it
+  the registers' slew sensitivities. Taking that spread as 0.8 ps per ps,
+  an estimate that was not measured here, gives 4 ps on each of the clock
+  and data axes. The error is pessimistic, and it
   grows with a port's fanout, which is why axi_arvalid and desc_ready show
   the largest differences.
 - Driver and load, 1 ps. The harness's BUFx4 drives the model's lumped
