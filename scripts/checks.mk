@@ -179,9 +179,8 @@ VIEW_DIR     ?= $(CHECKS_ROOT)/build/views
 VIEW_NETLIST ?= $(VIEW_WORK)/results/asap7/pasubio_rx/base/6_final.v
 GATE_LIBS    ?= $(CHECKS_ROOT)/build/liberty
 
-# Sign-off's parasitics of the reference layout, one set for every corner,
-# until the hand-off SPEF is built with the views
-VIEW_SPEF    ?= /var/cache/pasubio_rx/ref_r09/signoff/parasitics/SS.spef
+# The hand-off parasitics, one extraction for every corner (views.mk)
+VIEW_SPEF    ?= $(VIEW_DIR)/pasubio_rx.spef
 
 # Cell libraries of one corner as sign-off reads them, with the clock gates'
 # SEQ views from liberty-clock-gates

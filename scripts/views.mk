@@ -16,7 +16,7 @@ VIEWS_NETLIST  = $(VIEWS_WORK)/pasubio_rx.v
 VIEWS_SPEF     = $(VIEWS_DIR)/pasubio_rx.spef
 VIEWS_COMMIT   = $(shell cd $(CHECKS_ROOT) && git describe --always --dirty 2>/dev/null || echo unknown)
 
-.PHONY: views-sdc-spef views-spef views-sdc views-liberty views-sdc-check views-sdc-check-case
+.PHONY: views-sdc-spef views-spef views-sdc views-sdc-check views-sdc-check-case
 
 views-sdc-spef:
 	$(MAKE) --no-print-directory -C $(CHECKS_ROOT) views-spef
@@ -26,30 +26,8 @@ views-sdc-spef:
 # Cell libraries as sign-off reads them
 # ============================================================================
 
-# The clock gates' CLK to GCLK arcs carry the condition (ENA) + (!ENA * SE).
-# With SE held at 1 by case analysis the timer then passes no clock edge
-# through a gate and leaves its registers untimed, so the copies drop the
-# condition from those arcs alone, as sign-off's own copies do.
-VIEWS_LIBERTY = $(VIEWS_WORK)/liberty
-
-views_cell_libs = $(foreach vt,RVT LVT SLVT, \
-                    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-                    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-                    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-                    $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
-                    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
-views_libs = $(strip $(call views_cell_libs,$(1)) $(MEMORY_LIBS))
-
-views-liberty:
-	@mkdir -p $(VIEWS_LIBERTY)
-	@for corner in $(VIEWS_CORNERS); do for vt in RVT LVT SLVT; do \
-	  name=asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib; \
-	  sed -E '/timing_type : combinational/{n;s/^( *)when : "\(ENA\) \+ \(!ENA \* SE\)";$$/\1/}' \
-	    $(KIT_LIB)/$$name > $(VIEWS_LIBERTY)/$$name; \
-	  dropped=$$(diff $(KIT_LIB)/$$name $(VIEWS_LIBERTY)/$$name | grep -c '^<'); \
-	  if [ "$$dropped" -eq 0 ]; then echo "FAIL: no clock-gate condition found in $$name"; exit 1; fi; \
-	  echo "$$name: $$dropped clock-gate conditions dropped"; \
-	done; done
+# The clock gates' SEQ views come from liberty-clock-gates (checks.mk).
+views_libs = $(strip $(call timed_libs,$(1)))
 
 # ============================================================================
 # Parasitics
@@ -69,7 +47,7 @@ views-spef:
 # SDC of each mode
 # ============================================================================
 
-views-sdc: views-liberty
+views-sdc: liberty-clock-gates
 	@test -s $(VIEWS_SPEF) || { echo "FAIL: $(VIEWS_SPEF) is missing, run views-spef"; exit 1; }
 	@for mode in $(VIEWS_MODES); do \
 	  log=$(VIEWS_WORK)/sdc_$$mode.log; \
@@ -92,14 +70,14 @@ views_check = $(PYTHON) -B $(CHECKS_DIR)/views_sdc_check.py --sdc-dir $(1) --mod
                --session $(CHECKS_DIR)/views_sdc_session.tcl --work $(4) --jobs $(VIEWS_JOBS) \
                $(foreach corner,$(3),--libs $(corner) $(call views_libs,$(corner)))
 
-views-sdc-check: views-liberty
+views-sdc-check: liberty-clock-gates
 	@$(call views_check,$(VIEWS_DIR),$(VIEWS_MODES),$(VIEWS_CORNERS),$(VIEWS_WORK)/check)
 
 # A copy with one constraint removed, as tests/cases/views_sdc_dropped.txt
 # describes, must fail the read-back.
 VIEWS_CASE = $(CASES)/views_sdc_dropped.txt
 
-views-sdc-check-case: views-liberty
+views-sdc-check-case: liberty-clock-gates
 	@mkdir -p $(VIEWS_WORK)/case
 	@$(PYTHON) -B $(CHECKS_DIR)/views_sdc_drop.py --case $(VIEWS_CASE) --sdc-dir $(VIEWS_DIR) --out $(VIEWS_WORK)/case
 	@$(call expect_failure,$(call views_check,$(VIEWS_WORK)/case,$(shell sed -n 's/^mode: *//p' $(VIEWS_CASE)),$(shell sed -n 's/^corners: *//p' $(VIEWS_CASE)),$(VIEWS_WORK)/case/check),FAIL: read-back differs from sign-off)
