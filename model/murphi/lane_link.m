@@ -3,7 +3,8 @@
 -- ===========================================================================
 
 -- Sizes scaled from 4 lanes, 64 entries, markers every 4 blocks, 16 numbers.
--- A marker in every block keeps the run within five minutes.
+-- A marker in every block and one environment event a run keep the full
+-- state space within five minutes.
 const
   LANES    : 2;
   DEPTH    : 2;
@@ -14,8 +15,7 @@ const
   SKEW     : 1;
   TRIM     : 1;
   QUEUE    : 2;
-  FAULTS   : 2;
-  BURST    : 6;
+  FAULTS   : 1;
 
 type
   lane_t    : 0..LANES-1;
@@ -70,7 +70,6 @@ var
   core  : core_state_t;
   awake : boolean;
   faults: 0..FAULTS;
-  burst : 0..BURST;
 
 -- ===========================================================================
 -- Helpers
@@ -96,6 +95,36 @@ begin
   m.valid := false;
   undefine m.ptr;
   undefine m.number;
+end;
+
+-- Marker records and their core copies are used only between the read side
+-- reset and the pointer load. Outside that window a flush clears them before
+-- any use, so they are held undefined there.
+function copies_live() : boolean;
+begin
+  return (core.state = SEARCH & core.phase != REQUEST & !core.again)
+       | core.state = ALIGN;
+end;
+
+-- Block numbers matter from the read side reset until the link leaves
+-- ALIGNED, and the hole flag only until the pointer load.
+function blocks_live() : boolean;
+begin
+  return copies_live() | core.state = ALIGNED;
+end;
+
+procedure drop_idle();
+begin
+  for i : lane_t do
+    if !copies_live() then
+      clear_marker(core.copy[i]);
+      clear_marker(lane[i].marker);
+      lane[i].hole := false;
+    end;
+    if !blocks_live() then
+      undefine lane[i].base;
+    end;
+  end;
 end;
 
 procedure send(i : lane_t; kind : message_t);
@@ -137,6 +166,11 @@ begin
   core.request := true;
   core.phase := REQUEST;
   core.state := SEARCH;
+
+  -- The synchronized write pointer is idle until the acknowledgment clears it
+  for i : lane_t do
+    undefine core.wsync[i];
+  end;
 end;
 
 -- Loss of lock, overflow and lane reset all end in a new flush.
@@ -155,6 +189,7 @@ begin
   case ALIGN, ALIGNED:
     raise_request();
   endswitch;
+  drop_idle();
 end;
 
 -- ===========================================================================
@@ -163,16 +198,14 @@ end;
 
 -- Block numbers are kept relative to the next block that the source sends,
 -- so every number steps back by one when the source sends. The source sends
--- only while every running lane is locked, and at most BURST blocks between
--- two flushes, enough to wrap every pointer.
+-- only while every running lane is locked, and never stops for good, so a
+-- wait for a marker always ends.
 rule "source sends a block"
-  burst > 0
-  & exists i : lane_t do lane[i].locked end
+  exists i : lane_t do lane[i].locked end
   & forall i : lane_t do lane[i].locked | !lane[i].clock | lane[i].reset end
   & forall i : lane_t do !lane[i].clock | lane[i].lag <= SKEW end
 ==>
 begin
-  burst := burst - 1;
   for i : lane_t do
     if lane[i].clock then
       lane[i].lag := lane[i].lag + 1;
@@ -233,12 +266,17 @@ begin
     clear_marker(core.copy[i]);
     core.raddr[i] := 0;
     lane[i].owed := false;
-    core.wsync[i] := lane[i].wptr;
+    if lane[i].flush then
+      core.wsync[i] := lane[i].wptr;
+    else
+      undefine core.wsync[i];
+    end;
     undefine lane[i].queue;
     lane[i].count := 0;
   end;
   core.next_lane := 0;
   undefine core.expect;
+  drop_idle();
 end;
 
 ruleset i : lane_t do
@@ -354,16 +392,20 @@ ruleset i : lane_t do
 
     if lane[i].locked & !lane[i].flush then
       if (lane[i].wptr + POINTERS - core.raddr[i]) % POINTERS = DEPTH then
-        lane[i].hole := true;
+        if copies_live() then
+          lane[i].hole := true;
+        end;
         send(i, OVERFLOW);
       else
         assert !lane[i].owed "write before the read side was reset";
-        if isundefined(lane[i].base) then
+        if !blocks_live() then
+          undefine lane[i].base;
+        elsif isundefined(lane[i].base) then
           lane[i].base := (block + BLOCKS - lane[i].wptr) % BLOCKS;
-        elsif (lane[i].base + lane[i].wptr) % BLOCKS != block then
+        elsif (lane[i].base + lane[i].wptr) % BLOCKS != block & copies_live() then
           lane[i].hole := true;
         end;
-        if block % INTERVAL = 0 then
+        if block % INTERVAL = 0 & copies_live() then
           lane[i].marker.valid := true;
           lane[i].marker.ptr := lane[i].wptr;
           lane[i].marker.number := (block / INTERVAL) % NUMBERS;
@@ -407,12 +449,19 @@ ruleset i : lane_t do
     -- for longer than the synchronizer takes.
     case MARKER:
       assert core.locked[i] & !core.ack[i] "unexpected marker";
-      core.copy[i] := lane[i].marker;
-      core.wsync[i] := (core.wsync[i] + 1) % POINTERS;
+      if copies_live() then
+        assert lane[i].marker.valid "marker message without a record";
+        core.copy[i] := lane[i].marker;
+      end;
+      if !isundefined(core.wsync[i]) then
+        core.wsync[i] := (core.wsync[i] + 1) % POINTERS;
+      end;
 
     case WRITE:
       assert core.locked[i] & !core.ack[i] "unexpected block write";
-      core.wsync[i] := (core.wsync[i] + 1) % POINTERS;
+      if !isundefined(core.wsync[i]) then
+        core.wsync[i] := (core.wsync[i] + 1) % POINTERS;
+      end;
 
     case OVERFLOW:
       assert core.locked[i] & !core.ack[i] "unexpected overflow";
@@ -430,6 +479,7 @@ ruleset i : lane_t do
     case RESET_ON:
       assert !core.in_reset[i] "unexpected lane reset";
       core.in_reset[i] := true;
+      clear_marker(core.copy[i]);
       realign();
 
     case RESET_OFF:
@@ -461,6 +511,7 @@ begin
   core.again := false;
   core.next_lane := 0;
   undefine core.expect;
+  drop_idle();
 end;
 
 rule "core wakes"
@@ -484,7 +535,6 @@ begin
   end;
   core.request := false;
   core.phase := RELEASE;
-  burst := BURST;
 end;
 
 rule "core ends flush"
@@ -501,6 +551,7 @@ rule "core flushes again"
 begin
   core.again := false;
   raise_request();
+  drop_idle();
 end;
 
 rule "core sees every lane locked"
@@ -544,6 +595,7 @@ begin
     core.expect := (common * INTERVAL) % BLOCKS;
     core.next_lane := 0;
     core.state := ALIGNED;
+    drop_idle();
   end;
 end;
 
@@ -577,7 +629,6 @@ startstate "powered up asleep"
 begin
   awake := false;
   faults := 0;
-  burst := 0;
 
   core.state := SLEEP;
   core.phase := REQUEST;
@@ -590,7 +641,7 @@ begin
     core.in_reset[i] := false;
     clear_marker(core.copy[i]);
     core.raddr[i] := 0;
-    core.wsync[i] := 0;
+    undefine core.wsync[i];
   end;
 
   for i : lane_t do
@@ -614,3 +665,8 @@ invariant "read address within the written range"
       level(i) <= DEPTH | level(i) >= POINTERS - SKEW - INTERVAL
     end;
 
+-- Every path to ALIGNED passes a read side reset, which needs every
+-- acknowledgment high, so this also shows that every flush request can be
+-- answered. Rumur checks it as reachability from every state.
+liveness "the link can always align"
+  core.state = ALIGNED;

@@ -11,27 +11,58 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
 
-# The message model is explored to a depth of 50 rules, because its full
-# space does not fit in five minutes. A bounded run stops at states that
-# still have successors, so deadlock detection is off there.
-RUMUR_FLAGS_lane_link   := --bound 50 --deadlock-detection off
+# Both models run to their full state space with deadlock detection on. The
+# message model also checks its liveness property, and unpacked states keep
+# that within the limit.
+RUMUR_FLAGS_lane_link   := --pack-state off
 RUMUR_FLAGS_deskew_pipe :=
 
-.PHONY: model $(MODEL_NAMES:%=model-%)
+MODEL_CASE     := tests/cases/lane_link_early_clear.sed
+MODEL_CASE_DIR := $(MODEL_BUILD)/case
+
+.PHONY: model model-case model-rumur $(MODEL_NAMES:%=model-%)
+
+# The run checks the generated C for a depth bound, so it is kept
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)
 
 model: $(MODEL_NAMES:%=model-%)
 
-$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk
+model-rumur:
 	@command -v $(RUMUR) >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk | model-rumur
 	mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MODEL_THREADS) $(RUMUR_FLAGS_$*) --output $@ $<
 
 $(MODEL_BUILD)/%.run: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-# A run past the limit, or one without the closing line, fails.
-$(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.run
+# A run past the limit, a depth bound or a missing closing line fails.
+$(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.run | model-rumur
 	timeout $(MODEL_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1; \
 	  status=$$?; grep -A2 "^State Space" $(MODEL_BUILD)/$*.log | tail -n 1; \
 	  test $$status -eq 0 && grep -q "No error found" $(MODEL_BUILD)/$*.log \
+	  && grep -qx "#define BOUND 0" $(MODEL_BUILD)/$*.c \
 	  || { echo "model $* failed (status $$status), see $(MODEL_BUILD)/$*.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Bad input: the read side reset before every acknowledgment has arrived
+# ---------------------------------------------------------------------------
+
+# The mutated message model must end in a counterexample. A clean pass, a
+# time-out or a build failure fails this target.
+model-case: model-rumur
+	mkdir -p $(MODEL_CASE_DIR)
+	sed -f $(MODEL_CASE) $(MODEL_DIR)/lane_link.m > $(MODEL_CASE_DIR)/lane_link.m
+	! cmp -s $(MODEL_DIR)/lane_link.m $(MODEL_CASE_DIR)/lane_link.m
+	$(RUMUR) --threads $(MODEL_THREADS) $(RUMUR_FLAGS_lane_link) \
+	  --output $(MODEL_CASE_DIR)/lane_link.c $(MODEL_CASE_DIR)/lane_link.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_CASE_DIR)/lane_link.run $(MODEL_CASE_DIR)/lane_link.c -lpthread
+	timeout $(MODEL_LIMIT) ./$(MODEL_CASE_DIR)/lane_link.run > $(MODEL_CASE_DIR)/lane_link.log 2>&1; \
+	  status=$$?; \
+	  if test $$status -ne 0 -a $$status -ne 124 && grep -q "error(s) found" $(MODEL_CASE_DIR)/lane_link.log; then \
+	    grep -A2 "error trace for the error" $(MODEL_CASE_DIR)/lane_link.log | tail -n 1; \
+	    echo "mutated message model fails as it must"; \
+	  else \
+	    echo "mutated message model gave no counterexample (status $$status)"; exit 1; \
+	  fi
