@@ -12,8 +12,9 @@ checker. The message model (model/murphi/lane_link.m) holds the lane and
 core state machines and the signals between them as ordered messages. The
 pipeline model (model/murphi/deskew_pipe.m) steps the deskew pointer load
 and the lane-order read path one core cycle at a time. Both are built and
-run by ``make model``, which fails when a property fails, a run exceeds five
-minutes or the checker does not report that no error was found.
+run by ``make model`` to their full state space, with deadlock detection on.
+The target fails when a property fails, the checker is missing, a run
+exceeds five minutes or the checker does not report that no error was found.
 
 1 Message model
 ===============
@@ -24,7 +25,11 @@ per lane. A message that the receiving state does not expect stops the
 check. The core copies a marker record when the marker message arrives, and
 it counts write pointer steps as they arrive. The environment can wake and
 sleep the link, reset the core or a lane, stop and start a lane clock, and
-drop the lock of a lane.
+drop the lock of a lane. The source sends a block whenever every running
+lane is locked, and block and marker numbers are kept relative to the next
+block sent, so an endless stream needs no counter. The core is free to read
+or trim in any order against the lanes, so a FIFO can overflow and a
+realignment can start without an environment event.
 
 The messages and the core states that accept them are listed below.
 
@@ -58,10 +63,19 @@ marker numbers             16            4
 largest skew               8 blocks      1 block
 trimming threshold         32 blocks     1 block
 messages in flight a lane  not bounded   2
-environment events a run   not bounded   2
-blocks between two flushes not bounded   6
-exploration depth          none          50 rules
+environment events a run   not bounded   1
+blocks between two flushes not bounded   not bounded
+exploration depth          none          none
 ========================== ============= =========
+
+Fields that no later step reads are held undefined, so that states which
+differ only there are stored once. The marker records and the core copies
+are kept only from the read side reset to the pointer load, block numbers
+only from the read side reset until the link leaves ALIGNED, and the
+synchronized write pointer only from the acknowledgment to the next
+request. Outside these windows a flush always clears the field before its
+next use. An assertion checks that a marker message never arrives in the
+window without a record behind it.
 
 The properties are given below.
 
@@ -80,7 +94,18 @@ no alignment on a FIFO with a hole            assertion at the pointer load,
 read address within the written range         invariant in ALIGNED
 four-phase request                            the request never rises while an
                                               acknowledgment is high
+no deadlock                                   every reachable state has a
+                                              successor other than itself
+the link can always align                     liveness: ALIGNED is reachable
+                                              from every reachable state
 ============================================= ===================================
+
+Every path to ALIGNED passes a read side reset, and that needs every
+acknowledgment high, so the liveness property also shows that every flush
+request can be answered. Rumur checks liveness as reachability from every
+state and has no fairness constraints. In a finite model this is the
+property that holds when every rule that stays enabled is taken in the end,
+which a strongly fair schedule gives.
 
 2 Pipeline model
 ================
@@ -124,27 +149,50 @@ always reaches ALIGNED.
 =========
 
 The figures below were produced by ``make model`` with two threads, rumur
-2025.02.02 and the C compiler at -O2 -mcx16.
+2025.02.02 and the C compiler at -O2 -mcx16. Both runs cover the full state
+space with deadlock detection on, and the message model's time includes its
+liveness pass. The whole target took 245 s, with the builds.
 
 ============= ============ ============= ========= ============================
 Model         States       Rules fired   Time      Result
 ============= ============ ============= ========= ============================
-lane_link     27,819,984   96,917,965    164 s     no error, to depth 50
-deskew_pipe   1,769,448    7,432,968     45 s      no error, full space
+lane_link     12,234,125   52,121,652    201 s     no error, no deadlock,
+                                                   liveness holds
+deskew_pipe   1,769,448    7,432,968     38 s      no error, full space
 ============= ============ ============= ========= ============================
 
-The message model is explored with two threads to a fixed depth, so its
-state count changes slightly from run to run.
+The checks are seen to fail on a bad input. ``make model-case`` applies
+tests/cases/lane_link_early_clear.sed to a copy of the message model, so
+that the core resets the read side once any acknowledgment is high, and
+passes only when the checker then reports an error. It reports one in under
+a second: the core trims a lane by a write pointer that no acknowledgment
+has yet cleared. A copy in which the core never aligns stops on the
+liveness property, and one in which a stopped lane clock never starts
+again stops on a deadlock.
 
 4 What the models leave out
 ===========================
 
-The message model does not reach its full state space within five minutes,
-so it is explored to a depth of 50 rules. That covers a wake, the flush,
-lock, alignment and some reads with up to two environment events, but not
-longer runs. Deadlock detection and the progress property are off in it,
-because a bounded run stops at states that still have successors. Progress
-is checked only in the pipeline model. Messages from one lane arrive in the
+The message model runs to its full state space within five minutes only
+with one environment event a run. With two events and the other sizes of
+section 1, a run on one thread had not ended after 150 s and 15 million
+states, more than the whole space with one event, and the liveness pass
+takes about twice the time of the search. Sequences that need two
+events are therefore outside the model. They are the stale lock of two
+stopped lane clocks and a lane reset during a release that a stopped clock
+holds open, and both stay covered by their testbench cases (section 6).
+
+Requests still collide at this size, because a wake starts a flush without
+an event and an overflow restarts it without one. A flush request meets
+marker and write messages still in flight from both lanes, since every
+block is a marker and each lane holds two messages. The two
+acknowledgments rise and fall in either order, because each lane has its
+own queue and the core takes messages from either. The single event can
+fall in any phase of the handshake, so a lane reset meets a raised request,
+a lane clock stops between the acknowledgment and the release, and a loss
+of lock meets the release or the pointer load.
+
+Messages from one lane arrive in the
 order in which they were sent, which holds because the signals of one lane
 change at least one lane cycle apart and every synchronizer takes less than
 a lane cycle. A lane clock that stops while awake is taken to lose lock when
@@ -180,6 +228,9 @@ them as stated here.
   from before the flush.
 * A link that goes to sleep during the flush release raises the request only
   after every acknowledgment has fallen.
+* The source never stops sending for good. A source that stopped after a
+  fixed number of blocks left the full search in a deadlock of its own, in
+  ALIGN with one lane still waiting for its first marker.
 * The core copies a marker record in the cycle its toggle arrives, and the
   record holds for longer than that, so a copy is never taken while the
   record changes.
@@ -212,7 +263,19 @@ unequal until the next flush.
 The read address was loaded ahead of    The FIFO is full only at a distance    murphi_read_ahead_full.txt
 the write pointer, the lane read the    of exactly 64.
 distance as full and stopped writing.
+A lane locks during a release held      Open. The model flushes again, as      murphi_release_lock_loss.txt
+open by a stopped clock, loses lock     section 6 of this specification
+and locks again last. The RTL drops     states. The RTL at RTL freeze acts on
+the loss of lock outside the last       the event only from the last phase.
+flush phase, and ALIGN loads the lane
+from its record from before the gap.
 ======================================= ====================================== ============================
+
+The last case comes from a copy of the message model with the rule of the
+RTL, in which a loss of lock in the request or release phase is not acted
+on. The copy fails in 46,292 states on an alignment on a FIFO with a hole.
+The message model itself keeps the rule of section 6 and passes. The
+testbench has no run of this case yet.
 
 7 Cases from the design review
 ==============================
