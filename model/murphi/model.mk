@@ -17,10 +17,7 @@ MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
 RUMUR_FLAGS_lane_link   := --pack-state off
 RUMUR_FLAGS_deskew_pipe :=
 
-MODEL_CASE     := tests/cases/lane_link_early_clear.sed
-MODEL_CASE_DIR := $(MODEL_BUILD)/case
-
-.PHONY: model model-case model-rumur $(MODEL_NAMES:%=model-%)
+.PHONY: model model-rumur $(MODEL_NAMES:%=model-%)
 
 # The run checks the generated C for a depth bound, so it is kept
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)
@@ -46,23 +43,37 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.run | model-rumur
 	  || { echo "model $* failed (status $$status), see $(MODEL_BUILD)/$*.log"; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Bad input: the read side reset before every acknowledgment has arrived
+# Bad inputs: mutated copies of the message model
 # ---------------------------------------------------------------------------
 
-# The mutated message model must end in a counterexample. A clean pass, a
-# time-out or a build failure fails this target.
-model-case: model-rumur
+# Each copy must end in a counterexample of its own kind: the read side
+# reset before every acknowledgment in an error, a core that never aligns in
+# a liveness failure, and a lane clock that never restarts in a deadlock. A
+# clean pass, a time-out or a build failure fails the target.
+MODEL_CASES         := early_clear no_align clock_stuck
+MODEL_EXPECT_early_clear := error trace
+MODEL_EXPECT_no_align    := liveness property .* violated
+MODEL_EXPECT_clock_stuck := ^.deadlock$$
+MODEL_CASE_DIR      := $(MODEL_BUILD)/case
+
+.PHONY: model-case $(MODEL_CASES:%=model-case-%)
+
+model-case: $(MODEL_CASES:%=model-case-%)
+
+$(MODEL_CASES:%=model-case-%): model-case-%: model-rumur
 	mkdir -p $(MODEL_CASE_DIR)
-	sed -f $(MODEL_CASE) $(MODEL_DIR)/lane_link.m > $(MODEL_CASE_DIR)/lane_link.m
-	! cmp -s $(MODEL_DIR)/lane_link.m $(MODEL_CASE_DIR)/lane_link.m
+	sed -f tests/cases/lane_link_$*.sed $(MODEL_DIR)/lane_link.m > $(MODEL_CASE_DIR)/$*.m
+	! cmp -s $(MODEL_DIR)/lane_link.m $(MODEL_CASE_DIR)/$*.m
 	$(RUMUR) --threads $(MODEL_THREADS) $(RUMUR_FLAGS_lane_link) \
-	  --output $(MODEL_CASE_DIR)/lane_link.c $(MODEL_CASE_DIR)/lane_link.m
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_CASE_DIR)/lane_link.run $(MODEL_CASE_DIR)/lane_link.c -lpthread
-	timeout $(MODEL_LIMIT) ./$(MODEL_CASE_DIR)/lane_link.run > $(MODEL_CASE_DIR)/lane_link.log 2>&1; \
+	  --output $(MODEL_CASE_DIR)/$*.c $(MODEL_CASE_DIR)/$*.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_CASE_DIR)/$*.run $(MODEL_CASE_DIR)/$*.c -lpthread
+	timeout $(MODEL_LIMIT) ./$(MODEL_CASE_DIR)/$*.run > $(MODEL_CASE_DIR)/$*.log 2>&1; \
 	  status=$$?; \
-	  if test $$status -ne 0 -a $$status -ne 124 && grep -q "error(s) found" $(MODEL_CASE_DIR)/lane_link.log; then \
-	    grep -A2 "error trace for the error" $(MODEL_CASE_DIR)/lane_link.log | tail -n 1; \
-	    echo "mutated message model fails as it must"; \
+	  if test $$status -ne 0 -a $$status -ne 124 && grep -q "error(s) found" $(MODEL_CASE_DIR)/$*.log \
+	     && grep -q "$(MODEL_EXPECT_$*)" $(MODEL_CASE_DIR)/$*.log; then \
+	    grep -m1 -A2 "error trace for the error" $(MODEL_CASE_DIR)/$*.log | tail -n 1; \
+	    grep -m1 "liveness property" $(MODEL_CASE_DIR)/$*.log || true; \
+	    echo "mutated message model $* fails as it must"; \
 	  else \
-	    echo "mutated message model gave no counterexample (status $$status)"; exit 1; \
+	    echo "mutated message model $* gave no counterexample of its kind (status $$status)"; exit 1; \
 	  fi
