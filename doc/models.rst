@@ -100,12 +100,12 @@ the link can always align                     liveness: ALIGNED is reachable
                                               from every reachable state
 ============================================= ===================================
 
-Every path to ALIGNED passes a read side reset, and that needs every
-acknowledgment high, so the liveness property also shows that every flush
-request can be answered. Rumur checks liveness as reachability from every
-state and has no fairness constraints. In a finite model this is the
-property that holds when every rule that stays enabled is taken in the end,
-which a strongly fair schedule gives.
+From a state with the request high, every path to ALIGNED passes a read
+side reset, and that needs every acknowledgment high, so the liveness
+property also shows that every flush request can be answered. Rumur checks
+liveness as reachability from every reachable state and has no fairness
+constraints. In a finite model this means that ALIGNED is reached under
+every schedule that takes each transition enabled infinitely often.
 
 2 Pipeline model
 ================
@@ -149,26 +149,36 @@ always reaches ALIGNED.
 =========
 
 The figures below were produced by ``make model`` with two threads, rumur
-2025.02.02 and the C compiler at -O2 -mcx16. Both runs cover the full state
-space with deadlock detection on, and the message model's time includes its
-liveness pass. The whole target took 245 s, with the builds.
+2025.02.02 and the C compiler at -O2 -mcx16. Each model is explored over its
+full state space with deadlock detection on, and the message model's time
+includes its liveness pass. The target was run twice with the same counts.
+The times are the range of the two runs, in which the whole target took
+245 s and 253 s with the builds.
 
 ============= ============ ============= ========= ============================
 Model         States       Rules fired   Time      Result
 ============= ============ ============= ========= ============================
-lane_link     12,234,125   52,121,652    201 s     no error, no deadlock,
+lane_link     12,234,125   52,121,652    201-207 s no error, no deadlock,
                                                    liveness holds
-deskew_pipe   1,769,448    7,432,968     38 s      no error, full space
+deskew_pipe   1,769,448    7,432,968     38-40 s   no error, full space
 ============= ============ ============= ========= ============================
 
-The checks are seen to fail on a bad input. ``make model-case`` applies
-tests/cases/lane_link_early_clear.sed to a copy of the message model, so
-that the core resets the read side once any acknowledgment is high, and
-passes only when the checker then reports an error. It reports one in under
-a second: the core trims a lane by a write pointer that no acknowledgment
-has yet cleared. A copy in which the core never aligns stops on the
-liveness property, and one in which a stopped lane clock never starts
-again stops on a deadlock.
+The checks are seen to fail on bad inputs. ``make model-case`` applies each
+sed script tests/cases/lane_link_*.sed to a copy of the message model and
+passes only when the checker reports a counterexample of the expected kind.
+The copies are listed below with what the checker reports.
+
+=================== ======================================= ===================
+Copy                Change                                  Reported
+=================== ======================================= ===================
+early_clear         the core resets the read side once any  error: a lane is
+                    acknowledgment is high                  trimmed by a write
+                                                            pointer that no
+                                                            acknowledgment has
+                                                            cleared
+no_align            the core never loads the read addresses liveness failure
+clock_stuck         a stopped lane clock never starts again deadlock
+=================== ======================================= ===================
 
 4 What the models leave out
 ===========================
@@ -192,11 +202,10 @@ fall in any phase of the handshake, so a lane reset meets a raised request,
 a lane clock stops between the acknowledgment and the release, and a loss
 of lock meets the release or the pointer load.
 
-Messages from one lane arrive in the
-order in which they were sent, which holds because the signals of one lane
-change at least one lane cycle apart and every synchronizer takes less than
-a lane cycle. A lane clock that stops while awake is taken to lose lock when
-it starts again.
+Messages from one lane arrive in the order in which they were sent, which
+holds because the signals of one lane change at least one lane cycle apart
+and every synchronizer takes less than a lane cycle. A lane clock that
+stops while awake is taken to lose lock when it starts again.
 
 The pipeline model starts with the lanes locked after a flush and has no
 flush, reset, sleep, overflow or loss of lock. A lane that sees its FIFO
