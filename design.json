@@ -94,6 +94,9 @@
       "tb/tb_pasubio_rx.sv"
     ],
     "inc": [],
+    "defines": [
+      "PASUBIO_RX_ASSERTIONS"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

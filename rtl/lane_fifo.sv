@@ -340,4 +340,98 @@ module lane_fifo
     end
   end
 
+`ifdef PASUBIO_RX_ASSERTIONS
+
+  // ==========================================================================
+  // Crossing assertions
+  // ==========================================================================
+
+  // Only the bench defines the macro, so no synthesis or RTL reading of the
+  // design sees this section. Nothing is judged before both domains have
+  // been reset, because a random start state has no defined pointers.
+  logic        core_reset_seen;
+  logic        lane_reset_seen;
+  logic        write_defined;
+  logic        judge_off;
+  int unsigned core_edges;
+
+  initial begin
+    core_reset_seen = 1'b0;
+    lane_reset_seen = 1'b0;
+    write_defined   = 1'b0;
+    core_edges      = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+    if (core_rst) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // The write pointer has no reset, so it holds a defined value only from
+  // the first flush on.
+  always @(posedge lane_clk) begin
+    if (lane_rst) begin
+      lane_reset_seen <= 1'b1;
+    end
+    if (lane_flush) begin
+      write_defined <= 1'b1;
+    end
+  end
+
+  assign judge_off = lane_rst || core_rst || !lane_reset_seen || !core_reset_seen;
+
+  // Gray codes passed, counted forward
+  function automatic logic [31:0] gray_steps(input logic [6:0] earlier, input logic [6:0] later);
+    logic [6:0] steps;
+    steps = gray_to_binary(later) - gray_to_binary(earlier);
+    return {25'd0, steps};
+  endfunction
+
+  // Write pointer, lane side
+  // A flush clears the pointer while the core ignores it.
+  write_gray_step: assert property (@(posedge lane_clk) disable iff (judge_off)
+    !write_defined || $past(lane_flush) || (gray_steps($past(write_gray), write_gray) <= 1))
+    else $error("lane_fifo: write pointer moved more than one Gray code in a lane cycle");
+
+  // Write pointer, core side
+  // The flush clear arrives while the request is high.
+  write_core_step: assert property (@(posedge core_clk) disable iff (judge_off)
+    $past(flush_req) || (gray_steps($past(write_gray_core), write_gray_core) <= 1))
+    else $error("lane_fifo: synchronized write pointer moved more than one Gray code");
+
+  // Read pointer, core side
+  read_gray_step: assert property (@(posedge core_clk) disable iff (judge_off)
+    $past(rd_clear) || (gray_steps($past(read_gray), read_gray) <= 1))
+    else $error("lane_fifo: read pointer moved more than one Gray code in a core cycle");
+
+  // Read pointer, lane side
+  // The core may step the pointer in every core cycle, which is up to four
+  // times a lane cycle. Each lane sample is therefore held to the core edges
+  // in the window that its two stages sampled, two and three lane cycles back.
+  // The synchronizer refills for three cycles after a lane reset.
+  read_lane_step: assert property (@(posedge lane_clk) disable iff (judge_off)
+    $past(lane_flush) || $past(lane_rst, 2) || $past(lane_rst, 3)
+    || (gray_steps($past(read_gray_lane), read_gray_lane) <= $past(core_edges, 2) - $past(core_edges, 3)))
+    else $error("lane_fifo: synchronized read pointer moved more than one Gray code a core cycle");
+
+  // Marker record during its handover
+  // The toggle is in flight from its change until the core's reference
+  // takes it, and the copy is made in that cycle.
+  marker_held: assert property (@(posedge core_clk) disable iff (judge_off || suppress)
+    $past((marker_toggle != marker_reference) && !marker_arrived) |-> ($stable(marker_ptr) && $stable(marker_seq)))
+    else $error("lane_fifo: marker record changed while its toggle was in flight");
+
+  // Flush handshake, lane side
+  flush_ack_rise: assert property (@(posedge lane_clk) disable iff (judge_off)
+    $rose(flush_ack_lane) |-> ($past(lane_flush) && (write_binary == 7'd0) && (write_gray == 7'd0)))
+    else $error("lane_fifo: acknowledgment raised before flush cleared the write side");
+
+  flush_ack_fall: assert property (@(posedge lane_clk) disable iff (judge_off)
+    $fell(flush_ack_lane) |-> !$past(lane_flush))
+    else $error("lane_fifo: acknowledgment lowered before the lane left flush");
+
+`endif
+
 endmodule

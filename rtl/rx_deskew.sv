@@ -439,4 +439,47 @@ module rx_deskew
     end
   end
 
+`ifdef PASUBIO_RX_ASSERTIONS
+
+  // --- Crossing assertions --------------------------------------------------
+
+  // Only the bench defines the macro. Nothing is judged before the first core
+  // reset, or while the core or a lane is in reset as the core sees it.
+  logic core_reset_seen;
+  logic judge_off;
+
+  initial begin
+    core_reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign judge_off = core_rst || (|lane_rst_core) || !core_reset_seen;
+
+  // Phase 1, request only after the last handshake ended
+  flush_request_rise: assert property (@(posedge core_clk) disable iff (judge_off)
+    $rose(flush_req) |-> $past(flush_ack == 4'b0000))
+    else $error("rx_deskew: flush request raised while an acknowledgment was high");
+
+  // Phases 2 and 4, acknowledgments follow the request
+  flush_ack_order: assert property (@(posedge core_clk) disable iff (judge_off)
+    ((flush_ack ^ $past(flush_ack)) & (flush_ack ^ {4{flush_req}})) == 4'b0000)
+    else $error("rx_deskew: acknowledgment changed against the flush request");
+
+  // Phase 3, clear only behind every acknowledgment
+  flush_clear_acked: assert property (@(posedge core_clk) disable iff (judge_off)
+    rd_clear |-> (flush_req && (&flush_ack)))
+    else $error("rx_deskew: read side cleared before every acknowledgment was high");
+
+  // Phase 3, request lowered one cycle after the clear
+  flush_request_fall: assert property (@(posedge core_clk) disable iff (judge_off)
+    $fell(flush_req) |-> $past(rd_clear, 2))
+    else $error("rx_deskew: flush request lowered without a read side clear");
+
+`endif
+
 endmodule
