@@ -149,6 +149,20 @@ check-xprop-case:
 	@$(call expect_failure,$(call sim_four_state,tb_xprop,$(CASES)/xprop_unreset_irq.sv $(XPROP_BENCH)),sb_irq is X or Z)
 
 # ============================================================================
+# Crossing assertions on mutated RTL copies
+# ============================================================================
+
+ASSERT_WORK    ?= $(CHECKS_WORK)/assert_cases
+ASSERT_BENCH    = $(MEMORY_MODELS) $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f))
+ASSERT_SIMULATE = $(call sim_bench_rtl,tb_pasubio_rx,{rtl} $(ASSERT_BENCH),$(XPROP_CELLS),+test={test} +period_ns=0.889)
+
+.PHONY: assert-cases
+
+assert-cases:
+	@$(PYTHON) -B $(CHECKS_DIR)/assert_cases.py --cases $(CASES)/crossing --rtl $(CHECKS_ROOT)/rtl \
+	  --work $(ASSERT_WORK) --simulate '$(ASSERT_SIMULATE)'
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 

@@ -97,3 +97,4 @@ case that it must fail on. Other targets are listed below.
 | make check-all | the project's own checks of the targets that sign-off does not measure |
 | make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
 | make model | the protocol models (outside CI) |
+| make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
