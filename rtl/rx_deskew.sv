@@ -64,6 +64,7 @@ module rx_deskew
   logic         request_wanted;
   logic         lock_lost;
   logic         link_fault;
+  logic         realign_pending;
   logic         spread_fault;
   logic         spread_wide;
   logic         spread_wide_next;
@@ -132,6 +133,21 @@ module rx_deskew
   assign link_fault   = lock_lost | (|lane_rst_core) | (|ev_overflow_core) | (aligned & ev_marker_err)
                       | spread_fault;
 
+  // A cause seen while the read side is released is held until the release
+  // ends. A lane that locked, lost its lock and locked again in the release
+  // would otherwise align on a marker record from before its gap.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      realign_pending <= 1'b0;
+    end
+    else if (!link_awake || settled) begin
+      realign_pending <= 1'b0;
+    end
+    else if (searching && (flush_phase == PHASE_RELEASE) && link_fault) begin
+      realign_pending <= 1'b1;
+    end
+  end
+
   assign align_entry   = aligning & snapshot_valid & link_awake & ~link_fault;
   assign leave_aligned = aligned & (~link_awake | link_fault);
 
@@ -146,7 +162,7 @@ module rx_deskew
       link_state  <= LINK_SLEEP;
       flush_phase <= PHASE_REQUEST;
     end
-    else if (settled && link_fault) begin
+    else if (settled && (link_fault || realign_pending)) begin
       link_state  <= LINK_SEARCH;
       flush_phase <= PHASE_REQUEST;
     end
