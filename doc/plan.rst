@@ -437,9 +437,14 @@ same sequence number on lanes 1, 2 and 3 in the same read round, and a
 marker on another lane must have one on lane 0 in its round. A failed
 check, the loss of lock of any lane, an overflow, or a lane reset flushes
 all four FIFOs, clears the marker records and returns the link to SEARCH.
-The same events in SEARCH or ALIGN start the flush again. A new flush
-request, like the one of SLEEP, rises only once every acknowledgment of the
-previous handshake is low.
+The same events in SEARCH or ALIGN start the flush again. One that comes
+while the request is up is covered by the flush in progress, which clears
+every lane after it. One that comes during the release is held, and starts
+the flush again as soon as the release ends, because a lane that locked in
+the release, lost its lock and locked again would otherwise align on its
+marker record from before the gap. A new flush request, like the one of
+SLEEP, rises only once every acknowledgment of the previous handshake is
+low.
 A link that is no longer awake stops reading at the next block boundary and
 returns to SLEEP. The blocks already read leave through the output FIFO.
 
@@ -747,6 +752,19 @@ marker record settled long before the core copies it. A reset port reaches
 the first stage of its synchronizer under the same kind of bound, one period
 of its own clock.
 
+The RTL holds assertions on these crossings, compiled only when the
+testbench defines PASUBIO_RX_ASSERTIONS. Every Gray pointer steps by at most
+one code for each edge of its own clock, both as registered and after its
+two-stage synchronizer. The read pointer seen by a lane may step once for
+each core edge within its sampling window, because the core steps it up to
+four times in a lane cycle while it catches up. The marker record stays
+unchanged from its toggle change until the core copies it, and the four
+phases of the flush handshake come in order in the lane and in the core
+domain. Each assertion is off while either side of its crossing is in reset,
+and before the first reset. The testbench's RTL runs check them, and make
+assert-cases shows each one failing on a mutated copy of the RTL. Synthesis,
+equivalence and the gate-level runs of sign-off do not see them.
+
 12.3 Hold
 ---------
 
@@ -840,8 +858,13 @@ Pin pitch            150 um for 198 east pins, 116 um for 153 south pins  0.75 u
 The RTL is frozen at commit 5f0ebaa, after the first whole sign-off runs
 and the fixes they called for, with line and branch coverage above 99%.
 From then on an RTL change needs a reason from a sign-off report, a review
-or a failing test, and its commit message names it. One change has been
-made since: the alignment is refused when the marker numbers spread over
-more than three, after the gate-level run of murphi_cases from seed 2 showed
-beats leaving from an alignment on a stopped lane's stale record.
+or a failing test, and its commit message names it. Two changes to the
+logic have been made since. The alignment is refused when the marker
+numbers spread over more than three, after the gate-level run of
+murphi_cases from seed 2 showed beats leaving from an alignment on a stopped
+lane's stale record. A realignment cause seen during the flush release is
+held until the release ends (section 6), after the exhaustive message model
+reached an alignment on a FIFO with a hole (section 15). The crossing
+assertions of section 12.2 were added later without changing the logic, and
+synthesis gives the same netlist with them.
 
