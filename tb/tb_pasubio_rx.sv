@@ -1548,6 +1548,341 @@ module tb_pasubio_rx;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lock search at every slot and in-block rank
+  // --------------------------------------------------------------------------
+
+  // A lane whose clock starts while the flush request is low leaves flush at
+  // its second edge, so search block 0 begins with the second probe word.
+  localparam int SEARCH_START = 40;
+  localparam int RANK_LOCK    = 6;
+
+  typedef struct {
+    int slot;
+    int rank;
+    int block;
+    int held;
+  } rank_plan_t;
+
+  typedef struct {
+    int lock_block;
+    int lock_offset;
+    int drops;
+    int rank;
+    int tracker;
+    bit ambiguous;
+  } search_outcome_t;
+
+  function automatic bit probe_valid(const ref bit bits [$], input int position);
+    return valid_header({bits[position + 3], bits[position + 2], bits[position + 1],
+                         bits[position]});
+  endfunction
+
+  // First held offset, in a schedule block ahead of the rank block that the
+  // previous header's guard bits do not reach
+  function automatic int held_start(rank_plan_t plan);
+    int offset = SEARCH_OFFSETS * plan.block + plan.slot;
+    return offset + 7 > 132 ? SEARCH_OFFSETS : 0;
+  endfunction
+
+  // Most held trackers that still leave the pass its rank and keep the held
+  // pairs clear of the rank pairs
+  function automatic int held_most(rank_plan_t plan);
+    int offset = SEARCH_OFFSETS * plan.block + plan.slot;
+    int low    = plan.rank > 0 ? offset - 2 * plan.rank - 2 : offset - 3;
+    int most   = (low - held_start(plan) - 6) / 2;
+    if (plan.block == 0 || most < 0)
+      return 0;
+    return most < TRACKERS - 1 - plan.rank ? most : TRACKERS - 1 - plan.rank;
+  endfunction
+
+  // Headers stand between 1,0,1 and 1,0,1 among zeros, as in the probes. In
+  // the rank block, bit pairs alternating down from the header make every
+  // second offset below it pass, one for each lower rank, closed by 1,0.
+  // Held passes come from the same pairs at the start of an earlier schedule
+  // block, repeated in every block up to the rank block and closed by 0,1.
+  function automatic void rank_bits(output bit bits [$], input rank_plan_t plan,
+                                    input bit [3:0] headers [PROBE_BLOCKS]);
+    int offset = SEARCH_OFFSETS * plan.block + plan.slot;
+    int start  = held_start(plan);
+    int total  = SEARCH_START + 132 * PROBE_BLOCKS + 8;
+    bits.delete();
+    repeat (total)
+      bits.push_back(1'b0);
+    for (int k = 0; k < PROBE_BLOCKS; k++) begin
+      int first = SEARCH_START + 132 * k + offset;
+      int base  = SEARCH_START + 132 * k + start;
+      for (int i = 0; i < 4; i++)
+        bits[first + i] = headers[k][i];
+      bits[first + 4] = 1;
+      bits[first + 6] = 1;
+      if (k == plan.block && plan.rank > 0) begin
+        for (int j = 1; j <= plan.rank; j++) begin
+          bits[first - 2 * j]     = headers[k][0] ^ j[0];
+          bits[first - 2 * j + 1] = headers[k][0] ^ j[0];
+        end
+        bits[first - 2 * plan.rank - 2] = 1;
+      end else begin
+        bits[first - 3] = 1;
+        bits[first - 1] = 1;
+      end
+      if (plan.held > 0 && k >= start / SEARCH_OFFSETS && k <= plan.block) begin
+        for (int m = 0; m <= plan.held; m++) begin
+          bits[base + 2 * m]     = m[0];
+          bits[base + 2 * m + 1] = m[0];
+        end
+        bits[base + 2 * plan.held + 3] = 1;
+      end
+    end
+  endfunction
+
+  // The lock search as the specification states it, over the probe bits
+  function automatic search_outcome_t search_model(const ref bit bits [$],
+                                                   input int watch_block,
+                                                   input int watch_offset);
+    search_outcome_t outcome;
+    bit busy    [TRACKERS];
+    int offsets [TRACKERS];
+    int counts  [TRACKERS];
+
+    outcome = '{lock_block: -1, lock_offset: -1, drops: 0, rank: -1, tracker: -1,
+                ambiguous: 0};
+    foreach (busy[t])
+      busy[t] = 0;
+    for (int k = 0; k < PROBE_BLOCKS - 1; k++) begin
+      int base    = SEARCH_START + 132 * k;
+      int rank    = 0;
+      bit dropped = 0;
+
+      // Trackers, freed at the first invalid header
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (!busy[t])
+          continue;
+        if (!probe_valid(bits, base + offsets[t])) begin
+          busy[t] = 0;
+          continue;
+        end
+        counts[t]++;
+        if (counts[t] >= RANK_LOCK) begin
+          if (outcome.lock_block >= 0 && outcome.lock_offset != offsets[t])
+            outcome.ambiguous = 1;
+          outcome.lock_block  = k;
+          outcome.lock_offset = offsets[t];
+        end
+      end
+      if (outcome.lock_block >= 0)
+        return outcome;
+
+      // Passes in slot order, each to the lowest free tracker
+      for (int i = 0; i < SEARCH_OFFSETS; i++) begin
+        int offset = SEARCH_OFFSETS * (k % SEARCH_BLOCKS) + i;
+        int free   = -1;
+        if (offset >= 132 || !probe_valid(bits, base + offset))
+          continue;
+        for (int t = TRACKERS - 1; t >= 0; t--)
+          if (!busy[t])
+            free = t;
+        if (k == watch_block && offset == watch_offset) begin
+          outcome.rank    = rank;
+          outcome.tracker = free;
+        end
+        rank++;
+        if (free < 0) begin
+          dropped = 1;
+          continue;
+        end
+        busy[free]    = 1;
+        offsets[free] = offset;
+        counts[free]  = 1;
+      end
+      if (dropped)
+        outcome.drops++;
+    end
+    return outcome;
+  endfunction
+
+  // Sampling edge of the word that holds a probe bit, -1 until it comes
+  function automatic realtime bit_arrival(int lane, int position);
+    int word = position / 40;
+    if (word >= probe_edges[lane].size())
+      return -1;
+    return probe_edges[lane][word];
+  endfunction
+
+  // One wake with a planned search on each lane. Each lane must lock in the
+  // model's block at its offset, within the search bound, and hold the lock
+  // through a single header error two blocks after it.
+  task automatic rank_wake(input rank_plan_t plans [4], output bit [3:0] done);
+    bit [3:0]        headers [PROBE_BLOCKS];
+    bit              bits [$];
+    bit              starts;
+    bit [3:0]        locked;
+    bit [1:0]        state;
+    bit              link;
+    bit [31:0]       value;
+    search_outcome_t outcome [4];
+    int              error_block [4];
+    realtime         seen [4];
+    realtime         lost [4];
+    realtime         start;
+    realtime         block_time = 132.0 / 40.0 * lane_period * (1.0 + SPREAD);
+    realtime         latency    = 3.0 * lane_period + 4.0 * core_period + 4.0 * ctl_period;
+    int              last_error = 0;
+
+    done = 0;
+    wait_ctl(12);
+    lane_running = 0;
+    #(2.0 * lane_period);
+    for (int n = 0; n < 4; n++) begin
+      int offset = SEARCH_OFFSETS * plans[n].block + plans[n].slot;
+      error_block[n] = plans[n].block + RANK_LOCK + 1;
+      probe_headers(headers, error_block[n]);
+      rank_bits(bits, plans[n], headers);
+      outcome[n] = search_model(bits, plans[n].block, offset);
+      if (outcome[n].rank != plans[n].rank || outcome[n].tracker != plans[n].held + plans[n].rank
+          || outcome[n].lock_block != plans[n].block + RANK_LOCK - 1
+          || outcome[n].lock_offset != offset || outcome[n].drops != 0 || outcome[n].ambiguous)
+        fail($sformatf("rank plan lane %0d slot %0d rank %0d block %0d held %0d: model gives rank %0d tracker %0d lock block %0d offset %0d, %0d drops",
+                       n, plans[n].slot, plans[n].rank, plans[n].block, plans[n].held,
+                       outcome[n].rank, outcome[n].tracker, outcome[n].lock_block,
+                       outcome[n].lock_offset, outcome[n].drops));
+      serializer[n].load_probe(bits);
+      phy_data[n] = serializer[n].next_word(starts);
+      probe_edges[n].delete();
+      seen[n] = -1;
+      lost[n] = -1;
+      if (error_block[n] > last_error)
+        last_error = error_block[n];
+    end
+    ctl_slot();
+    sb_wake = 1;
+    wait_ctl(40);
+    probing      = 4'hF;
+    lane_running = 4'hF;
+    start        = $realtime;
+
+    // Lock times, and any loss of lock up to the header error and after it
+    do begin
+      read_status(locked, state, link);
+      for (int n = 0; n < 4; n++) begin
+        if (locked[n] && seen[n] < 0)
+          seen[n] = axi.read_taken_time;
+        if (!locked[n] && seen[n] >= 0 && lost[n] < 0)
+          lost[n] = axi.read_taken_time;
+      end
+    end while ($realtime - start < (last_error + 4) * block_time);
+
+    // Back to sleep
+    ctl_slot();
+    sb_wake = 0;
+    start = $realtime;
+    do
+      read_status(locked, state, link);
+    while ((state != STATE_SLEEP || locked != 0) && $realtime - start < 1000.0);
+    if (state != STATE_SLEEP || locked != 0)
+      fail($sformatf("rank probe link not asleep (STATE %0d, LOCKED %b)", state, locked));
+    probing = 0;
+
+    // The latency allows two lane cycles to evaluate the block's last word,
+    // the lock synchronizer and one status read.
+    for (int n = 0; n < 4; n++) begin
+      int      offset = SEARCH_OFFSETS * plans[n].block + plans[n].slot;
+      int      block  = outcome[n].lock_block;
+      int      bound  = SEARCH_BLOCKS + RANK_LOCK - 2;
+      realtime low    = bit_arrival(n, SEARCH_START + 132 * block + offset + 3);
+      realtime high   = bit_arrival(n, SEARCH_START + 132 * block + 134);
+      realtime limit  = bit_arrival(n, SEARCH_START + 132 * bound + 134);
+      string   where  = $sformatf("rank probe lane %0d slot %0d rank %0d block %0d held %0d",
+                                  n, plans[n].slot, plans[n].rank, plans[n].block,
+                                  plans[n].held);
+      if (verbose)
+        $display("%s: locked %0.3f, block %0d from %0.3f to %0.3f (+%0.3f)", where, seen[n],
+                 block, low, high, seen[n] - high);
+      if (seen[n] < 0) begin
+        fail($sformatf("%s never locked", where));
+        continue;
+      end
+      if (low < 0 || seen[n] < low)
+        fail($sformatf("%s locked at %0.3f ns, before the header of block %0d came",
+                       where, seen[n], block));
+      else if (high < 0 || seen[n] > high + latency)
+        fail($sformatf("%s locked at %0.3f ns, after search block %0d ended at %0.3f ns",
+                       where, seen[n], block, high));
+      else if (limit < 0 || seen[n] > limit + latency)
+        fail($sformatf("%s locked at %0.3f ns, past the search bound", where, seen[n]));
+      else if (lost[n] >= 0)
+        fail($sformatf("%s lost its lock at %0.3f ns, so it locked at a wrong offset",
+                       where, lost[n]));
+      else
+        done[n] = 1;
+
+      // The header error is counted only at the true offset
+      expect_low[CNT_HDR_ERR + n]++;
+      expect_high[CNT_HDR_ERR + n]++;
+      interrupt_must[INT_HDR_ERR] = 1;
+      read_register(ADDR_COUNTERS + 4 * (CNT_HDR_ERR + n), value);
+      if (value[15:0] != expect_low[CNT_HDR_ERR + n])
+        fail($sformatf("%s: CNT_HDR_ERR reads %0d, expected %0d", where, value[15:0],
+                       expect_low[CNT_HDR_ERR + n]));
+    end
+  endtask
+
+  // Every lane places the true pass at every search slot and every in-block
+  // rank that chance passes can give it, in varied schedule blocks and behind
+  // varied numbers of held trackers.
+  task automatic sweep_lock_ranks();
+    rank_plan_t plans [4];
+    rank_plan_t pairs [$];
+    bit [3:0]   done;
+    int         covered [4];
+
+    if (lock_setting != RANK_LOCK) begin
+      write_register(ADDR_CTRL, 0);
+      write_register(ADDR_LOCK, RANK_LOCK);
+      write_register(ADDR_CTRL, 1);
+      lock_setting = RANK_LOCK;
+    end
+
+    for (int slot = 0; slot < SEARCH_OFFSETS; slot++)
+      for (int rank = 0; rank <= slot / 2 && rank < TRACKERS; rank++)
+        pairs.push_back('{slot: slot, rank: rank, block: 0, held: 0});
+    foreach (covered[n])
+      covered[n] = 0;
+
+    for (int wake = 0; wake < pairs.size(); wake++) begin
+      for (int n = 0; n < 4; n++) begin
+        rank_plan_t plan = pairs[(wake + 56 * n) % pairs.size()];
+        int         last = (131 - plan.slot) / SEARCH_OFFSETS;
+        plan.block = (wake + n) % (last + 1);
+        plan.held  = (7 * wake + 5 * n) % (held_most(plan) + 1);
+        plans[n]   = plan;
+      end
+      rank_wake(plans, done);
+      foreach (covered[n])
+        covered[n] += done[n];
+    end
+
+    foreach (covered[n])
+      if (covered[n] != pairs.size())
+        fail($sformatf("lane %0d locked as planned at %0d of %0d slot and rank pairs", n,
+                       covered[n], pairs.size()));
+    $display("lock ranks: %0d slot and rank pairs on every lane", pairs.size());
+  endtask
+
+  task automatic test_lock_ranks();
+    watchdog_ns = 200000.0;
+    start_of_run();
+    sweep_lock_ranks();
+    check_counters("lock_ranks");
+  endtask
+
+  // Both sweeps share one run, since the sign-off bench takes twelve runs at most
+  task automatic test_lock_sweeps();
+    test_lock_sweep();
+    sweep_lock_ranks();
+    check_counters("lock_ranks");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Selective-update rectangles and the descriptor queue
   // --------------------------------------------------------------------------
 
@@ -2514,7 +2849,8 @@ module tb_pasubio_rx;
       "backpressure":  test_backpressure();
       "wake_skew":     test_wake_skew();
       "lock_search":   test_lock_search();
-      "lock_sweep":    test_lock_sweep();
+      "lock_sweep":    test_lock_sweeps();
+      "lock_ranks":    test_lock_ranks();
       "sdp_rect":      test_sdp_rect();
       "regs":          test_regs();
       "resets":        test_resets();
