@@ -73,7 +73,9 @@ testbench run or layout run that covers each of them.
      - Search slots on a fixed schedule, confirm trackers beside them, and
        LOCK_COUNT 6 by default (section 3.1).
      - lock_search, at random offsets of every class, with a case that
-       fills the trackers and an assertion of the lock bound
+       fills the trackers and an assertion of the lock bound, and
+       lock_sweep, with the true pass at every offset, search slot and
+       in-block rank
    * - R6
      - Memory read data is valid for one cycle only, and pix_ready arrives
        355 ps into the cycle, too late to stop a read already issued, so a
