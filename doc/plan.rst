@@ -198,8 +198,13 @@ pix_sof.
 ---------------------------
 
 The lane captures each word in a register at the west edge. The lock search
-tests the 132 possible header offsets on a fixed schedule. The search counts
-blocks of 132 bits from the first word after the lane leaves flush. In
+tests the 132 possible header offsets on a fixed schedule. The flush
+request reaches each lane through a two-stage synchronizer, and the lane
+leaves flush at the second rising edge of its clock that samples the
+request low. Search block 0 begins with bit 0 of the word sampled at that
+edge, and search block b begins 132 x b bits later. A lane whose clock
+starts while the request is already low therefore begins its search with
+the second word that it samples. In
 search block b, search slot i tests offset i + SEARCH_OFFSETS x (b mod B),
 where B = ceil(132 / SEARCH_OFFSETS), and offsets of 132 or more are not
 tested. The schedule repeats until the lane locks, so every offset is tested
