@@ -101,8 +101,7 @@ views-timing: liberty-clock-gates
 	$(call view_session,SS,shift,constraints/views_shift.sdc)
 	$(call view_session,TT,shift,constraints/views_shift.sdc)
 	$(call view_session,FF,shift,constraints/views_shift.sdc)
-	ls $(foreach corner,SS TT FF,$(VIEW_DIR)/pasubio_rx_$(corner).lib $(VIEW_DIR)/pasubio_rx_shift_$(corner).lib) \
-	  $(VIEW_DIR)/pasubio_rx.lef
+	ls $(foreach corner,SS TT FF,$(VIEW_DIR)/pasubio_rx_$(corner).lib $(VIEW_DIR)/pasubio_rx_shift_$(corner).lib)
 
 # ---------------------------------------------------------------------------
 # DEF of the routed database for the open extractor and timer
@@ -118,3 +117,21 @@ views-export:
 	VIEW_ODB=$(VIEWS_EXPORT_ODB) VIEW_DEF=$(VIEWS_EXPORT_DEF) \
 	$(PNR_RUN) flow/views_export.tcl > $(VIEWS_EXPORT_DEF:.def=_export.log) 2>&1
 	test -s $(VIEWS_EXPORT_DEF)
+
+# Abstract as the router writes it, finished by the views' own step, and the
+# routed netlist without physical-only cells
+VIEW_SCRATCH = $(VIEW_DIR)/work
+
+.PHONY: views-abstract views-netlist
+
+views-abstract:
+	mkdir -p $(VIEW_SCRATCH)
+	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_ABSTRACT=$(VIEW_SCRATCH)/pasubio_rx_router.lef \
+	$(PNR_RUN) flow/view_abstract.tcl > $(VIEW_SCRATCH)/view_abstract.log 2>&1
+	test -s $(VIEW_SCRATCH)/pasubio_rx_router.lef
+
+views-netlist:
+	mkdir -p $(VIEW_SCRATCH)
+	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_NETLIST=$(VIEW_DIR)/pasubio_rx.v \
+	$(PNR_RUN) flow/view_netlist.tcl > $(VIEW_SCRATCH)/view_netlist.log 2>&1
+	test -s $(VIEW_DIR)/pasubio_rx.v
