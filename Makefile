@@ -20,6 +20,7 @@ include tools/pnr.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Function

@@ -1,0 +1,9 @@
+# ===========================================================================
+# view_abstract.tcl  LEF abstract of the routed block
+# ===========================================================================
+
+read_db $::env(VIEW_ODB)
+
+# Every used layer closed over the die. The pins are cut out of it and the
+# clock ports marked afterwards, by scripts/abstract_lef.py.
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
