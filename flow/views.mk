@@ -6,13 +6,15 @@ VIEWS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEW_WORK   ?= build/layout
 VIEW_DIR    ?= build/views
 VIEW_FINAL   = $(VIEW_WORK)/results/asap7/pasubio_rx/base
+VIEW_CASES   = $(VIEW_DIR)/work/cases
 VIEW_CLOCKS  = core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
+comma       := ,
 
 # Technology LEF as the layout flow takes it from the platform
 VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk \
                print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
 
-.PHONY: views-lef
+.PHONY: views-lef views-lef-check views-lef-case
 
 # ---------------------------------------------------------------------------
 # Views
@@ -21,3 +23,23 @@ VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT
 views-lef: views-abstract
 	$(PYTHON) -B $(VIEWS_ROOT)/scripts/abstract_lef.py --raw $(VIEW_DIR)/work/pasubio_rx_router.lef \
 	  --tech $(VIEW_TECH) --clocks $(VIEW_CLOCKS) --out $(VIEW_DIR)/pasubio_rx.lef
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+views-lef-check:
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_DIR)/pasubio_rx.lef --tech $(VIEW_TECH) \
+	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk --clocks $(VIEW_CLOCKS) \
+	  --openroad $(OPENROAD)
+
+# ---------------------------------------------------------------------------
+# Bad cases, each made from the views above
+# ---------------------------------------------------------------------------
+
+views-lef-case:
+	@mkdir -p $(VIEW_CASES)
+	@$(PYTHON) -B $(CASES)/lef_pin_moved.py $(VIEW_DIR)/pasubio_rx.lef $(VIEW_CASES)/pin_moved.lef
+	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_CASES)/pin_moved.lef \
+	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk \
+	  --clocks $(VIEW_CLOCKS) --openroad $(OPENROAD),FAIL: pin pix_valid on the west edge$(comma) expected east)
