@@ -6,6 +6,7 @@ VIEWS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEW_WORK   ?= build/layout
 VIEW_DIR    ?= build/views
 VIEW_FINAL   = $(VIEW_WORK)/results/asap7/pasubio_rx/base
+VIEW_CHAINS ?= $(VIEW_WORK)/scan_chains.txt
 VIEW_CASES   = $(VIEW_DIR)/work/cases
 VIEW_CLOCKS  = core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 comma       := ,
@@ -14,7 +15,7 @@ comma       := ,
 VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk \
                print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
 
-.PHONY: views-lef views-lef-check views-lef-case
+.PHONY: views-lef views-lef-check views-netlist-check views-lef-case views-netlist-case
 
 # ---------------------------------------------------------------------------
 # Views
@@ -33,6 +34,9 @@ views-lef-check:
 	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk --clocks $(VIEW_CLOCKS) \
 	  --openroad $(OPENROAD)
 
+views-netlist-check:
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_DIR)/pasubio_rx.v --chains $(VIEW_CHAINS)
+
 # ---------------------------------------------------------------------------
 # Bad cases, each made from the views above
 # ---------------------------------------------------------------------------
@@ -43,3 +47,9 @@ views-lef-case:
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_CASES)/pin_moved.lef \
 	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk \
 	  --clocks $(VIEW_CLOCKS) --openroad $(OPENROAD),FAIL: pin pix_valid on the west edge$(comma) expected east)
+
+views-netlist-case:
+	@mkdir -p $(VIEW_CASES)
+	@$(PYTHON) -B $(CASES)/netlist_latch_bypassed.py $(VIEW_DIR)/pasubio_rx.v $(VIEW_CASES)/latch_bypassed.v
+	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/latch_bypassed.v \
+	  --chains $(VIEW_CHAINS),FAIL: 1 lockup latches are on no chain)
