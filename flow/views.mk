@@ -15,11 +15,16 @@ comma       := ,
 VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk \
                print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
 
-.PHONY: views-lef views-lef-check views-netlist-check views-lef-case views-netlist-case
+.PHONY: views-gds views-lef views-gds-check views-lef-check views-netlist-check \
+        views-gds-case views-lef-case views-netlist-case views-cases
 
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
+
+views-gds:
+	mkdir -p $(VIEW_DIR)
+	cp $(VIEW_FINAL)/6_final.gds $(VIEW_DIR)/pasubio_rx.gds
 
 views-lef: views-abstract
 	$(PYTHON) -B $(VIEWS_ROOT)/scripts/abstract_lef.py --raw $(VIEW_DIR)/work/pasubio_rx_router.lef \
@@ -28,6 +33,10 @@ views-lef: views-abstract
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+
+views-gds-check:
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_gds.py --gds $(VIEW_DIR)/pasubio_rx.gds \
+	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk
 
 views-lef-check:
 	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_DIR)/pasubio_rx.lef --tech $(VIEW_TECH) \
@@ -41,6 +50,12 @@ views-netlist-check:
 # Bad cases, each made from the views above
 # ---------------------------------------------------------------------------
 
+views-gds-case:
+	@mkdir -p $(VIEW_CASES)
+	@$(PYTHON) -B $(CASES)/gds_no_memories.py $(VIEWS_ROOT)/flow/config.mk $(VIEW_CASES)/no_memories.gds
+	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_gds.py --gds $(VIEW_CASES)/no_memories.gds \
+	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk,FAIL: 0 instances of fakeregfile_64x64)
+
 views-lef-case:
 	@mkdir -p $(VIEW_CASES)
 	@$(PYTHON) -B $(CASES)/lef_pin_moved.py $(VIEW_DIR)/pasubio_rx.lef $(VIEW_CASES)/pin_moved.lef
@@ -53,3 +68,7 @@ views-netlist-case:
 	@$(PYTHON) -B $(CASES)/netlist_latch_bypassed.py $(VIEW_DIR)/pasubio_rx.v $(VIEW_CASES)/latch_bypassed.v
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/latch_bypassed.v \
 	  --chains $(VIEW_CHAINS),FAIL: 1 lockup latches are on no chain)
+
+views-cases:
+	@status=0; for case in views-gds-case views-lef-case views-netlist-case; do \
+	  echo "==== $$case"; $(MAKE) --no-print-directory $$case || status=1; done; exit $$status
