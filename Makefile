@@ -113,10 +113,16 @@ signoff:
 	$(MAKE) check-cases || status=1; \
 	exit $$status
 
+# Every view from the routed layout, then every view's check
+VIEW_ARGS    = VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
+VIEW_BUILDS  = views-gds views-lef views-netlist views-spef views-timing views-sdc
+VIEW_CHECKS  = views-gds-check views-lef-check views-netlist-check views-liberty-check views-sdc-check \
+               views-cases views-liberty-check-case views-sdc-check-case
+
 views:
-	$(MAKE) views-timing VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(FINAL)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/functional.sdc constraints/derates.sdc $(VIEWS)/
-	$(MAKE) views-sdc-spef VIEWS_LAYOUT=$(abspath $(FINAL))/6_final.odb VIEWS_DIR=$(abspath $(VIEWS))
-	ls -l $(VIEWS)
+	$(MAKE) $(VIEW_BUILDS) $(VIEW_ARGS)
+	status=0; \
+	for check in $(VIEW_CHECKS); do \
+	  echo "==== $$check"; $(MAKE) --no-print-directory $$check $(VIEW_ARGS) || status=1; \
+	done; \
+	ls -l $(VIEWS); exit $$status

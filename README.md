@@ -95,6 +95,6 @@ case that it must fail on. Other targets are listed below.
 | make layout | synthesis and the layout flow to GDS in build/layout |
 | make signoff | the layout from a clean checkout, the whole sign-off and the own checks |
 | make check-all | the project's own checks of the targets that sign-off does not measure |
-| make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/views |
+| make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/views from the routed layout, then every view's check and bad case |
 | make model | the protocol models (outside CI) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
