@@ -48,8 +48,3 @@ puts -nonewline $handle $text
 close $handle
 puts "area of pasubio_rx set to the outline, $outline um2"
 
-# Abstract, netlist and parasitics once
-if {$::env(VIEW_CORNER) eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pasubio_rx.lef
-    write_verilog $::env(VIEW_DIR)/pasubio_rx.v
-}
