@@ -4,6 +4,6 @@
 
 read_db $::env(VIEW_ODB)
 
-# Every used layer closed over the die. The pins are cut out of it and the
-# clock ports marked afterwards, by scripts/abstract_lef.py.
+# Every used layer closed over the die. The obstructions are redrawn on
+# M1 to M9 alone and the clock ports marked by scripts/abstract_lef.py.
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)

@@ -28,7 +28,7 @@ views-gds:
 
 views-lef: views-abstract
 	$(PYTHON) -B $(VIEWS_ROOT)/scripts/abstract_lef.py --raw $(VIEW_DIR)/work/pasubio_rx_router.lef \
-	  --tech $(VIEW_TECH) --clocks $(VIEW_CLOCKS) --out $(VIEW_DIR)/pasubio_rx.lef
+	  --clocks $(VIEW_CLOCKS) --out $(VIEW_DIR)/pasubio_rx.lef
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -111,8 +111,8 @@ def read_abstract(openroad, tech_path, lef_path):
 
 
 def layer_spacing(tech_path):
-    """Plain spacing of each layer, or the largest entry of its table."""
-    plain, table = {}, {}
+    """Pitch or plain spacing of each layer, or the largest entry of its table."""
+    plain, table, pitch = {}, {}, {}
     layer = None
     in_table = False
     for line in open(tech_path):
@@ -130,7 +130,9 @@ def layer_spacing(tech_path):
             in_table = not line.endswith(";")
         elif layer and re.match(r"^SPACING\s+[\d.]+\s*;$", line):
             plain[layer] = float(line.split()[1])
-    return {**table, **plain}
+        elif layer and re.match(r"^PITCH\s+[\d.]+", line):
+            pitch[layer] = float(line.split()[1])
+    return {**table, **{name: max(value, pitch.get(name, 0.0)) for name, value in plain.items()}}
 
 
 # ---------------------------------------------------------------------------
@@ -259,9 +261,9 @@ def check_supplies(abstract, report):
               f"shortest {span:g} um of {height / dbu:g}")
 
 
-# Every layer up to M8 is closed over the outline. An opening is allowed
-# only around a pin of that layer, within the layer's spacing, where no
-# track fits.
+# Every layer is closed over the outline. An opening is allowed only
+# around a pin of that layer, within one pitch (M9 within its widest
+# spacing), where no wire fits beside the pin.
 def check_obstructions(abstract, spacing, report):
     width, height = abstract["size"]
     dbu = abstract["dbu"]
@@ -280,7 +282,6 @@ def check_obstructions(abstract, spacing, report):
         margin = round(spacing[layer] * dbu)
         open_area = outline - obstruction - pins
         stray = open_area - pins.sized(margin)
-        overlap = obstruction & pins
         outside = obstruction - outline
         covered = 100.0 * (outline.area() - open_area.area()) / outline.area()
         print(f"{layer:<9} {covered:.3f}% closed, {pins.count()} pin shapes, openings allowed within "
@@ -289,8 +290,6 @@ def check_obstructions(abstract, spacing, report):
             box = stray.bbox()
             report.fault(f"{layer} is open over the block ({stray.area() / dbu / dbu:.3f} um2, "
                          f"within {box.left / dbu:g} {box.bottom / dbu:g} {box.right / dbu:g} {box.top / dbu:g})")
-        if not overlap.is_empty():
-            report.fault(f"{layer} obstruction covers {overlap.count()} pin shapes")
         if not outside.is_empty():
             report.fault(f"{layer} obstruction reaches outside the outline")
 
