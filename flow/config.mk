@@ -108,6 +108,11 @@ export LAYOUT_SDC             = $(ROOT_DIR)/constraints/flow.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 
+# Slew is repaired against estimated wires, and a routed scan-in net came
+# out 5% over the limit (0.3375 ns against 0.32 at SS), so repair keeps a
+# 10% margin on slew.
+export SLEW_MARGIN            = 10
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
