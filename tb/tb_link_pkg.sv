@@ -329,6 +329,9 @@ package tb_link_pkg;
     int             block_index[$];
     int             completing[$];
     int             start_position;
+    int             lock_position;
+    bit             lock_in_word;
+    int             chance_passes;
 
     bit             streaming;
     int             delay_bits;
@@ -336,6 +339,7 @@ package tb_link_pkg;
     junk_t          junk;
     int             pattern_bits;
     realtime        first_real;
+    realtime        earliest_lock;
     int             redraws;
 
     function new(int lane, stream_source source);
@@ -345,9 +349,13 @@ package tb_link_pkg;
       scrambler      = new({$urandom, $urandom});
       streaming      = 0;
       start_position = -1;
+      lock_position  = -1;
+      lock_in_word   = 0;
+      chance_passes  = 0;
       junk           = JUNK_RANDOM;
       pattern_bits   = 0;
       first_real     = -1;
+      earliest_lock  = -1;
       redraws        = 0;
     endfunction
 
@@ -383,6 +391,16 @@ package tb_link_pkg;
           redraws++;
       end while (found);
       pattern_bits = 0;
+
+      // Earliest legal lock. Junk just ahead of the stream that passes at the
+      // stream's own offset extends the run of valid headers there, so the
+      // lock may complete before LOCK_COUNT stream headers are in.
+      chance_passes = 0;
+      for (int position = start_position - 132;
+           position >= 0 && valid_header(header_at(position)); position -= 132)
+        chance_passes++;
+      lock_position = start_position + 132 * (lock_count - 1 - chance_passes) + 3;
+      earliest_lock = -1;
     endfunction
 
     function void stop();
@@ -469,6 +487,7 @@ package tb_link_pkg;
     function bit [39:0] next_word(output bit starts_stream);
       bit [39:0] word;
       starts_stream = 0;
+      lock_in_word  = 0;
       while (pending.size() < 40)
         refill();
       for (int n = 0; n < 40; n++)
@@ -488,6 +507,14 @@ package tb_link_pkg;
           start_position -= 40;
         end
       end
+      if (lock_position >= 0) begin
+        if (lock_position < 40) begin
+          lock_in_word  = 1;
+          lock_position = -1;
+        end else begin
+          lock_position -= 40;
+        end
+      end
       return word;
     endfunction
 
@@ -497,7 +524,9 @@ package tb_link_pkg;
       junk           = JUNK_ZERO;
       pending        = bits;
       start_position = -1;
+      lock_position  = -1;
       first_real     = -1;
+      earliest_lock  = -1;
       block_end.delete();
       block_index.delete();
       completing.delete();

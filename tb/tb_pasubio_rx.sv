@@ -206,6 +206,7 @@ module tb_pasubio_rx;
   bit             bench_ready;
   bit   [3:0]     lane_running;
   bit   [3:0]     first_word_pending;
+  bit   [3:0]     lock_word_pending;
   bit             monitors_on;
   bit             core_in_reset;
   bit             ctl_in_reset;
@@ -356,6 +357,10 @@ module tb_pasubio_rx;
           serializer[n].first_real = $realtime;
           first_word_pending[n] = 0;
         end
+        if (lock_word_pending[n]) begin
+          serializer[n].earliest_lock = $realtime;
+          lock_word_pending[n] = 0;
+        end
       end
     end
 
@@ -365,6 +370,7 @@ module tb_pasubio_rx;
       if (bench_ready) begin
         phy_data[n] = serializer[n].next_word(starts);
         first_word_pending[n] = starts;
+        lock_word_pending[n]  = serializer[n].lock_in_word;
       end
     end
   end
@@ -696,6 +702,7 @@ module tb_pasubio_rx;
 
     lane_running       = 4'hF;
     first_word_pending = 0;
+    lock_word_pending  = 0;
     monitors_on        = 0;
     errors             = 0;
     link_ups           = 0;
@@ -858,10 +865,14 @@ module tb_pasubio_rx;
           fail($sformatf("lane %0d locked at %0.3f ns, bound %0.3f ns (first word %0.3f ns)",
                          n, lock_time[n], bound, first));
 
-        // One chance pass in the junk ahead of the stream may count.
-        if (lock_time[n] < serializer[n].first_real + (lock_count - 2) * block_time / (1.0 + SPREAD))
-          fail($sformatf("lane %0d locked at %0.3f ns, before LOCK_COUNT %0d headers arrived",
-                         n, lock_time[n], lock_count));
+        // No lock before the word that completes the first run of LOCK_COUNT
+        // valid headers sent at the stream's offset
+        if (serializer[n].earliest_lock < 0 || lock_time[n] < serializer[n].earliest_lock)
+          fail($sformatf({"lane %0d locked at %0.3f ns, before LOCK_COUNT %0d valid headers ",
+                          "in a row were sent (%0d chance passes ahead of the stream, ",
+                          "run complete at %0.3f ns)"},
+                         n, lock_time[n], lock_count, serializer[n].chance_passes,
+                         serializer[n].earliest_lock));
       end
 
     // Alignment within 12 blocks of the last lock
