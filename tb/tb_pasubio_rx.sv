@@ -955,8 +955,10 @@ module tb_pasubio_rx;
     bit [31:0]   enables;
     string       expected;
     int unsigned counts [COUNTERS];
-    bit [31:0]   parser_mask = 0;
-    int          failures    = errors;
+    bit [31:0]   parser_mask    = 0;
+    bit [31:0]   interrupt_mask = 0;
+    bit [31:0]   interrupt_set  = 0;
+    int          failures       = errors;
 
     board.parse_all();
     for (int k = 0; k < COUNTERS; k++) begin
@@ -991,8 +993,12 @@ module tb_pasubio_rx;
       bit  must    = interrupt_must[b];
       bit  may     = interrupt_may[b] || must;
       if (counter >= 0) begin
-        must = quiet && !interrupt_either && board.interrupt_expected(counter);
+        must = quiet && !interrupt_either && board.interrupt_certain(counter);
         may  = board.interrupt_expected(counter);
+        if (quiet && !interrupt_either) begin
+          interrupt_mask[counter] = 1;
+          interrupt_set[counter]  = interrupts[b];
+        end
       end
       if (interrupts[b] && !may)
         fail($sformatf("%s: INT_STATUS bit %0d set without its event", where, b));
@@ -1001,6 +1007,12 @@ module tb_pasubio_rx;
     end
     if (interrupts[31:8] != 0)
       fail($sformatf("%s: INT_STATUS reserved bits read %h", where, interrupts));
+
+    // Parser interrupt bits and counters together, against one model choice
+    if (interrupt_mask != 0 && errors == failures
+        && !board.interrupts_match(interrupt_mask, interrupt_set))
+      fail($sformatf("%s: no one model choice gives INT_STATUS %h with the counters read",
+                     where, interrupts));
     read_register(ADDR_INT_ENABLE, enables);
     wait_ctl(2);
     if (seen_sb_irq != |(interrupts[7:0] & enables[7:0]))
@@ -2182,11 +2194,19 @@ module tb_pasubio_rx;
     realtime     clear_edge;
     int          window;
     int          expected;
+    int          training;
 
     // The stall must stay within the 52 blocks a lane FIFO absorbs, so the
     // backlog is held to about 45 blocks a lane.
     source.sdp_per_line = 0;
     quiesce();
+
+    // A marker or training group inside the burst would break the run of
+    // rejects, so the burst follows a marker group and no training is sent.
+    training = source.training_percent;
+    source.training_percent = 0;
+    while (source.dense_left > 0 || source.groups_to_marker() < 64)
+      @(posedge core_clk);
     source.directed.push_back(line_start_block(8, source.random_bits()));
     for (int k = 0; k < 8; k++)
       source.directed.push_back(source.video_block());
@@ -2198,6 +2218,7 @@ module tb_pasubio_rx;
     while (source.directed.size() > 0)
       @(posedge core_clk);
     wait_groups(2);
+    source.training_percent = training;
     wait_core(20);
     clear_counters(1 << CNT_RECT_REJECT);
     core_slot();

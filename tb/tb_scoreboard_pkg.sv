@@ -452,6 +452,7 @@ package tb_scoreboard_pkg;
       return most;
     endfunction
 
+    // Interrupt bit of a counter set by some choice, and by every choice
     function bit interrupt_expected(int number);
       foreach (candidates[c]) begin
         candidate entry = candidates[c];
@@ -459,6 +460,32 @@ package tb_scoreboard_pkg;
           return 1;
       end
       return 0;
+    endfunction
+
+    function bit interrupt_certain(int number);
+      foreach (candidates[c]) begin
+        candidate entry = candidates[c];
+        if (entry.count(number) <= entry.interrupt_base[number])
+          return 0;
+      end
+      return candidates.size() > 0;
+    endfunction
+
+    // Keep the choices that explain every masked interrupt bit at once
+    function bit interrupts_match(bit [31:0] mask, bit [31:0] set);
+      candidate survivors[$];
+      foreach (candidates[c]) begin
+        bit fits = 1;
+        for (int k = 0; k < COUNTERS; k++)
+          if (mask[k] && (candidates[c].count(k) > candidates[c].interrupt_base[k]) != set[k])
+            fits = 0;
+        if (fits)
+          survivors.push_back(candidates[c]);
+      end
+      if (survivors.size() == 0)
+        return 0;
+      keep(survivors);
+      return 1;
     endfunction
 
     function void counters_cleared(bit [31:0] mask);
