@@ -7,7 +7,7 @@ CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 JOBS    ?= 8
 
-.PHONY: all bench mutants coverage model ci signoff views equivalence
+.PHONY: all bench mutants coverage model ci signoff views equivalence regress regress-case
 
 all: bench
 
@@ -34,6 +34,23 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
+
+# Every bench run at many seeds, outside CI. The bench is built once with
+# the memory and clock gate models, and runs/regress.csv gets the table.
+BENCH_SIM      ?= verilator
+REGRESS_JOBS   ?= 6
+REGRESS_SEEDS  ?= 1-50
+REGRESS_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
+
+regress:
+	python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
+	  --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress --table runs/regress.csv
+
+# A bench whose runs fail, hang, crash or print nothing must fail the regression
+regress-case:
+	@$(call expect_failure,python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
+	  --design tests/cases/regress_bad/design.json --seeds 1-2 --timeout 5 \
+	  --build $(BUILD)/regress_case --table $(BUILD)/regress_case/table.csv,2 passed. 14 failed)
 
 # Equivalence of a netlist with the RTL
 equivalence: $(EQUIV_STEP)

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ============================================================================
+# regress.py  Bench runs of design.json over many seeds
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import csv
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+ERROR_LINE = re.compile(r"BENCH FAIL|ERROR|%Error|%Fatal|Assertion failed|failed assertion", re.IGNORECASE)
+SIMULATOR_LINE = re.compile(r"^- |^\s*$")
+
+
+def parse_seeds(text):
+    seeds = []
+    for part in text.split(","):
+        if "-" in part:
+            first, last = part.split("-")
+            seeds.extend(range(int(first), int(last) + 1))
+        else:
+            seeds.append(int(part))
+    return seeds
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+def build(options, design, root):
+    bench = design["bench"]
+    sources = options.models + design["files"] + bench["files"]
+    includes = sorted({os.path.dirname(path) or "." for path in sources} | set(design.get("inc", [])) |
+                      set(bench.get("inc", [])))
+    top = bench["top"]
+    obj = os.path.join(options.build, "obj")
+    command = shlex.split(options.simulator) + [
+        "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "--x-initial", "unique", "--x-assign", "unique",
+        "--top-module", top, "--Mdir", obj, "-o", "bench", "-j", str(options.jobs),
+        "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+    ]
+    command += [f"-I{path}" for path in includes]
+    command += [f"-D{define}" for define in design.get("defines", []) + bench.get("defines", [])]
+    command += sources
+    os.makedirs(options.build, exist_ok=True)
+    log = os.path.join(options.build, "build.log")
+    with open(log, "w") as stream:
+        stream.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        stream.flush()
+        status = subprocess.run(command, cwd=root, stdout=stream, stderr=subprocess.STDOUT).returncode
+    binary = os.path.join(obj, "bench")
+    if status != 0 or not os.path.exists(binary):
+        with open(log) as stream:
+            tail = stream.readlines()[-20:]
+        sys.stdout.write("".join(tail))
+        print(f"FAIL: the bench did not build, see {log}")
+        sys.exit(1)
+    return os.path.abspath(binary)
+
+
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+
+def judge(lines, status, timed_out):
+    first_error = next((line for line in lines if ERROR_LINE.search(line)), "")
+    own = [line for line in lines if not SIMULATOR_LINE.match(line)]
+    if timed_out:
+        return "timeout", first_error or "no end within the time limit"
+    if not own:
+        return "unparsed", "the run printed nothing"
+    if status < 0 or status > 1:
+        return "crash", first_error or f"exit status {status}"
+    if first_error:
+        return "fail", first_error
+    if own[-1].strip() != "BENCH PASS":
+        return "unparsed", f"last line: {own[-1].strip()[:120]}"
+    if status != 0:
+        return "crash", f"exit status {status} after BENCH PASS"
+    return "pass", ""
+
+
+def run_one(binary, root, logs, plusargs, seed, period, timeout):
+    name = run_name(plusargs)
+    command = [binary, f"+verilator+seed+{seed}"] + plusargs.split() + [f"+period_ns={period}"]
+    log = os.path.join(logs, f"{name}.seed{seed}.log")
+    started = time.time()
+    timed_out = False
+    try:
+        result = subprocess.run(command, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                timeout=timeout)
+        output = result.stdout.decode(errors="replace")
+        status = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace")
+        status = -1
+        timed_out = True
+    with open(log, "w") as stream:
+        stream.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        stream.write(output)
+    verdict, detail = judge(output.splitlines(), status, timed_out)
+    return {"run": name, "seed": seed, "result": verdict, "seconds": round(time.time() - started, 1),
+            "first_error": detail.strip()}
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def commit_of(root):
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=root, capture_output=True,
+                              text=True, check=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=root,
+                               capture_output=True, text=True).stdout.strip()
+        return head + (" with uncommitted changes" if dirty else "")
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run every bench run of design.json over many seeds")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--simulator", default="verilator", help="Verilator-compatible build command")
+    parser.add_argument("--models", nargs="*", default=[], help="cell and memory models for the build")
+    parser.add_argument("--build", default="build/regress")
+    parser.add_argument("--seeds", default="1-50")
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--timeout", type=float, default=300.0, help="seconds for one run")
+    parser.add_argument("--plusargs", nargs="*", help="runs to take instead of the design's")
+    parser.add_argument("--table", default="runs/regress.csv")
+    options = parser.parse_args()
+
+    root = os.path.dirname(os.path.abspath(options.design))
+    options.build = os.path.abspath(options.build)
+    options.models = [os.path.abspath(path) for path in options.models]
+    with open(options.design) as stream:
+        design = json.load(stream)
+    period = design["clocks"][0]["period_ns"]
+    runs = options.plusargs or design["bench"]["plusargs"]
+    seeds = parse_seeds(options.seeds)
+
+    binary = build(options, design, root)
+    logs = os.path.join(options.build, "logs")
+    os.makedirs(logs, exist_ok=True)
+
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(run_one, binary, root, logs, plusargs, seed, period, options.timeout)
+                   for plusargs in runs for seed in seeds]
+        for future in concurrent.futures.as_completed(futures):
+            results.append(future.result())
+    order = {run_name(plusargs): index for index, plusargs in enumerate(runs)}
+    results.sort(key=lambda entry: (order[entry["run"]], entry["seed"]))
+
+    # Table
+    passed = sum(entry["result"] == "pass" for entry in results)
+    os.makedirs(os.path.dirname(os.path.abspath(options.table)), exist_ok=True)
+    with open(options.table, "w", newline="") as stream:
+        stream.write(f"# Generated by scripts/regress.py from commit {commit_of(root)}, do not edit\n")
+        stream.write(f"# {options.design}: {len(runs)} runs at seeds {options.seeds}, "
+                     f"{passed} of {len(results)} pass\n")
+        writer = csv.DictWriter(stream, ["run", "seed", "result", "seconds", "first_error"],
+                                lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(results)
+
+    # Summary
+    for entry in results:
+        if entry["result"] != "pass":
+            print(f"{entry['result'].upper():9s} {entry['run']} seed {entry['seed']}: {entry['first_error']}")
+    for plusargs in runs:
+        name = run_name(plusargs)
+        mine = [entry for entry in results if entry["run"] == name]
+        good = sum(entry["result"] == "pass" for entry in mine)
+        print(f"{name:28s} {good:3d} of {len(mine):3d} pass")
+    print(f"table written to {options.table}")
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) and results else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
