@@ -98,3 +98,4 @@ case that it must fail on. Other targets are listed below.
 | make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/views from the routed layout, then every view's check and bad case |
 | make model | the protocol models (outside CI) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
+| make regress | every bench run at seeds 1 to 50 on the RTL, in parallel (REGRESS_JOBS, 6 by default), with the table in runs/regress.csv (outside CI) |
