@@ -958,6 +958,8 @@ module tb_pasubio_rx;
     bit [31:0]   parser_mask    = 0;
     bit [31:0]   interrupt_mask = 0;
     bit [31:0]   interrupt_set  = 0;
+    bit [31:0]   later;
+    bit          irq;
     int          failures       = errors;
 
     board.parse_all();
@@ -1015,8 +1017,17 @@ module tb_pasubio_rx;
                      where, interrupts));
     read_register(ADDR_INT_ENABLE, enables);
     wait_ctl(2);
-    if (seen_sb_irq != |(interrupts[7:0] & enables[7:0]))
-      fail($sformatf("%s: sb_irq %0d with INT_STATUS %h and INT_ENABLE %h", where, seen_sb_irq,
+    irq = seen_sb_irq;
+
+    // Away from a quiet point an event may set a bit after the read, so
+    // sb_irq may follow a second read that keeps every bit of the first.
+    if (!quiet && irq != |(interrupts[7:0] & enables[7:0])) begin
+      read_register(ADDR_INT_STATUS, later);
+      if ((later & interrupts) == interrupts && irq == |(later[7:0] & enables[7:0]))
+        interrupts = later;
+    end
+    if (irq != |(interrupts[7:0] & enables[7:0]))
+      fail($sformatf("%s: sb_irq %0d with INT_STATUS %h and INT_ENABLE %h", where, irq,
                      interrupts, enables));
   endtask
 
