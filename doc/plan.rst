@@ -225,9 +225,19 @@ that has seen LOCK_COUNT valid headers in a row, the first pass included,
 locks the lane at its offset, and every other tracker is freed.
 
 The lane therefore locks within B + LOCK_COUNT - 1 blocks of its first word
-when no pass is dropped, which is 10 blocks at 29 offsets and LOCK_COUNT 6. A
-wrong offset locks with probability about 131 x 8^-LOCK_COUNT per search
-(5 x 10^-4 at LOCK_COUNT 6).
+when no pass is dropped, which is 10 blocks at 29 offsets and LOCK_COUNT 6.
+Valid headers at the true offset in the data ahead of the stream count
+toward LOCK_COUNT like any others, so after k such chance passes, which come
+with probability 8^-k, the lane may lock at stream header LOCK_COUNT - k.
+
+A wrong offset locks when its first pass and the LOCK_COUNT - 1 headers
+after it are all valid, with probability 8^-LOCK_COUNT. At 29 offsets and
+LOCK_COUNT 6 a search block tests at most 29 offsets, so the false-lock
+probability is at most 29 x 8^-6 = 1.1 x 10^-4 per search block, and over
+the whole schedule of 131 wrong offsets about 131 x 8^-6 = 5 x 10^-4 per
+search. The testbench accepts a lock only at the true offset, and only at
+the word that completes the first run of LOCK_COUNT valid headers there,
+counting the chance passes in the data it sent ahead of the stream.
 
 The search logic is clock-gated while the lane is locked.
 
