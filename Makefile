@@ -116,8 +116,12 @@ feed-points:
 	python3 scripts/feed_points.py $(FINAL)/6_final.def signoff/feed_points.toml
 	git diff --exit-code signoff/feed_points.toml
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a run that decided
+# something.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 
 # Rebuilds the block from a clean checkout, then runs sign-off and the
 # project's own checks of the targets that sign-off does not measure.
