@@ -25,4 +25,7 @@ r06   first sign-off, 27       sign-off  +124.6   0        +6.4   0        0    
 r07   sign-off, 29             sign-off  +139.6   0        +7.4   0        0     48,023  6,500
 r08   sign-off, frozen RTL     sign-off  +142.3   0        +5.0   0        0     47,798  6,500
 r09   sign-off pass            sign-off  +96.8    0        +13.6  0        0     48,689  6,507
+r10   timing models of r09     views     --       --       --     --       --    --      --
+r11   phase tolerance          sign-off  +109.8   0        +2.3   0        0     48,156  6,488
+r12   held realignment         sign-off  +75.0    0        +7.9   0        0     48,349  6,511
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
