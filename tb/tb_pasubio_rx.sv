@@ -2776,6 +2776,100 @@ module tb_pasubio_rx;
     sleep_link();
   endtask
 
+  // Lane 1 locks in a release held open by lane 0, writes the marker of block
+  // 28, loses its lock on header errors and locks again last, in block 90 to 94.
+  // Its record from before the gap is then 64 blocks (16 marker numbers)
+  // behind the others' latest markers, so the numbers agree and only the
+  // flush that the loss starts keeps the link off that record.
+  task automatic case_release_lock_loss();
+    int       delays [4];
+    int       first;
+    int       stale;
+    int       last_error;
+    int       downs;
+    bit [3:0] header;
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  start;
+    realtime  gap_end;
+    string    where = "lock loss in the release";
+
+    // LOCK_COUNT 10 keeps the long search of lane 1 clear of a chance lock
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_LOCK, 10);
+    lock_setting = 10;
+    write_register(ADDR_CTRL, 1);
+    source.marker_phase = 0;
+    resume();
+    random_delays(delays, 0, -1);
+    stop_in_sleep(0);
+    wake_link(delays);
+    first = source.first_group;
+    wait_locked(4'b1110, 22, where);
+
+    // Header errors on lane 1 from the block after its marker to block 80
+    stale      = first + 28;
+    last_error = first + 80;
+    source.ensure_group(last_error);
+    if (!stream.marker_group[stale] || stream.arrival[4 * stale + 1] != -1
+        || serializer[1].next_group > stale + 1)
+      fail($sformatf("%s: block %0d is no marker, or lane 1 was sent the block after it",
+                     where, stale - first));
+    for (int group = stale + 1; group <= last_error; group++) begin
+      do
+        header = 4'($urandom);
+      while (valid_header(header));
+      stream.blocks[4 * group + 1].header = header;
+    end
+    expect_low[CNT_HDR_ERR + 1]  += 4;
+    expect_high[CNT_HDR_ERR + 1] += 4;
+    interrupt_must[INT_HDR_ERR] = 1;
+
+    // Loss of lock while lane 0 holds the release
+    start = $realtime;
+    do
+      read_status(locked, state, link);
+    while (locked[1] && $realtime - start < 30 * block_time());
+    if (locked[1] || state != STATE_SEARCH)
+      fail($sformatf("%s: LOCKED %b STATE %0d, expected lane 1 unlocked in SEARCH", where,
+                     locked, state));
+
+    // The end of the release starts a new flush, which clears every lock.
+    start_lane_clock(0, wake_time);
+    start = $realtime;
+    do
+      read_status(locked, state, link);
+    while (locked[3:2] != 0 && $realtime - start < 8 * block_time());
+    if (locked[3:2] != 0)
+      fail($sformatf("%s: LOCKED %b 8 blocks after the release ended, expected a new flush",
+                     where, locked));
+    expect_waiting(36, 1, where);
+    while (stream.arrival[4 * last_error + 1] < 0)
+      @(posedge core_clk);
+    gap_end = stream.arrival[4 * last_error + 1];
+
+    // Alignment on markers after the gap, and no realignment
+    downs = link_downs;
+    fork
+      wait_link_blocks(30, where);
+      expect_start_after(gap_end, 40, where);
+    join
+    wait_groups(30);
+    if (link_downs != downs || !sb_link_up)
+      fail($sformatf("%s: alignment lost %0d times after lane 1 locked again", where,
+                     link_downs - downs));
+    expect_register(ADDR_COUNTERS + 4 * CNT_MARKER_ERR, expect_low[CNT_MARKER_ERR]);
+    expect_no_overflow(where);
+    sleep_link();
+
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_LOCK, 6);
+    lock_setting = 6;
+    write_register(ADDR_CTRL, 1);
+    source.marker_phase = -1;
+  endtask
+
   // Lane 0 last to lock, with its start block not yet arrived at the load
   task automatic case_read_ahead(input int skew);
     int delays [4];
@@ -2845,6 +2939,7 @@ module tb_pasubio_rx;
     case_stale_lock(1);
     case_release_overflow();
     case_reset_in_release();
+    case_release_lock_loss();
     case_read_ahead(3);
     case_read_ahead(7);
     check_counters("model counterexamples");
