@@ -272,19 +272,22 @@ unequal until the next flush.
 The read address was loaded ahead of    The FIFO is full only at a distance    murphi_read_ahead_full.txt
 the write pointer, the lane read the    of exactly 64.
 distance as full and stopped writing.
-A lane locks during a release held      Open. The model flushes again, as      murphi_release_lock_loss.txt
-open by a stopped clock, loses lock     section 6 of this specification
-and locks again last. The RTL drops     states. The RTL at RTL freeze acts on
-the loss of lock outside the last       the event only from the last phase.
-flush phase, and ALIGN loads the lane
+A lane locks during a release held      Fixed. A cause seen during the         murphi_release_lock_loss.txt
+open by a stopped clock, loses lock     release is held and starts the flush
+and locks again last. The RTL dropped   again once the release ends
+the loss of lock outside the last       (section 6).
+flush phase, and ALIGN loaded the lane
 from its record from before the gap.
 ======================================= ====================================== ============================
 
 The last case comes from a copy of the message model with the rule of the
-RTL, in which a loss of lock in the request or release phase is not acted
-on. The copy fails in 46,292 states on an alignment on a FIFO with a hole.
-The message model itself keeps the rule of section 6 and passes. The
-testbench has no run of this case yet.
+RTL at RTL freeze, in which a loss of lock in the request or release phase
+is not acted on. The copy fails in 46,292 states on an alignment on a FIFO
+with a hole, while the message model itself, with the rule of section 6,
+passes. The RTL now follows that rule. The murphi_cases run reaches the case
+with marker numbers that wrap after 64 blocks, so that the stale record
+passes the spread check, and it failed on the RTL before the change at
+seeds 1 to 3 and passes after it.
 
 7 Cases from the design review
 ==============================
