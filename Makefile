@@ -7,7 +7,7 @@ CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 JOBS    ?= 8
 
-.PHONY: all bench mutants coverage model ci signoff views equivalence regress regress-case
+.PHONY: all bench mutants coverage model ci signoff views equivalence pictures regress regress-case
 
 all: bench
 
@@ -133,6 +133,15 @@ signoff:
 	$(MAKE) check-all || status=1; \
 	$(MAKE) check-cases || status=1; \
 	exit $$status
+
+# Pictures of the placed and the routed layout for runs/pictures, scaled
+# down from the flow's own stage pictures
+PICTURE_WIDTH ?= 420
+
+pictures:
+	mkdir -p runs/pictures
+	convert $(LAYOUT)/3_place.png -resize $(PICTURE_WIDTH)x -strip -colors 256 PNG8:runs/pictures/place.png
+	convert $(LAYOUT)/6_final.png -resize $(PICTURE_WIDTH)x -strip -colors 256 PNG8:runs/pictures/final.png
 
 # Every view from the routed layout, then every view's check
 VIEW_ARGS    = VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
