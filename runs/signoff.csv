@@ -2,16 +2,16 @@ name,figure,value
 pasubio_rx,bench_drain_blocks_per_cycle,1
 pasubio_rx,bench_lane_blocks_per_cycle,0.363
 pasubio_rx,bench_latency_ns,16.019
-pasubio_rx,cell_area_um2,6507.3
+pasubio_rx,cell_area_um2,6523.78
 pasubio_rx,core_area_um2,16306.6
 pasubio_rx,die_area_um2,16957.1
 pasubio_rx,excepted_endpoints,608
 pasubio_rx,exceptions,16
-pasubio_rx,hold_slack_ns,0.01356
+pasubio_rx,hold_slack_ns,0.006353
 pasubio_rx,max_delays_ns,5.63
 pasubio_rx,period_ns,0.889
-pasubio_rx,power_mw,64.4833
-pasubio_rx,setup_slack_ns,0.096849
-pasubio_rx,synth_cells,43514
-pasubio_rx,timed_endpoints,27676
-pasubio_rx,wire_length_um,344967
+pasubio_rx,power_mw,64.6005
+pasubio_rx,setup_slack_ns,0.116218
+pasubio_rx,synth_cells,43279
+pasubio_rx,timed_endpoints,27680
+pasubio_rx,wire_length_um,342120
