@@ -9,12 +9,47 @@ Pasubio-RX integration notes
 Pasubio-RX is delivered as one hard block, pasubio_rx, placed between the
 PHY on its west side and the frame-buffer controller on its east side, with
 its control and test ports on the south edge. These notes give what the chip
-must provide at the block's boundary. The ports, registers and their timing
-are specified in Pasubio-RX ports and registers, and the design in the
-Pasubio-RX specification. Figures marked open are not yet measured and are
-filled in from the signed-off layout.
+must provide at the block's boundary and the figures of the delivered
+layout. The ports, registers and their timing are specified in Pasubio-RX
+ports and registers, and the design in the Pasubio-RX specification.
 
-1 Clocks
+Every figure below comes from release run r13, which built the block from a
+clean checkout of the release commit, 6fc8b3d, with make signoff and make
+views, unless a row names another run. Figures that rest on the memories'
+typical-only timing and power views are estimates in that respect.
+
+1 Outline and pins
+==================
+
+The block is a rectangle of 114.21 x 148.47 um (16,957 um2), with its core
+from (1.080, 1.350) to (113.130, 146.880) um. Signals route on M1 to M7 and
+the supplies on M8 and M9. The signal pins are grouped by edge and interface
+as given below.
+
+====== ============================================= ====== ====== =========
+Edge   Interface                                     Pins   Layer  Clock
+====== ============================================= ====== ====== =========
+West   lane_clk0 to lane_clk3                        4      M4     own
+West   lane_rst_n0 to lane_rst_n3                    4      M4     async
+West   phy_lane0_data to phy_lane3_data, 40 each     160    M4     lane_clkN
+East   pix_valid, pix_ready, pix_sof, pix_eol,       132    M4     core_clk
+       pix_data[127:0]
+East   desc_valid, desc_ready, desc_data[63:0]       66     M4     core_clk
+South  core_clk, ctl_clk                             2      M5     own
+South  core_rst_n, ctl_rst_n                         2      M5     async
+South  AXI4-Lite (axi_aw*, axi_w*, axi_b*, axi_ar*,  112    M5     ctl_clk
+       axi_r*)
+South  sb_wake, sb_irq, sb_link_up                   3      M5     ctl_clk
+South  scan_en, test_mode, scan_in[15:0],            34     M5     scan_clk
+       scan_out[15:0]
+====== ============================================= ====== ====== =========
+
+Each lane's pins sit at the middle of its band on the west edge, lane 0 to
+the north. The descriptor pins lie at the south end of the east edge, beside
+the queue memory. core_clk and ctl_clk enter side by side at the middle of
+the south edge. VDD and VSS are pins on the M9 straps (section 5).
+
+2 Clocks
 ========
 
 The block takes six clocks, as given in the Pasubio-RX specification,
@@ -22,31 +57,75 @@ section 5.1. core_clk comes from the controller PLL and is shared with the
 frame-buffer neighbors. ctl_clk is the same PLL output divided by two
 outside the block. The four lane clocks come from the PHY's clock recovery,
 with spread spectrum, and are asynchronous to the core and to each other.
+In shift mode the tester drives one clock, scan_clk, on all six clock ports.
 
 ctl_clk and core_clk are timed against each other inside the block in both
 directions, so their phase at the boundary is part of the block's timing.
-Every rising edge of ctl_clk must reach the ctl_clk port together with a
-rising edge of core_clk at the core_clk port, within the tolerance given in
-the specification, section 12.2. The divider and the chip's clock tree must
-hold that tolerance at every corner.
+The chip must hold the tolerance below at every corner, with the divider
+and its own clock tree included.
 
-The block's own trees reach every register and memory clock pin within the
+=============================================== ==========================
+Requirement at the ports                        Value
+=============================================== ==========================
+ctl_clk rising edge against the core_clk edge   within +-10 ps
+it coincides with
+core_clk and ctl_clk arrival against the        equal, within the same
+neighbors' ports                                10 ps
+=============================================== ==========================
+
+The block's constraints add the 10 ps to the setup and hold uncertainty of
+every path between the two domains (specification, section 12.2). The
+block's own trees reach every register and memory clock pin within the
 insertion limit of the specification, section 11, which matches the
-neighbors' trees. The chip should therefore deliver core_clk to the block's
-port at the same time as to the neighbors' ports. The Liberty model gives
-the block's insertion delay at each corner.
+neighbors' trees, so the chip delivers core_clk to the block's port at the
+same time as to the neighbors' ports.
 
-In shift mode the tester drives one clock on all six clock ports.
+The insertion delay of each clock, from its port to the latest flip-flop or
+memory clock pin, and the skew within each domain are given below for each
+corner. They were measured by the project's clock check (make check-clocks)
+on the routed layout with the flow's parasitics, at the late arrival with
+the port driver of the sign-off modes. scan_clk spans all six trees, so its
+skew is the spread between them.
 
-2 Resets
+============ ======= ============== ============== ==============
+Clock        Mode    SS (ps)        TT (ps)        FF (ps)
+                     insertion/skew insertion/skew insertion/skew
+============ ======= ============== ============== ==============
+core_clk     func    180.3 / 16.4   132.2 / 12.1   106.0 / 9.9
+ctl_clk      func    172.6 / 1.3    125.3 / 1.5    99.1 / 1.7
+lane_clk0    func    152.7 / 20.6   107.8 / 14.5   83.0 / 11.2
+lane_clk1    func    172.5 / 24.5   121.6 / 16.9   93.0 / 12.7
+lane_clk2    func    151.0 / 22.3   106.3 / 16.2   81.7 / 12.5
+lane_clk3    func    156.7 / 22.8   110.3 / 14.8   84.6 / 11.7
+scan_clk     shift   180.3 / 51.5   132.2 / 42.0   106.0 / 36.9
+============ ======= ============== ============== ==============
+
+Every figure is within the specification's 350 ps of insertion and 80 ps of
+skew. The Liberty models carry the clock latency of each clock pin
+(section 7).
+
+3 Resets
 ========
 
 Each domain has its own asynchronous, active-low reset port, synchronized
 inside the block. The resets may be asserted and released in any order and
 at any time, alone or together. Each must be held low for at least its
-minimum length with its clock running (specification, section 5.4). A reset
-asserted while its clock is stopped takes effect only once the clock runs,
-so at power-up every reset is held until its clock has run for that length.
+minimum length with its clock running, as given below (specification,
+section 5.4). A reset asserted while its clock is stopped takes effect only
+once the clock runs, so at power-up every reset is held until its clock has
+run for that length.
+
+=============== ======================== ====================================
+Reset           Minimum length           What it clears
+=============== ======================== ====================================
+lane_rst_nN     16 lane_clkN cycles      lane front end, marker record, lane
+                                         toggles; the link realigns
+core_rst_n      16 core_clk cycles       deskew, parser, region tracker,
+                                         queue, output FIFO, counters; every
+                                         lane flushes
+ctl_rst_n       16 ctl_clk cycles        registers to their reset values,
+                                         AXI handshake; the stream ends
+=============== ======================== ====================================
 
 A typical start-up sequence is as follows.
 
@@ -61,9 +140,11 @@ A typical start-up sequence is as follows.
    lane clock runs.
 
 After power-up the lane resets are rarely needed, since every wake resets
-the lane FIFOs and the lock search through the flush handshake.
+the lane FIFOs and the lock search through the flush handshake. In test mode
+the reset synchronizers are bypassed, so the tester drives each domain's
+reset directly through its port.
 
-3 Sleep and lane clocks
+4 Sleep and lane clocks
 =======================
 
 A lane clock may stop only after sb_wake has fallen and the link has reached
@@ -72,62 +153,168 @@ awake stalls the stream at that lane's next block. Once the link is in
 SLEEP, the lane clocks may stay stopped for any time, and core resets may be
 applied meanwhile.
 
-4 Power
+5 Power
 =======
 
 The block has one supply, VDD, and one ground, VSS, with its supply pins on
-M9. The chip's bump array feeds both nets directly over the block's M9
-straps at the points given in the specification, section 10.2. The 3%
-static IR drop allowed on each rail is divided between the block and the
-chip as given in section 10.3 of that document, and the chip's share must
-cover every drop from its supply down to the feed points.
+the M9 straps. The chip's bump array feeds both nets directly over those
+straps. The bumps stand on a 30 um pitch from the lower-left corner of the
+die, and the feed points that the IR analysis used are given below
+(specification, section 10.2).
 
-The power and IR figures are given below.
+====== ==================== ===============================================
+Net    x (um)               y (um)
+====== ==================== ===============================================
+VDD    15, 75               15, 45, 75, 105, 135
+VSS    45, 105              15, 45, 75, 105, 135
+====== ==================== ===============================================
+
+The 3% static IR drop allowed on each rail is divided between the block and
+the chip as given in the specification, section 10.3: the block keeps 2.5%
+from its feed points to every cell, and the chip's 0.5% must cover every
+drop from its supply down to the feed points. The power and IR figures of
+sign-off are given below. The memories are counted at 2.0 mW for each
+two-clock memory and 3.5 mW for the queue memory, as the specification
+states, so both figures are estimates.
 
 =================================== =======================================
 Figure                              Value
 =================================== =======================================
-block power at the workload         open
-static IR drop, VDD                 open
-static IR drop, VSS                 open
+block power at the workload         64.6 mW
+static IR drop, VDD                 2.27% (15.9 mV)
+static IR drop, VSS                 2.20% (15.4 mV)
 =================================== =======================================
 
-5 Test
+6 Test
 ======
 
 The block has 16 scan chains between scan_in[15:0] and scan_out[15:0],
 shifted at 200 MHz in shift mode (scan_en = 1, test_mode = 1). Every chain
-inverts, because the scan cells have only an inverted output. In test mode
-the reset synchronizers are bypassed, so the tester drives each domain's
-reset directly through its port. The length of each chain is open until the
-chains are stitched.
+inverts, because the scan cells have only an inverted output. A lockup latch
+(DLLx1) stands at every change of clock domain in a chain. The chains are
+given below, as the project's scan shift simulation of the routed netlist
+traced them.
 
-6 Hand-off views
+=========== ============= ================ ==============================
+Chains      Scan flops    Lockup latches   Length (cells)
+=========== ============= ================ ==============================
+0 to 6      399 each      8 each           407 each
+7           400           8                408
+8           397           8                405
+9 to 15     398 each      8 each           406 each
+all 16      6,376         128              6,504
+=========== ============= ================ ==============================
+
+The simulation shifted a pattern through every chain of the routed netlist
+and found no broken chain.
+
+7 Timing at the boundary and hold buffers
+=========================================
+
+Port budgets are the specification's (section 12.1). PHY inputs are timed
+against their lane clock at the pin, and the east and south ports against
+the mean clock arrival of their domain's registers, which the hand-off SDC
+gives as a reference pin. The worst slack of the release run is given
+below for each mode and corner.
+
+======= ======= ============== ==============
+Mode    Corner  Setup (ps)     Hold (ps)
+======= ======= ============== ==============
+func    SS      +116.2         +40.1
+func    TT      +228.3         +23.2
+func    FF      +275.4         +11.3
+shift   SS      +1949          +47.2
+shift   TT      +2077          +21.8
+shift   FF      +2150          +6.4
+======= ======= ============== ==============
+
+Hold is fixed with data delay only, since the insertion cap leaves no room
+to skew clocks. The hold buffers are given below by class of the hold
+budget (specification, section 12.3), against 8% of the standard-cell area.
+
+============================== ============= =============
+Class                          Area (um2)    Budget (um2)
+============================== ============= =============
+PHY inputs                     10.8          40
+memory inputs                  69.5          160
+east outputs                   1.2           40
+core to ctl paths              0.8           40
+scan shift                     17.0          200
+reserve                        0.6           60
+total                          99.9 (1.53%)  8% of cells
+============================== ============= =============
+
+8 Hand-off views
 ================
 
-The views delivered for chip integration are given below. Each is built by
-the Makefile from the routed layout, and each is open until the block
-signs off.
+make views builds every view below from the routed database into
+build/views and runs the check that each has, with a bad input that the
+check must fail on. What each check compares, and what is left unchecked,
+is given in the table.
 
-=============== =================================================== =======
-View            Contents                                            Status
-=============== =================================================== =======
-GDS             the merged layout of pasubio_rx                     open
-LEF             abstract with pins, blockages and M9 supply pins    open
-Liberty         timing model at the slow, typical and fast corners  open
-netlist         the routed Verilog netlist with scan chains         open
-SPEF            extracted parasitics at each corner                 open
-SDC             constraints for the func and shift modes            open
-=============== =================================================== =======
+=============== ====================================== =============================
+View            Checked                                Not checked
+=============== ====================================== =============================
+GDS             one top cell on the die, the nine      DRC and LVS of this file
+                memories placed, a label for every     (sign-off runs them on the
+                port on its edge's layer; sign-off     layout it merges itself);
+                DRC and LVS on the layout              the memories are abstract
+                                                       kit views without layout
+LEF             read with the kit's technology LEF;    antenna data, which the kit's
+                every pin against the netlist by name, technology LEF does not hold
+                direction, edge and layer; lane order
+                and clock pin places; the outline;
+                M9 supply pins; M1 to M9 closed
+Liberty         per mode and corner, timed in a        reset ports and clock pins
+                harness against flat timing of the     are listed, not compared;
+                routed block: every interface within   only the constraints' own
+                1.6 ps, every port within 10 ps but    driver and load were tried
+                axi_arvalid setup at SS, 12.3 ps
+                pessimistic (a listed miss)
+netlist         16 chains traced from scan_in to       equivalence and the scan
+                scan_out against the stitch order;     shift simulation run on the
+                128 lockup latches; nine memories      flow's netlist of the same
+                                                       database, not on this file
+SPEF            equal to the parasitics that sign-off  a second extraction corner,
+                extracted, apart from its date line    which the kit does not have
+SDC             read back in a fresh session per       paths beyond the worst ones
+                corner on the netlist and SPEF: worst
+                setup and hold equal to sign-off's
+                within 1 ps in both modes
+=============== ====================================== =============================
 
-The figures that come with the views are given below.
+The LEF abstract closes M1 to M9 over the whole outline, pins included, so
+the chip routes nothing over the block. In a routing trial with a small
+test top, both the flow's detailed router and OpenROAD's reached pins that
+lie under the block's own obstruction with no fault, while pins cut out of
+full-area obstructions left OpenROAD's router without an access point. The
+block's supplies are reached only on its M9 pins, and its M8 straps are
+internal.
 
-=============================================== ===========================
-Figure                                          Value
-=============================================== ===========================
-outline (width x height)                        open
-placed cells                                    open
-hold-buffer area, share of standard-cell area   open
-insertion delay, each clock and corner          open
-skew, each domain and corner                    open
-=============================================== ===========================
+The SPEF is extracted with the platform's single rules file and the via
+resistances of its RC settings. ASAP7 has one extraction corner, so the same
+SPEF serves the SS, TT and FF timing views. Each mode has one
+self-contained SDC, which loads in OpenSTA and OpenROAD without any source
+command or sign-off helper. The port budgets of the east and south edges,
+and every port in shift mode, count from a reference register clock pin of
+the routed layout, which lies within a fraction of a picosecond of its
+clock's mean register arrival at every corner (about 1.3 ps for scan_clk).
+The block must be timed with every clock propagated.
+
+The Liberty models are pasubio_rx_SS.lib, pasubio_rx_TT.lib and
+pasubio_rx_FF.lib for the functional mode, and pasubio_rx_shift_SS.lib,
+pasubio_rx_shift_TT.lib and pasubio_rx_shift_FF.lib for scan shift. Each
+holds setup and hold arcs on every timed input against its own clock pin,
+clock-to-output arcs on every output, the insertion delay of each clock pin
+as minimum and maximum clock tree path tables, and the outline area.
+scan_en and test_mode have no arcs, because both modes hold them constant.
+The shift models carry one clock a port, so that every clock pin keeps its
+arcs. The setup and hold arcs include the block's 5% on-chip variation
+derates, but the clock-to-output arcs do not, so the chip's cell-delay
+derates must reach the instance and its check derates must not. The port
+budgets count from the block's mean clock arrival, which a model cannot
+carry, so a top that times the block from these models adds that arrival to
+each input delay and subtracts it from each output delay. The 10 ps
+tolerance of the comparison is derived in the run record of the models
+(table interpolation about 8 ps, driver and load about 1 ps). Figures of
+paths through a memory rest on its typical-only view and are estimates.

@@ -6,54 +6,69 @@ words from the PHY, each on its own recovered clock, finds block lock,
 descrambles and deskews the lanes, and delivers a 128-bit valid/ready pixel
 stream and 64-bit selective-update descriptors to the frame-buffer
 controller. Registers and error counters sit behind a 32-bit AXI4-Lite port.
-The block is built flat in ASAP7 with its core clock at 1.125 GHz, 48,689
-placed cells and nine memories.
+The block is built flat in ASAP7 with its core clock at 1.125 GHz, 48,489
+placed cells and nine memories, on a die of 114.21 x 148.47 um.
 
-<img src="runs/pictures/place.png" width="280" alt="Placed layout of Pasubio-RX">
+<img src="runs/pictures/final.png" width="280" alt="Routed layout of Pasubio-RX">
 
-The picture shows the placed block: the four lane front ends in bands on
-the west side, lane 0 to the north, the column of four back-to-back memory
-pairs, the core logic to the east and the descriptor queue memory in the
-south-east corner. The routed layout is in runs/pictures/final.png.
+The picture shows the routed block of release 1.0: the four lane front ends
+in bands on the west side, lane 0 to the north, the column of four
+back-to-back memory pairs, the core logic to the east and the descriptor
+queue memory in the south-east corner. The placed layout is in
+runs/pictures/place.png.
 
-## Targets and results
+## Release 1.0
 
-The table compares the specification's targets with the figures measured
-on the layout of run r09, built from commit e8f9aca, on which the whole
-sign-off gave SIGNOFF PASS.
+Release 1.0 is commit 6fc8b3d. Run r13 built it from a clean checkout of
+that commit with an empty build folder: make signoff (with --record) and
+make views. The whole sign-off gave SIGNOFF PASS, the project's own checks
+and their bad cases passed, and every hand-off view was built. Two view
+checks missed, as given below the table. Later commits add the run's
+records, these documents, a picture target and a new bad input for the SDC
+read-back, which then failed on r13's views as it must. Every figure below
+comes from r13, whose record is runs/r13_release.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | met | +96.8 / +230 / +284 ps | sign-off, r09 |
-| Hold, func, SS / TT / FF | met | +33.2 / +24.7 / +13.6 ps | sign-off, r09 |
-| Setup, shift, SS / TT / FF | met | +1.96 / +2.08 / +2.16 ns | sign-off, r09 |
-| Hold, shift, SS / TT / FF | met | +43.3 / +26.3 / +13.6 ps | sign-off, r09 |
-| Hold buffers | under 8% of cell area | 100.2 um2, 1.54% | own check, r09 |
-| Insertion delay, worst clock and corner | at most 350 ps | 181.8 ps (core_clk, SS) | own check, r09 |
-| Skew within a domain | at most 80 ps | 26.0 ps (lane_clk3, SS) | own check, r09 |
-| SLVT share | at most 25% of cells | 4.39% | own check, r09 |
-| Static IR drop, VDD / VSS | at most 3% | 2.27% / 2.20% | sign-off, r09 |
-| Utilization at the start of placement | 54% | 53.88% | own check, r09 |
-| Placed cells | about 48,000 | 48,689 | sign-off, r09 |
-| Lane blocks per core cycle, workload | at least 0.36 | 0.363 | bench, r09 |
-| Aligned latency | at most 25.48 ns | 16.02 ns | bench, r09 |
-| Drain rate of a backlog | at least 0.98 | 1.00 | bench, r09 |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 100% | sign-off, r09 |
-| Line and branch coverage | at least 90% | 99.7% / 99.6% | sign-off, r09 |
+| Setup, func, SS / TT / FF | met | +116.2 / +228.3 / +275.4 ps | sign-off |
+| Hold, func, SS / TT / FF | met | +40.1 / +23.2 / +11.3 ps | sign-off |
+| Setup, shift, SS / TT / FF | met | +1.95 / +2.08 / +2.15 ns | sign-off |
+| Hold, shift, SS / TT / FF | met | +47.2 / +21.8 / +6.4 ps | sign-off |
+| Hold buffers | under 8% of cell area | 99.9 um2, 1.53% | own check |
+| Insertion delay, worst clock and corner | at most 350 ps | 180.3 ps (core_clk, SS) | own check |
+| Skew within a domain | at most 80 ps | 24.5 ps (lane_clk1, SS); 51.5 ps for scan_clk over all six trees | own check |
+| SLVT share | at most 25% of cells | 5.21% | own check |
+| Static IR drop, VDD / VSS | at most 3% | 2.27% / 2.20% | sign-off |
+| Die outline | at most 16,960 um2 | 16,957 um2 | sign-off |
+| Utilization at the start of placement | 54% | 53.80% | own check |
+| Placed cells | about 48,000 | 48,489 | sign-off |
+| Lane blocks per core cycle, workload | at least 0.36 | 0.363 | bench |
+| Aligned latency | at most 25.48 ns | 16.02 ns | bench |
+| Drain rate of a backlog | at least 0.98 | 1.00 | bench |
+| Mutants caught, all modules / control | 85% / 70% | 93.3% / 100% | sign-off |
+| Line and branch coverage | at least 90% | 99.7% / 99.7% | sign-off |
 
-The block is signed off: every sign-off check passes on r09, and the
-project's own checks (hold buffers, insertion delay and skew per corner,
-SLVT share, utilization, the four-state run and the scan shift through all
-16 chains) pass on the same layout. Every bench run also passes at seeds
-1 to 50 on the RTL (make regress, runs/regress.csv). What is still open is
-listed as the project's own rows in signoff/pending: two surviving mutants
-whose effect does not reach the ports. The IR drop also
-meets the block's 2.5% share of the chip's budget. The memories have only
-a typical timing and power view, which sign-off derates by 10%, so the
-timing, power and IR figures are estimates in that respect. The block is flat, so
-there is no flat-timing script across a hierarchy. The RTL is frozen at
-commit 5f0ebaa with one later change, whose reason the specification,
-section 16, gives.
+The block is signed off. Two view checks missed in r13. The timing models
+agree with flat timing within 1.6 ps on every interface, but one port,
+axi_arvalid, reads 12.3 ps less setup slack from the model than flat at SS,
+against the check's 10 ps tolerance. The bad input of the SDC read-back
+dropped a constraint that no longer held a worst path on this layout, so
+it did not fail; it now drops the late derate, and fails. Every bench run also passes at seeds 1 to 50 on
+the RTL (make regress, runs/regress.csv), and the protocol models of
+doc/models.rst run over their whole state space. Three items stay open, as
+the project's own rows in signoff/pending: that timing-model miss, whose
+cause is not yet found, and two drawn mutants that survive whose
+effect does not reach the ports (the test enable of one lane's search clock
+gate, which changes only clock power, and one lane's flush synchronizer
+kept out of its lane reset, which moves lock and alignment only within
+their bounds; a counter mismatch seen once in an ad hoc sweep of the second
+is not yet diagnosed). The memories have only a typical timing and power
+view, which sign-off derates by 10%, so the timing, power and IR figures are
+estimates in that respect. The block is flat, so there is no flat-timing
+script across a hierarchy. The RTL was frozen at commit 5f0ebaa, and the
+two later changes to its logic are named in the specification, section 16.
+The integration notes (doc/integration.rst) give the views, the figures
+that come with them and what the chip must provide.
 
 ## Repository
 
@@ -91,9 +106,11 @@ case that it must fail on. Other targets are listed below.
 | make bench | the testbench under sign-off |
 | make synth | synthesis to build/synth |
 | make layout | synthesis and the layout flow to GDS in build/layout |
-| make signoff | the layout from a clean checkout, the whole sign-off and the own checks |
+| make signoff | the layout from a clean checkout, the whole sign-off and the own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
+| make equivalence | equivalence of a netlist with the RTL |
 | make check-all | the project's own checks of the targets that sign-off does not measure |
 | make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/views from the routed layout, then every view's check and bad case |
-| make model | the protocol models (outside CI) |
+| make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
+| make pictures | the pictures in runs/pictures, scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
 | make regress | every bench run at seeds 1 to 50 on the RTL, in parallel (REGRESS_JOBS, 6 by default), with the table in runs/regress.csv (outside CI) |
