@@ -40,11 +40,12 @@ coverage:
 BENCH_SIM      ?= verilator
 REGRESS_JOBS   ?= 6
 REGRESS_SEEDS  ?= 1-50
+REGRESS_OPT    ?= -O0
 REGRESS_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
 regress:
 	python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
-	  --jobs $(REGRESS_JOBS) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress --table runs/regress.csv
+	  --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress --table runs/regress.csv
 
 # A bench whose runs fail, hang, crash or print nothing must fail the regression
 regress-case:

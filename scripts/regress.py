@@ -49,7 +49,7 @@ def build(options, design, root):
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--x-initial", "unique", "--x-assign", "unique",
         "--top-module", top, "--Mdir", obj, "-o", "bench", "-j", str(options.jobs),
-        "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+        "-MAKEFLAGS", f"OPT_FAST={options.optimize} OPT_GLOBAL={options.optimize}",
     ]
     command += [f"-I{path}" for path in includes]
     command += [f"-D{define}" for define in design.get("defines", []) + bench.get("defines", [])]
@@ -138,6 +138,9 @@ def main():
     parser.add_argument("--build", default="build/regress")
     parser.add_argument("--seeds", default="1-50")
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--optimize", default="-O0",
+                        help="compiler optimization of the bench build; the bench's main process is one "
+                             "very large function, which takes over 20 minutes at -O1 and 3 at -O0")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds for one run")
     parser.add_argument("--plusargs", nargs="*", help="runs to take instead of the design's")
     parser.add_argument("--table", default="runs/regress.csv")
