@@ -248,10 +248,13 @@ ctl_clk edge at which the write takes effect (section 3.1), and a read samples t
 the ctl_clk edge that accepts the read address.
 
 Lane events (header errors, overflows, dropped passes) reach the core
-domain through toggle synchronizers, 3 to 4 core cycles after the lane
-clock edge of the event. While either side of such a synchronizer is in
-reset, and for two core cycles after, events are not counted, so that a
-reset never counts as an event.
+domain through toggle synchronizers and are counted at the third core_clk
+edge after the lane clock edge of the event, two to three core cycles
+after it. While either side of such a synchronizer is in reset, and for two
+core cycles after, events are not counted, so that a reset never counts as
+an event. Which events are counted around each reset, and the rule for an
+event in flight when a reset ends, are given in the Pasubio-RX
+specification, section 5.5.
 
 3.3 Rectangle check and descriptor queue
 ----------------------------------------

@@ -97,7 +97,8 @@ these counts are recorded with the project's runs.
 
 The number of confirm trackers follows the parameter as
 TRACKERS = SEARCH_OFFSETS / 2 + 2. Beside the true offset, a search block at
-33 offsets tests 32 wrong ones, each of which passes with probability 1/8.
+33 offsets tests 32 wrong ones, which pass with probability 1/8 on average
+(section 3.1 gives the four next to the true offset).
 With eight trackers, eight or more of them pass in about 4% of searches, fill
 every tracker and drop the true pass, which then waits a whole schedule and
 breaks the lock bound. With SEARCH_OFFSETS / 2 + 2 trackers such a drop is
@@ -211,7 +212,11 @@ tested. The schedule repeats until the lane locks, so every offset is tested
 once every B blocks.
 
 A tested offset passes when its 4 header bits equal one of the two
-sync-header codes, so a wrong offset passes with probability 1/8. A pass is
+sync-header codes. On scrambled payload a wrong offset passes with
+probability 1/8, except near the true offset. The offsets one bit either
+side of it never pass, because their three header bits fit neither code,
+and the offsets two bits either side pass with probability 1/4, because two
+of their four bits are header bits that always fit half of a code. A pass is
 handed to a free confirm tracker. There are TRACKERS = SEARCH_OFFSETS / 2 + 2
 trackers, rounded down (16 at 29), so that a true pass finds every tracker
 busy far less often than a false lock occurs. A tracker checks the header at
@@ -231,11 +236,15 @@ toward LOCK_COUNT like any others, so after k such chance passes, which come
 with probability 8^-k, the lane may lock at stream header LOCK_COUNT - k.
 
 A wrong offset locks when its first pass and the LOCK_COUNT - 1 headers
-after it are all valid, with probability 8^-LOCK_COUNT. At 29 offsets and
-LOCK_COUNT 6 a search block tests at most 29 offsets, so the false-lock
-probability is at most 29 x 8^-6 = 1.1 x 10^-4 per search block, and over
-the whole schedule of 131 wrong offsets about 131 x 8^-6 = 5 x 10^-4 per
-search. The testbench accepts a lock only at the true offset, and only at
+after it are all valid, with probability 8^-LOCK_COUNT, or 4^-LOCK_COUNT at
+the two offsets two bits from the true one. At 29 offsets and LOCK_COUNT 6
+a search block tests at most 29 offsets, so the false-lock probability is
+at most 2 x 4^-6 + 27 x 8^-6 = 5.9 x 10^-4 per search block. Before the true
+offset locks, each wrong offset is tested at most twice, so a search locks
+falsely with a probability of at most 2 x 2 x 4^-6 + 2 x 129 x 8^-6 =
+2.0 x 10^-3, half of it at the two offsets next but one to the true one. A
+false lock ends after four header errors (section 3.2), which are counted,
+and the link realigns. The testbench accepts a lock only at the true offset, and only at
 the word that completes the first run of LOCK_COUNT valid headers there,
 counting the chance passes in the data it sent ahead of the stream.
 
@@ -424,6 +433,64 @@ lane_rst_nN     16 lane_clkN cycles      synchronizer, the core's view of it
 core_rst_n      16 core_clk cycles       synchronizer, output FIFO, queue
 ctl_rst_n       16 ctl_clk cycles        synchronizer, AXI handshake
 =============== ======================== ====================================
+
+5.5 Events around a reset
+-------------------------
+
+The counters and INT_STATUS count events in the core domain. Core events
+(line errors, rejected rectangles, dropped descriptors, other SDPs, link up,
+link down and marker errors) are counted at the core_clk edge after they
+occur. Lane events (header errors, FIFO overflows and search blocks with a
+dropped pass) are made at a lane clock edge, which flips a toggle. The toggle
+passes a two-stage synchronizer and a register that holds its last value, so
+the event is counted at the third core_clk edge after its lane edge.
+
+Each reset takes effect through its own two-stage synchronizer. The release
+edge of a core reset is the second core_clk edge that samples core_rst_n
+high, and the core logic runs normally from the next edge. The core sees a
+lane reset, and the end of it, through one more two-stage synchronizer of
+the lane's reset on core_clk. After the core's reset or the core's view of a
+lane reset ends, lane events of the affected lanes are held off for two more
+core cycles, the settle cycles. The table gives what is counted in each
+window.
+
+=============== ======================== ========================= =========================
+Reset           Window                   Lane events               Counters and INT_STATUS
+=============== ======================== ========================= =========================
+core_rst_n      in reset, to the         not counted               held at 0
+                release edge
+core_rst_n      two settle cycles        not counted               count core events
+core_rst_n      after them               counted                   count every event
+lane_rst_nN     lane N in reset, as the  lane N: not counted,      kept, and count every
+                core sees it             other lanes: counted      other event
+lane_rst_nN     two settle cycles        lane N: not counted       kept, as above
+lane_rst_nN     after them               counted                   count every event
+ctl_rst_n       any                      counted                   kept, never cleared
+=============== ======================== ========================= =========================
+
+The rule for an event in flight follows from these delays. After a core
+reset, a lane event is counted exactly when its lane clock edge comes after
+the release edge; an event made at or before that edge reaches the core in
+reset or in the settle cycles and is lost. The flush request is high during
+a core reset (section 5.4), so the lanes stop making events a few lane
+cycles after the reset is asserted.
+
+A lane reset is asserted at the second lane_clkN edge that samples
+lane_rst_nN low. An event that the lane made at an earlier edge is counted,
+also when it is still in its synchronizer, and an event made at that edge
+is lost. The lane makes no event in its reset. Every event that it makes
+after its reset is counted, because its first search block ends at least
+three lane cycles after the release, later than the settle cycles. The
+clear of the lane's toggle in its reset reaches the core while the core
+sees the lane in reset, so it is never counted.
+
+Core events need blocks or an aligned link, so none occur between a core
+reset and the next alignment. A lane reset while the link is ALIGNED is a
+loss of lock, and the link's leaving ALIGNED is counted in CNT_LINK_DOWN
+and sets LINK_DOWN. A control reset sets ENABLE to 0, so an aligned link
+returns to SLEEP, which counts nothing. It leaves the counters and
+INT_STATUS as they are, and it clears INT_ENABLE, so sb_irq is low until
+INT_ENABLE is written again.
 
 6 Deskew controller
 ===================
@@ -850,7 +917,7 @@ Stall absorbed       64 entries less 8 blocks of skew and 4 for the       572 co
                      (64 - 8 - 4) x 11
 Lock bound           B + LOCK_COUNT - 1, with B = ceil(132 / 29) = 5      10 blocks
 Lock bound range     B = 11 at 12 offsets and B = 2 at 66                 16 to 7 blocks
-False-lock rate      131 wrong offsets x 8^-6                             5 x 10^-4 a search
+False-lock rate      2 x 2 x 4^-6 + 2 x 129 x 8^-6 (section 3.1)         2 x 10^-3 a search
 Drop, 8 trackers     8 or more passes among 32 wrong offsets at 1/8       4 x 10^-2 a search
 Drop, TRACKERS       SEARCH_OFFSETS / 2 + 2 or more passes among          at most 2 x 10^-5
                      SEARCH_OFFSETS - 1 wrong offsets, worst at 13        a search
