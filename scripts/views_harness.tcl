@@ -99,8 +99,18 @@ set_propagated_clock [all_clocks]
 if {![llength $::harness::used]} { fail "no port budget counted from a mean clock arrival" }
 puts "SHIFTED [lsort -unique $::harness::used]"
 
-# The model holds the derates in its setup and hold arcs but not in its
-# clock-to-output arcs, so the constraints' own derates stay on.
+# ---------------------------------------------------------------------------
+# Chip derates on the model
+# ---------------------------------------------------------------------------
+
+# The model is derate-free, so the instance gets the block's own 5% as a
+# chip sets it. The timer scales setup arcs by the late check derate and
+# hold arcs by the early one, which at 0.95 would shrink them, so only the
+# late one is set.
+set block [get_cells u_block]
+set_timing_derate -cell_delay -early 0.95 $block
+set_timing_derate -cell_delay -late  1.05 $block
+set_timing_derate -cell_check -late  1.05 $block
 
 # ---------------------------------------------------------------------------
 # Slack at every port

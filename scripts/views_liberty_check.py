@@ -421,6 +421,9 @@ def main():
               f"{options.tolerance:5.1f}{mark}")
 
     if problems:
+        # Missing arcs, figures and failed sessions are listed ahead of the
+        # differences, which can run past the 40 lines shown.
+        problems.sort(key=lambda text: "beyond" in text)
         for text in problems[:40]:
             print(f"MISS {text}")
         if len(problems) > 40:
