@@ -102,7 +102,7 @@ scan_clk     shift   180.3 / 51.5   132.2 / 42.0   106.0 / 36.9
 
 Every figure is within the specification's 350 ps of insertion and 80 ps of
 skew. The Liberty models carry the clock latency of each clock pin
-(section 7).
+(section 8).
 
 3 Resets
 ========
@@ -267,10 +267,12 @@ LEF             read with the kit's technology LEF;    antenna data, which the k
                 M9 supply pins; M1 to M9 closed
 Liberty         per mode and corner, timed in a        reset ports and clock pins
                 harness against flat timing of the     are listed, not compared;
-                routed block: every interface within   only the constraints' own
-                1.6 ps, every port within 10 ps but    driver and load were tried
-                axi_arvalid setup at SS, 12.3 ps
-                pessimistic (a listed miss)
+                routed block, with the derates of      only the constraints' own
+                section 8.1 on the instance (run       driver and load were tried
+                r14): interfaces within 12.9 ps and
+                ports within 19.8 ps, optimistic, so
+                892 port and 10 interface figures
+                miss 10 ps (a listed miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
                 128 lockup latches; nine memories      flow's netlist of the same
@@ -309,12 +311,52 @@ clock-to-output arcs on every output, the insertion delay of each clock pin
 as minimum and maximum clock tree path tables, and the outline area.
 scan_en and test_mode have no arcs, because both modes hold them constant.
 The shift models carry one clock a port, so that every clock pin keeps its
-arcs. The setup and hold arcs include the block's 5% on-chip variation
-derates, but the clock-to-output arcs do not, so the chip's cell-delay
-derates must reach the instance and its check derates must not. The port
-budgets count from the block's mean clock arrival, which a model cannot
-carry, so a top that times the block from these models adds that arrival to
-each input delay and subtracts it from each output delay. The 10 ps
-tolerance of the comparison is derived in the run record of the models
-(table interpolation about 8 ps, driver and load about 1 ps). Figures of
-paths through a memory rest on its typical-only view and are estimates.
+arcs. The port budgets count from the block's mean clock arrival, which a
+model cannot carry, so a top that times the block from these models adds
+that arrival to each input delay and subtracts it from each output delay.
+The 10 ps tolerance of the comparison is derived in the run record of the
+models (table interpolation about 8 ps, driver and load about 1 ps). Figures
+of paths through a memory rest on its typical-only view and are estimates.
+
+8.1 Derates of the timing models
+--------------------------------
+
+Every arc of the models is written without on-chip variation derates:
+setup, hold, clock-to-output, clock tree paths, pulse width and period. The
+chip applies its own derates to the instance, with the values that the block
+was signed off at, 5% early and late on cells and nets. A model holds no
+nets, so only the cell derates below reach it, and they are the settings
+under which the models were checked (OpenSTA). The memories' extra 5% in the
+block's constraints changes no arc, because no port path passes a memory.
+
+====================== ======= ======= =====================================
+Derate on the instance Early   Late    Arcs that the timer scales with it
+====================== ======= ======= =====================================
+cell delay             0.95    1.05    clock-to-output
+cell check             none    1.05    setup
+====================== ======= ======= =====================================
+
+An early check derate of 0.95 would shrink the hold arcs, so it must not be
+set. A check arc holds a data path, which the late derate lengthens, and a
+clock path inside the block, which the early derate shortens, in one value,
+so no derate on the instance gives the block's own result. Against the flat
+block with its derates, a setup arc falls short by about 10% of the clock
+latency inside the block less 5% of the setup time, and a hold arc by 5% of
+that latency and of the data path. The worst differences, model slack less
+flat slack, are given below (run r14). Every figure of the table is
+optimistic.
+
+======= ======= ============== ============== ============== ==============
+Mode    Corner  Setup, worst   Hold, worst    Worst port     Port figures
+                interface (ps) interface (ps) (ps)           over 10 ps
+======= ======= ============== ============== ============== ==============
+func    SS      +12.75         +12.87         +19.84         306 of 986
+func    TT      +9.81          +9.49          +15.48         128
+func    FF      +8.03          +7.49          +12.41         12
+shift   SS      +12.75         +12.54         +19.83         306
+shift   TT      +9.80          +9.34          +15.48         128
+shift   FF      +8.03          +7.41          +12.41         12
+======= ======= ============== ============== ============== ==============
+
+The clock-to-output arcs agree with the flat block within 0.6 ps at every
+corner.
