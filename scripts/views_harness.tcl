@@ -7,7 +7,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [concat $::env(VIEW_MODEL) $::env(VIEW_HARNESS) $::env(VIEW_SDC) $::env(VIEW_LIBS)] {
+foreach path [concat $::env(VIEW_MODEL) $::env(VIEW_MODEL_EARLY) $::env(VIEW_HARNESS) $::env(VIEW_SDC) $::env(VIEW_LIBS)] {
     if {![file isfile $path]} { fail "input not found: $path" }
 }
 source [file join [file dirname [info script]] port_slack.tcl]
@@ -21,7 +21,8 @@ suppress_msg 1212 1010
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
-read_liberty $::env(VIEW_MODEL)
+read_liberty -max $::env(VIEW_MODEL)
+read_liberty -min $::env(VIEW_MODEL_EARLY)
 read_verilog $::env(VIEW_HARNESS)
 link_design pasubio_rx_harness
 if {[llength [get_cells -filter "ref_name == pasubio_rx" *]] != 1} { fail "the harness holds no pasubio_rx from the model" }
@@ -100,17 +101,17 @@ if {![llength $::harness::used]} { fail "no port budget counted from a mean cloc
 puts "SHIFTED [lsort -unique $::harness::used]"
 
 # ---------------------------------------------------------------------------
-# Chip derates on the model
+# No derate on the model
 # ---------------------------------------------------------------------------
 
-# The model is derate-free, so the instance gets the block's own 5% as a
-# chip sets it. The timer scales setup arcs by the late check derate and
-# hold arcs by the early one, which at 0.95 would shrink them, so only the
-# late one is set.
+# Every arc of the model pair carries the block's own derates, so the
+# constraints' derates, which would reach its clock-to-output arcs, are
+# taken off the instance.
 set block [get_cells u_block]
-set_timing_derate -cell_delay -early 0.95 $block
-set_timing_derate -cell_delay -late  1.05 $block
-set_timing_derate -cell_check -late  1.05 $block
+set_timing_derate -cell_delay -early 1.0 $block
+set_timing_derate -cell_delay -late  1.0 $block
+set_timing_derate -cell_check -early 1.0 $block
+set_timing_derate -cell_check -late  1.0 $block
 
 # ---------------------------------------------------------------------------
 # Slack at every port

@@ -11,7 +11,7 @@ import sys
 
 CORNERS = ("SS", "TT", "FF")
 CLOCK_PORTS = ("core_clk", "ctl_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3")
-MODES = {"func": ("func.sdc", "pasubio_rx_{corner}.lib"), "shift": ("shift.sdc", "pasubio_rx_shift_{corner}.lib")}
+MODES = {"func": ("func.sdc", "pasubio_rx_{corner}"), "shift": ("shift.sdc", "pasubio_rx_shift_{corner}")}
 INTERFACES = ("phy_lane", "pix_desc", "axi_sb", "scan")
 LABELS = {"phy_lane": "phy_lane*", "pix_desc": "pix_*, desc_*", "axi_sb": "axi_*, sb_*", "scan": "scan_in, scan_out"}
 SIDES = {"max": "setup", "min": "hold"}
@@ -286,7 +286,7 @@ def worst(figures, interface, side):
 
 def main():
     parser = argparse.ArgumentParser(description="Timing models against the flat routed block.")
-    parser.add_argument("--models", required=True, help="folder with pasubio_rx_CORNER.lib")
+    parser.add_argument("--models", required=True, help="folder with pasubio_rx_CORNER.lib and _early.lib")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the block's sign-off constraints")
@@ -314,21 +314,36 @@ def main():
         sdc = os.path.join(options.constraints, MODES[mode][0])
         for corner in options.corners:
             label = f"{mode} {corner}"
-            model_path = os.path.join(options.models, MODES[mode][1].format(corner=corner))
-            if not os.path.isfile(model_path):
-                problems.append(f"{label}: model not found: {model_path}")
+            # The late model times the longest paths and the early one the
+            # shortest, so both must describe the same cell.
+            stem = MODES[mode][1].format(corner=corner)
+            model_path = os.path.join(options.models, f"{stem}.lib")
+            early_path = os.path.join(options.models, f"{stem}_early.lib")
+            missing_files = [path for path in (model_path, early_path) if not os.path.isfile(path)]
+            if missing_files:
+                problems += [f"{label}: model not found: {path}" for path in missing_files]
                 continue
             if options.remove:
                 model_path = remove_arc(options.remove, mode, corner, model_path, options.work) or model_path
 
             # Arcs
             model = Model(model_path)
-            if model.cell != "pasubio_rx" or model.area is None:
-                problems.append(f"{label}: no pasubio_rx cell with an area in {model_path}")
+            early_model = Model(early_path)
+            broken = False
+            for each in (model, early_model):
+                if each.cell != "pasubio_rx" or each.area is None:
+                    problems.append(f"{label}: no pasubio_rx cell with an area in {each.path}")
+                    broken = True
+            if broken:
                 continue
-            groups, missing = inventory(model, mode)
-            print_inventory(corner, mode, model, groups)
-            problems += [f"{label}: {text}" for text in missing]
+            if early_model.area != model.area:
+                problems.append(f"{label}: area {early_model.area} of the early model, {model.area} of the late one")
+            if early_model.ports() != model.ports():
+                problems.append(f"{label}: the early and late models differ in their ports")
+            for each in (model, early_model):
+                groups, missing = inventory(each, mode)
+                print_inventory(corner, mode, each, groups)
+                problems += [f"{label}: {text}" for text in missing]
 
             libs = open(lib_lists[corner]).read().split()
             stem = f"{mode}_{corner}"
@@ -353,7 +368,7 @@ def main():
                 pins = [clock] if clock in model.pins else \
                        [pin for pin in CLOCK_PORTS if pin in model.pins and mode == "shift"]
                 for pin in pins:
-                    low = clock_tree_table(model_path, pin, "min")
+                    low = clock_tree_table(early_path, pin, "min")
                     high = clock_tree_table(model_path, pin, "max")
                     if low is None or high is None:
                         continue
@@ -370,7 +385,7 @@ def main():
                 f"{label} harness",
                 [options.sta, "-no_init", "-no_splash", "-threads", "1", "-exit",
                  os.path.join(here, "views_harness.tcl")],
-                {"VIEW_MODEL": model_path, "VIEW_HARNESS": harness, "VIEW_SDC": sdc,
+                {"VIEW_MODEL": model_path, "VIEW_MODEL_EARLY": early_path, "VIEW_HARNESS": harness, "VIEW_SDC": sdc,
                  "VIEW_LIBS": " ".join(drivers),
                  "VIEW_REFERENCES": " ".join(f"{clock} {late} {early}" for clock, (late, early, _) in references.items())},
                 os.path.join(options.work, f"harness_{stem}.log"), options.timeout)
