@@ -265,14 +265,14 @@ LEF             read with the kit's technology LEF;    antenna data, which the k
                 direction, edge and layer; lane order
                 and clock pin places; the outline;
                 M9 supply pins; M1 to M9 closed
-Liberty         per mode and corner, timed in a        reset ports and clock pins
-                harness against flat timing of the     are listed, not compared;
-                routed block, with the derates of      only the constraints' own
-                section 8.1 on the instance (run       driver and load were tried
-                r14): interfaces within 12.9 ps and
-                ports within 19.8 ps, optimistic, so
-                892 port and 10 interface figures
-                miss 10 ps (a listed miss)
+Liberty         per mode and corner, the late and      reset ports and clock pins
+                early model timed together in a        are listed, not compared;
+                harness against flat timing of the     only the constraints' own
+                routed block, instance at derate 1.0   driver and load were tried
+                (run r14): 47 of 48 interface figures
+                within 10 ps, 670 port figures beyond
+                it, up to 16.1 ps optimistic (a listed
+                miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
                 128 lockup latches; nine memories      flow's netlist of the same
@@ -303,60 +303,75 @@ the routed layout, which lies within a fraction of a picosecond of its
 clock's mean register arrival at every corner (about 1.3 ps for scan_clk).
 The block must be timed with every clock propagated.
 
-The Liberty models are pasubio_rx_SS.lib, pasubio_rx_TT.lib and
-pasubio_rx_FF.lib for the functional mode, and pasubio_rx_shift_SS.lib,
-pasubio_rx_shift_TT.lib and pasubio_rx_shift_FF.lib for scan shift. Each
-holds setup and hold arcs on every timed input against its own clock pin,
-clock-to-output arcs on every output, the insertion delay of each clock pin
-as minimum and maximum clock tree path tables, and the outline area.
-scan_en and test_mode have no arcs, because both modes hold them constant.
-The shift models carry one clock a port, so that every clock pin keeps its
-arcs. The port budgets count from the block's mean clock arrival, which a
-model cannot carry, so a top that times the block from these models adds
-that arrival to each input delay and subtracts it from each output delay.
-The 10 ps tolerance of the comparison is derived in the run record of the
+Each mode and corner has a pair of Liberty models, a late one for max
+analysis and an early one for min analysis, as listed below. Both hold the
+same cell, pasubio_rx, with the same pins and the outline area. Each holds
+setup and hold arcs on every timed input against its own clock pin,
+clock-to-output arcs on every output, and the insertion delay of each clock
+pin as minimum and maximum clock tree path tables. scan_en and test_mode
+have no arcs, because both modes hold them constant. The shift models carry
+one clock a port, so that every clock pin keeps its arcs.
+
+===== ====== ========================= ===============================
+Mode  Corner Late model (max analysis) Early model (min analysis)
+===== ====== ========================= ===============================
+func  SS     pasubio_rx_SS.lib         pasubio_rx_SS_early.lib
+func  TT     pasubio_rx_TT.lib         pasubio_rx_TT_early.lib
+func  FF     pasubio_rx_FF.lib         pasubio_rx_FF_early.lib
+shift SS     pasubio_rx_shift_SS.lib   pasubio_rx_shift_SS_early.lib
+shift TT     pasubio_rx_shift_TT.lib   pasubio_rx_shift_TT_early.lib
+shift FF     pasubio_rx_shift_FF.lib   pasubio_rx_shift_FF_early.lib
+===== ====== ========================= ===============================
+
+The port budgets count from the block's mean clock arrival, which a model
+cannot carry, so a top that times the block from these models adds that
+arrival to each input delay and subtracts it from each output delay. The
+10 ps tolerance of the comparison is derived in the run record of the
 models (table interpolation about 8 ps, driver and load about 1 ps). Figures
 of paths through a memory rest on its typical-only view and are estimates.
 
 8.1 Derates of the timing models
 --------------------------------
 
-Every arc of the models is written without on-chip variation derates:
-setup, hold, clock-to-output, clock tree paths, pulse width and period. The
-chip applies its own derates to the instance, with the values that the block
-was signed off at, 5% early and late on cells and nets. A model holds no
-nets, so only the cell derates below reach it, and they are the settings
-under which the models were checked (OpenSTA). The memories' extra 5% in the
-block's constraints changes no arc, because no port path passes a memory.
+Every arc of the models carries the block's own on-chip variation derates
+(5% on cells, 10% on the memories), applied as sign-off applies them to each
+check. The late model holds setup arcs with the data path late and the
+clock path inside the block early, and clock-to-output arcs at the late
+derate. The early model holds hold arcs with the data path early and the
+clock path late, and clock-to-output arcs at the early derate. Both hold the
+clock tree paths with the minimum at the early derate and the maximum at
+the late one. The chip reads the late model for max analysis and the early
+one for min analysis (in OpenSTA, read_liberty -max and -min), and sets no
+derate on the instance. Where the chip's constraints derate every cell, the
+instance must be set back to 1.0.
 
-====================== ======= ======= =====================================
-Derate on the instance Early   Late    Arcs that the timer scales with it
-====================== ======= ======= =====================================
-cell delay             0.95    1.05    clock-to-output
-cell check             none    1.05    setup
-====================== ======= ======= =====================================
+A derate-free model with the chip's derates on the instance was tried first
+and rejected. A check arc holds a data path and a clock path inside the
+block in one value, and sign-off derates them in opposite directions, so no
+derate on the instance gives the block's own result. In run r14 such models
+read optimistic at every corner, up to 12.9 ps at an interface and 19.8 ps
+at a port at SS, and 902 figures missed the 10 ps tolerance.
 
-An early check derate of 0.95 would shrink the hold arcs, so it must not be
-set. A check arc holds a data path, which the late derate lengthens, and a
-clock path inside the block, which the early derate shortens, in one value,
-so no derate on the instance gives the block's own result. Against the flat
-block with its derates, a setup arc falls short by about 10% of the clock
-latency inside the block less 5% of the setup time, and a hold arc by 5% of
-that latency and of the data path. The worst differences, model slack less
-flat slack, are given below (run r14). Every figure of the table is
-optimistic.
+The pair is written by OpenSTA, whose model writer leaves out every derate,
+from copies of the cell libraries with their delay tables derated. The
+worst interface differences of the pair, model slack less flat slack, are
+given below (run r14). Positive figures are optimistic.
 
 ======= ======= ============== ============== ============== ==============
 Mode    Corner  Setup, worst   Hold, worst    Worst port     Port figures
                 interface (ps) interface (ps) (ps)           over 10 ps
 ======= ======= ============== ============== ============== ==============
-func    SS      +12.75         +12.87         +19.84         306 of 986
-func    TT      +9.81          +9.49          +15.48         128
-func    FF      +8.03          +7.49          +12.41         12
-shift   SS      +12.75         +12.54         +19.83         306
-shift   TT      +9.80          +9.34          +15.48         128
-shift   FF      +8.03          +7.41          +12.41         12
+func    SS      +9.19          +2.34          +16.13         332       
+func    TT      +4.89          +1.27          +11.77         3
+func    FF      +2.98          +0.95          +8.84          0
+shift   SS      +11.10         +9.97          +16.13         332
+shift   TT      +7.36          +7.44          +11.77         3
+shift   FF      +5.34          +5.88          +8.84          0
 ======= ======= ============== ============== ============== ==============
 
-The clock-to-output arcs agree with the flat block within 0.6 ps at every
-corner.
+The arcs are written at zero slew on the ports, because a driving cell in
+the view constraints would be counted into every arc. Driven by the
+constraints' BUFx4, the clock-to-output arcs then read about 10 ps short at
+SS. The early clock-to-output arcs follow the longest path from the clock,
+at the early derate, so an output whose shortest path is another one reads
+optimistic on hold (pix_valid, 16.1 ps at SS).
