@@ -1,35 +1,50 @@
 # ===========================================================================
-# views.tcl  Timing model of the routed block, one mode and corner
+# views.tcl  Hand-off views of the routed block for one corner
 # ===========================================================================
 
-# The timing model writer leaves out set_timing_derate, so the block's own
-# derates come from derated copies of the cell libraries instead: the late
-# copies for the longest paths and the early ones for the shortest.
-suppress_msg 1212 1140
-foreach lib $::env(VIEW_LATE_LIBS) {
-    read_liberty -max $lib
+# Libraries of this corner only, so that the timing model gets its delays
+suppress_message STA 1212
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
 }
-foreach lib $::env(VIEW_EARLY_LIBS) {
-    read_liberty -min $lib
-}
-read_verilog $::env(VIEW_NETLIST)
-link_design pasubio_rx
+read_db $::env(VIEW_ODB)
 
 # ---------------------------------------------------------------------------
-# Constraints and parasitics, as sign-off reads them
+# Timing model of one mode
 # ---------------------------------------------------------------------------
 
-# A load that the constraints set reaches the nets only with the second read
-# of the parasitics.
+# The constraints are read as sign-off reads them, on the built tree and
+# between two reads of the parasitics, because a load that they set reaches
+# the nets only with the second read.
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# ---------------------------------------------------------------------------
-# Model
-# ---------------------------------------------------------------------------
+# The model holds the derates in its setup and hold arcs only. Its
+# clock-to-output arcs and clock tree paths come without them, so the chip's
+# own derates must reach the instance.
+set view_library pasubio_rx_$::env(VIEW_CORNER)
+if {$::env(VIEW_MODE) ne "func"} {
+    set view_library pasubio_rx_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+}
+set view_file $::env(VIEW_DIR)/$view_library.lib
+write_timing_model -library_name $view_library $view_file
 
-write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_FILE)
-puts "written $::env(VIEW_FILE)"
+# The writer gives the area of the cells inside. The model carries the
+# outline instead, which is what the block takes in the chip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outline [format %.3f [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double($dbu) / $dbu}]]
+set handle [open $view_file]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*cell \("pasubio_rx"\) \{\s*area : )[0-9.]+;} $text "\\1$outline;" text]} {
+    error "no area of pasubio_rx in $view_file"
+}
+set handle [open $view_file w]
+puts -nonewline $handle $text
+close $handle
+puts "area of pasubio_rx set to the outline, $outline um2"
+

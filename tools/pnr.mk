@@ -80,33 +80,27 @@ export CLOCK_TREE_ARGS = -max_skew 40 -no_inverters
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# OpenSTA writes the timing models, because the router's timer was seen to
-# time one cell of this database 11.5 ps above that cell's own tables
-# (README.rst, section 7). Each mode and corner takes two sessions of one
-# corner's libraries: one with the late copies for the longest paths and the
-# early ones for the shortest, and one with the early copies alone, which
-# gives the early clock-to-output arcs. Two threads each, run side by side.
+# One session a corner and mode, so that each timing model gets its own
+# corner's delays. The cell libraries are those that sign-off reads.
 VIEW_WORK ?= build/layout
 VIEW_DIR  ?= build/views
 VIEW_BASE  = $(VIEW_WORK)/results/asap7/pasubio_rx/base
+
+# The session writes one model, and liberty_model_pair.py derives the late
+# and early pair of the hand-off from it.
 VIEW_MODELS = $(VIEW_DIR)/work/models
 
-view_model   = VIEW_LIBRARY=$(4) VIEW_FILE=$(VIEW_MODELS)/$(4)_$(5).lib VIEW_SDC=$(3) \
-               VIEW_LATE_LIBS="$(call derated_libs,$(1),$(6))" VIEW_EARLY_LIBS="$(call derated_libs,$(1),early)" \
-               VIEW_NETLIST=$(VIEW_BASE)/6_final.v VIEW_SPEF=$(VIEW_SPEF) \
-               $(STA) -no_init -no_splash -threads 2 -exit flow/views.tcl > $(VIEW_MODELS)/$(4)_$(5).log 2>&1
-view_session = $(call view_model,$(1),$(2),$(3),$(4),derated,late) & late=$$!; \
-               $(call view_model,$(1),$(2),$(3),$(4),early_paths,early); early=$$?; wait $$late && test $$early -eq 0 || \
-               { tail -3 $(VIEW_MODELS)/$(4)_*.log; exit 1; }; \
-               $(PYTHON) -B scripts/liberty_model_pair.py --derated $(VIEW_MODELS)/$(4)_derated.lib \
-                 --early-paths $(VIEW_MODELS)/$(4)_early_paths.lib --lef $(VIEW_DIR)/pasubio_rx.lef --name $(4) \
+view_session = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(strip $(call timed_libs,$(1)))" \
+               VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_MODELS) \
+               $(PNR_RUN) -threads 3 flow/views.tcl > $(VIEW_DIR)/views_$(2)_$(1).log 2>&1 || \
+               { tail -5 $(VIEW_DIR)/views_$(2)_$(1).log; exit 1; }; \
+               $(PYTHON) -B scripts/liberty_model_pair.py --model $(VIEW_MODELS)/$(4).lib \
                  --late $(VIEW_DIR)/$(4).lib --early $(VIEW_DIR)/$(4)_early.lib
 
 .PHONY: views-timing
 
-views-timing: liberty-derates
+views-timing: liberty-clock-gates
 	mkdir -p $(VIEW_MODELS)
-	test -s $(VIEW_DIR)/pasubio_rx.lef
 	$(call view_session,SS,func,constraints/views.sdc,pasubio_rx_SS)
 	$(call view_session,TT,func,constraints/views.sdc,pasubio_rx_TT)
 	$(call view_session,FF,func,constraints/views.sdc,pasubio_rx_FF)
