@@ -269,10 +269,10 @@ Liberty         per mode and corner, the late and      reset ports and clock pin
                 early model timed together in a        are listed, not compared;
                 harness against flat timing of the     only the constraints' own
                 routed block, instance at derate 1.0   driver and load were tried
-                (run r14): 47 of 48 interface figures
-                within 10 ps, 670 port figures beyond
-                it, up to 16.1 ps optimistic (a listed
-                miss)
+                (run r14): every interface within
+                1.6 ps, every port within 10 ps but
+                axi_arvalid setup at SS, 12.3 ps
+                pessimistic (a listed miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
                 128 lockup latches; nine memories      flow's netlist of the same
@@ -334,44 +334,55 @@ of paths through a memory rest on its typical-only view and are estimates.
 --------------------------------
 
 Every arc of the models carries the block's own on-chip variation derates
-(5% on cells, 10% on the memories), applied as sign-off applies them to each
-check. The late model holds setup arcs with the data path late and the
-clock path inside the block early, and clock-to-output arcs at the late
-derate. The early model holds hold arcs with the data path early and the
-clock path late, and clock-to-output arcs at the early derate. Both hold the
-clock tree paths with the minimum at the early derate and the maximum at
-the late one. The chip reads the late model for max analysis and the early
-one for min analysis (in OpenSTA, read_liberty -max and -min), and sets no
-derate on the instance. Where the chip's constraints derate every cell, the
-instance must be set back to 1.0.
+(5% on cells and nets, 10% on the memories), applied as sign-off applies
+them to each check. The late model holds setup arcs with the data path late
+and the clock path inside the block early, and clock-to-output arcs at the
+late derate. The early model holds hold arcs with the data path early and
+the clock path late, and clock-to-output arcs at the early derate. Both hold
+the clock tree paths with the minimum at the early derate and the maximum
+at the late one. The chip reads the late model for max analysis and the
+early one for min analysis (in OpenSTA, read_liberty -max and -min), and
+sets no derate on the instance. Where the chip's constraints derate every
+cell, the instance must be set back to 1.0.
+
+The model writer puts the derates into the setup and hold arcs and writes
+the clock-to-output arcs and clock tree paths without them. Those tables
+are then scaled by 1.05 into the late model and by 0.95 into the early one
+(scripts/liberty_model_pair.py). A clock-to-output path through a memory
+would take 1.10 and 0.90 in sign-off. The check below times every output
+against flat timing with the memories at 10%, and every output port is
+within its tolerance.
 
 A derate-free model with the chip's derates on the instance was tried first
 and rejected. A check arc holds a data path and a clock path inside the
 block in one value, and sign-off derates them in opposite directions, so no
 derate on the instance gives the block's own result. In run r14 such models
 read optimistic at every corner, up to 12.9 ps at an interface and 19.8 ps
-at a port at SS, and 902 figures missed the 10 ps tolerance.
+at a port at SS, and 902 figures missed the 10 ps tolerance. Models written
+by OpenSTA's writer, which leaves every derate out and writes its arcs at
+zero port slew from the longest path only, missed on 670 port figures, all
+optimistic, up to 16.1 ps.
 
-The pair is written by OpenSTA, whose model writer leaves out every derate,
-from copies of the cell libraries with their delay tables derated. The
-worst interface differences of the pair, model slack less flat slack, are
-given below (run r14). Positive figures are optimistic.
+The worst interface differences of the pair, model slack less flat slack,
+are given below (run r14). Positive figures are optimistic. They equal
+those of the release models of r13, whose convention differed only in the
+clock-to-output arcs and clock tree paths that the instance derates made
+up.
 
-======= ======= ============== ============== ============== ==============
-Mode    Corner  Setup, worst   Hold, worst    Worst port     Port figures
-                interface (ps) interface (ps) (ps)           over 10 ps
-======= ======= ============== ============== ============== ==============
-func    SS      +9.19          +2.34          +16.13         332       
-func    TT      +4.89          +1.27          +11.77         3
-func    FF      +2.98          +0.95          +8.84          0
-shift   SS      +11.10         +9.97          +16.13         332
-shift   TT      +7.36          +7.44          +11.77         3
-shift   FF      +5.34          +5.88          +8.84          0
-======= ======= ============== ============== ============== ==============
+======= ======= ==================== ==================== ================
+Mode    Corner  Setup, worst         Hold, worst          axi_arvalid
+                interface (ps)       interface (ps)       setup (ps)
+======= ======= ==================== ==================== ================
+func    SS      -1.40 (axi, sb)      +1.54 (phy_lane)     -12.29
+func    TT      -1.08 (phy_lane)     +1.50 (phy_lane)     -8.82
+func    FF      -1.44 (axi, sb)      +1.41 (phy_lane)     -6.64
+shift   SS      -1.40 (axi, sb)      +1.54 (phy_lane)     -12.28
+shift   TT      -1.08 (phy_lane)     +1.50 (phy_lane)     -8.82
+shift   FF      -1.44 (axi, sb)      +1.42 (phy_lane)     -6.64
+======= ======= ==================== ==================== ================
 
-The arcs are written at zero slew on the ports, because a driving cell in
-the view constraints would be counted into every arc. Driven by the
-constraints' BUFx4, the clock-to-output arcs then read about 10 ps short at
-SS. The early clock-to-output arcs follow the longest path from the clock,
-at the early derate, so an output whose shortest path is another one reads
-optimistic on hold (pix_valid, 16.1 ps at SS).
+Every port is within the 10 ps tolerance but axi_arvalid's setup at SS,
+which the model gives 12.3 ps less slack than flat timing. The model
+writer's timer times one OA33x2 stage on that path 11.5 ps slower than
+the cell's own tables give, so the model is pessimistic there and safe
+for the chip.

@@ -22,9 +22,9 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# The model holds the derates in its setup and hold arcs only. Its
-# clock-to-output arcs and clock tree paths come without them, so the chip's
-# own derates must reach the instance.
+# The writer puts the constraints' derates into the setup and hold arcs
+# only. The late and early models derived from this one derate the
+# clock-to-output arcs and clock tree paths too.
 set view_library pasubio_rx_$::env(VIEW_CORNER)
 if {$::env(VIEW_MODE) ne "func"} {
     set view_library pasubio_rx_$::env(VIEW_MODE)_$::env(VIEW_CORNER)

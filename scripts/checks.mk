@@ -201,26 +201,11 @@ VIEW_SPEF    ?= $(VIEW_DIR)/pasubio_rx.spef
 timed_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIBS)/$(notdir $(lib)),$(lib))) \
              $(MEMORY_LIBS)
 
-.PHONY: liberty-clock-gates liberty-derates views-liberty-check views-liberty-check-case
+.PHONY: liberty-clock-gates views-liberty-check views-liberty-check-case
 
 liberty-clock-gates:
 	@$(PYTHON) -B $(CHECKS_DIR)/liberty_clock_gates.py --out $(GATE_LIBS) \
 	  $(foreach corner,SS TT FF,$(foreach lib,$(call corner_libs,$(corner)),$(if $(findstring _SEQ_,$(lib)),$(lib))))
-
-# Copies of one corner's libraries with the cell delay derates of
-# constraints/derates.sdc: $(call derated_libs,CORNER,late|early)
-DERATE_LATE         = 1.05
-DERATE_EARLY        = 0.95
-DERATE_MEMORY_LATE  = 1.10
-DERATE_MEMORY_EARLY = 0.90
-derated_libs = $(foreach lib,$(call timed_libs,$(1)),$(GATE_LIBS)/$(2)_$(1)/$(patsubst %.gz,%,$(notdir $(lib))))
-
-liberty-derates: liberty-clock-gates
-	@$(foreach corner,SS TT FF,\
-	  $(PYTHON) -B $(CHECKS_DIR)/liberty_derate.py --factor $(DERATE_LATE) --memory-factor $(DERATE_MEMORY_LATE) \
-	    --out $(GATE_LIBS)/late_$(corner) $(call timed_libs,$(corner)) && \
-	  $(PYTHON) -B $(CHECKS_DIR)/liberty_derate.py --factor $(DERATE_EARLY) --memory-factor $(DERATE_MEMORY_EARLY) \
-	    --out $(GATE_LIBS)/early_$(corner) $(call timed_libs,$(corner)) &&) true
 
 # The models in a harness against the flat block, per interface, mode and
 # corner. The tolerance is derived in the run record of the first run.

@@ -7,10 +7,10 @@ import argparse
 import re
 import sys
 
-PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{')
-TIMING = re.compile(r"^\s*timing\(\) \{")
-KIND = re.compile(r"timing_type : (\w+);")
-RELATED = re.compile(r'related_pin : "([^"]+)";')
+TIMING = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+KIND = re.compile(r"timing_type\s*:\s*(\w+)\s*;")
+DELAY = re.compile(r"^\s*(cell_rise|cell_fall)\s*\(")
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 OUTPUT_KINDS = ("rising_edge", "falling_edge")
 
 
@@ -19,18 +19,34 @@ def fail(message):
     sys.exit(1)
 
 
-# Text outside the timing groups, and each group with its pin, clock and kind
-def split(path):
-    lines = open(path).read().splitlines(keepends=True)
-    parts = []
-    pin = None
+def scale_values(text, factor):
+    return re.sub(r'"([^"]*)"', lambda match: '"' + NUMBER.sub(
+        lambda number: f"{float(number.group(0)) * factor:.2f}".rstrip("0").rstrip("."), match.group(1)) + '"',
+        text)
+
+
+# Scales the cell_rise and cell_fall tables of one timing group
+def scale_group(lines, factor):
+    out = []
+    in_delay = False
+    for line in lines:
+        if DELAY.match(line):
+            in_delay = True
+        if in_delay and "values" in line or in_delay and line.lstrip().startswith('"'):
+            line = scale_values(line, factor)
+        if in_delay and line.rstrip().endswith(");"):
+            in_delay = False
+        out.append(line)
+    return out
+
+
+def derive(lines, output_factor, late, early):
+    out = []
+    counts = {"output": 0, "max_tree": 0, "min_tree": 0}
     index = 0
     while index < len(lines):
-        match = PIN.match(lines[index])
-        if match:
-            pin = match.group(1)
         if not TIMING.match(lines[index]):
-            parts.append(lines[index])
+            out.append(lines[index])
             index += 1
             continue
         depth, end = 0, index
@@ -39,77 +55,55 @@ def split(path):
             if depth == 0:
                 break
             end += 1
-        text = "".join(lines[index:end + 1])
-        kind = KIND.search(text)
-        related = RELATED.search(text)
-        parts.append((pin, related.group(1) if related else "", kind.group(1) if kind else "", text))
+        group = lines[index:end + 1]
+        kind = KIND.search("".join(group))
+        kind = kind.group(1) if kind else ""
+        if kind in OUTPUT_KINDS:
+            group = scale_group(group, output_factor)
+            counts["output"] += 1
+        elif kind == "max_clock_tree_path":
+            group = scale_group(group, late)
+            counts["max_tree"] += 1
+        elif kind == "min_clock_tree_path":
+            group = scale_group(group, early)
+            counts["min_tree"] += 1
+        out += group
         index = end + 1
-    return parts
-
-
-def keys(parts):
-    return [part[:3] if isinstance(part, tuple) else None for part in parts]
-
-
-def outline(lef):
-    match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(lef).read(), re.M)
-    if not match:
-        fail(f"{lef}: no SIZE")
-    return float(match.group(1)) * float(match.group(2))
-
-
-def finish(parts, name, area, path):
-    text = "".join(part[3] if isinstance(part, tuple) else part for part in parts)
-    text, count = re.subn(r"^library \([^)]*\)", f"library ({name})", text, count=1, flags=re.M)
-    if count != 1:
-        fail(f"no library group for {path}")
-
-    # The writer gives the area of the cells inside, without a semicolon. The
-    # model carries the outline, which is what the block takes in the chip.
-    text, count = re.subn(r'(cell \("pasubio_rx"\) \{\s*area : )[0-9.]+ *;?', rf"\g<1>{area:.3f};", text, count=1)
-    if count != 1:
-        fail(f"no pasubio_rx cell with an area for {path}")
-    with open(path, "w") as handle:
-        handle.write(text)
+    return out, counts
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Late and early timing models from two writer sessions.")
-    parser.add_argument("--derated", required=True, help="model written with late and early libraries")
-    parser.add_argument("--early-paths", required=True, help="model written with the early libraries alone")
-    parser.add_argument("--lef", required=True, help="abstract that gives the outline")
-    parser.add_argument("--name", required=True, help="library name of the late model")
-    parser.add_argument("--late", required=True)
-    parser.add_argument("--early", required=True)
+    parser = argparse.ArgumentParser(description="Late and early timing models from one model written with derates.")
+    parser.add_argument("--model", required=True, help="model whose setup and hold arcs carry the derates")
+    parser.add_argument("--late", required=True, help="late model, for max analysis")
+    parser.add_argument("--early", required=True, help="early model, for min analysis")
+    parser.add_argument("--late-derate", type=float, default=1.05)
+    parser.add_argument("--early-derate", type=float, default=0.95)
     options = parser.parse_args()
 
-    derated = split(options.derated)
-    early_paths = split(options.early_paths)
-    arcs = sorted(key for key in keys(derated) if key)
-    if arcs != sorted(key for key in keys(early_paths) if key):
-        fail(f"{options.derated} and {options.early_paths} differ in their pins or arcs")
-    if len(set(arcs)) != len(arcs):
-        fail(f"{options.derated}: two arcs of one kind between the same pins")
-    area = outline(options.lef)
+    lines = open(options.model).read().splitlines(keepends=True)
+    name = re.search(r"^library\s*\(\s*\"?([\w]+)\"?\s*\)", "".join(lines), re.M)
+    if not name:
+        fail(f"{options.model}: no library group")
 
-    # Setup and hold arcs come from the first session, whose longest paths
-    # take the late libraries and shortest paths the early ones, as sign-off
-    # times each check. The writer gives each output the longest path from
-    # its clock, so the early clock-to-output arcs come from the session that
-    # read the early libraries alone.
-    # The writer lists the arcs in no fixed order, so they are paired by pin,
-    # clock and kind.
-    found = {part[:3]: part for part in early_paths if isinstance(part, tuple)}
-    early = [part if not isinstance(part, tuple) or part[2] not in OUTPUT_KINDS else found[part[:3]]
-             for part in derated]
-    swapped = sum(1 for part in derated if isinstance(part, tuple) and part[2] in OUTPUT_KINDS)
-    if not swapped:
-        fail(f"{options.derated}: no clock-to-output arc")
-
-    finish(derated, options.name, area, options.late)
-    finish(early, f"{options.name}_early", area, options.early)
-    print(f"{options.late} and {options.early}: {len(arcs)} arcs, "
-          f"{swapped} clock-to-output arcs early in the second, area {area:.3f} um2")
+    # The writer puts the derates into the setup and hold arcs, where data
+    # and clock are derated apart, but writes clock-to-output arcs and clock
+    # tree paths without them. Those are derated here, late in the late model
+    # and early in the early one, so that the chip sets no derate on the block.
+    for path, factor, suffix in ((options.late, options.late_derate, ""),
+                                 (options.early, options.early_derate, "_early")):
+        out, counts = derive(lines, factor, options.late_derate, options.early_derate)
+        if not counts["output"] or not counts["max_tree"] or not counts["min_tree"]:
+            fail(f"{options.model}: missing clock-to-output or clock tree path arcs ({counts})")
+        text = "".join(out)
+        text, replaced = re.subn(r"^library\s*\([^)]*\)", f"library ({name.group(1)}{suffix})", text, count=1, flags=re.M)
+        if replaced != 1:
+            fail(f"{options.model}: library group not renamed")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"{path}: {counts['output']} clock-to-output arcs at {factor}, "
+              f"{counts['max_tree']} max and {counts['min_tree']} min clock tree paths at "
+              f"{options.late_derate} and {options.early_derate}")
 
 
 if __name__ == "__main__":
