@@ -29,4 +29,5 @@ r10   timing models of r09     views     --       --       --     --       --   
 r11   phase tolerance          sign-off  +109.8   0        +2.3   0        0     48,156  6,488
 r12   held realignment         sign-off  +75.0    0        +7.9   0        0     48,349  6,511
 r13   release 1.0              sign-off  +116.2   0        +6.4   0        0     48,489  6,524
+r14   model pair of r13        views     --       --       --     --       --    --      --
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
