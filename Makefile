@@ -47,11 +47,13 @@ regress:
 	python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
 	  --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress --table runs/regress.csv
 
-# A bench whose runs fail, hang, crash or print nothing must fail the regression
+# A bench whose runs fail, hang, crash or print nothing must fail the
+# regression, extra runs included
 regress-case:
 	@$(call expect_failure,python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
 	  --design tests/cases/regress_bad/design.json --seeds 1-2 --timeout 5 \
-	  --build $(BUILD)/regress_case --table $(BUILD)/regress_case/table.csv,2 passed. 14 failed)
+	  --extra "+test=pass +extra=1" "+test=hang +extra=1" \
+	  --build $(BUILD)/regress_case --table $(BUILD)/regress_case/table.csv,4 passed. 16 failed)
 
 # Equivalence of a netlist with the RTL
 equivalence: $(EQUIV_STEP)
