@@ -327,6 +327,7 @@ package tb_link_pkg;
     bit             pending[$];
     int             block_end[$];
     int             block_index[$];
+    bit [57:0]      block_seed[$];
     int             completing[$];
     int             start_position;
     int             lock_position;
@@ -341,22 +342,26 @@ package tb_link_pkg;
     realtime        first_real;
     realtime        earliest_lock;
     int             redraws;
+    int             restarts_redrawn;
+    int             false_offset;
 
     function new(int lane, stream_source source);
-      this.lane      = lane;
-      this.source    = source;
-      this.stream    = source.stream;
-      scrambler      = new({$urandom, $urandom});
-      streaming      = 0;
-      start_position = -1;
-      lock_position  = -1;
-      lock_in_word   = 0;
-      chance_passes  = 0;
-      junk           = JUNK_RANDOM;
-      pattern_bits   = 0;
-      first_real     = -1;
-      earliest_lock  = -1;
-      redraws        = 0;
+      this.lane        = lane;
+      this.source      = source;
+      this.stream      = source.stream;
+      scrambler        = new({$urandom, $urandom});
+      streaming        = 0;
+      start_position   = -1;
+      lock_position    = -1;
+      lock_in_word     = 0;
+      chance_passes    = 0;
+      junk             = JUNK_RANDOM;
+      pattern_bits     = 0;
+      first_real       = -1;
+      earliest_lock    = -1;
+      redraws          = 0;
+      restarts_redrawn = 0;
+      false_offset     = -1;
     endfunction
 
     // Start at the source's group after delay_bits of junk. A random stream may
@@ -371,12 +376,7 @@ package tb_link_pkg;
       bit found;
 
       do begin
-        while (pending.size() > kept_bits)
-          void'(pending.pop_back());
-        while (block_end.size() > kept_blocks) begin
-          void'(block_end.pop_back());
-          void'(block_index.pop_back());
-        end
+        drop_after(kept_bits, kept_blocks);
         scrambler       = new({$urandom, $urandom});
         streaming       = 1;
         next_group      = group;
@@ -386,15 +386,79 @@ package tb_link_pkg;
         while (start_position < 0
                || pending.size() < start_position + (window_blocks + lock_count) * 132)
           refill();
-        found = false_lock(lock_count, start_position + window_blocks * 132);
+        found = false_lock(lock_count, start_position, start_position + window_blocks * 132);
         if (found)
           redraws++;
       end while (found);
       pattern_bits = 0;
+      mark_lock(lock_count);
+    endfunction
 
-      // Earliest legal lock. Junk just ahead of the stream that passes at the
-      // stream's own offset extends the run of valid headers there, so the
-      // lock may complete before LOCK_COUNT stream headers are in.
+    // A reset makes the lane search again in mid-stream, on bits that start()
+    // never checked. The blocks not yet begun are built again, with a fresh
+    // scrambler seed, until no wrong offset passes lock_count times in a row
+    // within window_blocks. The first try keeps the seed, so a clean stream is
+    // left as it was. A new seed garbles the first 58 payload bits of the
+    // first block built again. That block begins within 132 bits, so the reset
+    // or the flush that follows it stops the lane before it can be written.
+    function void restart(int lock_count, int window_blocks);
+      int        first      = 0;
+      int        kept_bits  = pending.size();
+      int        group      = next_group;
+      int        delay      = delay_bits;
+      int        position   = start_position;
+      int        last_start = window_blocks * 132;
+      bit [57:0] history    = scrambler.history;
+      int        tries      = 0;
+      bit        found;
+
+      if (!streaming || !source.awake)
+        return;
+      while (first < block_end.size() && block_end[first] < 131)
+        first++;
+      if (first < block_end.size()) begin
+        kept_bits = block_end[first] - 131;
+        group     = block_index[first] / 4;
+        history   = block_seed[first];
+      end
+      if (position >= kept_bits)
+        position = -1;
+
+      do begin
+        drop_after(kept_bits, first);
+        scrambler      = new(tries == 0 ? history : {$urandom, $urandom});
+        next_group     = group;
+        delay_bits     = delay;
+        start_position = position;
+        while (block_end.size() <= first || pending.size() < last_start + 132)
+          refill();
+        found = false_lock(lock_count, block_end[block_end.size() - 1] - 131, last_start);
+        tries++;
+        if (found) begin
+          redraws++;
+          restarts_redrawn++;
+        end
+        if (tries > 100)
+          $fatal(1, "lane %0d: no stream without a chance lock in 100 draws", lane);
+      end while (found);
+      if (start_position >= 0)
+        mark_lock(lock_count);
+    endfunction
+
+    function void drop_after(int kept_bits, int kept_blocks);
+      while (pending.size() > kept_bits)
+        void'(pending.pop_back());
+      while (block_end.size() > kept_blocks) begin
+        void'(block_end.pop_back());
+        void'(block_index.pop_back());
+        void'(block_seed.pop_back());
+      end
+    endfunction
+
+    // Earliest legal lock. Junk just ahead of the stream that passes at the
+    // stream's own offset extends the run of valid headers there, so the lock
+    // may complete before LOCK_COUNT stream headers are in.
+    function void mark_lock(int lock_count);
       chance_passes = 0;
       for (int position = start_position - 132;
            position >= 0 && valid_header(header_at(position)); position -= 132)
@@ -413,17 +477,27 @@ package tb_link_pkg;
     endfunction
 
     // A run of lock_count valid headers at an offset other than the stream's,
-    // whose last header starts before last_start
-    function bit false_lock(int lock_count, int last_start);
+    // whose last header starts before last_start. stream_position is the
+    // start of any block of the stream.
+    function bit false_lock(int lock_count, int stream_position, int last_start);
       int span = 132 * (lock_count - 1);
+      bit valid [];
+
+      if (last_start <= span)
+        return 0;
+      valid = new[last_start];
+      for (int position = 0; position < last_start; position++)
+        valid[position] = valid_header(header_at(position));
       for (int position = 0; position + span < last_start; position++) begin
         bit passes = 1;
-        if ((position - start_position) % 132 == 0)
+        if ((position - stream_position) % 132 == 0)
           continue;
         for (int step = 0; step < lock_count && passes; step++)
-          passes = valid_header(header_at(position + 132 * step));
-        if (passes)
+          passes = valid[position + 132 * step];
+        if (passes) begin
+          false_offset = ((position - stream_position) % 132 + 132) % 132;
           return 1;
+        end
       end
       return 0;
     endfunction
@@ -474,6 +548,7 @@ package tb_link_pkg;
       index = 4 * next_group + lane;
       block = stream.blocks[index];
       next_group++;
+      block_seed.push_back(scrambler.history);
       bits = {scrambler.scramble(block.payload), block.header};
       if (first_real < 0 && start_position < 0)
         start_position = pending.size();
@@ -496,6 +571,7 @@ package tb_link_pkg;
         completing.push_back(block_index[0]);
         void'(block_end.pop_front());
         void'(block_index.pop_front());
+        void'(block_seed.pop_front());
       end
       foreach (block_end[i])
         block_end[i] -= 40;
@@ -529,6 +605,7 @@ package tb_link_pkg;
       earliest_lock  = -1;
       block_end.delete();
       block_index.delete();
+      block_seed.delete();
       completing.delete();
     endfunction
 
@@ -545,6 +622,7 @@ package tb_link_pkg;
         stream.arrival[block_index[0]] = -2;
         void'(block_end.pop_front());
         void'(block_index.pop_front());
+        void'(block_seed.pop_front());
       end
       first_real = -1;
     endfunction

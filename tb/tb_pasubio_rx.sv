@@ -641,7 +641,22 @@ module tb_pasubio_rx;
     if (lane_running[lane])
       @(negedge lane_clk[lane]);
     lane_rst_n[lane] = value;
+    if (!value)
+      restart_searches();
   endtask
+
+  // A reset makes every lane search again, because the flush that follows it
+  // clears every lock. The window covers a reset of up to eight blocks, the
+  // flush handshake and the search bound.
+  function automatic void restart_searches();
+    for (int n = 0; n < 4; n++) begin
+      int drawn = serializer[n].restarts_redrawn;
+      serializer[n].restart(lock_setting < 2 ? 2 : lock_setting, lock_blocks(lock_setting) + 14);
+      if (serializer[n].restarts_redrawn != drawn)
+        $display("%0.3f ns: lane %0d stream drawn again after a reset, %0d times (offset %0d passed)",
+                 $realtime, n, serializer[n].restarts_redrawn - drawn, serializer[n].false_offset);
+    end
+  endfunction
 
   task automatic drive_lane_resets(input logic value);
     fork
@@ -898,8 +913,15 @@ module tb_pasubio_rx;
 
   // Let the content run out and every output leave.
   task automatic quiesce();
+    int last;
     source.quiet = 1;
     while (!source.idle())
+      @(posedge core_clk);
+
+    // A reset has the lanes' streams built well ahead, so content may still
+    // wait in groups that no lane has sent.
+    last = stream.groups() - 1;
+    while (last >= 0 && !stream.group_complete(last))
       @(posedge core_clk);
     wait_groups(12);
     wait_core(400);
@@ -2281,6 +2303,7 @@ module tb_pasubio_rx;
     core_in_reset   = 1;
     core_reset_edge = $realtime;
     stop_requested  = 1;
+    restart_searches();
     wait_core(cycles);
     #(drive_delay);
     core_rst_n = 1;
@@ -2908,6 +2931,7 @@ module tb_pasubio_rx;
     if (by_reset) begin
       lane_rst_n[1] = 0;
       start_lane_clock(1, stopped_at[1]);
+      restart_searches();
       wait_lane(1, 20);
       drive_lane_reset(1, 1);
       expect_start_after($realtime, 50, where);
@@ -2972,6 +2996,33 @@ module tb_pasubio_rx;
     check_counters("murphi_cases");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reset sweep
+  // --------------------------------------------------------------------------
+
+  // Core reset at a random lane cycle 0 to 60 after a wake, while the lanes
+  // search, lock and align
+  task automatic sweep_wake_core(input int rounds);
+    int delays [4];
+    for (int round = 0; round < rounds; round++) begin
+      resume();
+      random_delays(delays, $urandom_range(0, 3), $urandom_range(0, 3));
+      wake_link(delays);
+      wait_lane(0, $urandom_range(0, 60));
+      pulse_core_reset(16);
+      wait_link_up(6000.0);
+      wait_groups(10);
+      sleep_link();
+      check_counters($sformatf("core reset after a wake, round %0d", round));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    watchdog_ns = 400000.0;
+    start_of_run();
+    sweep_wake_core(40);
+  endtask
+
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -2996,6 +3047,7 @@ module tb_pasubio_rx;
       "overflow":      test_overflow();
       "sleep_stopped": test_sleep_stopped();
       "murphi_cases":  test_murphi_cases();
+      "reset_sweep":   test_reset_sweep();
       default: begin
         build(0);
         fail($sformatf("unknown test %s", test_name));
