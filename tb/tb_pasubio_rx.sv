@@ -221,7 +221,6 @@ module tb_pasubio_rx;
   bit   [7:0]     interrupt_must;
   bit   [7:0]     interrupt_may;
   bit             stop_requested;
-  bit             interrupt_either;
 
   // Link timing
   realtime        wake_time;
@@ -672,9 +671,8 @@ module tb_pasubio_rx;
       expect_low[k]  = 0;
       expect_high[k] = 0;
     end
-    interrupt_must   = 0;
-    interrupt_may    = 0;
-    interrupt_either = 0;
+    interrupt_must = 0;
+    interrupt_may  = 0;
   endfunction
 
   task automatic build(input bit random_start);
@@ -1017,9 +1015,9 @@ module tb_pasubio_rx;
       bit  must    = interrupt_must[b];
       bit  may     = interrupt_may[b] || must;
       if (counter >= 0) begin
-        must = quiet && !interrupt_either && board.interrupt_certain(counter);
+        must = quiet && board.interrupt_certain(counter);
         may  = board.interrupt_expected(counter);
-        if (quiet && !interrupt_either) begin
+        if (quiet) begin
           interrupt_mask[counter] = 1;
           interrupt_set[counter]  = interrupts[b];
         end
@@ -1080,9 +1078,8 @@ module tb_pasubio_rx;
   task automatic clear_interrupts();
     write_register(ADDR_INT_STATUS, 32'hFF);
     board.interrupts_cleared();
-    interrupt_must   = 0;
-    interrupt_may    = 0;
-    interrupt_either = 0;
+    interrupt_must = 0;
+    interrupt_may  = 0;
   endtask
 
   // ==========================================================================
@@ -2319,7 +2316,8 @@ module tb_pasubio_rx;
     interrupt_may  = 0;
   endtask
 
-  // A control reset may or may not clear the core's counters and INT_STATUS.
+  // The counters and INT_STATUS live in the core domain and keep their
+  // values through a control reset.
   task automatic pulse_ctl_reset(input int cycles);
     ctl_slot();
     ctl_rst_n = 0;
@@ -2329,8 +2327,6 @@ module tb_pasubio_rx;
     wait_ctl(cycles);
     #(drive_delay);
     ctl_rst_n = 1;
-    for (int k = 0; k < COUNTERS; k++)
-      expect_low[k] = 0;
     fork
       begin
         wait_ctl(2);
@@ -2338,9 +2334,6 @@ module tb_pasubio_rx;
           ctl_in_reset = 0;
       end
     join_none
-    interrupt_may    = interrupt_may | interrupt_must;
-    interrupt_must   = 0;
-    interrupt_either = 1;
   endtask
 
   // Read in the first cycle after the control reset ends
@@ -2469,8 +2462,6 @@ module tb_pasubio_rx;
           read_after_ctl_reset();
         end
       join
-      for (int k = 0; k < COUNTERS; k++)
-        expect_low[k] = 0;
       check_counters($sformatf("control reset after a clear, phase %0d", phase), 0);
       relink(0);
       resume();
