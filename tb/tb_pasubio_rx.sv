@@ -981,9 +981,15 @@ module tb_pasubio_rx;
     bit [31:0]   later;
     bit          irq;
     int          failures       = errors;
+    int unsigned least;
+    bit [7:0]    certain;
 
+    // A link event that the bench learns of at the edge that accepts a read
+    // was set in the core at that edge or one core cycle before, so the read
+    // may miss it. Only what was known before the read is required of it.
     board.parse_all();
     for (int k = 0; k < COUNTERS; k++) begin
+      least = expect_low[k];
       read_register(ADDR_COUNTERS + 4 * k, value);
       counts[k]      = value[15:0];
       parser_mask[k] = parser_counter(k);
@@ -997,9 +1003,9 @@ module tb_pasubio_rx;
         if (!board.counter_matches(k, value[15:0], expected))
           fail($sformatf("%s: counter %0d reads %0d, model gives%s", where, k, value[15:0],
                          expected));
-      end else if (value[15:0] < expect_low[k] || value[15:0] > expect_high[k]) begin
+      end else if (value[15:0] < least || value[15:0] > expect_high[k]) begin
         fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d", where, k,
-                       value[15:0], expect_low[k], expect_high[k]));
+                       value[15:0], least, expect_high[k]));
       end
     end
 
@@ -1009,11 +1015,12 @@ module tb_pasubio_rx;
                      where, counts[CNT_RECT_REJECT], counts[CNT_LINE_ERR],
                      counts[CNT_SDP_OTHER]));
 
+    certain = interrupt_must;
     read_register(ADDR_INT_STATUS, interrupts);
     for (int b = 0; b < 8; b++) begin
       int  counter = counter_of_interrupt(b);
-      bit  must    = interrupt_must[b];
-      bit  may     = interrupt_may[b] || must;
+      bit  must    = certain[b];
+      bit  may     = interrupt_may[b] || interrupt_must[b];
       if (counter >= 0) begin
         must = quiet && board.interrupt_certain(counter);
         may  = board.interrupt_expected(counter);
