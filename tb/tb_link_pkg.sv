@@ -471,6 +471,17 @@ package tb_link_pkg;
       streaming = 0;
     endfunction
 
+    // Words ahead of the one that holds the last bit of a block, the next
+    // word to be sent counting as 0, or -1 for a block already begun
+    function int words_to_end(int index);
+      foreach (block_index[k])
+        if (block_index[k] == index)
+          return block_end[k] < 131 ? -1 : block_end[k] / 40;
+      if (!streaming || index % 4 != lane || index / 4 < next_group)
+        return -1;
+      return (pending.size() + delay_bits + 132 * (index / 4 - next_group) + 131) / 40;
+    endfunction
+
     function bit [3:0] header_at(int position);
       return {pending[position + 3], pending[position + 2], pending[position + 1],
               pending[position]};

@@ -268,6 +268,11 @@ module tb_pasubio_rx;
   bit   [3:0]     probing;
   realtime        probe_edges [4][$];
 
+  // Clock edges for the reset sweep, which places resets from them
+  realtime        core_first_edge;
+  int             lane_edges [4];
+  realtime        lane_edge_times [4][1024];
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -284,6 +289,7 @@ module tb_pasubio_rx;
     high = real'(int'(core_period * 500.0)) / 1000.0;
     low  = core_period - high;
     #(1.0);
+    core_first_edge = $realtime;
     forever begin
       sample_core_outputs();
       if (!ctl_clk)
@@ -346,6 +352,8 @@ module tb_pasubio_rx;
 
     // Words sampled at the rising edge
     always @(posedge lane_clk[n]) begin
+      lane_edges[n]++;
+      lane_edge_times[n][lane_edges[n] % 1024] = $realtime;
       if (probing[n])
         probe_edges[n].push_back($realtime);
       if (bench_ready) begin
@@ -919,7 +927,7 @@ module tb_pasubio_rx;
     // A reset has the lanes' streams built well ahead, so content may still
     // wait in groups that no lane has sent.
     last = stream.groups() - 1;
-    while (last >= 0 && !stream.group_complete(last))
+    while (source.awake && last >= 0 && !stream.group_complete(last))
       @(posedge core_clk);
     wait_groups(12);
     wait_core(400);
@@ -2998,27 +3006,865 @@ module tb_pasubio_rx;
   // Reset sweep
   // --------------------------------------------------------------------------
 
-  // Core reset at a random lane cycle 0 to 60 after a wake, while the lanes
-  // search, lock and align
-  task automatic sweep_wake_core(input int rounds);
-    int delays [4];
-    for (int round = 0; round < rounds; round++) begin
-      resume();
-      random_delays(delays, $urandom_range(0, 3), $urandom_range(0, 3));
-      wake_link(delays);
-      wait_lane(0, $urandom_range(0, 60));
-      pulse_core_reset(16);
-      wait_link_up(6000.0);
-      wait_groups(10);
-      sleep_link();
-      check_counters($sformatf("core reset after a wake, round %0d", round));
+  // Resets 0 to 3 are the lane resets, then the core, the control domain and
+  // all six together.
+  localparam int RESET_CORE = 4;
+  localparam int RESET_CTL  = 5;
+  localparam int RESET_ALL  = 6;
+  localparam int RESETS     = 7;
+
+  localparam int TRANSFER_WRITE  = 0;
+  localparam int TRANSFER_MARKER = 1;
+  localparam int TRANSFER_EVENT  = 2;
+  localparam int TRANSFER_FLUSH  = 3;
+  localparam int TRANSFER_AXI    = 4;
+  localparam int TRANSFER_OUTPUT = 5;
+  localparam int TRANSFER_WAKE   = 6;
+  localparam int TRANSFERS       = 7;
+
+  // Ports of the reset record: the lanes, then the core and the control domain
+  typedef struct {
+    int      reset;
+    realtime fall [6];
+    realtime rise [6];
+    int      lane_assert [4];
+    int      lane_release [4];
+    realtime core_release;
+    realtime ctl_release;
+    bit      link_up;
+  } pulse_t;
+
+  pulse_t  pulse;
+  bit      sweep_stopping;
+  int      sweep_trials;
+  int      sweep_retries;
+  bit      access_pending;
+  bit [31:0] access_value;
+
+  function automatic string reset_name(int reset);
+    case (reset)
+      RESET_CORE: return "core";
+      RESET_CTL:  return "ctl";
+      RESET_ALL:  return "all";
+      default:    return $sformatf("lane%0d", reset);
+    endcase
+  endfunction
+
+  function automatic string transfer_name(int transfer);
+    case (transfer)
+      TRANSFER_WRITE:  return "write";
+      TRANSFER_MARKER: return "marker";
+      TRANSFER_EVENT:  return "event";
+      TRANSFER_FLUSH:  return "flush";
+      TRANSFER_AXI:    return "axi";
+      TRANSFER_OUTPUT: return "output";
+      default:         return "wake";
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Edge times
+  // ==========================================================================
+
+  // Core edges lie 889 ps apart from the first one, and ctl_clk rises with
+  // every second one, the first included. count 1 is the first edge after
+  // the given time.
+  function automatic realtime core_edge_after(realtime when, int count);
+    int last = int'($floor((when - core_first_edge) / core_period + 1.0e-6));
+    return core_first_edge + (last + count) * core_period;
+  endfunction
+
+  function automatic realtime ctl_edge_after(realtime when, int count);
+    int last = int'($floor((when - core_first_edge) / core_period + 1.0e-6));
+    int next = last + 1 + ((last + 1) % 2 != 0 ? 1 : 0);
+    return core_first_edge + (next + 2 * (count - 1)) * core_period;
+  endfunction
+
+  function automatic realtime lane_edge_time(int lane, int count);
+    return lane_edge_times[lane][count % 1024];
+  endfunction
+
+  function automatic realtime picoseconds(real value);
+    return real'(longint'(value * 1000.0)) / 1000.0;
+  endfunction
+
+  // The lane clock generator takes the period at each rising edge.
+  function automatic realtime lane_step(realtime rising);
+    real period = lane_period_at(rising);
+    return picoseconds(period / 2.0) + picoseconds(period - period / 2.0);
+  endfunction
+
+  function automatic realtime lane_edge_predicted(int lane, int count);
+    int      seen   = lane_edges[lane];
+    realtime rising = lane_edge_time(lane, seen);
+    if (count <= seen)
+      return lane_edge_time(lane, count);
+    for (int k = seen; k < count; k++)
+      rising = rising + lane_step(rising);
+    return rising;
+  endfunction
+
+  // Number of the first lane edge after a time, predicted past the last one
+  function automatic int lane_edge_after(int lane, realtime when);
+    int      count  = lane_edges[lane];
+    realtime rising = lane_edge_time(lane, count);
+    if (rising <= when) begin
+      while (rising <= when) begin
+        rising = rising + lane_step(rising);
+        count++;
+      end
+      return count;
+    end
+    while (count > lane_edges[lane] - 1000 && lane_edge_time(lane, count - 1) > when)
+      count--;
+    return count;
+  endfunction
+
+  task automatic wait_until(input realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum length
+  // ==========================================================================
+
+  // Core reset from one core slot to another
+  task automatic sweep_core_pulse(input realtime fall, input realtime rise, input bit alone);
+    wait_until(fall);
+    core_rst_n      = 0;
+    core_in_reset   = 1;
+    core_reset_edge = $realtime;
+    stop_requested  = 1;
+    pulse.fall[RESET_CORE] = $realtime;
+    restart_searches();
+    wait_until(rise);
+    core_rst_n = 1;
+    pulse.rise[RESET_CORE] = $realtime;
+    pulse.core_release     = core_edge_after($realtime, 2);
+    wait_core(3);
+    core_in_reset = 0;
+    if (alone && !sweep_stopping)
+      stop_requested = 0;
+    board.link_lost($realtime, 1);
+    reset_expectations();
+  endtask
+
+  // The control reset keeps the counters and INT_STATUS. It clears PANEL,
+  // which the model takes from here on.
+  task automatic sweep_ctl_pulse(input realtime fall, input realtime rise);
+    wait_until(fall);
+    ctl_rst_n      = 0;
+    ctl_in_reset   = 1;
+    ctl_reset_edge = $realtime;
+    stop_requested = 1;
+    stream.set_panel(0, 0);
+    pulse.link_up         = sb_link_up;
+    pulse.fall[RESET_CTL] = $realtime;
+    wait_until(rise);
+    ctl_rst_n = 1;
+    pulse.rise[RESET_CTL] = $realtime;
+    pulse.ctl_release     = ctl_edge_after($realtime, 2);
+    wait_ctl(2);
+    ctl_in_reset = 0;
+  endtask
+
+  // Lane reset from a falling lane edge to the one 16 cycles later. The lane
+  // samples it at the next rising edges, so it is asserted at the second one
+  // and released at the 18th.
+  task automatic sweep_lane_pulse(input int lane, input int release_edge);
+    int after = release_edge - 18;
+    if (lane_edges[lane] >= after) begin
+      fail($sformatf("lane %0d reset planned at edge %0d, after edge %0d", lane, release_edge,
+                     lane_edges[lane]));
+      after = lane_edges[lane] + 1;
+    end
+    do
+      @(negedge lane_clk[lane]);
+    while (lane_edges[lane] < after);
+    lane_rst_n[lane] = 0;
+    pulse.link_up           = sb_link_up;
+    pulse.fall[lane]        = $realtime;
+    pulse.lane_assert[lane] = after + 2;
+    restart_searches();
+    while (lane_edges[lane] < after + 16)
+      @(negedge lane_clk[lane]);
+    lane_rst_n[lane] = 1;
+    pulse.rise[lane]         = $realtime;
+    pulse.lane_release[lane] = after + 18;
+  endtask
+
+  // A lane reset of all six, driven by time
+  task automatic sweep_lane_by_time(input int lane, input realtime fall, input realtime rise);
+    wait_until(fall);
+    lane_rst_n[lane] = 0;
+    pulse.fall[lane] = $realtime;
+    restart_searches();
+    wait_until(rise);
+    lane_rst_n[lane] = 1;
+    pulse.rise[lane] = $realtime;
+  endtask
+
+  // The reset released at rise, or for a lane reset at its release edge. All
+  // six are released at one time, each after its own minimum length, the
+  // lanes after 16 or 17 edges.
+  task automatic sweep_reset_pulse(input int reset, input realtime rise, input int release_edge);
+    pulse.reset = reset;
+    case (reset)
+      RESET_CORE:
+        sweep_core_pulse(rise - 16 * core_period, rise, 1);
+      RESET_CTL:
+        sweep_ctl_pulse(rise - 16 * ctl_period, rise);
+      RESET_ALL: begin
+        realtime lane_fall = rise - 17.0 * lane_period * (1.0 + SPREAD);
+        fork
+          sweep_core_pulse(rise - 16 * core_period, rise, 0);
+          sweep_ctl_pulse(rise - 16 * ctl_period, rise);
+          sweep_lane_by_time(0, lane_fall, rise);
+          sweep_lane_by_time(1, lane_fall, rise);
+          sweep_lane_by_time(2, lane_fall, rise);
+          sweep_lane_by_time(3, lane_fall, rise);
+        join
+        for (int n = 0; n < 4; n++) begin
+          pulse.lane_assert[n]  = lane_edge_after(n, pulse.fall[n]) + 1;
+          pulse.lane_release[n] = lane_edge_after(n, pulse.rise[n]) + 1;
+        end
+      end
+      default:
+        sweep_lane_pulse(reset, release_edge);
+    endcase
+  endtask
+
+  // An access in the first ctl cycle after the reset ends. For the control
+  // domain it is offered from the release on and must be taken at the
+  // earliest edge, as in read_after_ctl_reset. A core reset leaves INT_STATUS
+  // at 0, and a lane's counter is compared once its events are judged.
+  task automatic sweep_access(input int reset, input string where);
+    logic [31:0] data;
+    logic [1:0]  response;
+    realtime     taken;
+    realtime     rise;
+    case (reset)
+      RESET_CTL, RESET_ALL: begin
+        wait (ctl_rst_n === 1'b0);
+        wait (ctl_rst_n === 1'b1);
+        rise = $realtime;
+        axi.read_when_ready(reset == RESET_CTL ? ADDR_ID : ADDR_INT_STATUS, data, response, taken);
+        ctl_in_reset = 0;
+        if (response != OKAY || data != (reset == RESET_CTL ? ID_VALUE : 0))
+          fail($sformatf("%s: first read after the reset returned %h, response %0d", where, data,
+                         response));
+        if (taken < rise + 1.5 * ctl_period || taken > rise + 4.5 * ctl_period)
+          fail($sformatf("%s: first read after the reset taken %0.1f ctl cycles after the release",
+                         where, (taken - rise) / ctl_period));
+      end
+      RESET_CORE: begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        wait_until(core_edge_after($realtime, 2) - 0.5 * core_period);
+        read_register(ADDR_INT_STATUS, data);
+        if (data != 0)
+          fail($sformatf("%s: INT_STATUS reads %h in the first ctl cycle after the core reset",
+                         where, data));
+      end
+      default: begin
+        wait (lane_rst_n[reset] === 1'b0);
+        wait (lane_rst_n[reset] === 1'b1);
+        wait_until(lane_edge_predicted(reset, pulse.lane_release[reset]) + 0.01);
+        read_register(ADDR_COUNTERS + 4 * (CNT_HDR_ERR + reset), data);
+        access_value   = data;
+        access_pending = 1;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Counting of a header error around a reset
+  // ==========================================================================
+
+  // A header error in the block whose last word the lane samples at edge A
+  // is made at a lane edge from A + 2 to A + 4: the flags are decoded in L3
+  // and the block is written in L4, with a spare stage after it
+  // (specification, section 8.1), and no document gives the edge. It is
+  // counted at the third core edge after its own edge (section 5.5). A lane
+  // reset stops the lane at its assertion edge R: an event made before R is
+  // counted, one at R or later is lost. A core reset raises the flush request
+  // as it takes effect, two to three core cycles after the port falls, and
+  // the lane enters flush at the second edge that samples it. Which of the
+  // events made around that edge survive is not stated, so all of them may
+  // go either way. An event counted before the release edge of a core reset,
+  // or in its two settle cycles, is lost. A control reset sends the link to
+  // SLEEP, which raises the request, but no document bounds the time from
+  // ENABLE reading 0 to SLEEP, so every event from the earliest such flush
+  // on may go either way.
+  // Bit 0 is set when the event may be lost, bit 1 when it may be counted.
+  function automatic bit [1:0] event_outcomes(int reset, int lane, int a_edge);
+    bit [1:0] outcomes = 0;
+    for (int made_at = a_edge + 2; made_at <= a_edge + 4; made_at++) begin
+      realtime when     = lane_edge_time(lane, made_at);
+      bit      can_make = 1;
+      bit      can_lose = 0;
+      bit      counted  = 1;
+
+      if (reset == lane || reset == RESET_ALL) begin
+        if (made_at >= pulse.lane_assert[lane]) begin
+          can_make = 0;
+          can_lose = 1;
+        end
+      end
+      if (reset == RESET_CORE || reset == RESET_ALL) begin
+        realtime request_early = core_edge_after(pulse.fall[RESET_CORE], 2);
+        realtime request_late  = core_edge_after(pulse.fall[RESET_CORE], 3);
+        int      flush_early   = lane_edge_after(lane, request_early) + 1;
+        int      flush_late    = lane_edge_after(lane, request_late) + 1;
+        if (made_at >= flush_early)
+          can_lose = 1;
+        if (made_at > flush_late)
+          can_make = 0;
+        counted = core_edge_after(when, 3) > pulse.core_release + 2.5 * core_period;
+      end
+      if (reset == RESET_CTL || reset == RESET_ALL) begin
+        realtime request_early = ctl_edge_after(pulse.fall[RESET_CTL], 2);
+        if (made_at >= lane_edge_after(lane, request_early) + 1)
+          can_lose = 1;
+      end
+      if (can_make)
+        outcomes |= counted ? 2'b10 : 2'b01;
+      if (can_lose)
+        outcomes |= 2'b01;
+    end
+    return outcomes;
+  endfunction
+
+  // ==========================================================================
+  // Anchors
+  // ==========================================================================
+
+  // Lane edge of the word that completed a block, from the records
+  function automatic int arrival_edge(int lane, int block);
+    realtime when = stream.arrival[block];
+    for (int count = lane_edges[lane]; count > lane_edges[lane] - 1000 && count > 0; count--)
+      if (lane_edge_time(lane, count) == when)
+        return count;
+    return -1;
+  endfunction
+
+  // A block of the lane at or after a group, not yet built into bits: a
+  // marker for the marker transfer, any other block otherwise. An event
+  // transfer gives it a header error.
+  function automatic int pick_block(int lane, int group, int transfer);
+    if (transfer == TRANSFER_MARKER && source.dense_left == 0) begin
+      source.dense_left   = 128;
+      source.since_marker = 3;
+    end
+    source.ensure_group(group + 12);
+    while (stream.marker_group[group] != (transfer == TRANSFER_MARKER)) begin
+      group++;
+      source.ensure_group(group + 12);
+    end
+    if (transfer == TRANSFER_EVENT) begin
+      bit [3:0] header;
+      do
+        header = 4'($urandom);
+      while (valid_header(header));
+      stream.blocks[4 * group + lane].header = header;
+      stream.corrupted[lane]++;
+      stream.last_corrupted[lane] = 4 * group + lane;
+    end
+    return 4 * group + lane;
+  endfunction
+
+  // Wake with the anchor block planned before the lanes' bits are built.
+  // Block 15 of the stream comes after every lane's search bound, so the
+  // lane is locked when it arrives, and near the alignment.
+  task automatic sweep_wake(input int delays [4], input int lane, input int transfer,
+                            output int block);
+    int group;
+    stop_requested = 0;
+    ctl_slot();
+    source.wake();
+    group = stream.groups();
+    for (int index = 0; index < 4 * group; index++)
+      if (stream.arrival[index] == -1)
+        stream.arrival[index] = -2;
+    block = pick_block(lane, group + 15, transfer);
+    for (int n = 0; n < 4; n++) begin
+      lane_delay_bits[n] = delays[n];
+      serializer[n].start(group, delays[n], lock_setting < 2 ? 2 : lock_setting,
+                          lock_blocks(lock_setting) + 4);
+    end
+    sb_wake = 1;
+    @(posedge ctl_clk);
+    wake_time = $realtime;
+  endtask
+
+  // ==========================================================================
+  // Offsets
+  // ==========================================================================
+
+  // Release offsets, in cycles of the reset's own clock: core cycles for the
+  // core and for all six resets, ctl cycles for the control reset and lane
+  // cycles of the reset lane.
+  //
+  // Lane to core (a FIFO write with its Gray pointer, a marker record, a
+  // header error): counted from the lane edge A that samples the block's last
+  // word. The transfer leaves the lane at edge A + 2 to A + 4 (6.7 to 13.3
+  // core cycles) and crosses a two-stage synchronizer and a register, so the
+  // core takes it three core edges later, 20.3 core cycles after A at the
+  // latest. The core and all-reset offsets run from core edge 5 to 21 after
+  // A, the control offsets from ctl edge 3 to 11. A lane reset is released
+  // 16 lane cycles after its assertion, so its offsets run over the transfer
+  // (release edge A - 1 to A + 6) and again with the assertion over it
+  // (release A + 16 to A + 22, assertion A to A + 6).
+  //
+  // Flush handshake: counted from the ctl edge that samples sb_wake, falling
+  // in the stream (phases 1 and 2) and rising after a sleep (phases 3 and 4).
+  // The core answers within two core cycles, the lanes see the request
+  // through two stages (up to 10 core cycles), acknowledge at the next lane
+  // edge (3.3) and the core sees that through two stages (3), about 18 core
+  // cycles with the register. Offsets run over 24 core cycles, 12 ctl cycles
+  // and 8 lane cycles.
+  //
+  // AXI access: counted from the ctl edge that first samples its valid. A
+  // read or a write ends within four ctl cycles, so offsets run from 3 core
+  // cycles ahead to 10 after (core), 2 ctl cycles ahead to 5 after (control,
+  // where an access offered in reset waits for it to end) and 1 lane cycle
+  // ahead to 3 after.
+  //
+  // Output: counted from the core edge that first samples pix_ready low,
+  // held low for two cycles, and the output register's next two edges.
+  function automatic void sweep_offsets(int reset, int transfer, ref int offsets [$]);
+    offsets.delete();
+    case (transfer)
+      TRANSFER_WRITE, TRANSFER_MARKER, TRANSFER_EVENT: begin
+        if (reset < 4) begin
+          for (int k = -1; k <= 6; k++)
+            offsets.push_back(k);
+          for (int k = 16; k <= 22; k++)
+            offsets.push_back(k);
+        end else if (reset == RESET_CTL) begin
+          for (int k = 3; k <= 11; k++)
+            offsets.push_back(k);
+        end else begin
+          for (int k = 5; k <= 21; k++)
+            offsets.push_back(k);
+        end
+      end
+      TRANSFER_FLUSH:
+        for (int k = 0; k <= (reset < 4 ? 8 : reset == RESET_CTL ? 12 : 24); k++)
+          offsets.push_back(k);
+      TRANSFER_AXI:
+        for (int k = (reset < 4 ? -1 : reset == RESET_CTL ? -2 : -3);
+             k <= (reset < 4 ? 3 : reset == RESET_CTL ? 5 : 10); k++)
+          offsets.push_back(k);
+      TRANSFER_OUTPUT:
+        for (int k = (reset < 4 ? -1 : -2); k <= (reset < 4 ? 2 : reset == RESET_CTL ? 3 : 6); k++)
+          offsets.push_back(k);
+      default:
+        for (int k = 0; k < 8; k++)
+          offsets.push_back(k);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // One trial
+  // ==========================================================================
+
+  // Release time, or release edge for a lane reset, at an offset from a
+  // lane edge A or from a clock edge that the bench's own action is sampled at
+  task automatic place_release(input int reset, input int offset, input bit from_lane,
+                               input int lane, input int a_edge, input realtime anchor,
+                               output realtime rise, output int release_edge);
+    realtime release_time;
+    rise         = 0;
+    release_edge = -1;
+    if (reset < 4) begin
+      release_edge = (from_lane ? a_edge : lane_edge_after(reset, anchor)) + offset;
+      return;
+    end
+    if (reset == RESET_CTL) begin
+      release_time = from_lane ? ctl_edge_after(anchor, offset)
+                               : ctl_edge_after(anchor - 0.5 * core_period, 1) + offset * ctl_period;
+      rise = release_time - 2 * ctl_period + drive_delay;
+    end else begin
+      release_time = from_lane ? core_edge_after(anchor, offset) : anchor + offset * core_period;
+      rise = release_time - 2 * core_period + drive_delay;
     end
   endtask
 
+  function automatic int measured_offset(int reset, bit from_lane, int lane, int a_edge,
+                                         realtime anchor);
+    if (reset < 4)
+      return pulse.lane_release[reset] - (from_lane ? a_edge : lane_edge_after(reset, anchor));
+    if (reset == RESET_CTL) begin
+      realtime first = from_lane ? ctl_edge_after(anchor, 1)
+                                 : ctl_edge_after(anchor - 0.5 * core_period, 1);
+      return int'((pulse.ctl_release - first) / ctl_period) + (from_lane ? 1 : 0);
+    end
+    if (from_lane)
+      return int'((pulse.core_release - core_edge_after(anchor, 1)) / core_period) + 1;
+    return int'((pulse.core_release - anchor) / core_period);
+  endfunction
+
+  // The bench's own action for a transfer, sampled at the anchor edge
+  task automatic anchor_action(input int transfer, input bit align, input realtime anchor,
+                               input int offset, input int delays [4], input string where);
+    case (transfer)
+      TRANSFER_FLUSH: begin
+        wait_until(anchor - ctl_period + drive_delay);
+        if (align) begin
+          stop_requested = 0;
+          start_stream(delays);
+          sb_wake   = 1;
+          wake_time = anchor;
+        end else begin
+          stop_requested = 1;
+          sweep_stopping = 1;
+          sb_wake        = 0;
+        end
+      end
+      TRANSFER_AXI: begin
+        logic [31:0] data;
+        logic [1:0]  response;
+        wait_until(anchor - 1.5 * ctl_period);
+        if (offset % 2 == 0) begin
+          axi.read(ADDR_COUNTERS + 4 * CNT_HDR_ERR, data, response);
+          if (response != OKAY)
+            fail($sformatf("%s: counter read answered %0d", where, response));
+          if (data[15:0] < expect_low[CNT_HDR_ERR] || data[15:0] > expect_high[CNT_HDR_ERR])
+            fail($sformatf("%s: counter 0 reads %0d, expected %0d to %0d", where, data[15:0],
+                           expect_low[CNT_HDR_ERR], expect_high[CNT_HDR_ERR]));
+        end else begin
+          axi.write(ADDR_INT_ENABLE, 32'h7F, response);
+          if (response != OKAY)
+            fail($sformatf("%s: INT_ENABLE write answered %0d", where, response));
+        end
+      end
+      TRANSFER_OUTPUT: begin
+        wait_until(anchor - core_period + drive_delay);
+        pix_ready = 0;
+        wait_until(anchor + core_period + drive_delay);
+        pix_ready = 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // One reset released at a planned offset from one transfer, in the stream
+  // or in the alignment after a wake, then every check. Returns the offset
+  // measured from the edges.
+  task automatic sweep_trial(input int reset, input int transfer, input bit align,
+                             input int offset, output int measured);
+    int       lane      = reset < 4 ? reset : sweep_trials % 4;
+    bit       from_lane = transfer <= TRANSFER_EVENT;
+    int       block     = -1;
+    int       a_edge    = -1;
+    int       delays [4];
+    int       release_edge;
+    realtime  anchor;
+    realtime  rise;
+    bit [1:0] outcomes;
+    int       beats_before;
+    string    where = $sformatf("%s reset, %s, %s, offset %0d", reset_name(reset),
+                                transfer_name(transfer), align ? "alignment" : "stream", offset);
+
+    sweep_trials++;
+    resume();
+    access_pending = 0;
+    sweep_stopping = 0;
+    for (int n = 0; n < 6; n++) begin
+      pulse.fall[n] = -1;
+      pulse.rise[n] = -1;
+    end
+    random_delays(delays, $urandom_range(0, 3), $urandom_range(0, 3));
+    if (verbose)
+      $display("%0.3f ns: trial %0d: %s, %0d model choices", $realtime, sweep_trials, where,
+               board.candidates.size());
+
+    // Anchor
+    if (from_lane) begin
+      if (align)
+        sweep_wake(delays, lane, transfer, block);
+      else
+        block = pick_block(lane, serializer[lane].next_group + 8, transfer);
+      @(posedge lane_clk[lane]);
+      #(drive_delay);
+      a_edge = lane_edges[lane] + 1 + serializer[lane].words_to_end(block);
+      anchor = lane_edge_predicted(lane, a_edge);
+    end else if (transfer == TRANSFER_WAKE) begin
+      wake_link(delays);
+      wait_lane(0, $urandom_range(0, 60));
+      core_slot();
+      anchor = $realtime;
+    end else begin
+      if (align && transfer != TRANSFER_FLUSH)
+        wake_link(delays);
+      anchor = transfer == TRANSFER_OUTPUT ? core_edge_after($realtime + 100 * core_period, 1)
+                                           : ctl_edge_after($realtime + 100 * core_period, 1);
+    end
+
+    // Reset and action
+    if (transfer == TRANSFER_WAKE) begin
+      release_edge = lane_edges[lane] + 19;
+      rise = anchor + (reset == RESET_CTL ? 16 * ctl_period
+                       : reset == RESET_ALL ? 20.0 * lane_period : 16 * core_period);
+      if (reset == RESET_ALL)
+        rise = core_edge_after(rise, 1) + drive_delay;
+    end else begin
+      place_release(reset, offset, from_lane, lane, a_edge, anchor, rise, release_edge);
+    end
+    fork
+      sweep_reset_pulse(reset, rise, release_edge);
+      anchor_action(transfer, align, anchor, offset, delays, where);
+      if (transfer != TRANSFER_AXI)
+        sweep_access(reset, where);
+    join
+    beats_before = board.beats_checked;
+
+    // A lane or control reset that meets the alignment can end ALIGNED one
+    // core cycle after it began. sb_link_up, on ctl_clk, then never rises,
+    // while the core still counts both events.
+    if (align && (reset < 4 || reset == RESET_CTL) && !pulse.link_up) begin
+      interrupt_may[INT_LINK_UP] = 1;
+      if (reset < 4) begin
+        expect_high[CNT_REALIGN]++;
+        interrupt_may[INT_LINK_DOWN] = 1;
+      end
+    end
+
+    // Offset reached, from the edges seen
+    if (from_lane) begin
+      while (stream.arrival[block] < 0)
+        @(negedge lane_clk[lane]);
+      a_edge = arrival_edge(lane, block);
+      while (lane_edges[lane] < a_edge + 4)
+        @(negedge lane_clk[lane]);
+      wait_core(6);
+      measured = measured_offset(reset, 1, lane, a_edge, stream.arrival[block]);
+    end else begin
+      wait_core(8);
+      measured = transfer == TRANSFER_WAKE ? offset : measured_offset(reset, 0, lane, -1, anchor);
+    end
+    if (measured != offset)
+      $display("%0.3f ns: %s: reached offset %0d", $realtime, where, measured);
+    if (verbose)
+      for (int n = 0; n < 6; n++)
+        if (pulse.fall[n] >= 0)
+          $display("  %s reset %0.3f to %0.3f ns%s", n < 4 ? $sformatf("lane %0d", n)
+                   : n == RESET_CORE ? "core" : "ctl", pulse.fall[n], pulse.rise[n],
+                   n < 4 ? $sformatf(", edges %0d to %0d (%0.3f to %0.3f ns)",
+                                     pulse.lane_assert[n], pulse.lane_release[n],
+                                     lane_edge_time(n, pulse.lane_assert[n]),
+                                     lane_edge_time(n, pulse.lane_release[n])) : "");
+
+    // The header error, counted where the documents say so
+    if (transfer == TRANSFER_EVENT) begin
+      outcomes = event_outcomes(reset, lane, a_edge);
+      if (verbose)
+        $display("%0.3f ns: %s: block %0d, A %0.3f ns, outcomes %b", $realtime, where, block,
+                 stream.arrival[block], outcomes);
+      if (outcomes == 2'b10) begin
+        expect_low[CNT_HDR_ERR + lane]++;
+        interrupt_must[INT_HDR_ERR] = 1;
+      end
+      if (outcomes[1]) begin
+        expect_high[CNT_HDR_ERR + lane]++;
+        interrupt_may[INT_HDR_ERR] = 1;
+      end
+    end
+    if (access_pending
+        && (access_value[15:0] < expect_low[CNT_HDR_ERR + reset]
+            || access_value[15:0] > expect_high[CNT_HDR_ERR + reset]))
+      fail($sformatf("%s: counter %0d read %0d in the first ctl cycle after the reset, expected %0d to %0d",
+                     where, CNT_HDR_ERR + reset, access_value[15:0],
+                     expect_low[CNT_HDR_ERR + reset], expect_high[CNT_HDR_ERR + reset]));
+    if (transfer == TRANSFER_AXI && offset % 2 != 0)
+      expect_register(ADDR_INT_ENABLE, 32'h7F);
+    check_counters(where, 0);
+
+    // Back to the stream or to sleep
+    if (reset == RESET_CTL || reset == RESET_ALL || (transfer == TRANSFER_FLUSH && !align)) begin
+      stop_requested = 1;
+      ctl_slot();
+      sb_wake = 0;
+      wait_ctl(40);
+      source.sleep();
+      configure(14'd1920, 14'd1080);
+      random_delays(delays, $urandom_range(0, 3), $urandom_range(0, 3));
+      bring_up(delays, 0);
+    end else begin
+      if (transfer == TRANSFER_AXI)
+        write_register(ADDR_INT_ENABLE, 32'hFF);
+      wait_link_up(10000.0);
+    end
+    sweep_stopping = 0;
+    wait_groups(8);
+    if (align) begin
+      sleep_link();
+      check_counters(where);
+    end
+
+    // The stream must carry on past the reset
+    for (int cycle = 0; cycle < 4000 && board.beats_checked == beats_before; cycle++)
+      @(posedge core_clk);
+    if (board.beats_checked == beats_before)
+      fail($sformatf("%s: no pixel beat checked after the reset", where));
+    pin_outcomes();
+  endtask
+
+  // Outcomes that may go either way are read back once they have settled,
+  // so that the next trial is judged exactly again. A value out of range has
+  // been reported already and is left as it is.
+  task automatic pin_outcomes();
+    bit [31:0] value;
+    for (int k = 0; k < COUNTERS; k++)
+      if (!parser_counter(k) && expect_low[k] != expect_high[k]) begin
+        read_register(ADDR_COUNTERS + 4 * k, value);
+        if (value[15:0] >= expect_low[k] && value[15:0] <= expect_high[k]) begin
+          expect_low[k]  = value[15:0];
+          expect_high[k] = value[15:0];
+        end
+      end
+    read_register(ADDR_INT_STATUS, value);
+    for (int b = 0; b < 8; b++)
+      if (counter_of_interrupt(b) < 0 && interrupt_may[b] && !interrupt_must[b]) begin
+        interrupt_must[b] = value[b];
+        interrupt_may[b]  = value[b];
+      end
+  endtask
+
+  // Every offset of one reset and transfer, each tried again where the
+  // planned edge was missed
+  task automatic sweep_block(input int reset, input int transfer, input bit align);
+    int offsets [$];
+    int rejects = source.reject_percent;
+
+    // Rectangles that the control reset's PANEL of 0 would reject in the
+    // cycles before the link stops are all rejected anyway, because the
+    // model cannot tell which blocks the core decodes in those cycles.
+    if (reset == RESET_CTL)
+      source.reject_percent = 100;
+    sweep_offsets(reset, transfer, offsets);
+    foreach (offsets[i]) begin
+      int measured;
+      int tries = 0;
+      do begin
+        sweep_trial(reset, transfer, align, offsets[i], measured);
+        tries++;
+        if (measured != offsets[i])
+          sweep_retries++;
+      end while (measured != offsets[i] && tries < 3);
+      if (measured != offsets[i])
+        fail($sformatf("%s reset, %s: offset %0d never reached", reset_name(reset),
+                       transfer_name(transfer), offsets[i]));
+    end
+    if (!align) begin
+      quiesce();
+      check_counters($sformatf("%s reset, %s, stream", reset_name(reset), transfer_name(transfer)));
+      resume();
+    end
+    source.reject_percent = rejects;
+  endtask
+
+  // Link up and streaming, or asleep for the alignment trials. The source
+  // is left sending content in both, because sleep_link() quiets it and an
+  // alignment on fill alone would check no beat.
+  task automatic sweep_context(input bit align);
+    int delays [4];
+    resume();
+    if (!align && !sb_link_up) begin
+      random_delays(delays, 0, -1);
+      bring_up(delays, 0);
+      wait_groups(10);
+    end
+    if (align && sb_wake) begin
+      sleep_link();
+      check_counters("before the alignment trials");
+      resume();
+    end
+  endtask
+
+  task automatic reset_sweep(input int resets [$], input int transfers [$], input bit contexts [$]);
+    foreach (resets[r])
+      foreach (contexts[c])
+        foreach (transfers[t]) begin
+          if (contexts[c] == 0 && transfers[t] == TRANSFER_WAKE)
+            continue;
+          if (contexts[c] == 1 && transfers[t] == TRANSFER_OUTPUT)
+            continue;
+          sweep_context(contexts[c]);
+          sweep_block(resets[r], transfers[t], contexts[c]);
+        end
+    $display("reset sweep: %0d trials, %0d tried again for a missed edge", sweep_trials,
+             sweep_retries);
+  endtask
+
+  // A short part for the sign-off bench: each reset with each transfer once,
+  // at an offset and in a context drawn at random
+  task automatic short_sweep();
+    for (int reset = 0; reset < RESETS; reset++)
+      for (int transfer = 0; transfer < TRANSFERS; transfer++) begin
+        int offsets [$];
+        int measured;
+        bit align = transfer == TRANSFER_WAKE ? 1
+                  : transfer == TRANSFER_OUTPUT ? 0 : 1'($urandom);
+        int rejects = source.reject_percent;
+        if (reset == RESET_CTL)
+          source.reject_percent = 100;
+        sweep_offsets(reset, transfer, offsets);
+        sweep_context(align);
+        sweep_trial(reset, transfer, align, offsets[$urandom_range(0, offsets.size() - 1)],
+                    measured);
+        source.reject_percent = rejects;
+      end
+    sweep_context(0);
+    quiesce();
+    check_counters("short reset sweep");
+  endtask
+
+  function automatic void sweep_choice(string plusarg, int count, ref int chosen [$],
+                                       input string names [$]);
+    string name;
+    chosen.delete();
+    if ($value$plusargs({plusarg, "=%s"}, name)) begin
+      foreach (names[k])
+        if (names[k] == name)
+          chosen.push_back(k);
+      if (chosen.size() == 0)
+        fail($sformatf("unknown %s %s", plusarg, name));
+    end else begin
+      for (int k = 0; k < count; k++)
+        chosen.push_back(k);
+    end
+  endfunction
+
+  // +sweep_reset, +sweep_transfer and +sweep_context pick one part.
   task automatic test_reset_sweep();
-    watchdog_ns = 400000.0;
+    int    resets [$];
+    int    transfers [$];
+    bit    contexts [$];
+    string context_name;
+    string reset_names [$];
+    string transfer_names [$];
+
+    watchdog_ns = 3.0e6;
     start_of_run();
-    sweep_wake_core(40);
+    for (int r = 0; r < RESETS; r++)
+      reset_names.push_back(reset_name(r));
+    for (int t = 0; t < TRANSFERS; t++)
+      transfer_names.push_back(transfer_name(t));
+    sweep_choice("sweep_reset", RESETS, resets, reset_names);
+    sweep_choice("sweep_transfer", TRANSFERS, transfers, transfer_names);
+    if (!$value$plusargs("sweep_context=%s", context_name))
+      context_name = "both";
+    if (context_name != "align")
+      contexts.push_back(0);
+    if (context_name != "stream")
+      contexts.push_back(1);
+    reset_sweep(resets, transfers, contexts);
+    sweep_context(0);
+    quiesce();
+    check_counters("reset_sweep");
   endtask
 
 
