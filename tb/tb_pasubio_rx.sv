@@ -2385,7 +2385,7 @@ module tb_pasubio_rx;
   task automatic test_resets();
     int delays [4];
 
-    watchdog_ns = 80000.0;
+    watchdog_ns = 300000.0;
     start_of_run();
     random_delays(delays, 2, 0);
     bring_up(delays, 1);
@@ -2482,6 +2482,9 @@ module tb_pasubio_rx;
       resume();
       wait_groups(10);
     end
+
+    // Each reset against each transfer once, from the reset sweep
+    short_sweep();
 
     // Test mode: each domain's reset follows its port
     quiesce();
