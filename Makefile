@@ -43,9 +43,15 @@ REGRESS_SEEDS  ?= 1-50
 REGRESS_OPT    ?= -O0
 REGRESS_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
+# The reset sweep is too long for the sign-off bench, so it runs here, one
+# run for each reset.
+SWEEP_RESETS  := lane0 lane1 lane2 lane3 core ctl all
+REGRESS_EXTRA ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset)")
+
 regress:
 	python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
-	  --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress --table runs/regress.csv
+	  --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress \
+	  --extra $(REGRESS_EXTRA) --table runs/regress.csv
 
 # A bench whose runs fail, hang, crash or print nothing must fail the
 # regression, extra runs included
