@@ -193,6 +193,12 @@ Bits   Name         Meaning
 6      LINK_UP      the same as sb_link_up
 ====== ============ ==========================================================
 
+sb_link_up and STATUS.LINK_UP show the ALIGNED state as the ctl_clk edges
+sample it. A lane or control reset that meets the end of an alignment can
+leave ALIGNED after one core cycle, so such a short stay may never show
+there. INT_STATUS.LINK_UP is still set, and a stay that a lane reset ends
+is a loss of alignment as any other (LINK_DOWN and CNT_REALIGN).
+
 2.5 INT_STATUS and INT_ENABLE
 -----------------------------
 
