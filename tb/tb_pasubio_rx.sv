@@ -3747,17 +3747,30 @@ module tb_pasubio_rx;
       end
   endtask
 
+  // Rectangles that the control reset's PANEL of 0 would reject in the
+  // cycles before the link stops are all rejected anyway, because the model
+  // cannot tell which blocks the core decodes in those cycles. The stream is
+  // built well ahead of the lanes, so the rectangles already in it are let
+  // through the parser first. A sleeping link never sends them.
+  task automatic reject_every_rectangle();
+    int last;
+    source.reject_percent = 100;
+    source.reject_waiting();
+    last = stream.groups() - 1;
+    while (source.awake && last >= 0 && !stream.group_complete(last))
+      @(posedge core_clk);
+    if (source.awake)
+      #(latency_bound + 4 * core_period);
+  endtask
+
   // Every offset of one reset and transfer, each tried again where the
   // planned edge was missed
   task automatic sweep_block(input int reset, input int transfer, input bit align);
     int offsets [$];
     int rejects = source.reject_percent;
 
-    // Rectangles that the control reset's PANEL of 0 would reject in the
-    // cycles before the link stops are all rejected anyway, because the
-    // model cannot tell which blocks the core decodes in those cycles.
     if (reset == RESET_CTL)
-      source.reject_percent = 100;
+      reject_every_rectangle();
     sweep_offsets(reset, transfer, offsets);
     foreach (offsets[i]) begin
       int measured;
@@ -3823,10 +3836,10 @@ module tb_pasubio_rx;
         bit align = transfer == TRANSFER_WAKE ? 1
                   : transfer == TRANSFER_OUTPUT ? 0 : 1'($urandom);
         int rejects = source.reject_percent;
-        if (reset == RESET_CTL)
-          source.reject_percent = 100;
         sweep_offsets(reset, transfer, offsets);
         sweep_context(align);
+        if (reset == RESET_CTL)
+          reject_every_rectangle();
         sweep_trial(reset, transfer, align, offsets[$urandom_range(0, offsets.size() - 1)],
                     measured);
         source.reject_percent = rejects;
