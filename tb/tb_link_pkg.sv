@@ -206,15 +206,6 @@ package tb_link_pkg;
       return rectangle_block(x, y, width, height, random_bits());
     endfunction
 
-    // Rectangles drawn into the content but not yet into the stream are
-    // drawn again, so that every one of them is rejected.
-    function void reject_waiting();
-      foreach (content[k])
-        if (content[k].header == SYNC_CONTROL && content[k].payload[7:0] == TYPE_SDP
-            && content[k].payload[15:8] == SDP_RECTANGLE)
-          content[k] = random_rectangle(0);
-    endfunction
-
     function block_t random_sdp();
       bit [7:0] packet;
       if ($urandom_range(0, 99) < sdp_other_percent) begin
