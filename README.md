@@ -70,6 +70,28 @@ two later changes to its logic are named in the specification, section 16.
 The integration notes (doc/integration.rst) give the views, the figures
 that come with them and what the chip must provide.
 
+## After release 1.0
+
+The RTL and layout are those of release 1.0. Later work changed the
+testbench, the specification's reset rules and the form of the timing
+models, and is not yet released: no clean-checkout release run of it was
+made. A sign-off of this checkout's layout, rebuilt from committed files
+with the bench of commit 5207378, gave SIGNOFF PASS with every figure of
+r13 above. The bench sweeps every reset at its minimum length across each
+transfer between clocks (runs/r15_reset_sweep.rst), and the resets run holds
+a short part of it. The counter mismatch after core resets that 1.0 listed
+was a fault of the bench, a chance lock at a wrong offset that the
+specification allows and the bench did not expect, and is fixed there. A
+mutants run with the sweep caught drawn mutant 6, so mutants rose to 96.7%.
+The timing models are now a late and early pair per mode and corner, with
+every arc derated (run r14), and the axi_arvalid miss stays. The whole
+sweep and every bench run passed 946 of 950 runs at seeds 1 to 50
+(runs/regress.csv). The four misses were traced to the bench (three chance
+locks at searches that no reset starts, and one rectangle judged against
+the wrong PANEL after a control reset), but the two fixes together left
+the resets run without a verdict, so they were withdrawn and the misses
+stay listed in signoff/pending.
+
 ## Repository
 
 | Path | Contents |
@@ -113,4 +135,4 @@ case that it must fail on. Other targets are listed below.
 | make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
 | make pictures | the pictures in runs/pictures, scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
-| make regress | every bench run at seeds 1 to 50 on the RTL, in parallel (REGRESS_JOBS, 6 by default), with the table in runs/regress.csv (outside CI) |
+| make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, in parallel (REGRESS_JOBS, 6 by default; REGRESS_OPT=-O1 builds for an hour and runs in a quarter of an hour, -O0 the other way round), with the table in runs/regress.csv (outside CI) |
