@@ -130,8 +130,12 @@ branch at -O0: lock_search, overflow and sleep_stopped passed at seeds 1 to
 at seeds 1 to 50 with the second. Together, at commit f21d104, the resets
 run reached no verdict: sign-off's bench of a clean checkout stopped it
 after 10 minutes at seed 1, and an -O0 build timed out after 300 s at seeds
-1 to 4. The cause of the hang was not found in the time of this run, and
-both fixes were withdrawn. The four misses stay in runs/regress.csv and in
+1 to 4. Run by hand at seed 1 with +verbose, the resets run printed its last
+line at 5516.356 ns, when sb_link_up fell after the first wake, and its
+simulated time then stood still while the simulator ran on: a loop in zero
+time, at the point where the first fix redraws the unsent blocks at a link
+drop. Which loop it is was not found in the time of this run, and both
+fixes were withdrawn. The four misses stay in runs/regress.csv and in
 signoff/pending. The table is that of commit 4d79bec, whose bench equals
 the committed one; its header says 'with uncommitted changes' because the
 generator then read the tree after it had begun to rewrite the table, which
