@@ -135,7 +135,9 @@ line at 5516.356 ns, when sb_link_up fell after the first wake, and its
 simulated time then stood still while the simulator ran on: a loop in zero
 time, at the point where the first fix redraws the unsent blocks at a link
 drop. Which loop it is was not found in the time of this run, and both
-fixes were withdrawn. The four misses stay in runs/regress.csv and in
+fixes were withdrawn. A reading of the lane source's restart, not yet
+confirmed by a run, gives one candidate: its refill loop has no bound, and
+spins in zero time if refill adds no bits at that moment. The four misses stay in runs/regress.csv and in
 signoff/pending. The table is that of commit 4d79bec, whose bench equals
 the committed one; its header says 'with uncommitted changes' because the
 generator then read the tree after it had begun to rewrite the table, which
