@@ -122,24 +122,27 @@ reset_sweep ctl, 40         control reset, write, stream, offset 9:       Rectan
 The first three are the chance lock of section 1 at searches that no reset
 starts. One fix redrew a lane's unsent blocks also when sb_link_up falls
 outside a sleep or a reset, and when a stopped lane clock starts. The other
-drew the rectangles still waiting in the content again as rejected ones,
-and made the first control reset wait until every block already built had
-been decoded. Neither changed a check or bound. Each was tried on its own
-branch at -O0: lock_search, overflow and sleep_stopped passed at seeds 1 to
-50 with the first, and the control reset's sweep and the resets run passed
-at seeds 1 to 50 with the second. Together, at commit f21d104, the resets
-run reached no verdict: sign-off's bench of a clean checkout stopped it
-after 10 minutes at seed 1, and an -O0 build timed out after 300 s at seeds
-1 to 4. Run by hand at seed 1 with +verbose, the resets run printed its last
-line at 5516.356 ns, when sb_link_up fell after the first wake, and its
-simulated time then stood still while the simulator ran on: a loop in zero
-time, at the point where the first fix redraws the unsent blocks at a link
-drop. Which loop it is was not found in the time of this run, and both
-fixes were withdrawn. A reading of the lane source's restart, not yet
-confirmed by a run, gives one candidate: its refill loop has no bound, and
-spins in zero time if refill adds no bits at that moment. The four misses stay in runs/regress.csv and in
-signoff/pending. The table is that of commit 4d79bec, whose bench equals
-the committed one; its header says 'with uncommitted changes' because the
+drew the rectangles still waiting in the content again as rejected ones, and
+made the first control reset wait until every block already built had been
+decoded. Neither changed a check or bound. Each was tried on its own branch
+at -O0: lock_search, overflow and sleep_stopped passed at seeds 1 to 50 with
+the first, and the control reset's sweep and the resets run passed at seeds
+1 to 50 with the second. Together, at commit f21d104, the resets run reached
+no verdict: sign-off's bench of a clean checkout stopped it after 10 minutes
+at seed 1, and an -O0 build timed out after 300 s at seeds 1 to 4. Run by
+hand at seed 1 with +verbose, the resets run printed its last line at
+5516.356 ns, when sb_link_up fell after the first wake, and its simulated
+time then stood still while the simulator ran on: a loop in zero time, just
+after the first fix redraws the unsent blocks at a link drop. A backtrace of
+the stopped run shows it in the lane source's start, the redraw at a wake,
+inside its search for a chance lock. That loop has no bound, and it keeps
+the bits queued before the wake. The redraw at a link drop queues some
+fourteen blocks of the old stream ahead, and their headers, at another
+offset than the new stream's, would pass that search at every draw. This
+mechanism was read from the code, not yet confirmed by a run, and both fixes
+were withdrawn. The four misses stay in runs/regress.csv and in
+signoff/pending. The table is that of commit 4d79bec, whose bench equals the
+committed one; its header says 'with uncommitted changes' because the
 generator then read the tree after it had begun to rewrite the table, which
 is since fixed.
 
