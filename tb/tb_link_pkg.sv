@@ -206,6 +206,15 @@ package tb_link_pkg;
       return rectangle_block(x, y, width, height, random_bits());
     endfunction
 
+    // Rectangles drawn into the content but not yet into the stream are
+    // drawn again, so that every one of them is rejected.
+    function void reject_waiting();
+      foreach (content[k])
+        if (content[k].header == SYNC_CONTROL && content[k].payload[7:0] == TYPE_SDP
+            && content[k].payload[15:8] == SDP_RECTANGLE)
+          content[k] = random_rectangle(0);
+    endfunction
+
     function block_t random_sdp();
       bit [7:0] packet;
       if ($urandom_range(0, 99) < sdp_other_percent) begin
@@ -369,12 +378,21 @@ package tb_link_pkg;
     // by chance, so the stream is built up to the latest true lock and its
     // junk and scrambler seed are drawn again until no wrong offset does. The
     // seed changes no written payload, because the lock block primes the
-    // descrambler.
+    // descrambler. Blocks of the last stream that were queued but not begun
+    // are never sent, since the source begins the new stream at the wake:
+    // only the rest of a begun block is kept ahead of the delay. A redraw
+    // cannot break a run of valid headers that lies wholly in kept bits, so
+    // a stream still failing after 100 draws ends the run.
     function void start(int group, int delay_bits, int lock_count, int window_blocks);
       int kept_bits   = pending.size();
-      int kept_blocks = block_end.size();
+      int kept_blocks = 0;
+      int tries       = 0;
       bit found;
 
+      while (kept_blocks < block_end.size() && block_end[kept_blocks] < 131)
+        kept_blocks++;
+      if (kept_blocks < block_end.size())
+        kept_bits = block_end[kept_blocks] - 131;
       do begin
         drop_after(kept_bits, kept_blocks);
         scrambler       = new({$urandom, $urandom});
@@ -387,8 +405,11 @@ package tb_link_pkg;
                || pending.size() < start_position + (window_blocks + lock_count) * 132)
           refill();
         found = false_lock(lock_count, start_position, start_position + window_blocks * 132);
+        tries++;
         if (found)
           redraws++;
+        if (found && tries >= 100)
+          $fatal(1, "lane %0d: no stream without a chance lock in 100 draws at a wake", lane);
       end while (found);
       pattern_bits = 0;
       mark_lock(lock_count);

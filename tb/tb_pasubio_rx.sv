@@ -569,6 +569,12 @@ module tb_pasubio_rx;
       source.link_up = 0;
       source.link_lost();
       board.link_lost($realtime, 0);
+
+      // The flush that follows a loss of lock, an overflow or a marker error
+      // makes every lane search again. sb_link_up falls before any lane
+      // leaves that flush, so the redraw covers every bit that it searches.
+      if (!stop_requested && !ctl_in_reset && !core_in_reset)
+        restart_searches("a link drop");
       if (!stop_requested && !ctl_in_reset && !core_in_reset) begin
         expect_low[CNT_REALIGN]++;
         expect_high[CNT_REALIGN]++;
@@ -652,17 +658,22 @@ module tb_pasubio_rx;
       restart_searches();
   endtask
 
-  // A reset makes every lane search again, because the flush that follows it
-  // clears every lock. The window covers a reset of up to eight blocks, the
+  // A lane searches again in mid-stream after a reset, a flush or a stopped
+  // clock, on bits that the wake's redraw never checked, so its unsent blocks
+  // are redrawn first. The window covers a reset of up to eight blocks, the
   // flush handshake and the search bound.
-  function automatic void restart_searches();
-    for (int n = 0; n < 4; n++) begin
-      int drawn = serializer[n].restarts_redrawn;
-      serializer[n].restart(lock_setting < 2 ? 2 : lock_setting, lock_blocks(lock_setting) + 14);
-      if (serializer[n].restarts_redrawn != drawn)
-        $display("%0.3f ns: lane %0d stream drawn again after a reset, %0d times (offset %0d passed)",
-                 $realtime, n, serializer[n].restarts_redrawn - drawn, serializer[n].false_offset);
-    end
+  function automatic void restart_search(int lane, string cause);
+    int drawn = serializer[lane].restarts_redrawn;
+    serializer[lane].restart(lock_setting < 2 ? 2 : lock_setting, lock_blocks(lock_setting) + 14);
+    if (serializer[lane].restarts_redrawn != drawn)
+      $display("%0.3f ns: lane %0d stream drawn again after %s, %0d times (offset %0d passed)",
+               $realtime, lane, cause, serializer[lane].restarts_redrawn - drawn,
+               serializer[lane].false_offset);
+  endfunction
+
+  function automatic void restart_searches(string cause = "a reset");
+    for (int n = 0; n < 4; n++)
+      restart_search(n, cause);
   endfunction
 
   task automatic drive_lane_resets(input logic value);
@@ -2660,8 +2671,7 @@ module tb_pasubio_rx;
           end
         if (wake_at + soonest > $realtime)
           #(wake_at + soonest - $realtime);
-        serializer[next].skip_words(int'(($realtime - wake_at) / lane_period));
-        lane_running[next] = 1;
+        start_lane_clock(next, wake_at);
       end
       wait_link_up(8000.0);
       wait_groups(60);
@@ -2690,6 +2700,7 @@ module tb_pasubio_rx;
   // The PHY went on sending while the clock was stopped, from the given time.
   task automatic start_lane_clock(input int lane, input realtime since);
     serializer[lane].skip_words(int'(($realtime - since) / lane_period));
+    restart_search(lane, "a clock start");
     lane_running[lane] = 1;
   endtask
 
@@ -3736,17 +3747,30 @@ module tb_pasubio_rx;
       end
   endtask
 
+  // Rectangles that the control reset's PANEL of 0 would reject in the
+  // cycles before the link stops are all rejected anyway, because the model
+  // cannot tell which blocks the core decodes in those cycles. The stream is
+  // built well ahead of the lanes, so the rectangles already in it are let
+  // through the parser first. A sleeping link never sends them.
+  task automatic reject_every_rectangle();
+    int last;
+    source.reject_percent = 100;
+    source.reject_waiting();
+    last = stream.groups() - 1;
+    while (source.awake && last >= 0 && !stream.group_complete(last))
+      @(posedge core_clk);
+    if (source.awake)
+      #(latency_bound + 4 * core_period);
+  endtask
+
   // Every offset of one reset and transfer, each tried again where the
   // planned edge was missed
   task automatic sweep_block(input int reset, input int transfer, input bit align);
     int offsets [$];
     int rejects = source.reject_percent;
 
-    // Rectangles that the control reset's PANEL of 0 would reject in the
-    // cycles before the link stops are all rejected anyway, because the
-    // model cannot tell which blocks the core decodes in those cycles.
     if (reset == RESET_CTL)
-      source.reject_percent = 100;
+      reject_every_rectangle();
     sweep_offsets(reset, transfer, offsets);
     foreach (offsets[i]) begin
       int measured;
@@ -3812,10 +3836,10 @@ module tb_pasubio_rx;
         bit align = transfer == TRANSFER_WAKE ? 1
                   : transfer == TRANSFER_OUTPUT ? 0 : 1'($urandom);
         int rejects = source.reject_percent;
-        if (reset == RESET_CTL)
-          source.reject_percent = 100;
         sweep_offsets(reset, transfer, offsets);
         sweep_context(align);
+        if (reset == RESET_CTL)
+          reject_every_rectangle();
         sweep_trial(reset, transfer, align, offsets[$urandom_range(0, offsets.size() - 1)],
                     measured);
         source.reject_percent = rejects;
