@@ -441,22 +441,48 @@ package tb_scoreboard_pkg;
       return 1;
     endfunction
 
+    // Most events of one parser counter that the alignment a placeholder
+    // stands for may have parsed before its first output: a fresh parser
+    // from the placeholder's first group over every group received in full.
+    // An alignment at a later marker group, whose parser starts as restart()
+    // leaves it, counts no more rejects or other SDPs on fewer blocks, and no
+    // more line errors, since its line state meets this one's at the first
+    // LINE_START or LINE_END.
+    function int unsigned placeholder_most(candidate entry, int number);
+      parser_model parser = new();
+      int          index;
+      if (number == CNT_DESC_DROP)
+        return entry.count(number);
+      for (int group = entry.start_index / 4;
+           4 * group + 3 < stream.arrival.size() && 4 * group + 3 < stream.blocks.size()
+           && stream.group_complete(group); group++) begin
+        index = 4 * group;
+        for (int lane = 0; lane < LANES; lane++)
+          parse_one(parser, index);
+      end
+      return parser.counter(number);
+    endfunction
+
     function int unsigned counter_most(int number);
       int unsigned most = 0;
       foreach (candidates[c]) begin
         candidate    entry = candidates[c];
-        int unsigned count = entry.count(number) - entry.counter_base[number];
+        int unsigned count = entry.placeholder ? placeholder_most(entry, number)
+                                               : entry.count(number);
+        count -= entry.counter_base[number];
         if (count > most)
           most = count;
       end
       return most;
     endfunction
 
-    // Interrupt bit of a counter set by some choice, and by every choice
+    // Interrupt bit of a counter set by some choice, and by every choice. A
+    // placeholder sets it if its alignment may have parsed such an event.
     function bit interrupt_expected(int number);
       foreach (candidates[c]) begin
         candidate entry = candidates[c];
-        if (entry.count(number) > entry.interrupt_base[number])
+        if ((entry.placeholder ? placeholder_most(entry, number) : entry.count(number))
+            > entry.interrupt_base[number])
           return 1;
       end
       return 0;
