@@ -120,31 +120,73 @@ reset_sweep ctl, 40         control reset, write, stream, offset 9:       Rectan
 =========================== ============================================= ===============================================
 
 The first three are the chance lock of section 1 at searches that no reset
-starts. One fix redrew a lane's unsent blocks also when sb_link_up falls
+starts. One fix redraws a lane's unsent blocks also when sb_link_up falls
 outside a sleep or a reset, and when a stopped lane clock starts. The other
-drew the rectangles still waiting in the content again as rejected ones, and
-made the first control reset wait until every block already built had been
-decoded. Neither changed a check or bound. Each was tried on its own branch
-at -O0: lock_search, overflow and sleep_stopped passed at seeds 1 to 50 with
-the first, and the control reset's sweep and the resets run passed at seeds
-1 to 50 with the second. Together, at commit f21d104, the resets run reached
-no verdict: sign-off's bench of a clean checkout stopped it after 10 minutes
-at seed 1, and an -O0 build timed out after 300 s at seeds 1 to 4. Run by
-hand at seed 1 with +verbose, the resets run printed its last line at
-5516.356 ns, when sb_link_up fell after the first wake, and its simulated
-time then stood still while the simulator ran on: a loop in zero time, just
-after the first fix redraws the unsent blocks at a link drop. A backtrace of
-the stopped run shows it in the lane source's start, the redraw at a wake,
-inside its search for a chance lock. That loop has no bound, and it keeps
-the bits queued before the wake. The redraw at a link drop queues some
-fourteen blocks of the old stream ahead, and their headers, at another
-offset than the new stream's, would pass that search at every draw. This
-mechanism was read from the code, not yet confirmed by a run, and both fixes
-were withdrawn. The four misses stay in runs/regress.csv and in
-signoff/pending. The table is that of commit 4d79bec, whose bench equals the
-committed one; its header says 'with uncommitted changes' because the
-generator then read the tree after it had begun to rewrite the table, which
-is since fixed.
+draws the rectangles still waiting in the content again as rejected ones,
+and makes the first control reset wait until every block already built has
+been decoded. Neither changes a check or bound. Each was tried on its own
+branch at -O0: lock_search, overflow and sleep_stopped passed at seeds 1 to
+50 with the first, and the control reset's sweep and the resets run passed
+at seeds 1 to 50 with the second.
+
+Together, at commit f21d104, the resets run reached no verdict: sign-off's
+bench of a clean checkout stopped it after 10 minutes at seed 1, and an -O0
+build timed out after 300 s at seeds 1 to 4. Run by hand at seed 1 with
++verbose, it printed its last line at 5516.356 ns, when sb_link_up fell
+after the first wake, and its simulated time then stood still: a loop in
+zero time. A backtrace of the stopped run put it in the lane source's start,
+the redraw at a wake, inside its search for a chance lock. That loop had no
+bound and kept every bit queued before the wake. The redraw at a link drop
+queues some fourteen blocks of the old stream ahead, and a sleep that
+follows within those blocks leaves them in front of the wake's new stream;
+their headers, at an offset other than the new stream's, pass the search at
+every draw, and no draw can change them. The wake now keeps only the rest
+of a block already begun and drops the blocks not yet begun, which the
+source never sends after a sleep and which the bench already counted as
+lost, and it ends the run after 100 draws instead of looping (commit
+9f32c00). The mechanism was read from the code and the backtrace; no run
+printed the queued blocks. With the change, the resets run and the four
+runs that had missed passed at seeds 1 to 12 at -O0, but for resets seed 2.
+
+Resets seed 2 failed at 54180.438 ns: "core reset, output, stream, offset 6:
+INT_STATUS bit 4 set without its event". A probe of the region checker's
+inputs, added to a copy of the bench, showed the core parsing a rectangle
+at x 1865, width 56 on a panel 1920 wide at 54168.659 ns, 8 ns after
+sb_link_up rose again, and rejecting it as the specification asks. After a
+core reset the scoreboard holds one placeholder for every marker group that
+the next alignment may take, and until the first output picks the choices
+that placeholder had parsed nothing, so the check between the realignment
+and the first output allowed no event at all. A placeholder's bound on each
+parser counter and parser interrupt bit is now a fresh parser run from its
+first group over every group received in full, which no later alignment can
+exceed (commit 46ebdf5). Checks at a quiet point, where an output has made
+the choices, are unchanged. A first attempt made every alignment choice
+before such a check instead; lock_search then reached no verdict at any
+seed of 1 to 13, and a backtrace showed it growing choices. It was not
+committed.
+
+With both changes, resets, lock_search, overflow, sleep_stopped and the
+sweep's control and core reset runs passed at seeds 1 to 13 at -O0. The
+regression of this bench, make regress at -O1 on commit adcb5ba with seven
+jobs, passed 949 of its 950 runs (runs/regress.csv), the four earlier misses
+among them. The two rows of the pending list that held those misses were
+closed.
+
+The one miss is reset_sweep with sweep_reset=lane3 at seed 22: "lane3
+reset, event, stream: counter 10 reads 1, expected 0 to 0", CNT_TRK_BUSY2,
+and every later check of that run with it. A probe of lane 2's search, in a
+copy of the bench built at -O0, where the run fails the same way, showed
+lane 2 searching again after the flush that lane 3's reset starts. At
+20243.693 ns one search block, schedule step 3 (offsets 87 to 115), passed
+at 13 of its 29 offsets, on scrambled bits that ran close to 1100 repeated,
+while 6 of the 16 trackers were busy. Only 12 trackers were free or freeing
+themselves, so one pass was dropped and the block counted, as the
+specification (section 3.1) asks. The RTL is not at fault. The bench
+redraws a stream that would lock by chance at a wrong offset, but not one
+that would drop a pass, and it expects CNT_TRK_BUSY at 0 outside its
+tracker-fill case. A redraw for it needs the search's schedule phase and
+block position, which the bench does not see from the ports, so it was not
+made, and the miss stands in the pending list (regress_tracker_drop).
 
 4 Mutants
 =========
