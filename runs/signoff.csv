@@ -10,7 +10,7 @@ pasubio_rx,exceptions,16
 pasubio_rx,hold_slack_ns,0.006353
 pasubio_rx,max_delays_ns,5.63
 pasubio_rx,period_ns,0.889
-pasubio_rx,power_mw,64.6005
+pasubio_rx,power_mw,64.6009
 pasubio_rx,setup_slack_ns,0.116218
 pasubio_rx,synth_cells,43279
 pasubio_rx,timed_endpoints,27680
