@@ -13,9 +13,11 @@ must provide at the block's boundary and the figures of the delivered
 layout. The ports, registers and their timing are specified in Pasubio-RX
 ports and registers, and the design in the Pasubio-RX specification.
 
-Every figure below comes from release run r13, which built the block from a
-clean checkout of the release commit, 6fc8b3d, with make signoff and make
-views, unless a row names another run. Figures that rest on the memories'
+Every figure below comes from release run r16, which built the block of
+release 1.1 from a clean checkout of the release commit, 726a0ef, with make
+signoff and make views, unless a row names another run. The layout of 1.1
+is that of release 1.0 (run r13), and every figure below is the same in
+both runs. Figures that rest on the memories'
 typical-only timing and power views are estimates in that respect.
 
 1 Outline and pins
@@ -364,10 +366,10 @@ zero port slew from the longest path only, missed on 670 port figures, all
 optimistic, up to 16.1 ps.
 
 The worst interface differences of the pair, model slack less flat slack,
-are given below (run r14). Positive figures are optimistic. They equal
-those of the release models of r13, whose convention differed only in the
-clock-to-output arcs and clock tree paths that the instance derates made
-up.
+are given below (run r14). Positive figures are optimistic. The release
+models of r16 gave the same figures. They also equal those of the release
+models of r13, whose convention differed only in the clock-to-output arcs
+and clock tree paths that the instance derates made up.
 
 ======= ======= ==================== ==================== ================
 Mode    Corner  Setup, worst         Hold, worst          axi_arvalid

@@ -196,7 +196,9 @@ short sweep in the resets run, caught drawn mutant 6 (lane 2's flush
 synchronizer kept out of its lane reset) in the resets run. Mutants rose
 from 93.3% to 96.7%, with control modules at 100%. Mutant 15, the test
 enable of lane 0's search clock gate held high, is the only survivor, and
-its row stays in the pending list.
+its row stays in the pending list. The release run r16, with the bench of
+section 3, gave the same: 29 of 30 drawn mutants caught, mutant 15 the only
+survivor.
 
 5 Open
 ======

@@ -11,22 +11,21 @@ placed cells and nine memories, on a die of 114.21 x 148.47 um.
 
 <img src="runs/pictures/final.png" width="280" alt="Routed layout of Pasubio-RX">
 
-The picture shows the routed block of release 1.0: the four lane front ends
-in bands on the west side, lane 0 to the north, the column of four
-back-to-back memory pairs, the core logic to the east and the descriptor
-queue memory in the south-east corner. The placed layout is in
-runs/pictures/place.png.
+The picture shows the routed block of release 1.1, whose layout is that of
+release 1.0: the four lane front ends in bands on the west side, lane 0 to
+the north, the column of four back-to-back memory pairs, the core logic to
+the east and the descriptor queue memory in the south-east corner. The
+placed layout is in runs/pictures/place.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6fc8b3d. Run r13 built it from a clean checkout of
+Release 1.1 is commit 726a0ef. Run r16 built it from a clean checkout of
 that commit with an empty build folder: make signoff (with --record) and
 make views. The whole sign-off gave SIGNOFF PASS, the project's own checks
-and their bad cases passed, and every hand-off view was built. Two view
-checks missed, as given below the table. Later commits add the run's
-records, these documents, a picture target and a new bad input for the SDC
-read-back, which then failed on r13's views as it must. Every figure below
-comes from r13, whose record is runs/r13_release.rst.
+and their bad cases passed, and every hand-off view was built. One view
+check missed, as given below the table. Later commits add the run's records
+and these documents. Every figure below comes from r16, whose record is
+runs/r16_release.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,52 +44,73 @@ comes from r13, whose record is runs/r13_release.rst.
 | Lane blocks per core cycle, workload | at least 0.36 | 0.363 | bench |
 | Aligned latency | at most 25.48 ns | 16.02 ns | bench |
 | Drain rate of a backlog | at least 0.98 | 1.00 | bench |
-| Mutants caught, all modules / control | 85% / 70% | 93.3% / 100% | sign-off |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 100% | sign-off |
 | Line and branch coverage | at least 90% | 99.7% / 99.7% | sign-off |
 
-The block is signed off. Two view checks missed in r13. The timing models
-agree with flat timing within 1.6 ps on every interface, but one port,
-axi_arvalid, reads 12.3 ps less setup slack from the model than flat at SS,
-against the check's 10 ps tolerance. The bad input of the SDC read-back
-dropped a constraint that no longer held a worst path on this layout, so
-it did not fail; it now drops the late derate, and fails. Every bench run also passes at seeds 1 to 50 on
-the RTL (make regress, runs/regress.csv), and the protocol models of
-doc/models.rst run over their whole state space. Three items stay open, as
-the project's own rows in signoff/pending: that timing-model miss, whose
-cause is not yet found, and two drawn mutants that survive whose
-effect does not reach the ports (the test enable of one lane's search clock
-gate, which changes only clock power, and one lane's flush synchronizer
-kept out of its lane reset, which moves lock and alignment only within
-their bounds; a counter mismatch seen once in an ad hoc sweep of the second
-is not yet diagnosed). The memories have only a typical timing and power
-view, which sign-off derates by 10%, so the timing, power and IR figures are
-estimates in that respect. The block is flat, so there is no flat-timing
-script across a hierarchy. The RTL was frozen at commit 5f0ebaa, and the
-two later changes to its logic are named in the specification, section 16.
-The integration notes (doc/integration.rst) give the views, the figures
-that come with them and what the chip must provide.
+The block is signed off. The timing models agree with flat timing within
+1.6 ps on every interface, but one port, axi_arvalid, reads 12.3 ps less
+setup slack from the model than flat at SS, against the check's 10 ps
+tolerance; the model is pessimistic there. Every bench run and the whole
+reset sweep passed 949 of 950 runs at seeds 1 to 50 on the RTL (make
+regress on commit adcb5ba, whose bench equals the release's;
+runs/regress.csv). The one miss is a dropped tracker pass that the
+specification allows and the bench did not expect, given below. The
+protocol models of doc/models.rst run over their whole state space.
 
-## After release 1.0
+What changed from 1.0. The RTL, the constraints and the layout are those
+of release 1.0, so every layout, timing, clock and IR figure above equals
+that of run r13; only the mutants figure moved (93.3% to 96.7%), and the
+workload's power by 0.4 uW with the bench's drawn stream.
 
-The RTL and layout are those of release 1.0. Later work changed the
-testbench, the specification's reset rules and the form of the timing
-models, and is not yet released: no clean-checkout release run of it was
-made. A sign-off of this checkout's layout, rebuilt from committed files
-with the bench of commit 5207378, gave SIGNOFF PASS with every figure of
-r13 above. The bench sweeps every reset at its minimum length across each
-transfer between clocks (runs/r15_reset_sweep.rst), and the resets run holds
-a short part of it. The counter mismatch after core resets that 1.0 listed
-was a fault of the bench, a chance lock at a wrong offset that the
-specification allows and the bench did not expect, and is fixed there. A
-mutants run with the sweep caught drawn mutant 6, so mutants rose to 96.7%.
-The timing models are now a late and early pair per mode and corner, with
-every arc derated (run r14), and the axi_arvalid miss stays. The whole
-sweep and every bench run passed 946 of 950 runs at seeds 1 to 50
-(runs/regress.csv). The four misses were traced to the bench (three chance
-locks at searches that no reset starts, and one rectangle judged against
-the wrong PANEL after a control reset), but the two fixes together left
-the resets run without a verdict, so they were withdrawn and the misses
-stay listed in signoff/pending.
+* The bench sweeps every reset at its minimum length across each transfer
+  between clocks, in the stream and in the alignment after a wake, with an
+  access in the first cycle after the reset and every counter, INT_STATUS,
+  sb_irq and the stream checked (run r15). The resets run
+  of the sign-off bench holds a short part of it, and make regress runs all
+  of it.
+* The counter mismatch after a core reset that 1.0 listed was a fault of
+  the bench: a chance lock at a wrong offset, which the specification
+  allows and the bench did not expect. The RTL counted what it received.
+  The fix is in the bench, so no ECO was made; the ECO limits are locked
+  but unused. The other faults of the bench that the sweep and the
+  regression found are fixed too, each given in run r15 with its seed,
+  but for the tracker drop listed below.
+* The specification states which events each counter and INT_STATUS bit
+  counts around each reset, and the rule for an event in flight in its
+  synchronizer (section 5.5), with a corrected chance of a wrong-offset
+  lock (section 3.1). The interface notes say that a one-cycle stay in
+  ALIGNED may not show at sb_link_up (section 2.4).
+* Drawn mutant 6 is now caught, by the resets run.
+* The timing models are a late and early pair per mode and corner, with
+  every arc derated and the instance at derate 1.0 (run r14, and the
+  integration notes, section 8.1).
+* Run excerpts give paths relative to the checkout.
+
+Three items stay open, as the project's own rows in signoff/pending: the
+axi_arvalid timing-model miss, whose cause is the model writer's timing of
+one cell (run r14); drawn mutant 15, the test enable of one lane's search
+clock gate held high, which changes only clock power; and the regression's
+one miss, where a lane searching after another lane's reset met 13 passes
+in one search block with 6 trackers busy, dropped one and counted it in
+CNT_TRK_BUSY as the specification asks, while the bench, which redraws
+streams that would lock by chance but not streams that would drop a pass,
+expected 0 (run r15, section 3). The memories have only a typical timing
+and power view, which sign-off derates by 10%, so the timing, power and IR
+figures are estimates in that respect. The block is flat, so there is no
+flat-timing script across a hierarchy. The RTL was frozen at commit
+5f0ebaa, and the two later changes to its logic are named in the
+specification, section 16. The integration notes (doc/integration.rst)
+give the views, the figures that come with them and what the chip must
+provide.
+
+## Release 1.0
+
+Release 1.0 is commit 6fc8b3d, built from a clean checkout by run r13
+(runs/r13_release.rst). It gave SIGNOFF PASS with the figures above but
+mutants at 93.3%, and two view checks missed: the same axi_arvalid model
+miss, and the SDC read-back's bad input, which dropped a constraint that
+no longer held a worst path and so did not fail; that input now drops the
+late derate, and fails.
 
 ## Repository
 
