@@ -55,8 +55,7 @@ shift   FF      +2150        +6.4         as SS / as TT
 The bench check passed its twelve runs, each with BENCH PASS, on the bench
 of this commit, whose resets run holds the short reset sweep. The runs'
 own wall times add up to 17.5 s (the resets run 3.8 s), against the budget
-of 40 s. The mutants
-check caught 29 of 30 drawn mutants (96.7%, two more proved equivalent) and
+of 40 s. The mutants check caught 29 of 30 drawn mutants (96.7%, two more proved equivalent) and
 20 of 20 in the control modules; drawn mutant 15 survived, as listed in
 signoff/pending. Against r13, drawn mutant 6 is now caught, by the resets
 run. The power figure reads 64.6009 mW against r13's 64.6005 mW: sign-off
@@ -94,7 +93,7 @@ Lane blocks per cycle          0.363                        bench
 Latency, drain                 16.02 ns, 1.00               bench
 ============================== ============================ ==================
 
-The mission's targets hold as at 1.0: hold buffers under 8% of the cell
+The block's targets hold as at 1.0: hold buffers under 8% of the cell
 area, insertion delay at most 350 ps for every clock at every corner, skew
 at most 80 ps, and setup and hold met in both modes at every corner.
 
@@ -104,7 +103,8 @@ at most 80 ps, and setup and hold met in both modes at every corner.
 make views built the GDS, the LEF abstract, the netlist, the SPEF, the
 Liberty model pair of each mode and corner and the two SDC files, then ran
 every view's check and bad case. It ended with one failure, the Liberty
-check, as in r13 and r14.
+check, as in r14. (r13 had also a bad case of the SDC read-back that did
+not fail; it has since been changed and fails, as below.)
 
 * views-liberty-check missed on one port. Every interface agreed with flat
   timing within 1.54 ps at every mode and corner (worst setup -1.44 ps at
@@ -112,7 +112,7 @@ check, as in r13 and r14.
   of axi_arvalid at SS read 476.94 ps from the model against 489.23 ps
   flat in functional mode, and 3337.97 against 3350.25 ps in shift mode,
   12.3 ps apart against the 10 ps tolerance. The model is pessimistic
-  there. Every interface figure and this miss equal those of run r14,
+  there. The worst interface figures and this miss equal those of run r14,
   which found the cause in the model writer's timing of one cell; the miss
   stands in signoff/pending (views_liberty_port).
 
