@@ -1,4 +1,7 @@
-# Pasubio-RX sign-off limits of the first functional ECO, the same as the block's, from the specification
+# Pasubio-RX 1.25 GHz speed grade sign-off limits, from the specification
+# The grade has the same RTL, ports, outline and targets as pasubio_rx.
+# core_clk is 1.25 GHz and ctl_clk, its half, 625 MHz; the lane and test
+# clocks and every port budget are unchanged.
 
 kind = "block"
 kit  = "asap7"
@@ -13,23 +16,24 @@ ir_drop_pct = 3.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# Memory power for the static IR analysis, per instance
+# Memory power for the static IR analysis, per instance: the figures of
+# 1.125 GHz scaled by 1.25 / 1.125, which also scales the lane-side port
 [power.macro_mw]
-fakeregfile_64x64 = 2.0
-fakeram_256x64    = 3.5
+fakeregfile_64x64 = 2.23
+fakeram_256x64    = 3.89
 
 # Clocks, functional mode. Setup uncertainty is 3% of each period, hold 10 ps.
 [[timing.clock]]
 name           = ["core_clk"]
 modes          = ["func"]
-period_ns      = 0.889
-uncertainty_ns = [0.010, 0.0267]
+period_ns      = 0.800
+uncertainty_ns = [0.010, 0.024]
 
 [[timing.clock]]
 name           = ["ctl_clk"]
 modes          = ["func"]
-period_ns      = 1.778
-uncertainty_ns = [0.010, 0.0533]
+period_ns      = 1.600
+uncertainty_ns = [0.010, 0.048]
 
 [[timing.clock]]
 name           = ["lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3"]
@@ -51,14 +55,15 @@ modes    = ["func"]
 input_ns = [0.10, 1.19]
 against  = "pin"
 
-# East edge, pixel stream and descriptor port to the frame-buffer controller
+# East edge, pixel stream and descriptor port to the frame-buffer controller.
+# The neighbor's figures in ns are kept at the faster clock.
 [[timing.port]]
 name      = ["pix_*", "desc_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.355]
 output_ns = [-0.025, 0.355]
 
-# South edge, AXI4-Lite and sideband on ctl_clk
+# South edge, AXI4-Lite and sideband on ctl_clk, kept in ns
 [[timing.port]]
 name      = ["axi_*", "sb_*"]
 modes     = ["func"]
@@ -72,23 +77,23 @@ modes   = ["func", "shift"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Sustained workload: four lane blocks every 11 core cycles
+# Sustained workload: four lane blocks every 12.22 core cycles, less 1% for
+# spread spectrum and the window's ends
 [[goal]]
 figure = "bench_lane_blocks_per_cycle"
-min    = 0.36
+min    = 0.324
 
-# Aligned latency: 5 lane cycles plus 12 core cycles, output ready
+# Aligned latency: 5 lane cycles plus 12 core cycles of this grade
 [[goal]]
 figure = "bench_latency_ns"
-max    = 25.483
+max    = 24.415
 
 # Backlog drain with the output ready: one lane block per core cycle
 [[goal]]
 figure = "bench_drain_blocks_per_cycle"
 min    = 0.98
 
-# Die outline at 54% starting utilization, 1.3 tall to 1 wide, with the
-# scan cells in: 114.21 x 148.47 um at RTL freeze
+# The outline of pasubio_rx, so that the grade is a drop-in replacement
 [[goal]]
 figure = "die_area_um2"
 max    = 16960

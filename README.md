@@ -71,8 +71,7 @@ workload's power by 0.4 uW with the bench's drawn stream.
 * The counter mismatch after a core reset that 1.0 listed was a fault of
   the bench: a chance lock at a wrong offset, which the specification
   allows and the bench did not expect. The RTL counted what it received.
-  The fix is in the bench, so no ECO was made; the ECO limits are locked
-  but unused. The other faults of the bench that the sweep and the
+  The fix is in the bench, so no ECO was made. The other faults of the bench that the sweep and the
   regression found are fixed too, each given in run r15 with its seed,
   but for the tracker drop listed below.
 * The specification states which events each counter and INT_STATUS bit
@@ -86,7 +85,7 @@ workload's power by 0.4 uW with the bench's drawn stream.
   integration notes, section 8.1).
 * Run excerpts give paths relative to the checkout.
 
-Three items stay open, as the project's own rows in signoff/pending: the
+Three items stay open, as the project's own rows in tb/pending: the
 axi_arvalid timing-model miss, whose cause is the model writer's timing of
 one cell (run r14); drawn mutant 15, the test enable of one lane's search
 clock gate held high, which changes only clock power; and the regression's
