@@ -147,10 +147,32 @@ signoff:
 # down from the flow's own stage pictures
 PICTURE_WIDTH ?= 420
 
-pictures:
+pictures: pictures-units
 	mkdir -p runs/pictures
 	convert $(LAYOUT)/3_place.png -resize $(PICTURE_WIDTH)x -strip -colors 256 PNG8:runs/pictures/place.png
 	convert $(LAYOUT)/6_final.png -resize $(PICTURE_WIDTH)x -strip -colors 256 PNG8:runs/pictures/final.png
+
+# Floorplan of each level, one color a unit, from its routed DEF. A level
+# without one fails. The grade builds in build/<level>, and
+# PICTURE_DEF_<level> can point a level at another DEF.
+PICTURE_LEVELS ?= $(TOP) $(TOP)_1g25
+PICTURE_WORK   := build/pictures
+
+picture_def = $(or $(PICTURE_DEF_$(1)),$(if $(filter $(TOP),$(1)),build,build/$(1))/layout/results/asap7/$(TOP)/base/6_final.def)
+
+define picture_units
+	$(PYTHON) -B scripts/picture_units.py --def $(call picture_def,$(1)) --lef $(CHECK_LEFS) \
+	  --title $(1) --width $(PICTURE_WIDTH) --png $(PICTURE_WORK)/$(1)_units.png
+	convert $(PICTURE_WORK)/$(1)_units.png -strip -colors 256 PNG8:runs/pictures/$(1)_units.png
+
+endef
+
+.PHONY: pictures-units
+
+pictures-units:
+	mkdir -p runs/pictures $(PICTURE_WORK)
+	$(foreach level,$(PICTURE_LEVELS),$(call picture_units,$(level)))
+
 
 # Every view from the routed layout, then every view's check
 VIEW_ARGS    = VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
