@@ -10,7 +10,7 @@ PNR_RUN  = $(PNR_EXE) -exit -no_init
 # ---------------------------------------------------------------------------
 
 PLACE_STAGE ?= 3_place
-PLACE_WORK  ?= build/layout
+PLACE_WORK  ?= $(LEVEL_BUILD)/layout
 
 .PHONY: place-report
 
@@ -29,7 +29,7 @@ place-report:
 # Fails on open constraints, a constraint that matches nothing, an illegal
 # macro or an unconnected supply pin.
 GATE_STAGE ?= 3_place
-GATE_WORK  ?= build/layout
+GATE_WORK  ?= $(LEVEL_BUILD)/layout
 GATE_SDC   ?= constraints/flow.sdc
 
 .PHONY: gate
@@ -49,7 +49,7 @@ gate:
 # ---------------------------------------------------------------------------
 
 NETLIST_STAGE ?= 3_place
-NETLIST_WORK  ?= build/layout
+NETLIST_WORK  ?= $(LEVEL_BUILD)/layout
 
 .PHONY: stage-netlist
 
@@ -82,8 +82,8 @@ export CLOCK_TREE_ARGS = -max_skew 40 -no_inverters
 
 # One session a corner and mode, so that each timing model gets its own
 # corner's delays. The cell libraries are those that sign-off reads.
-VIEW_WORK ?= build/layout
-VIEW_DIR  ?= build/views
+VIEW_WORK ?= $(LEVEL_BUILD)/layout
+VIEW_DIR  ?= $(LEVEL_BUILD)/views
 VIEW_BASE  = $(VIEW_WORK)/results/asap7/pasubio_rx/base
 
 # The session writes one model, and liberty_model_pair.py derives the late
@@ -113,8 +113,8 @@ views-timing: liberty-clock-gates
 # DEF of the routed database for the open extractor and timer
 # ---------------------------------------------------------------------------
 
-VIEWS_EXPORT_ODB ?= build/layout/results/asap7/pasubio_rx/base/6_final.odb
-VIEWS_EXPORT_DEF ?= build/views_work/pasubio_rx.def
+VIEWS_EXPORT_ODB ?= $(LEVEL_BUILD)/layout/results/asap7/pasubio_rx/base/6_final.odb
+VIEWS_EXPORT_DEF ?= $(LEVEL_BUILD)/views_work/pasubio_rx.def
 
 .PHONY: views-export
 
