@@ -2,12 +2,22 @@
 # Makefile  Pasubio-RX build, checks and hand-off views
 # ==========================================================================
 
+include flow/level.mk
+
 TOP     := pasubio_rx
-CONFIG  := signoff/$(TOP).toml
-BUILD   := build
+CONFIG  := signoff/$(LEVEL).toml
+BUILD   := $(LEVEL_BUILD)
 JOBS    ?= 8
 
-.PHONY: all bench mutants coverage model ci signoff views equivalence pictures regress regress-case
+# The layout repeats exactly only at a fixed thread count, so it is pinned
+# for each level here and does not follow JOBS. The levels take different
+# CPUs so that they can run side by side.
+LAYOUT_CPUS    ?= $(if $(filter pasubio_rx,$(LEVEL)),0-7,8-13)
+LAYOUT_THREADS := $(if $(filter pasubio_rx,$(LEVEL)),8,6)
+
+.PHONY: all bench mutants coverage model ci signoff views views-level equivalence pictures regress regress-case
+
+comma := ,
 
 all: bench
 
@@ -70,11 +80,24 @@ equivalence: $(EQUIV_STEP)
 
 CI_LAYOUT  := $(BUILD)/ci/layout
 CI_PLACED  := $(CI_LAYOUT)/results/asap7/$(TOP)/base
-CI_CHECKS  := lock,design,bench,mutants,coverage
 
-.PHONY: ci-function ci-layout ci-equiv ci-early ci-floorplan
+# The grade shares the RTL and bench tests with the base level, so its bench
+# runs at its own clocks and the rest is run once.
+CI_CHECKS  := $(if $(filter pasubio_rx,$(LEVEL)),lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,lock$(comma)design$(comma)bench)
 
-ci: ci-function ci-layout ci-equiv ci-early ci-floorplan
+# Each level's CPUs, so that the two run side by side
+CI_CPUS    := $(if $(filter pasubio_rx,$(LEVEL)),0-5,8-13)
+
+.PHONY: ci-level ci-function ci-layout ci-equiv ci-early ci-floorplan
+
+# Both levels side by side, each in a make of its own
+ci:
+	$(MAKE) -j2 --output-sync=recurse $(addprefix ci.,$(LEVELS))
+
+ci.%:
+	$(MAKE) ci-level LEVEL=$*
+
+ci-level: ci-function ci-layout ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(JOBS) --out $(BUILD)/ci/function
@@ -82,7 +105,7 @@ ci-function:
 ci-layout:
 	rm -rf $(CI_LAYOUT)
 	$(MAKE) synth
-	$(MAKE) floorplan place LAYOUT_WORK=$(abspath $(CI_LAYOUT))
+	$(MAKE) floorplan place LAYOUT_WORK=$(abspath $(CI_LAYOUT)) LAYOUT_CPUS=$(CI_CPUS)
 	$(MAKE) gate GATE_WORK=$(CI_LAYOUT)
 	$(MAKE) gate-case GATE_WORK=$(CI_LAYOUT)
 	$(MAKE) place-report PLACE_WORK=$(CI_LAYOUT)
@@ -107,13 +130,7 @@ ci-floorplan:
 LAYOUT      := $(BUILD)/layout
 FINAL       := $(LAYOUT)/results/asap7/$(TOP)/base
 VIEWS       := $(BUILD)/views
-LAYOUT_CPUS ?= 0-7
-
-# The layout repeats exactly only at a fixed thread count, so it is pinned
-# here and does not follow JOBS.
-LAYOUT_THREADS := 8
-
-.PHONY: layout feed-points signoff-run
+.PHONY: layout feed-points signoff-run signoff-level
 
 layout:
 	$(MAKE) synth
@@ -130,11 +147,17 @@ feed-points:
 SIGNOFF_ARGS ?=
 
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(LEVEL)
 
-# Rebuilds the block from a clean checkout, then runs sign-off and the
+# Rebuilds both levels from a clean checkout, then runs sign-off and the
 # project's own checks of the targets that sign-off does not measure.
 signoff:
+	$(MAKE) -j2 --output-sync=recurse $(addprefix signoff.,$(LEVELS))
+
+signoff.%:
+	$(MAKE) signoff-level LEVEL=$*
+
+signoff-level:
 	$(MAKE) layout
 	$(MAKE) feed-points
 	status=0; \
@@ -173,7 +196,6 @@ pictures-units:
 	mkdir -p runs/pictures $(PICTURE_WORK)
 	$(foreach level,$(PICTURE_LEVELS),$(call picture_units,$(level)))
 
-
 # Every view from the routed layout, then every view's check
 VIEW_ARGS    = VIEW_WORK=$(LAYOUT) VIEW_DIR=$(VIEWS)
 VIEW_BUILDS  = views-gds views-lef views-netlist views-spef views-timing views-sdc
@@ -181,6 +203,12 @@ VIEW_CHECKS  = views-gds-check views-lef-check views-netlist-check views-liberty
                views-cases views-liberty-check-case views-sdc-check-case
 
 views:
+	$(MAKE) -j2 --output-sync=recurse $(addprefix views.,$(LEVELS))
+
+views.%:
+	$(MAKE) views-level LEVEL=$*
+
+views-level:
 	$(MAKE) $(VIEW_BUILDS) $(VIEW_ARGS)
 	status=0; \
 	for check in $(VIEW_CHECKS); do \

@@ -16,7 +16,7 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay 0 -clock core_clk $test_controls
 
 # Static test controls, bounded by half a scan period
-set_max_delay 2500 -ignore_clock_latency -from $test_controls
+set_max_delay [expr {$scan_period / 2}] -ignore_clock_latency -from $test_controls
 # Static test controls, hold not timed
 set_false_path -hold                     -from $test_controls
 

@@ -6,27 +6,30 @@
 # Clocks
 # ============================================================================
 
+source [file join [file dirname [info script]] level.sdc]
+
 # core_clk and ctl_clk
-create_clock -name core_clk -period  889 -waveform {0  444.5} [get_ports core_clk]
-create_clock -name ctl_clk  -period 1778 -waveform {0  889}   [get_ports ctl_clk]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name ctl_clk  -period $ctl_period  -waveform [list 0 [expr {$ctl_period / 2.0}]]  [get_ports ctl_clk]
 
 # Lane clocks
-create_clock -name lane_clk0 -period 2963 [get_ports lane_clk0]
-create_clock -name lane_clk1 -period 2963 [get_ports lane_clk1]
-create_clock -name lane_clk2 -period 2963 [get_ports lane_clk2]
-create_clock -name lane_clk3 -period 2963 [get_ports lane_clk3]
+foreach lane {0 1 2 3} {
+    create_clock -name lane_clk$lane -period $lane_period [get_ports lane_clk$lane]
+}
 
 # Uncertainty
+set core_setup [setup_uncertainty $core_period]
+set ctl_setup  [setup_uncertainty $ctl_period]
 set lane_clocks [get_clocks {lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
-set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
-set_clock_uncertainty -setup 53.4 [get_clocks ctl_clk]
-set_clock_uncertainty -setup 88.9 $lane_clocks
+set_clock_uncertainty -setup $core_setup [get_clocks core_clk]
+set_clock_uncertainty -setup $ctl_setup  [get_clocks ctl_clk]
+set_clock_uncertainty -setup [setup_uncertainty $lane_period] $lane_clocks
 set_clock_uncertainty -hold  10.0 [all_clocks]
 
 # core_clk and ctl_clk may reach their ports up to 10 ps apart, which adds
 # to the uncertainty of every path between them, in both directions.
-set_clock_uncertainty -from core_clk -to ctl_clk  -setup 63.4
-set_clock_uncertainty -from ctl_clk  -to core_clk -setup 36.7
+set_clock_uncertainty -from core_clk -to ctl_clk  -setup [expr {(10 * $ctl_setup + 100) / 10.0}]
+set_clock_uncertainty -from ctl_clk  -to core_clk -setup [expr {(10 * $core_setup + 100) / 10.0}]
 set_clock_uncertainty -from core_clk -to ctl_clk  -hold  20.0
 set_clock_uncertainty -from ctl_clk  -to core_clk -hold  20.0
 
@@ -84,12 +87,13 @@ set_output_delay {*}$ctl_at -min   0 $south_out
 # The chains are idle here, but scan_in and scan_out still reach flip-flops
 # of every domain. They get half a core period so that no port is left
 # unconstrained; the crossing bounds below cover the chain ends in other domains.
-set scan_in    [get_ports scan_in*]
-set scan_out   [get_ports scan_out*]
-set_input_delay  {*}$core_at -max 444 $scan_in
-set_input_delay  {*}$core_at -min   0 $scan_in
-set_output_delay {*}$core_at -max 444 $scan_out
-set_output_delay {*}$core_at -min   0 $scan_out
+set scan_in     [get_ports scan_in*]
+set scan_out    [get_ports scan_out*]
+set scan_budget [expr {$core_period / 2}]
+set_input_delay  {*}$core_at -max $scan_budget $scan_in
+set_input_delay  {*}$core_at -min 0            $scan_in
+set_output_delay {*}$core_at -max $scan_budget $scan_out
+set_output_delay {*}$core_at -min 0            $scan_out
 
 # ============================================================================
 # Lane and core crossings
@@ -99,10 +103,10 @@ foreach lane {lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     # Gray write pointer, lock, flush acknowledge and event toggles enter
     # two-stage synchronizers, and the flag store and marker record are read
     # behind them. One core period keeps pointer bits within one code.
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks $lane] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $lane] -to [get_clocks core_clk]
     # Gray read pointer and flush request enter the lane's synchronizers.
     # One core period keeps their bits within one code.
-    set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane]
     # The clocks are asynchronous, so hold has no meaning across the crossing.
     set_false_path -hold -from [get_clocks $lane] -to [get_clocks core_clk]
     # The clocks are asynchronous, so hold has no meaning across the crossing.
@@ -116,7 +120,7 @@ foreach lane {lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
 foreach lane {lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     # LOCK_COUNT is static and sampled by the lane only while it is held in
     # flush, so one lane period is ample.
-    set_max_delay 2963 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks $lane]
+    set_max_delay $lane_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks $lane]
     # LOCK_COUNT is static, so hold has no meaning on this crossing.
     set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks $lane]
 }
@@ -136,16 +140,16 @@ foreach lane {0 1 2 3} {
 }
 
 # Asynchronous reset of the core domain
-set_max_delay   889 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous reset of the core domain, hold not timed
-set_false_path -hold                      -from [get_ports core_rst_n]
+set_false_path -hold                             -from [get_ports core_rst_n]
 # Asynchronous reset of the control domain
-set_max_delay  1778 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay $ctl_period  -ignore_clock_latency -from [get_ports ctl_rst_n]
 # Asynchronous reset of the control domain, hold not timed
-set_false_path -hold                      -from [get_ports ctl_rst_n]
+set_false_path -hold                             -from [get_ports ctl_rst_n]
 foreach lane {0 1 2 3} {
     # Asynchronous reset of one lane
-    set_max_delay  2963 -ignore_clock_latency -from [get_ports lane_rst_n$lane]
+    set_max_delay $lane_period -ignore_clock_latency -from [get_ports lane_rst_n$lane]
     # Asynchronous reset of one lane, hold not timed
-    set_false_path -hold                      -from [get_ports lane_rst_n$lane]
+    set_false_path -hold                             -from [get_ports lane_rst_n$lane]
 }

@@ -11,8 +11,9 @@ set_case_analysis 1 [get_ports test_mode]
 # ============================================================================
 
 set clock_ports [get_ports {core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}]
-create_clock -name scan_clk -period 5000 -waveform {0 2500} $clock_ports
-set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+source [file join [file dirname [info script]] level.sdc]
+create_clock -name scan_clk -period $scan_period -waveform [list 0 [expr {$scan_period / 2}]] $clock_ports
+set_clock_uncertainty -setup [setup_uncertainty $scan_period] [get_clocks scan_clk]
 set_clock_uncertainty -hold   10 [get_clocks scan_clk]
 
 # ============================================================================
@@ -39,9 +40,11 @@ source /opt/signoff/sdc.tcl
 set scan_at    [at_mean_arrival scan_clk]
 set inputs     [all_inputs -no_clocks]
 set inputs     [delete_from_list $inputs [get_ports {scan_en test_mode}]]
-set_input_delay  {*}$scan_at -max 1000 $inputs
-set_input_delay  {*}$scan_at -min  500 $inputs
-set_output_delay {*}$scan_at -max 1000 [all_outputs]
+set tester_late  [expr {$scan_period / 5}]
+set tester_early [expr {$scan_period / 10}]
+set_input_delay  {*}$scan_at -max $tester_late  $inputs
+set_input_delay  {*}$scan_at -min $tester_early $inputs
+set_output_delay {*}$scan_at -max $tester_late  [all_outputs]
 set_output_delay {*}$scan_at -min    0 [all_outputs]
 
 # On-chip variation

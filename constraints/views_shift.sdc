@@ -12,5 +12,5 @@ source [file join [file dirname [info script]] shift.sdc]
 # the period and waveform, so they stay synchronous. The port budgets go
 # with scan_clk, which a model does not need.
 foreach port {core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
-    create_clock -name scan_$port -period 5000 -waveform {0 2500} [get_ports $port]
+    create_clock -name scan_$port -period $scan_period -waveform [list 0 [expr {$scan_period / 2}]] [get_ports $port]
 }

@@ -6,6 +6,8 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
 
+include $(FLOW_DIR)/level.mk
+
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
@@ -14,7 +16,7 @@ export DESIGN_NAME            = pasubio_rx
 export DESIGN_NICKNAME        = pasubio_rx
 export PLATFORM               = asap7
 
-export SYNTH_NETLIST_FILES    = $(ROOT_DIR)/build/synth/pasubio_rx.v
+export SYNTH_NETLIST_FILES    = $(ROOT_DIR)/$(LEVEL_BUILD)/synth/pasubio_rx.v
 export SDC_FILE               = $(ROOT_DIR)/constraints/flow.sdc
 
 # ---------------------------------------------------------------------------

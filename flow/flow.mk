@@ -5,7 +5,7 @@
 LAYOUT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LAYOUT_ROOT    := $(abspath $(LAYOUT_DIR)/..)
 
-LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/$(LEVEL_BUILD)/layout
 LAYOUT_CORES   ?= 6
 LAYOUT_CPUS    ?= 0-5
 LAYOUT_ARGS    ?=

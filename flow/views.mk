@@ -3,8 +3,8 @@
 # ===========================================================================
 
 VIEWS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEW_WORK   ?= build/layout
-VIEW_DIR    ?= build/views
+VIEW_WORK   ?= $(LEVEL_BUILD)/layout
+VIEW_DIR    ?= $(LEVEL_BUILD)/views
 VIEW_FINAL   = $(VIEW_WORK)/results/asap7/pasubio_rx/base
 VIEW_CHAINS ?= $(VIEW_WORK)/scan_chains.txt
 VIEW_CASES   = $(VIEW_DIR)/work/cases

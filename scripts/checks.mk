@@ -5,6 +5,8 @@
 CHECKS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
 
+include $(CHECKS_ROOT)/flow/level.mk
+
 include $(CHECKS_ROOT)/tools/checks.mk
 
 PYTHON      ?= python3
@@ -12,10 +14,10 @@ OPENROAD    ?= openroad
 YOSYS       ?= yosys
 VERILATOR   ?= verilator
 CHECKS_JOBS ?= 3
-CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_WORK ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/checks
 CASES       := $(CHECKS_ROOT)/tests/cases
 
-LAYOUT_BASE ?= $(CHECKS_ROOT)/build/layout/results/asap7/pasubio_rx/base
+LAYOUT_BASE ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/layout/results/asap7/pasubio_rx/base
 
 # ============================================================================
 # Kit views, read in place
@@ -167,7 +169,7 @@ assert-cases:
 # ============================================================================
 
 SCAN_NETLIST ?= $(LAYOUT_BASE)/6_final.v
-SCAN_CHAINS  ?= $(CHECKS_ROOT)/build/layout/scan_chains.txt
+SCAN_CHAINS  ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/layout/scan_chains.txt
 SCAN_CLOCKS   = core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 SCAN_HIGH     = scan_en test_mode core_rst_n ctl_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3
 
@@ -188,10 +190,10 @@ check-scan-case:
 # Hand-off timing models
 # ============================================================================
 
-VIEW_WORK    ?= $(CHECKS_ROOT)/build/layout
-VIEW_DIR     ?= $(CHECKS_ROOT)/build/views
+VIEW_WORK    ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/layout
+VIEW_DIR     ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/views
 VIEW_NETLIST ?= $(VIEW_WORK)/results/asap7/pasubio_rx/base/6_final.v
-GATE_LIBS    ?= $(CHECKS_ROOT)/build/liberty
+GATE_LIBS    ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/liberty
 
 # The hand-off parasitics, one extraction for every corner (views.mk)
 VIEW_SPEF    ?= $(VIEW_DIR)/pasubio_rx.spef

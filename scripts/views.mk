@@ -3,9 +3,9 @@
 # ============================================================================
 
 VIEWS_LAYOUT  ?= $(LAYOUT_BASE)/6_final.odb
-VIEWS_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/pasubio_rx
-VIEWS_DIR     ?= $(CHECKS_ROOT)/build/views
-VIEWS_WORK    ?= $(CHECKS_ROOT)/build/views_work
+VIEWS_SIGNOFF ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/signoff/$(LEVEL)
+VIEWS_DIR     ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/views
+VIEWS_WORK    ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/views_work
 VIEWS_HELPER  ?= /opt/signoff/sdc.tcl
 VIEWS_JOBS    ?= 2
 VIEWS_MODES   ?= func shift

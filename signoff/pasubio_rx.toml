@@ -17,13 +17,16 @@ gds   = "build/layout/results/asap7/pasubio_rx/base/6_final.gds"
 # Modes
 # ==========================================================================
 
+# The constraints take this level's periods from constraints/level_pasubio_rx.sdc.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { BLOCK_LEVEL = "pasubio_rx" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { BLOCK_LEVEL = "pasubio_rx" }
 
 # Scan ports in functional mode, where the chains are idle. The
 # specification gives them no budget, so half a core period stands.
