@@ -9,9 +9,13 @@ Pasubio-RX plan review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it step by step and recomputing its budgets.
 Every fault that could be shown with a failing case is listed below, and
-every one is fixed in the Pasubio-RX specification. Rows R1 to R13 come from
-that review and rows S1 to S3 from a second reading of the plan. Section
-numbers refer to the specification.
+every one is fixed in the Pasubio-RX specification. In section 1, rows R1
+to R13 come from that review and rows S1 to S3 from a second reading of the
+plan. The 1.25 GHz speed grade (section 17) was reviewed later in the same
+way, against the requirements, the whole plan and the limits of both levels.
+Its findings stand in section 2, in a table of their own with rows S1 to S4,
+which are named speed grade S1 to S4 wherever they could be taken for the
+rows of section 1. Section numbers refer to the specification.
 
 1 Findings
 ==========
@@ -174,3 +178,77 @@ testbench run or layout run that covers each of them.
        until the lane locks (section 3.1).
      - lock_search, with the case that fills the trackers, checking the
        lock bound and CNT_TRK_BUSY
+
+2 Speed grade findings
+======================
+
+The findings on the speed grade are given below with their severity, their
+fix and the testbench run, regression or layout run that covers each of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The locked testbench sets the lane period to 3.33 core periods, so at
+       800 ps it runs the lanes at 2,666.7 ps instead of the PHY's 2,963 ps.
+       A reset length in core cycles that must span lane cycles then covers
+       more of them in the testbench than on the chip (10 core cycles give
+       3.00 lane cycles against 2.70), and the reset sweep would pass a
+       length too short for silicon.
+     - high
+     - The grade's testbench is the locked one with a single patch, applied
+       by make to a copy, that sets the lane period apart from the core
+       period, changes nothing else and gives the locked testbench's output
+       at the base clocks. Every grade run is at 800 ps and 2,963 ps.
+       Section 5.4 gives each reset's minimum length at both levels, and
+       section 5.6 shows what it covers at 3.70 core cycles a lane cycle
+       (section 17.6).
+     - the grade's bench runs of design_pasubio_rx_1g25.json in the
+       sign-off bench check of signoff/pasubio_rx_1g25.toml, the reset sweep
+       at the grade's clocks under make regress (runs/regress.csv), and
+       make bench-equal in CI, which compares the patched testbench with
+       the locked one
+   * - S2
+     - At 800 ps with the locked ratio, 5 lane cycles and 12 core cycles
+       take 22.93 ns, so a goal of 24.415 ns would pass 5 lane cycles and
+       13 core cycles, which take 25.22 ns at the grade's real clocks.
+     - medium
+     - The testbench runs at the grade's real clocks (speed grade S1),
+       where 24.415 ns is the bound. The workload there offers only 0.327
+       lane blocks per core cycle, so the throughput goal is the grade's
+       own, 0.324 (section 17.6).
+     - the grade's workload run, which prints both figures
+   * - S3
+     - The outline is fixed, and run r16 starts placement at 53.80%. Each
+       1% of cell area adds 0.38 points, so a resynthesis at 800 ps whose
+       cells grow by more than 3.2% starts outside the floorplan check's
+       one point, at 55.7% for 5%.
+     - medium
+     - The grade starts from a netlist of the base level's size and closes
+       timing in placement and repair, or recovers at synthesis the area
+       that it adds. The bar is not eased (section 17.5).
+     - the floorplan and utilization check on the grade's placement in CI
+       (make ci)
+   * - S4
+     - The grade's timing budget left out the ctl_clk paths, which lose
+       twice what a core_clk path loses. A ctl to ctl path or a south port
+       path with 710 ps outside the block loses 172.6 ps at 1,600 ps,
+       against 86.3 ps on core_clk, so a register read path at +150 ps in
+       the base level would end at -22.6 ps.
+     - medium
+     - The budget has a row for the ctl_clk endpoints, closed with input
+       and output flip-flops next to the south pins (section 17.4).
+     - the grade's placement and sign-off run records in runs/, which give
+       the worst ctl to ctl and south port paths at both levels
+
+One point was raised without a failing case: the grade's static IR drop on
+the unchanged grid. Run r16 gave 2.27% at 1.125 GHz, which would grow to
+about 2.5% with 11% more power, inside the 3% limit. Section 17.5 compares it
+with the block's own share and leaves it to the grade's sign-off IR run.

@@ -15,9 +15,11 @@ UHBR13.5 lanes and delivers each of them as 40-bit words on its own recovered
 clock. The block finds block lock on every lane, aligns the lanes after each
 wake, separates video from secondary data, and delivers a 128-bit valid/ready
 pixel stream and 64-bit selective-update descriptors to the frame-buffer
-controller. It is built in ASAP7 as the single flat level pasubio_rx, with
-its core at 1.125 GHz, about 48,000 placed cells and nine memories. Its ports
-and registers are specified in Pasubio-RX ports and registers.
+controller. It is built in ASAP7 as the flat level pasubio_rx, with its
+core at 1.125 GHz, about 48,000 placed cells and nine memories. The level
+pasubio_rx_1g25 is the same design as a speed grade with its core at
+1.25 GHz (section 17). Its ports and registers are specified in Pasubio-RX
+ports and registers.
 
 1.1 Data flow
 -------------
@@ -356,14 +358,15 @@ in SLEEP.
 The block has six clock ports. In functional mode each port carries the
 clock of its name, and in shift mode one test clock, scan_clk, is applied to
 all six. The clocks are given below. Setup uncertainty is 3% of each period,
-and hold uncertainty is 10 ps on every clock.
+rounded up to 0.1 ps, and hold uncertainty is 10 ps on every clock. The
+speed grade's clocks are given in section 17.1.
 
 ============== ========== =========== ======================================
 Clock          Period     Setup unc.  Source and relation
 ============== ========== =========== ======================================
 core_clk       889 ps     26.7 ps     controller PLL, shared with the
                                       frame-buffer neighbors
-ctl_clk        1778 ps    53.3 ps     the same PLL divided by two outside
+ctl_clk        1778 ps    53.4 ps     the same PLL divided by two outside
                                       the block, synchronous with core_clk
 lane_clk0..3   2963 ps    88.9 ps     PHY clock recovery, down-spread
                                       spectrum, asynchronous to every
@@ -424,15 +427,22 @@ A control reset returns every register to its reset value. ENABLE then
 reads 0, so the core ends the stream at a block boundary and returns to
 SLEEP.
 
-The minimum length of each reset is given below, with its clock running.
+The minimum length of each reset is given below, with its clock running,
+in cycles of its own clock and in ns at both levels. The lengths are the
+same in cycles at both levels. When resets are asserted together, each is
+held for its own length. Section 5.6 shows what each length covers.
 
-=============== ======================== ====================================
-Reset           Minimum length           What it must cover
-=============== ======================== ====================================
-lane_rst_nN     16 lane_clkN cycles      synchronizer, the core's view of it
-core_rst_n      16 core_clk cycles       synchronizer, output FIFO, queue
-ctl_rst_n       16 ctl_clk cycles        synchronizer, AXI handshake
-=============== ======================== ====================================
+=============== ==================== ============ ============ ======================
+Reset           Minimum length       At 1.125 GHz At 1.25 GHz  What it must cover
+=============== ==================== ============ ============ ======================
+lane_rst_nN     16 lane_clkN cycles  47.41 ns     47.41 ns     synchronizer, the
+                                                               core's view of it
+core_rst_n      16 core_clk cycles   14.22 ns     12.80 ns     synchronizer, the
+                                                               flush request in
+                                                               every lane
+ctl_rst_n       16 ctl_clk cycles    28.45 ns     25.60 ns     synchronizer, the
+                                                               clear toggles
+=============== ==================== ============ ============ ======================
 
 5.5 Events around a reset
 -------------------------
@@ -491,6 +501,108 @@ and sets LINK_DOWN. A control reset sets ENABLE to 0, so an aligned link
 returns to SLEEP, which counts nothing. It leaves the counters and
 INT_STATUS as they are, and it clears INT_ENABLE, so sb_irq is low until
 INT_ENABLE is written again.
+
+5.6 Reset lengths at both levels
+--------------------------------
+
+Each minimum length must outlast every effect of its reset that has to be
+complete when the reset ends, at both levels. The core runs 3.33 cycles per
+lane cycle at 1.125 GHz and 3.70 at 1.25 GHz. A reset is asserted at the
+second edge of its clock that samples the port low (section 5.5) and acts on
+the registers of its domain at the next edge. Times below are taken with each
+synchronizer sample at its latest when the port falls and at its earliest
+when it rises, so a port held low for L ns leaves L less two of its clock's
+cycles from the first edge at which the reset acts to its release edge. The
+lane period is taken at 2,978 ps, its longest at the bottom of a 0.5%
+down-spread.
+
+A core reset acts at its first edge by raising the flush request and
+clearing every read address and crossing read pointer. Each lane whose
+clock runs takes the request and the cleared pointer through its two-stage
+synchronizers and is in flush at the second lane edge, which is its last
+write. At the third it clears its write pointer, raises its acknowledgment
+and makes its last event. All of this must be done by the core's release
+edge, so that no overflow made from a half-changed read pointer is counted
+and the acknowledgments and write pointers that the core samples after its
+release answer the request of this reset. The core's own acknowledgment and
+write pointer synchronizers are held in reset, and they refill in the two
+cycles after the release while the link waits in SLEEP or for every
+acknowledgment. A lane whose clock is stopped enters flush at the second
+edge after its clock starts, before it can write, because a write needs a
+lock.
+
+A control reset acts at its first ctl_clk edge. It clears the AXI channel
+registers and returns every register to its reset value, the two clear
+toggles included. The core masks the toggles' change with the control reset
+in the core cycle that follows, so the reset must still be asserted then.
+ENABLE reads 0, and the link then returns to SLEEP, which needs nothing
+more of the reset.
+
+A lane reset acts at its first lane edge. It clears the front end, the
+marker record and the event toggles, and holds the lane's flush and read
+pointer synchronizers at their reset values. The core sees the reset at
+most three core edges after it is asserted, and the toggles' clear, made one
+lane cycle after the assertion, reaches the core three core cycles later. It
+therefore falls inside the window in which the core holds the lane's events
+off (section 5.5) for any reset that acts at least once. After the release
+the lane's synchronizers refill in two lane cycles, and the lane cannot
+write until it locks, at least two search blocks later. The core holds the
+lane's events off until at most four core cycles after the lane's release
+edge (3.56 ns at 1.125 GHz, 3.20 ns at 1.25 GHz), well before the lane's
+first event, at least three lane cycles (8.89 ns) after it.
+
+When all six are asserted and released together, the lanes' flush
+synchronizers are held in reset, so the lanes take the flush request at the
+second edge after their release instead of within the core reset. The
+control reset has cleared ENABLE, so the link waits in SLEEP meanwhile. The
+core reset acts long before the common release, since it falls 16 core
+cycles before it.
+
+The chain that each reset must finish before its release is compared with its
+length below. Each ns column gives the figure at 1.125 GHz first and at
+1.25 GHz second.
+
+============ ============================== ============== ============== ============== ==============
+Reset        Chain finished by the release  Cycles         Chain (ns)     Length (ns)    Margin (ns)
+============ ============================== ============== ============== ============== ==============
+core_rst_n   own synchronizer, then the     2 core +       10.71, 10.53   14.22, 12.80   3.51, 2.27
+             flush request and cleared      3 lane
+             read pointer through each
+             lane's synchronizer, and the
+             lane's write pointer clear
+             and acknowledgment
+ctl_rst_n    own synchronizer, then the     2 ctl +        4.45, 4.00     28.45, 25.60   24.00, 21.60
+             core cycle that masks the      1 core
+             clear toggles
+lane_rst_nN  own synchronizer and one       2 lane         5.96, 5.96     47.41, 47.41   41.45, 41.45
+             reset edge, inside which the
+             core sees the reset and the
+             toggles' clear
+all six      each reset's own               2 core on      1.78, 1.60     14.22, 12.80   12.45, 11.20
+             synchronizer, with the core    core_rst_n,
+             reset acting before the        the least
+             lanes' release                 margin
+============ ============================== ============== ============== ============== ==============
+
+The core reset is the only one whose chain depends on the ratio of its
+clock to another, since its length is counted in core cycles and must span
+lane cycles. Its chain takes 12.1 core cycles at
+1.125 GHz and 13.2 at 1.25 GHz, so 13 core cycles would cover the base level
+(11.56 ns against 10.71 ns) but not the speed grade (10.40 ns against
+10.53 ns), and 14 is the shortest length that covers both. The 16 core
+cycles keep 3.9 core cycles (1.18 lane cycles) of margin at 1.125 GHz and
+2.8 core cycles (0.76 lane cycles) at 1.25 GHz, so no length changes with
+the grade.
+
+The testbench's reset sweep releases each reset at these lengths: a lane
+reset after 16 lane edges, the core and control resets after 16 periods of
+their clocks, and, when all six are released together, the lanes after 17
+lane periods at the slow end of the testbench's spread, so that 16 edges
+sample them. With the speed grade's lane period of 2,963 ps (section 17.6)
+none of these lengths is short at 3.70 core cycles a lane cycle. A sweep at
+the locked ratio, with the lanes at 2,666.7 ps, would check the core reset
+against a chain about 0.9 ns shorter than the chip's, which is why the grade
+is simulated only at its own clocks.
 
 6 Deskew controller
 ===================
@@ -828,11 +940,11 @@ directions (section 5.1). The two clocks may reach their ports up to 10 ps
 apart, so the constraints add 10 ps of setup and hold uncertainty between
 them in both directions. Between a lane clock and core_clk, only the
 synchronizers of the lane FIFO receive data, and every such path has a
-maximum delay of 889 ps from launch to capture without clock latency, with
-no hold check. This bounds the spread of the Gray pointer bits and keeps the
-marker record settled long before the core copies it. A reset port reaches
-the first stage of its synchronizer under the same kind of bound, one period
-of its own clock.
+maximum delay of one core period (889 ps) from launch to capture without
+clock latency, with no hold check. This bounds the spread of the Gray
+pointer bits and keeps the marker record settled long before the core copies
+it. A reset port reaches the first stage of its synchronizer under the same
+kind of bound, one period of its own clock.
 
 The RTL holds assertions on these crossings, compiled only when the
 testbench defines PASUBIO_RX_ASSERTIONS. Every Gray pointer steps by at most
@@ -917,7 +1029,7 @@ Stall absorbed       64 entries less 8 blocks of skew and 4 for the       572 co
                      (64 - 8 - 4) x 11
 Lock bound           B + LOCK_COUNT - 1, with B = ceil(132 / 29) = 5      10 blocks
 Lock bound range     B = 11 at 12 offsets and B = 2 at 66                 16 to 7 blocks
-False-lock rate      2 x 2 x 4^-6 + 2 x 129 x 8^-6 (section 3.1)         2 x 10^-3 a search
+False-lock rate      2 x 2 x 4^-6 + 2 x 129 x 8^-6 (section 3.1)          2 x 10^-3 a search
 Drop, 8 trackers     8 or more passes among 32 wrong offsets at 1/8       4 x 10^-2 a search
 Drop, TRACKERS       SEARCH_OFFSETS / 2 + 2 or more passes among          at most 2 x 10^-5
                      SEARCH_OFFSETS - 1 wrong offsets, worst at 13        a search
@@ -950,3 +1062,216 @@ reached an alignment on a FIFO with a hole (section 15). The crossing
 assertions of section 12.2 were added later without changing the logic, and
 synthesis gives the same netlist with them.
 
+17 1.25 GHz speed grade
+=======================
+
+The level pasubio_rx_1g25 is a speed grade of the block for timing
+controllers whose frame-buffer neighbors run faster. It is the same design
+as pasubio_rx with core_clk at 1.25 GHz, reached by implementation alone.
+The RTL is that of release 1.0, and the testbench and reference model are
+those of release 1.1, all unchanged. The ports, pin plan, outline, memory
+placement, power grid, scan chains, modes, clock names and port prefixes
+are those of pasubio_rx, so the grade drops into the same place in a chip
+and its LEF abstract has the same pins. Its limits stand in
+signoff/pasubio_rx_1g25.limits.toml.
+
+17.1 Clocks
+-----------
+
+The clocks of the speed grade are given below. Setup uncertainty is 3% of
+each period, rounded up to 0.1 ps, and hold uncertainty is 10 ps on every
+clock.
+
+============== ========== =========== ======================================
+Clock          Period     Setup unc.  Source and relation
+============== ========== =========== ======================================
+core_clk       800 ps     24.0 ps     controller PLL, shared with the
+                                      frame-buffer neighbors
+ctl_clk        1600 ps    48.0 ps     the same PLL divided by two outside
+                                      the block, synchronous with core_clk
+lane_clk0..3   2963 ps    88.9 ps     unchanged, asynchronous to every
+                                      other clock
+scan_clk       5000 ps    150 ps      unchanged, shift mode only
+============== ========== =========== ======================================
+
+Every rising edge of ctl_clk coincides with a rising edge of core_clk, and
+a path between the two domains is a synchronous path of one core period,
+now 800 ps, timed in both directions. The core runs 3.70 cycles per lane
+cycle instead of 3.33. Each lane delivers a block every
+3.3 x 2963 / 800 = 12.22 core cycles, so the core is busy about 33% of the
+time at full rate. Each reset's minimum length is given for both levels in
+section 5.4, and section 5.6 shows what it covers at this ratio.
+
+17.2 Port budgets
+-----------------
+
+The port budgets keep their values in ns, because they are the PHY's and the
+neighbors' figures. Against the shorter periods the block keeps less of each
+cycle, as given below, where the time inside the block is the period less
+the delay outside and the setup uncertainty.
+
+===================== ========= ================== ============ ============
+Ports                 Clock     Outside the block  Inside at    Inside at
+                                (max, min)         1.125 GHz    1.25 GHz
+===================== ========= ================== ============ ============
+phy_laneN_data        lane_clkN 1.19 ns, 0.10 ns   1684 ps      1684 ps
+pix_ready, desc_ready core_clk  355 ps, 0          507 ps       421 ps
+pix and desc outputs  core_clk  355 ps, -25 ps     507 ps       421 ps
+AXI and sideband      ctl_clk   710 ps, 0          1015 ps      842 ps
+===================== ========= ================== ============ ============
+
+The neighbor still needs 25 ps of hold on the east outputs. The scan ports
+keep their shift-mode budgets on scan_clk. In functional mode they get half
+a core period against core_clk, 400 ps instead of 444 ps.
+
+17.3 Constraints
+----------------
+
+Each level's periods are given once, in constraints/level_pasubio_rx.sdc
+and constraints/level_pasubio_rx_1g25.sdc, for core_clk, the lane clocks and
+scan_clk. The constraints of both modes read the file of the level being
+built and derive every other figure from it by the rules given below. No
+figure of 1.125 GHz therefore stands in the grade's constraints, and the
+base level's figures do not move, so its layout must repeat run r16 exactly
+at its pinned thread count.
+
+=============================== ================================ ============== ==============
+Figure                          Rule                             pasubio_rx     pasubio_rx_1g25
+=============================== ================================ ============== ==============
+core_clk period                 given in the level's file        889 ps         800 ps
+lane and scan_clk periods       given in the level's file        2963, 5000 ps  2963, 5000 ps
+ctl_clk period                  twice the core period            1778 ps        1600 ps
+setup uncertainty               3% of the period, rounded up to  26.7, 53.4,    24.0, 48.0,
+                                0.1 ps, on core_clk, ctl_clk,    88.9, 150 ps   88.9, 150 ps
+                                the lane clocks and scan_clk
+core_clk and ctl_clk paths      setup uncertainty of the         63.4, 36.7 ps  58.0, 34.0 ps
+                                capturing clock plus 10 ps,
+                                core to ctl and ctl to core
+hold uncertainty                10 ps, and 20 ps between         10, 20 ps      10, 20 ps
+                                core_clk and ctl_clk
+lane and core crossings         maximum delay of one core        889 ps         800 ps
+                                period, both directions
+LOCK_COUNT into the lanes       maximum delay of one lane period 2963 ps        2963 ps
+reset ports                     maximum delay of one period of   889, 1778,     800, 1600,
+                                the reset's own clock (core,     2963 ps        2963 ps
+                                ctl, lane)
+scan ports, functional mode     half a core period, in whole ps  444 ps         400 ps
+=============================== ================================ ============== ==============
+
+17.4 Timing budget
+------------------
+
+A core_clk path loses 89 ps of period and gains 2.7 ps of uncertainty, so
+86.3 ps in all. A ctl_clk path, or a south port path with its 710 ps outside
+the block fixed, loses 178 ps and gains 5.4 ps, so 172.6 ps, and a core_clk
+to ctl_clk path 83.6 ps. The table gives the effect on each class of path at
+the slow corner with OCV, from the runs named, and the means by which each
+class is to be closed at 800 ps. The pointer decode class runs from the lane
+FIFOs' write pointer synchronizers through the Gray decode and the distance
+compare into the deskew controller's lane tests. The ctl_clk endpoints take
+the ctl to ctl paths, the core to ctl paths and the AXI and sideband ports.
+
+=========================== ======== =============================== ========== ==============================
+Path class                  Loses    At 889 ps (run)                 At 800 ps  Means at 800 ps
+=========================== ======== =============================== ========== ==============================
+every core_clk path         86.3 ps  at least +116.2 ps, routed      at least   repair at 800 ps, or
+                                     (r16)                           +29.9 ps   resynthesis within the
+                                                                                utilization bar (section 17.5)
+pix_ready and desc_ready    86.3 ps  +116.2 ps, the worst            +29.9 ps   input flip-flops next to the
+                                     functional path (r16)                      east pins
+pointer decode to deskew    86.3 ps  +34.9 ps at placement, ideal    -51.4 ps   upsizing, placement next to
+                                     clocks (r03)                               the FIFOs' read side, useful
+                                                                                skew within the 80 ps window
+every ctl_clk endpoint      83.6 to  +212.0 ps at placement, ideal   at least   input and output flip-flops
+                            172.6 ps clocks (r03)                    +39.4 ps   next to the south pins
+=========================== ======== =============================== ========== ==============================
+
+Run r03 placed the netlist of 27 search offsets on an earlier outline, so
+its figures only set the scale. The grade's placement and sign-off run
+records must give the worst ctl to ctl and south port paths at both levels.
+If three different, well-founded attempts leave a class negative, the grade
+stays listed with its best figure and what limits it.
+
+17.5 Floorplan and power grid
+-----------------------------
+
+The outline of 114.21 x 148.47 um (16,957 um2), the pins, the memory column,
+the queue memory, the power grid and the feed points of section 10.2 are
+those of pasubio_rx. The starting utilization must stay at 54%, within one
+point, as at the base level. Run r16 started placement at 53.80%, with
+6,118 um2 of standard cells, 81 um2 of taps and 2,575 um2 of memories on a
+core of 16,307 um2. Each 1% of cell area adds 0.38 points, so the grade's
+cells at the start of placement may exceed those of r16 by at most 195 um2
+(3.2%), and a resynthesis at 800 ps that grew them by 5% would start at
+55.7%. The grade therefore starts from a netlist of the base level's size
+and closes timing in placement and repair, or recovers at synthesis the area
+that it adds, for example in the lane logic, whose clock does not change.
+The bar is not eased.
+
+For the static IR analysis each fakeregfile_64x64 draws 2.23 mW and the
+fakeram_256x64 3.89 mW, the base figures scaled by 1.25 / 1.125 and rounded
+up, so the nine memories draw 21.73 mW instead of 19.5 mW. The limit of 3%
+on each rail and the block's own share of 2.5% (section 10.3) stand. Run r16
+gave 2.27% at 1.125 GHz, which would become 2.52% if all of the block's power
+grew by 1.25 / 1.125, just over the block's share. The lane logic keeps its
+clock, so the grade's figure is expected lower. It is a risk of the grade
+that its sign-off IR run decides.
+
+17.6 Testbench and goals
+------------------------
+
+The grade is simulated at its own clocks, 800 ps and 2,963 ps, because each
+reset's length, the synchronizers' sampling and the latency depend on the
+ratio between them. The locked testbench derives the lane period from the
+core period at the ratio of 1.125 GHz, so the grade runs it with one patch,
+bench/pasubio_rx_1g25.patch, which make applies to a copy in the grade's
+build folder. The patch adds the plusarg +lane_period_ns, which sets the
+lane period apart from the core period. Without it the lane period keeps the
+ratio of 1.125 GHz, and the patch changes nothing else. At the base clocks
+the patched testbench must print the same output as the locked one, with
+and without +lane_period_ns=2.963, and make bench-equal checks this in CI.
+The grade's bench runs are given in design_pasubio_rx_1g25.json at 800 ps
+and 2,963 ps, and make regress runs every bench run and the whole reset
+sweep at those clocks.
+
+The grade's goals for the testbench figures are given below.
+
+========================== ============ ========== ======================================
+Figure                     Run          Goal       Derivation
+========================== ============ ========== ======================================
+lane_blocks_per_cycle      workload     >= 0.324   4 blocks every 12.22 core cycles
+                                                   (0.327), less 1% as at 1.125 GHz
+latency_ns                 workload     <= 24.415  5 x 2.963 ns + 12 x 0.800 ns
+drain_blocks_per_cycle     backpressure >= 0.98    unchanged
+========================== ============ ========== ======================================
+
+The workload run of the locked testbench also holds its figures to the
+limits of 1.125 GHz, 0.36 and 25.483 ns, which are written into it. At the
+grade's clocks the lanes offer only 0.327 lane blocks per core cycle, so the
+run fails its own throughput check whatever the design does, and its latency
+check is looser than the grade's goal. This is a fault of the locked
+testbench, which is not changed. The miss stays listed as an open item of
+the grade, and sign-off judges the grade's goals from the printed figures.
+
+17.7 Targets
+------------
+
+The grade's targets are the specification's at the new clock, in both modes
+and at every corner, as given below, with the testbench goals of section
+17.6.
+
+=============================== ==============================================
+Target                          Limit
+=============================== ==============================================
+setup and hold, both modes      met at SS (0.63 V, 100 C) with OCV
+hold, both modes                also met at TT and FF
+hold-buffer area                under 8% of the standard-cell area
+insertion delay, every clock    at most 350 ps from the port to every
+                                flip-flop and macro clock pin
+skew within each domain         at most 80 ps
+static IR drop, each rail       at most 3%, of which the block's share is
+                                2.5% (section 10.3)
+SLVT share                      at most 25% of cells
+die area                        at most 16,960 um2
+starting utilization            54%, within one point
+=============================== ==============================================
