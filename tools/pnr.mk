@@ -91,7 +91,7 @@ VIEW_BASE  = $(VIEW_WORK)/results/asap7/pasubio_rx/base
 VIEW_MODELS = $(VIEW_DIR)/work/models
 
 view_session = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(strip $(call timed_libs,$(1)))" \
-               VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_MODELS) \
+               VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_MODELS) VIEW_LIBRARY=$(4) \
                $(PNR_RUN) -threads 3 flow/views.tcl > $(VIEW_DIR)/views_$(2)_$(1).log 2>&1 || \
                { tail -5 $(VIEW_DIR)/views_$(2)_$(1).log; exit 1; }; \
                $(PYTHON) -B scripts/liberty_model_pair.py --model $(VIEW_MODELS)/$(4).lib \
@@ -101,20 +101,20 @@ view_session = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(strip 
 
 views-timing: liberty-clock-gates
 	mkdir -p $(VIEW_MODELS)
-	$(call view_session,SS,func,constraints/views.sdc,pasubio_rx_SS)
-	$(call view_session,TT,func,constraints/views.sdc,pasubio_rx_TT)
-	$(call view_session,FF,func,constraints/views.sdc,pasubio_rx_FF)
-	$(call view_session,SS,shift,constraints/views_shift.sdc,pasubio_rx_shift_SS)
-	$(call view_session,TT,shift,constraints/views_shift.sdc,pasubio_rx_shift_TT)
-	$(call view_session,FF,shift,constraints/views_shift.sdc,pasubio_rx_shift_FF)
-	ls $(foreach corner,SS TT FF,$(foreach name,pasubio_rx_$(corner) pasubio_rx_shift_$(corner),$(VIEW_DIR)/$(name).lib $(VIEW_DIR)/$(name)_early.lib))
+	$(call view_session,SS,func,constraints/views.sdc,$(LEVEL)_SS)
+	$(call view_session,TT,func,constraints/views.sdc,$(LEVEL)_TT)
+	$(call view_session,FF,func,constraints/views.sdc,$(LEVEL)_FF)
+	$(call view_session,SS,shift,constraints/views_shift.sdc,$(LEVEL)_shift_SS)
+	$(call view_session,TT,shift,constraints/views_shift.sdc,$(LEVEL)_shift_TT)
+	$(call view_session,FF,shift,constraints/views_shift.sdc,$(LEVEL)_shift_FF)
+	ls $(foreach corner,SS TT FF,$(foreach name,$(LEVEL)_$(corner) $(LEVEL)_shift_$(corner),$(VIEW_DIR)/$(name).lib $(VIEW_DIR)/$(name)_early.lib))
 
 # ---------------------------------------------------------------------------
 # DEF of the routed database for the open extractor and timer
 # ---------------------------------------------------------------------------
 
 VIEWS_EXPORT_ODB ?= $(LEVEL_BUILD)/layout/results/asap7/pasubio_rx/base/6_final.odb
-VIEWS_EXPORT_DEF ?= $(LEVEL_BUILD)/views_work/pasubio_rx.def
+VIEWS_EXPORT_DEF ?= $(LEVEL_BUILD)/views_work/$(LEVEL).def
 
 .PHONY: views-export
 
@@ -132,12 +132,12 @@ VIEW_SCRATCH = $(VIEW_DIR)/work
 
 views-abstract:
 	mkdir -p $(VIEW_SCRATCH)
-	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_ABSTRACT=$(VIEW_SCRATCH)/pasubio_rx_router.lef \
+	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_ABSTRACT=$(VIEW_SCRATCH)/$(LEVEL)_router.lef \
 	$(PNR_RUN) flow/view_abstract.tcl > $(VIEW_SCRATCH)/view_abstract.log 2>&1
-	test -s $(VIEW_SCRATCH)/pasubio_rx_router.lef
+	test -s $(VIEW_SCRATCH)/$(LEVEL)_router.lef
 
 views-netlist:
 	mkdir -p $(VIEW_SCRATCH)
-	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_NETLIST=$(VIEW_DIR)/pasubio_rx.v \
+	VIEW_ODB=$(VIEW_BASE)/6_final.odb VIEW_NETLIST=$(VIEW_DIR)/$(LEVEL).v \
 	$(PNR_RUN) flow/view_netlist.tcl > $(VIEW_SCRATCH)/view_netlist.log 2>&1
-	test -s $(VIEW_DIR)/pasubio_rx.v
+	test -s $(VIEW_DIR)/$(LEVEL).v
