@@ -43,7 +43,8 @@ GROUPS = [
 ]
 
 # Instance names of the flat netlist. Flip-flops, memories and tie cells
-# keep the unit's hierarchical prefix, while synthesis numbers the gates.
+# keep the unit's hierarchical prefix, while synthesis numbers the gates
+# and timing repair names the gates that it rebuilds remapN.
 UNIT_NAME = re.compile(r"u_(lane\d|fifo\d|deskew|parser|pix_fifo|region|queue|regs|events|rst_\w+?)\.")
 FLOW_NAMES = [
     (re.compile(r"clkbuf_"),                                           "clock"),
@@ -51,7 +52,7 @@ FLOW_NAMES = [
     (re.compile(r"(rebuffer|load_slew|input|output|split|wire)\d+$"),  "repair"),
     (re.compile(r"scan_(lockup|in_buffer|out_buffer)_"),               "scan"),
 ]
-GATE_NAME = re.compile(r"_\d+_$")
+GATE_NAME = re.compile(r"(_\d+_|remap\d+)$")
 PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
 # Gates take the unit of their neighbors. Nets wider than this (enables,
@@ -205,7 +206,7 @@ def classify(components, nets):
 
     inferred = 0
     for name, group in groups.items():
-        if group is None and GATE_NAME.match(name) and name in units:
+        if group is None and GATE_NAME.fullmatch(name) and name in units:
             groups[name] = units[name]
             inferred += 1
         elif group is None:
