@@ -20,7 +20,7 @@ place-report:
 	FAST_LIBS="$$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
 	STAGE_ODB=$(PLACE_WORK)/results/asap7/pasubio_rx/base/$(PLACE_STAGE).odb \
 	STAGE_SDC=$(PLACE_WORK)/results/asap7/pasubio_rx/base/3_place.sdc \
-	$(PNR_RUN) flow/place_report.tcl 2>&1 | grep -E "^(FIGURE|PATH)|ERROR" | tee $(PLACE_WORK)/$(PLACE_STAGE)_report.txt
+	$(PNR_RUN) flow/place_report.tcl 2>&1 | grep -E "^(FIGURE|PATH|CLASS|FUNCTIONAL)|ERROR" | tee $(PLACE_WORK)/$(PLACE_STAGE)_report.txt
 
 # ---------------------------------------------------------------------------
 # Gate after placement
