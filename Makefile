@@ -166,6 +166,19 @@ signoff-level:
 	$(MAKE) check-cases || status=1; \
 	exit $$status
 
+# Worst setup path of each budget class at SS, on sign-off's database and
+# parasitics of the level
+CLASS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+
+.PHONY: path-classes
+
+path-classes: liberty-clock-gates
+	CLASS_ODB=$(CLASS_SIGNOFF)/layout/final.odb CLASS_SPEF=$(CLASS_SIGNOFF)/parasitics/SS.spef \
+	CLASS_LIBS="$(call timed_libs,SS)" CLASS_SDC=constraints/func.sdc \
+	openroad -no_init -no_splash -exit -threads 4 flow/routed_classes.tcl > $(CLASS_SIGNOFF)/path_classes.log 2>&1 || \
+	{ tail -5 $(CLASS_SIGNOFF)/path_classes.log; exit 1; }
+	grep -E "^(CLASS|FUNCTIONAL)" $(CLASS_SIGNOFF)/path_classes.log | tee $(CLASS_SIGNOFF)/path_classes.txt
+
 # Pictures of the placed and the routed layout for runs/pictures, scaled
 # down from the flow's own stage pictures
 PICTURE_WIDTH ?= 420

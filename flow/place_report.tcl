@@ -49,3 +49,7 @@ foreach path $paths {
         [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
 }
+
+# Worst path of each budget class
+source [file join [file dirname [info script]] path_classes.tcl]
+report_path_classes slow 3000
