@@ -222,7 +222,7 @@ views.%:
 	$(MAKE) views-level LEVEL=$*
 
 views-level:
-	$(MAKE) $(VIEW_BUILDS) $(VIEW_ARGS)
+	$(MAKE) -j1 $(VIEW_BUILDS) $(VIEW_ARGS)
 	status=0; \
 	for check in $(VIEW_CHECKS); do \
 	  echo "==== $$check"; $(MAKE) --no-print-directory $$check $(VIEW_ARGS) || status=1; \

@@ -11,6 +11,10 @@ VIEW_CASES   = $(VIEW_DIR)/work/cases
 VIEW_CLOCKS  = core_clk ctl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 comma       := ,
 
+# Each level's views are named by the level (pasubio_rx_1g25.lef), while
+# the cell, macro and module inside are pasubio_rx at every level, so that
+# a grade drops into the same instance.
+
 # Technology LEF as the layout flow takes it from the platform
 VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk \
                print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
@@ -24,27 +28,27 @@ VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT
 
 views-gds:
 	mkdir -p $(VIEW_DIR)
-	cp $(VIEW_FINAL)/6_final.gds $(VIEW_DIR)/pasubio_rx.gds
+	cp $(VIEW_FINAL)/6_final.gds $(VIEW_DIR)/$(LEVEL).gds
 
 views-lef: views-abstract
-	$(PYTHON) -B $(VIEWS_ROOT)/scripts/abstract_lef.py --raw $(VIEW_DIR)/work/pasubio_rx_router.lef \
-	  --clocks $(VIEW_CLOCKS) --out $(VIEW_DIR)/pasubio_rx.lef
+	$(PYTHON) -B $(VIEWS_ROOT)/scripts/abstract_lef.py --raw $(VIEW_DIR)/work/$(LEVEL)_router.lef \
+	  --clocks $(VIEW_CLOCKS) --out $(VIEW_DIR)/$(LEVEL).lef
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
 views-gds-check:
-	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_gds.py --gds $(VIEW_DIR)/pasubio_rx.gds \
-	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_gds.py --gds $(VIEW_DIR)/$(LEVEL).gds \
+	  --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk
 
 views-lef-check:
-	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_DIR)/pasubio_rx.lef --tech $(VIEW_TECH) \
-	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk --clocks $(VIEW_CLOCKS) \
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_DIR)/$(LEVEL).lef --tech $(VIEW_TECH) \
+	  --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk --clocks $(VIEW_CLOCKS) \
 	  --openroad $(OPENROAD)
 
 views-netlist-check:
-	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_DIR)/pasubio_rx.v --chains $(VIEW_CHAINS)
+	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_DIR)/$(LEVEL).v --chains $(VIEW_CHAINS)
 
 # ---------------------------------------------------------------------------
 # Bad cases, each made from the views above
@@ -54,21 +58,23 @@ views-gds-case:
 	@mkdir -p $(VIEW_CASES)
 	@$(PYTHON) -B $(CASES)/gds_no_memories.py $(VIEWS_ROOT)/flow/config.mk $(VIEW_CASES)/no_memories.gds
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_gds.py --gds $(VIEW_CASES)/no_memories.gds \
-	  --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk,FAIL: 0 instances of fakeregfile_64x64)
+	  --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk,FAIL: 0 instances of fakeregfile_64x64)
 
 views-lef-case:
 	@mkdir -p $(VIEW_CASES)
-	@$(PYTHON) -B $(CASES)/lef_pin_moved.py $(VIEW_DIR)/pasubio_rx.lef $(VIEW_CASES)/pin_moved.lef
+	@$(PYTHON) -B $(CASES)/lef_pin_moved.py $(VIEW_DIR)/$(LEVEL).lef $(VIEW_CASES)/pin_moved.lef
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_CASES)/pin_moved.lef \
-	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/pasubio_rx.v --config $(VIEWS_ROOT)/flow/config.mk \
+	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk \
 	  --clocks $(VIEW_CLOCKS) --openroad $(OPENROAD),FAIL: pin pix_valid on the west edge$(comma) expected east)
 
 views-netlist-case:
 	@mkdir -p $(VIEW_CASES)
-	@$(PYTHON) -B $(CASES)/netlist_latch_bypassed.py $(VIEW_DIR)/pasubio_rx.v $(VIEW_CASES)/latch_bypassed.v
+	@$(PYTHON) -B $(CASES)/netlist_latch_bypassed.py $(VIEW_DIR)/$(LEVEL).v $(VIEW_CASES)/latch_bypassed.v
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/latch_bypassed.v \
 	  --chains $(VIEW_CHAINS),FAIL: 1 lockup latches are on no chain)
 
+VIEW_CASE_TARGETS = views-gds-case views-lef-case views-netlist-case
+
 views-cases:
-	@status=0; for case in views-gds-case views-lef-case views-netlist-case; do \
+	@status=0; for case in $(VIEW_CASE_TARGETS); do \
 	  echo "==== $$case"; $(MAKE) --no-print-directory $$case || status=1; done; exit $$status

@@ -25,10 +25,7 @@ read_spef $::env(VIEW_SPEF)
 # The writer puts the constraints' derates into the setup and hold arcs
 # only. The late and early models derived from this one derate the
 # clock-to-output arcs and clock tree paths too.
-set view_library pasubio_rx_$::env(VIEW_CORNER)
-if {$::env(VIEW_MODE) ne "func"} {
-    set view_library pasubio_rx_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
-}
+set view_library $::env(VIEW_LIBRARY)
 set view_file $::env(VIEW_DIR)/$view_library.lib
 write_timing_model -library_name $view_library $view_file
 

@@ -196,7 +196,7 @@ VIEW_NETLIST ?= $(VIEW_WORK)/results/asap7/pasubio_rx/base/6_final.v
 GATE_LIBS    ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/liberty
 
 # The hand-off parasitics, one extraction for every corner (views.mk)
-VIEW_SPEF    ?= $(VIEW_DIR)/pasubio_rx.spef
+VIEW_SPEF    ?= $(VIEW_DIR)/$(LEVEL).spef
 
 # Cell libraries of one corner as sign-off reads them, with the clock gates'
 # SEQ views from liberty-clock-gates
@@ -217,7 +217,7 @@ STA               ?= sta
 
 liberty_check = mkdir -p $(LIBERTY_WORK)/$(1) && \
                 $(foreach corner,SS TT FF,echo "$(call timed_libs,$(corner))" > $(LIBERTY_WORK)/$(1)/libs_$(corner).txt &&) \
-                $(PYTHON) -B $(CHECKS_DIR)/views_liberty_check.py --models $(VIEW_DIR) \
+                $(PYTHON) -B $(CHECKS_DIR)/views_liberty_check.py --models $(VIEW_DIR) --name $(LEVEL) \
                   --netlist $(VIEW_NETLIST) --spef $(VIEW_SPEF) --constraints $(CHECKS_ROOT)/constraints \
                   --libs $(foreach corner,SS TT FF,$(LIBERTY_WORK)/$(1)/libs_$(corner).txt) \
                   --work $(LIBERTY_WORK)/$(1) --sta $(STA) --threads $(CHECKS_JOBS) \

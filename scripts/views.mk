@@ -11,9 +11,9 @@ VIEWS_JOBS    ?= 2
 VIEWS_MODES   ?= func shift
 VIEWS_CORNERS ?= SS TT FF
 
-VIEWS_DEF      = $(VIEWS_WORK)/pasubio_rx.def
-VIEWS_NETLIST  = $(VIEWS_WORK)/pasubio_rx.v
-VIEWS_SPEF     = $(VIEWS_DIR)/pasubio_rx.spef
+VIEWS_DEF      = $(VIEWS_WORK)/$(LEVEL).def
+VIEWS_NETLIST  = $(VIEWS_WORK)/$(LEVEL).v
+VIEWS_SPEF     = $(VIEWS_DIR)/$(LEVEL).spef
 VIEWS_COMMIT   = $(shell cd $(CHECKS_ROOT) && git describe --always --dirty 2>/dev/null || echo unknown)
 
 .PHONY: views-sdc-spef views-spef views-sdc views-sdc-check views-sdc-check-case
@@ -52,7 +52,7 @@ views-sdc: liberty-clock-gates
 	@for mode in $(VIEWS_MODES); do \
 	  log=$(VIEWS_WORK)/sdc_$$mode.log; \
 	  VIEW_MODE=$$mode VIEW_MODE_SDC=constraints/$$mode.sdc VIEW_ROOT=$(CHECKS_ROOT) \
-	  VIEW_OUT=$(VIEWS_DIR)/pasubio_rx_$$mode.sdc VIEW_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEW_OUT=$(VIEWS_DIR)/$(LEVEL)_$$mode.sdc VIEW_CORNERS="$(VIEWS_CORNERS)" \
 	  VIEW_LIBS_SS="$(call views_libs,SS)" VIEW_LIBS_TT="$(call views_libs,TT)" VIEW_LIBS_FF="$(call views_libs,FF)" \
 	  VIEW_LEFS="$(CHECK_LEFS)" VIEW_DEF=$(VIEWS_DEF) VIEW_SPEF=$(VIEWS_SPEF) VIEW_ODB=$(VIEWS_LAYOUT) \
 	  VIEW_HELPER=$(VIEWS_HELPER) VIEW_COMMIT=$(VIEWS_COMMIT) \
@@ -65,7 +65,7 @@ views-sdc: liberty-clock-gates
 # Read-back against sign-off
 # ============================================================================
 
-views_check = $(PYTHON) -B $(CHECKS_DIR)/views_sdc_check.py --sdc-dir $(1) --modes $(2) --corners $(3) \
+views_check = $(PYTHON) -B $(CHECKS_DIR)/views_sdc_check.py --sdc-dir $(1) --name $(LEVEL) --modes $(2) --corners $(3) \
                --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEF) --signoff $(VIEWS_SIGNOFF)/report.json \
                --session $(CHECKS_DIR)/views_sdc_session.tcl --work $(4) --jobs $(VIEWS_JOBS) \
                $(foreach corner,$(3),--libs $(corner) $(call views_libs,$(corner)))
@@ -79,5 +79,5 @@ VIEWS_CASE = $(CASES)/views_sdc_dropped.txt
 
 views-sdc-check-case: liberty-clock-gates
 	@mkdir -p $(VIEWS_WORK)/case
-	@$(PYTHON) -B $(CHECKS_DIR)/views_sdc_drop.py --case $(VIEWS_CASE) --sdc-dir $(VIEWS_DIR) --out $(VIEWS_WORK)/case
+	@$(PYTHON) -B $(CHECKS_DIR)/views_sdc_drop.py --case $(VIEWS_CASE) --sdc-dir $(VIEWS_DIR) --name $(LEVEL) --out $(VIEWS_WORK)/case
 	@$(call expect_failure,$(call views_check,$(VIEWS_WORK)/case,$(shell sed -n 's/^mode: *//p' $(VIEWS_CASE)),$(shell sed -n 's/^corners: *//p' $(VIEWS_CASE)),$(VIEWS_WORK)/case/check),FAIL: read-back differs from sign-off)

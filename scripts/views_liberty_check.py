@@ -11,7 +11,7 @@ import sys
 
 CORNERS = ("SS", "TT", "FF")
 CLOCK_PORTS = ("core_clk", "ctl_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3")
-MODES = {"func": ("func.sdc", "pasubio_rx_{corner}"), "shift": ("shift.sdc", "pasubio_rx_shift_{corner}")}
+MODES = {"func": ("func.sdc", "{name}_{corner}"), "shift": ("shift.sdc", "{name}_shift_{corner}")}
 INTERFACES = ("phy_lane", "pix_desc", "axi_sb", "scan")
 LABELS = {"phy_lane": "phy_lane*", "pix_desc": "pix_*, desc_*", "axi_sb": "axi_*, sb_*", "scan": "scan_in, scan_out"}
 SIDES = {"max": "setup", "min": "hold"}
@@ -286,7 +286,8 @@ def worst(figures, interface, side):
 
 def main():
     parser = argparse.ArgumentParser(description="Timing models against the flat routed block.")
-    parser.add_argument("--models", required=True, help="folder with pasubio_rx_CORNER.lib and _early.lib")
+    parser.add_argument("--models", required=True, help="folder with NAME_CORNER.lib and NAME_CORNER_early.lib")
+    parser.add_argument("--name", required=True, help="level, the stem of the model file names")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the block's sign-off constraints")
@@ -316,7 +317,7 @@ def main():
             label = f"{mode} {corner}"
             # The late model times the longest paths and the early one the
             # shortest, so both must describe the same cell.
-            stem = MODES[mode][1].format(corner=corner)
+            stem = MODES[mode][1].format(name=options.name, corner=corner)
             model_path = os.path.join(options.models, f"{stem}.lib")
             early_path = os.path.join(options.models, f"{stem}_early.lib")
             missing_files = [path for path in (model_path, early_path) if not os.path.isfile(path)]

@@ -10,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--case", required=True)
 parser.add_argument("--sdc-dir", required=True)
+parser.add_argument("--name", required=True, help="level, the stem of the SDC file names")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -23,7 +24,7 @@ for key in ("mode", "corners", "drop"):
     if key not in fields:
         sys.exit(f"FAIL: {args.case} gives no '{key}:'")
 
-name = f"pasubio_rx_{fields['mode']}.sdc"
+name = f"{args.name}_{fields['mode']}.sdc"
 lines = open(os.path.join(args.sdc_dir, name)).read().split("\n")
 found = [number for number, line in enumerate(lines) if line.strip() == fields["drop"]]
 if len(found) != 1:
