@@ -15,7 +15,7 @@ JOBS    ?= 8
 LAYOUT_CPUS    ?= $(if $(filter pasubio_rx,$(LEVEL)),0-7,8-13)
 LAYOUT_THREADS := $(if $(filter pasubio_rx,$(LEVEL)),8,6)
 
-.PHONY: all bench mutants coverage model ci signoff views views-level equivalence pictures regress regress-case
+.PHONY: all bench mutants coverage model ci signoff views views-level views-reference equivalence pictures regress regress-case
 
 comma := ,
 
@@ -215,11 +215,17 @@ VIEW_BUILDS  = views-gds views-lef views-netlist views-spef views-timing views-s
 VIEW_CHECKS  = views-gds-check views-lef-check views-netlist-check views-liberty-check views-sdc-check \
                views-cases views-liberty-check-case views-sdc-check-case
 
+# The grade's abstract is compared with the base level's, so that one is
+# built ahead of both levels.
 views:
+	$(MAKE) views-reference LEVEL=$(TOP)
 	$(MAKE) -j2 --output-sync=recurse $(addprefix views.,$(LEVELS))
 
 views.%:
 	$(MAKE) views-level LEVEL=$*
+
+views-reference:
+	$(MAKE) views-lef $(VIEW_ARGS)
 
 views-level:
 	$(MAKE) -j1 $(VIEW_BUILDS) $(VIEW_ARGS)

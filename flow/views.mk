@@ -13,14 +13,16 @@ comma       := ,
 
 # Each level's views are named by the level (pasubio_rx_1g25.lef), while
 # the cell, macro and module inside are pasubio_rx at every level, so that
-# a grade drops into the same instance.
+# a grade drops into the same instance. A grade's abstract must equal the
+# base level's, which make views builds first.
+VIEW_REFERENCE ?= $(if $(filter pasubio_rx,$(LEVEL)),,$(VIEWS_ROOT)/build/views/pasubio_rx.lef)
 
 # Technology LEF as the layout flow takes it from the platform
 VIEW_TECH    = $$($(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk \
                print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
 
 .PHONY: views-gds views-lef views-gds-check views-lef-check views-netlist-check \
-        views-gds-case views-lef-case views-netlist-case views-cases
+        views-gds-case views-lef-case views-lef-reference-case views-netlist-case views-cases
 
 # ---------------------------------------------------------------------------
 # Views
@@ -45,7 +47,7 @@ views-gds-check:
 views-lef-check:
 	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_DIR)/$(LEVEL).lef --tech $(VIEW_TECH) \
 	  --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk --clocks $(VIEW_CLOCKS) \
-	  --openroad $(OPENROAD)
+	  --openroad $(OPENROAD) $(if $(VIEW_REFERENCE),--reference $(VIEW_REFERENCE))
 
 views-netlist-check:
 	@$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_DIR)/$(LEVEL).v --chains $(VIEW_CHAINS)
@@ -67,13 +69,23 @@ views-lef-case:
 	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk \
 	  --clocks $(VIEW_CLOCKS) --openroad $(OPENROAD),FAIL: pin pix_valid on the west edge$(comma) expected east)
 
+# pix_valid one M4 track north, still on its edge and layer, so that only
+# the comparison with the base level's abstract fails
+views-lef-reference-case:
+	@mkdir -p $(VIEW_CASES)
+	@test -n "$(VIEW_REFERENCE)" || { echo "FAIL: $(LEVEL) is the base level and has no reference abstract"; exit 1; }
+	@$(PYTHON) -B $(CASES)/lef_pin_moved.py $(VIEW_DIR)/$(LEVEL).lef $(VIEW_CASES)/pin_shifted.lef 0.048
+	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_lef.py --lef $(VIEW_CASES)/pin_shifted.lef \
+	  --tech $(VIEW_TECH) --netlist $(VIEW_DIR)/$(LEVEL).v --config $(VIEWS_ROOT)/flow/config.mk \
+	  --clocks $(VIEW_CLOCKS) --openroad $(OPENROAD) --reference $(VIEW_REFERENCE),FAIL: pin pix_valid shapes differ from the reference)
+
 views-netlist-case:
 	@mkdir -p $(VIEW_CASES)
 	@$(PYTHON) -B $(CASES)/netlist_latch_bypassed.py $(VIEW_DIR)/$(LEVEL).v $(VIEW_CASES)/latch_bypassed.v
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/latch_bypassed.v \
 	  --chains $(VIEW_CHAINS),FAIL: 1 lockup latches are on no chain)
 
-VIEW_CASE_TARGETS = views-gds-case views-lef-case views-netlist-case
+VIEW_CASE_TARGETS = views-gds-case views-lef-case $(if $(VIEW_REFERENCE),views-lef-reference-case) views-netlist-case
 
 views-cases:
 	@status=0; for case in $(VIEW_CASE_TARGETS); do \

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -91,8 +92,12 @@ def main():
         if count != 1:
             fail(f"clock port {name} not found as a signal pin")
 
-    with open(args.out, "w") as out:
+    # Written aside and renamed, because another level's check may be
+    # reading this abstract as its reference while it is rebuilt.
+    partial = f"{args.out}.partial"
+    with open(partial, "w") as out:
         out.write(text)
+    os.replace(partial, args.out)
 
 
 if __name__ == "__main__":

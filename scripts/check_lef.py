@@ -110,6 +110,21 @@ def read_abstract(openroad, tech_path, lef_path):
     return abstract
 
 
+# Statements of the macro ahead of its pins (CLASS, FOREIGN, ORIGIN, SIZE,
+# SYMMETRY, SITE), as written
+def read_macro_statements(lef_path):
+    text = open(lef_path).read()
+    match = re.search(rf"^MACRO {MACRO}\n(.*?)^\s*(?:PIN|OBS)\b", text, re.M | re.S)
+    if not match:
+        sys.exit(f"FAIL: no macro {MACRO} in {lef_path}")
+    statements = {}
+    for line in match.group(1).splitlines():
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if words:
+            statements[words[0]] = " ".join(words[1:])
+    return statements
+
+
 def layer_spacing(tech_path):
     """Pitch or plain spacing of each layer, or the largest entry of its table."""
     plain, table, pitch = {}, {}, {}
@@ -294,6 +309,56 @@ def check_obstructions(abstract, spacing, report):
             report.fault(f"{layer} obstruction reaches outside the outline")
 
 
+# Another level of the block must drop into the same place, so its abstract
+# must equal the reference in every pin shape, in the outline and in the
+# obstructions.
+def check_reference(abstract, statements, reference, reference_statements, report):
+    dbu = abstract["dbu"]
+
+    def shapes_text(shapes):
+        return ", ".join(f"{layer} {box.left / dbu:g} {box.bottom / dbu:g} {box.right / dbu:g} {box.top / dbu:g}"
+                         for layer, box in shapes)
+
+    for keyword in sorted(set(statements) | set(reference_statements)):
+        here = statements.get(keyword, "none")
+        there = reference_statements.get(keyword, "none")
+        if here != there:
+            report.fault(f"{keyword} {here}, the reference has {there}")
+    if (abstract["size"], dbu) != (reference["size"], reference["dbu"]):
+        report.fault("outline or database units differ from the reference")
+
+    for name in sorted(set(reference["pins"]) - set(abstract["pins"])):
+        report.fault(f"pin {name} of the reference is missing")
+    for name in sorted(set(abstract["pins"]) - set(reference["pins"])):
+        report.fault(f"pin {name} is not in the reference")
+    same = 0
+    for name in sorted(set(abstract["pins"]) & set(reference["pins"])):
+        if abstract["pins"][name] != reference["pins"][name]:
+            report.fault(f"pin {name} is {' '.join(abstract['pins'][name])}, "
+                         f"the reference has {' '.join(reference['pins'][name])}")
+            continue
+        shapes = sorted((layer, box.left, box.bottom, box.right, box.top)
+                        for layer, box in abstract["shapes"].get(name, []))
+        expected = sorted((layer, box.left, box.bottom, box.right, box.top)
+                          for layer, box in reference["shapes"].get(name, []))
+        if shapes != expected:
+            report.fault(f"pin {name} shapes differ from the reference: "
+                         f"{shapes_text(abstract['shapes'].get(name, []))} against "
+                         f"{shapes_text(reference['shapes'].get(name, []))}")
+            continue
+        same += 1
+
+    layers = sorted(abstract["obstructions"])
+    if layers != sorted(reference["obstructions"]):
+        report.fault(f"obstructions on {' '.join(layers)}, the reference has "
+                     f"{' '.join(sorted(reference['obstructions']))}")
+    for layer in sorted(set(layers) & set(reference["obstructions"])):
+        if not (abstract["obstructions"][layer] ^ reference["obstructions"][layer]).is_empty():
+            report.fault(f"{layer} obstruction differs from the reference")
+    print(f"reference {same} of {len(reference['pins'])} pins equal, obstructions on {' '.join(layers)}, "
+          f"{', '.join(f'{key} {value}' for key, value in sorted(statements.items()))}")
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -306,9 +371,10 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings with DIE_AREA")
     parser.add_argument("--clocks", nargs="*", default=[], help="ports that must have USE CLOCK")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--reference", help="abstract of the base level, which this one must equal")
     args = parser.parse_args()
 
-    for path in (args.lef, args.tech, args.netlist, args.config):
+    for path in (args.lef, args.tech, args.netlist, args.config) + ((args.reference,) if args.reference else ()):
         if not os.path.isfile(path):
             sys.exit(f"FAIL: cannot read {path}")
 
@@ -324,11 +390,17 @@ def main():
     check_placement(abstract, report)
     check_supplies(abstract, report)
     check_obstructions(abstract, spacing, report)
+    if args.reference:
+        print(f"reference {args.reference}")
+        check_reference(abstract, read_macro_statements(args.lef),
+                        read_abstract(args.openroad, args.tech, args.reference),
+                        read_macro_statements(args.reference), report)
 
     if report.faults:
         print(f"FAIL: {len(report.faults)} faults in the abstract")
         sys.exit(1)
-    print("PASS: abstract matches the netlist, the pin plan and the outline")
+    print("PASS: abstract matches the netlist, the pin plan and the outline"
+          + (", and equals the reference" if args.reference else ""))
 
 
 if __name__ == "__main__":
