@@ -156,7 +156,9 @@ check-xprop-case:
 
 ASSERT_WORK    ?= $(CHECKS_WORK)/assert_cases
 ASSERT_BENCH    = $(MEMORY_MODELS) $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f))
-ASSERT_SIMULATE = $(call sim_bench_rtl,tb_pasubio_rx,{rtl} $(ASSERT_BENCH),$(XPROP_CELLS),+test={test} +period_ns=0.889)
+# The cases check the RTL's crossing assertions, so the bench runs at its own
+# default clocks whatever the level.
+ASSERT_SIMULATE = $(call sim_bench_rtl,tb_pasubio_rx,{rtl} $(ASSERT_BENCH),$(XPROP_CELLS),+test={test})
 
 .PHONY: assert-cases
 
