@@ -13,9 +13,15 @@ must provide at the block's boundary and the figures of the delivered
 layout. The ports, registers and their timing are specified in Pasubio-RX
 ports and registers, and the design in the Pasubio-RX specification.
 
-Every figure below comes from release run r16, which built the block of
-release 1.1 from a clean checkout of the release commit, 726a0ef, with make
-signoff and make views, unless a row names another run. The layout of 1.1
+The block comes in two speed grades, built from the same RTL and scripts.
+The base level, pasubio_rx, runs core_clk at 1.125 GHz. The speed grade,
+pasubio_rx_1g25, runs it at 1.25 GHz and drops into the same place, with the
+same pins, outline, floorplan and power grid. Sections 1 to 8 describe the
+base level, and section 9 gives what differs for the grade.
+
+Every figure of sections 1 to 8 comes from release run r16, which built the
+block of release 1.1 from a clean checkout of the release commit, 726a0ef,
+with make signoff and make views, unless a row names another run. The layout of 1.1
 is that of release 1.0 (run r13), and every figure below is the same in
 both runs. Figures that rest on the memories'
 typical-only timing and power views are estimates in that respect.
@@ -249,9 +255,10 @@ total                          99.9 (1.53%)  8% of cells
 8 Hand-off views
 ================
 
-make views builds every view below from the routed database into
-build/views and runs the check that each has, with a bad input that the
-check must fail on. What each check compares, and what is left unchecked,
+make views builds the views of both levels from their routed databases,
+those of pasubio_rx into build/views and those of pasubio_rx_1g25 into
+build/pasubio_rx_1g25/views, and runs the check that each view has, with a
+bad input that the check must fail on. What each check compares, and what is left unchecked,
 is given in the table.
 
 =============== ====================================== =============================
@@ -388,3 +395,122 @@ which the model gives 12.3 ps less slack than flat timing. The model
 writer's timer times one OA33x2 stage on that path 11.5 ps slower than
 the cell's own tables give, so the model is pessimistic there and safe
 for the chip.
+
+9 1.25 GHz speed grade
+======================
+
+pasubio_rx_1g25 is the same design as pasubio_rx with core_clk at 1.25 GHz,
+reached by implementation alone, for chips whose frame-buffer neighbors run
+faster (specification, section 17). Its pins, outline, memory placement,
+power grid, scan architecture, modes and clock names are those of
+pasubio_rx. Its views hold the same cell, LEF macro and Verilog module,
+pasubio_rx, so a chip takes either grade into the same instance under the
+same name. The chip changes only the clock periods that it sets and the
+view files that it reads. Sections 1, 3 and 4 apply to the grade as they
+stand.
+
+9.1 Clocks
+----------
+
+The chip sets the clock periods given below for each grade. ctl_clk is
+still the controller PLL divided by two outside the block, so it stays
+half of core_clk, and the two are timed against each other in both
+directions. The tolerance of section 2 between their edges at the ports
+(+-10 ps) holds for the grade too. The lane clocks and scan_clk do not
+change.
+
+====================== ====================== ======================
+Clock                  pasubio_rx             pasubio_rx_1g25
+====================== ====================== ======================
+core_clk               889 ps (1.125 GHz)     800 ps (1.25 GHz)
+ctl_clk                1,778 ps               1,600 ps
+lane_clk0 to lane_clk3 2,963 ps               2,963 ps
+scan_clk, shift mode   5,000 ps               5,000 ps
+====================== ====================== ======================
+
+Each reset keeps its minimum length in cycles of its own clock (section 3).
+At 1.25 GHz, core_rst_n must be held for 12.80 ns and ctl_rst_n for
+25.60 ns (specification, section 5.4).
+
+9.2 Port budgets
+----------------
+
+The port budgets are those of pasubio_rx in ns, because they are the PHY's
+and the neighbors' figures. The PHY inputs keep 1.19 ns maximum and 0.10 ns
+minimum input delay against their lane clock. The east ports keep 355 ps in
+and out with 25 ps of hold at the neighbor, and the AXI and sideband ports
+keep 710 ps in and out. The chip must hold the same delays outside the
+block at either grade, while the block keeps less of each cycle inside it
+(specification, section 17.2). In functional mode the scan ports are timed
+at half a core period, 400 ps instead of 444 ps.
+
+9.3 Power
+---------
+
+The supply pins, the M9 straps and the bump feed points of section 5 are
+those of pasubio_rx, so the chip connects the grade in the same way. The
+split of the 3% IR limit between the block (2.5%) and the chip (0.5%) also
+stands. For the grade's IR analysis each two-clock memory is counted at
+2.23 mW and the queue memory at 3.89 mW, the base figures scaled by
+1.25 / 1.125, so the grade's power and IR figures are estimates in the same
+respect as the base level's.
+
+9.4 Views of each grade
+-----------------------
+
+Each grade's view files are named after the grade, and the chip reads those
+of the grade that it builds, as given below. Both sets hold the cell
+pasubio_rx, so the instance and its connections stay the same. Because the
+names inside are the same, the two grades' files must not be read into one
+session together.
+
+============== =============================== ========================================
+View           pasubio_rx (build/views)        pasubio_rx_1g25
+                                               (build/pasubio_rx_1g25/views)
+============== =============================== ========================================
+GDS            pasubio_rx.gds                  pasubio_rx_1g25.gds
+LEF abstract   pasubio_rx.lef                  pasubio_rx_1g25.lef
+netlist        pasubio_rx.v                    pasubio_rx_1g25.v
+SPEF           pasubio_rx.spef                 pasubio_rx_1g25.spef
+SDC            pasubio_rx_func.sdc,            pasubio_rx_1g25_func.sdc,
+               pasubio_rx_shift.sdc            pasubio_rx_1g25_shift.sdc
+Liberty        the pairs of section 8          the same pairs with pasubio_rx_1g25 in
+                                               place of pasubio_rx (pasubio_rx_1g25_SS.lib,
+                                               pasubio_rx_1g25_shift_SS_early.lib)
+============== =============================== ========================================
+
+The grade's views are checked as in section 8, and its SDC is read back
+against the grade's own sign-off run. Its LEF abstract is also compared
+with that of pasubio_rx, which make views builds first. It must equal the
+base level's abstract in every pin (name, direction, use, layer and
+rectangles), in the macro's CLASS, FOREIGN, ORIGIN and SIZE, and in the
+obstruction of every layer. A copy of the grade's abstract with pix_valid
+moved one M4 track along the east edge passes every other check of the
+abstract and must fail this comparison.
+
+9.5 Figures
+-----------
+
+The grade's figures are given below beside those of pasubio_rx. The base
+column is that of sections 2, 5, 7 and 8 (run r16). The grade's column is
+filled in from the grade's release run, and a figure that no committed run
+record gives yet reads "from the release run".
+
+==================================== ======================== ====================
+Figure                               pasubio_rx (r16)         pasubio_rx_1g25
+==================================== ======================== ====================
+worst setup slack, func, SS          +116.2 ps                from the release run
+worst hold slack, func, SS, TT, FF   +40.1, +23.2, +11.3 ps   from the release run
+worst setup slack, shift, SS         +1949 ps                 from the release run
+worst hold slack, shift, SS, TT, FF  +47.2, +21.8, +6.4 ps    from the release run
+insertion delay, worst               180.3 ps (core_clk, SS)  from the release run
+skew, worst functional domain        24.5 ps (lane_clk1, SS)  from the release run
+skew of scan_clk over the six trees  51.5 ps (SS)             from the release run
+hold-buffer area                     99.9 um2 (1.53%)         from the release run
+block power at the workload          64.6 mW                  from the release run
+static IR drop, VDD and VSS          2.27%, 2.20%             from the release run
+timing models, worst interface       +1.54 ps (hold,          from the release run
+                                     phy_lane, SS)
+timing models, ports beyond 10 ps    axi_arvalid setup at     from the release run
+                                     SS, -12.29 ps
+==================================== ======================== ====================

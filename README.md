@@ -150,7 +150,7 @@ case that it must fail on. Other targets are listed below.
 | make signoff | the layout from a clean checkout, the whole sign-off and the own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
 | make equivalence | equivalence of a netlist with the RTL |
 | make check-all | the project's own checks of the targets that sign-off does not measure |
-| make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in build/views from the routed layout, then every view's check and bad case |
+| make views | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, in build/views and build/pasubio_rx_1g25/views from their routed layouts, then every view's check and bad case (make views-level LEVEL=... builds one level) |
 | make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
 | make pictures | the pictures in runs/pictures, scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
