@@ -140,15 +140,18 @@ XPROP_RTL     = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(filter-out %/rx_pkg.sv,$(sort $(w
 XPROP_BENCH   = $(CHECKS_ROOT)/tests/xprop/tb_xprop.sv
 XPROP_CELLS  ?= $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The level's periods in ps, from its constraints
+LEVEL_PERIODS = $(shell sed -n 's/^set \(core\|lane\)_period  *\([0-9]*\).*/+\1_period_ps=\2/p' $(CHECKS_ROOT)/constraints/level_$(LEVEL).sdc)
+
 check-xprop:
 	@mkdir -p $(CHECKS_WORK)
-	@$(call sim_four_state,tb_xprop,$(XPROP_RTL) $(MEMORY_MODELS) $(XPROP_BENCH),$(XPROP_CELLS)) \
+	@$(call sim_four_state,tb_xprop,$(XPROP_RTL) $(MEMORY_MODELS) $(XPROP_BENCH),$(XPROP_CELLS)) $(LEVEL_PERIODS) \
 	  > $(CHECKS_WORK)/xprop.log 2>&1; status=$$?; \
 	grep -E "xprop|FIGURE|PASS|ERROR|error" $(CHECKS_WORK)/xprop.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL: control outputs unknown after reset, or the simulation failed"; exit 1; fi
 
 check-xprop-case:
-	@$(call expect_failure,$(call sim_four_state,tb_xprop,$(CASES)/xprop_unreset_irq.sv $(XPROP_BENCH)),sb_irq is X or Z)
+	@$(call expect_failure,$(call sim_four_state,tb_xprop,$(CASES)/xprop_unreset_irq.sv $(XPROP_BENCH)) $(LEVEL_PERIODS),sb_irq is X or Z)
 
 # ============================================================================
 # Crossing assertions on mutated RTL copies

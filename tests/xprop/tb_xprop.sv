@@ -8,8 +8,18 @@ module tb_xprop;
 
   localparam int  RESET_CYCLES = 16;
   localparam int  CHECK_CYCLES = 400;
-  localparam time CORE_HALF    = 444;
-  localparam time LANE_HALF    = 1481;
+
+  // Half periods of the level under test, which the check passes from the
+  // level's constraints as +core_period_ps and +lane_period_ps
+  function automatic int half_period(string name);
+    int period;
+    if (!$value$plusargs({name, "=%d"}, period))
+      $fatal(1, "xprop: +%s is not given", name);
+    return period / 2;
+  endfunction
+
+  int core_half = half_period("core_period_ps");
+  int lane_half = half_period("lane_period_ps");
 
   // --- Clocks ---------------------------------------------------------------
 
@@ -17,7 +27,7 @@ module tb_xprop;
   logic       ctl_clk   = 1'b0;
   logic [3:0] lane_clk  = 4'b0000;
 
-  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(core_half) core_clk = ~core_clk;
 
   // ctl_clk rises on every second core_clk rising edge
   always @(posedge core_clk) ctl_clk <= ~ctl_clk;
@@ -26,7 +36,7 @@ module tb_xprop;
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
     initial begin
       #(137 + 613 * lane);
-      forever #(LANE_HALF + lane) lane_clk[lane] = ~lane_clk[lane];
+      forever #(lane_half + lane) lane_clk[lane] = ~lane_clk[lane];
     end
   end
 
