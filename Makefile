@@ -74,6 +74,9 @@ regress-case:
 # Equivalence of a netlist with the RTL
 equivalence: $(EQUIV_STEP)
 
+# Testbench copy of the speed grade and its equality run
+include bench/bench.mk
+
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------

@@ -37,9 +37,23 @@ def run_name(plusargs):
 # Build
 # ----------------------------------------------------------------------------
 
+def bench_files(options, bench):
+    if not options.bench_dir:
+        return bench["files"]
+    files = []
+    for path in bench["files"]:
+        if path.startswith("tb/"):
+            path = os.path.join(options.bench_dir, os.path.basename(path))
+            if not os.path.exists(path):
+                print(f"FAIL: {path} is missing from the bench copy")
+                sys.exit(1)
+        files.append(path)
+    return files
+
+
 def build(options, design, root):
     bench = design["bench"]
-    sources = options.models + design["files"] + bench["files"]
+    sources = options.models + design["files"] + bench_files(options, bench)
     includes = sorted({os.path.dirname(path) or "." for path in sources} | set(design.get("inc", [])) |
                       set(bench.get("inc", [])))
     top = bench["top"]
@@ -146,14 +160,18 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[],
                         help="runs to take as well, beyond the twelve that the sign-off bench allows")
     parser.add_argument("--table", default="runs/regress.csv")
+    parser.add_argument("--period", type=float, help="core_clk period in ns instead of the design's")
+    parser.add_argument("--bench-dir", help="folder of a patched bench copy, which replaces the bench's tb/ files")
     options = parser.parse_args()
 
     root = os.path.dirname(os.path.abspath(options.design))
     options.build = os.path.abspath(options.build)
     options.models = [os.path.abspath(path) for path in options.models]
+    if options.bench_dir:
+        options.bench_dir = os.path.abspath(options.bench_dir)
     with open(options.design) as stream:
         design = json.load(stream)
-    period = design["clocks"][0]["period_ns"]
+    period = options.period or design["clocks"][0]["period_ns"]
     runs = options.plusargs or design["bench"]["plusargs"]
     base_runs = len(runs)
     runs = runs + options.extra
