@@ -45,23 +45,34 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
-# Every bench run at many seeds, outside CI. The bench is built once with
-# the memory and clock gate models, and runs/regress.csv gets the table.
+# Every bench run at many seeds, outside CI, at the clocks of each level in
+# REGRESS_LEVELS. The bench is built once for each level with the memory and
+# clock gate models, and runs/regress.csv gets one table with a row per run
+# and level. A level run alone replaces only its own rows.
 BENCH_SIM      ?= verilator
 REGRESS_JOBS   ?= 6
 REGRESS_SEEDS  ?= 1-50
 REGRESS_OPT    ?= -O0
+REGRESS_LEVELS ?= pasubio_rx pasubio_rx_1g25
 REGRESS_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
 # The reset sweep is too long for the sign-off bench, so it runs here, one
-# run for each reset.
+# run for each reset. The grade runs it on the patched bench at its own
+# lane period.
 SWEEP_RESETS  := lane0 lane1 lane2 lane3 core ctl all
 REGRESS_EXTRA ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset)")
+GRADE_EXTRA   ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset) +lane_period_ns=2.963")
 
-regress:
-	python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
-	  --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --build $(BUILD)/regress \
-	  --extra $(REGRESS_EXTRA) --table runs/regress.csv
+regress_level = python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
+                --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --table runs/regress.csv
+
+regress: $(if $(filter pasubio_rx_1g25,$(REGRESS_LEVELS)),bench-copy)
+	status=0; \
+	$(if $(filter pasubio_rx,$(REGRESS_LEVELS)),$(regress_level) --level pasubio_rx --design design.json \
+	  --build build/regress --extra $(REGRESS_EXTRA) || status=1;) \
+	$(if $(filter pasubio_rx_1g25,$(REGRESS_LEVELS)),$(regress_level) --level pasubio_rx_1g25 \
+	  --design design_pasubio_rx_1g25.json --build $(GRADE_BUILD)/regress --extra $(GRADE_EXTRA) || status=1;) \
+	exit $$status
 
 # A bench whose runs fail, hang, crash or print nothing must fail the
 # regression, extra runs included
