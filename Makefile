@@ -104,12 +104,13 @@ CI_CPUS    := $(if $(filter pasubio_rx,$(LEVEL)),0-5,8-13)
 
 .PHONY: ci-level ci-function ci-layout ci-equiv ci-early ci-floorplan
 
-# Both levels side by side, each in a make of its own
+# Both levels side by side, each in a make of its own, whose steps run one
+# after the other
 ci:
 	$(MAKE) -j2 --output-sync=recurse $(addprefix ci.,$(LEVELS))
 
 ci.%:
-	$(MAKE) ci-level LEVEL=$*
+	$(MAKE) -j1 ci-level LEVEL=$*
 
 ci-level: ci-function ci-layout ci-equiv ci-early ci-floorplan
 
@@ -169,7 +170,7 @@ signoff:
 	$(MAKE) -j2 --output-sync=recurse $(addprefix signoff.,$(LEVELS))
 
 signoff.%:
-	$(MAKE) signoff-level LEVEL=$*
+	$(MAKE) -j1 signoff-level LEVEL=$*
 
 signoff-level:
 	$(MAKE) layout
@@ -236,7 +237,7 @@ views:
 	$(MAKE) -j2 --output-sync=recurse $(addprefix views.,$(LEVELS))
 
 views.%:
-	$(MAKE) views-level LEVEL=$*
+	$(MAKE) -j1 views-level LEVEL=$*
 
 views-reference:
 	$(MAKE) views-lef $(VIEW_ARGS)
