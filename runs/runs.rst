@@ -32,4 +32,5 @@ r13   release 1.0              sign-off  +116.2   0        +6.4   0        0    
 r14   model pair of r13        views     --       --       --     --       --    --      --
 r15   reset sweep, RTL         bench     --       --       --     --       --    --      --
 r16   release 1.1              sign-off  +116.2   0        +6.4   0        0     48,489  6,524
+r17   grade bench, RTL         bench     --       --       --     --       --    --      --
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
