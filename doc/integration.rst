@@ -491,26 +491,31 @@ abstract and must fail this comparison.
 9.5 Figures
 -----------
 
-The grade's figures are given below beside those of pasubio_rx. The base
-column is that of sections 2, 5, 7 and 8 (run r16). The grade's column is
-filled in from the grade's release run, and a figure that no committed run
-record gives yet reads "from the release run".
+The grade's figures are given below beside those of pasubio_rx, both from
+release run r19, which repeats run r16 for the base level. The grade's
+power is taken from the back-pressure run between 500 and 1,800 ns, where
+it streams as the workload does (specification, section 17.6), while the
+base level's is the mean over its whole workload run.
 
-==================================== ======================== ====================
-Figure                               pasubio_rx (r16)         pasubio_rx_1g25
-==================================== ======================== ====================
-worst setup slack, func, SS          +116.2 ps                from the release run
-worst hold slack, func, SS, TT, FF   +40.1, +23.2, +11.3 ps   from the release run
-worst setup slack, shift, SS         +1949 ps                 from the release run
-worst hold slack, shift, SS, TT, FF  +47.2, +21.8, +6.4 ps    from the release run
-insertion delay, worst               180.3 ps (core_clk, SS)  from the release run
-skew, worst functional domain        24.5 ps (lane_clk1, SS)  from the release run
-skew of scan_clk over the six trees  51.5 ps (SS)             from the release run
-hold-buffer area                     99.9 um2 (1.53%)         from the release run
-block power at the workload          64.6 mW                  from the release run
-static IR drop, VDD and VSS          2.27%, 2.20%             from the release run
-timing models, worst interface       +1.54 ps (hold,          from the release run
-                                     phy_lane, SS)
-timing models, ports beyond 10 ps    axi_arvalid setup at     from the release run
-                                     SS, -12.29 ps
-==================================== ======================== ====================
+==================================== ======================== ========================
+Figure                               pasubio_rx               pasubio_rx_1g25
+==================================== ======================== ========================
+worst setup slack, func, SS          +116.2 ps                +60.0 ps
+worst hold slack, func, SS, TT, FF   +40.1, +23.2, +11.3 ps   +38.7, +24.0, +13.5 ps
+worst setup slack, shift, SS         +1949 ps                 +1930 ps
+worst hold slack, shift, SS, TT, FF  +47.2, +21.8, +6.4 ps    +47.3, +26.9, +9.6 ps
+insertion delay, worst               180.3 ps (core_clk, SS)  185.8 ps (core_clk, SS)
+skew, worst functional domain        24.5 ps (lane_clk1, SS)  23.4 ps (core_clk, SS)
+skew of scan_clk over the six trees  51.5 ps (SS)             57.0 ps (SS)
+hold-buffer area                     99.9 um2 (1.53%)         98.95 um2 (1.53%)
+block power                          64.6 mW                  70.03 mW
+static IR drop, VDD and VSS          2.27%, 2.20%             2.47%, 2.40%
+timing models, ports beyond 10 ps    axi_arvalid setup at     none; every port within
+                                     SS, -12.29 ps            6.05 ps (desc_ready hold,
+                                                              SS)
+==================================== ======================== ========================
+
+The grade is not signed off. Its verdict is open because the locked
+testbench's workload run bounds the throughput at the base level's figure
+(specification, section 17.6), and every timing, clock, power and layout
+target of the grade is met.

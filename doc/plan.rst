@@ -1250,8 +1250,12 @@ limits of 1.125 GHz, 0.36 and 25.483 ns, which are written into it. At the
 grade's clocks the lanes offer only 0.327 lane blocks per core cycle, so the
 run fails its own throughput check whatever the design does, and its latency
 check is looser than the grade's goal. This is a fault of the locked
-testbench, which is not changed. The miss stays listed as an open item of
-the grade, and sign-off judges the grade's goals from the printed figures.
+testbench, which is not changed. Sign-off takes no figure from a failing
+run, so it does not judge the two workload goals of the grade, and the run
+and both goals stay listed as open items. The figures that the workload
+prints before it fails are compared with the goals in the grade's run
+records. The grade's power is taken from the back-pressure run before it
+stalls the output, where it streams as the workload does.
 
 17.7 Targets
 ------------
