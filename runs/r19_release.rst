@@ -92,5 +92,20 @@ must on each level.
 4 Views
 =======
 
-make views ran after make signoff on the same build; its results are given
-below.
+make views built both levels' GDS, LEF abstract, netlist, SPEF, Liberty
+model pair of each mode and corner and SDC of each mode in 2,336 s, then
+ran every view's check and bad case. It ended with one failure, the base
+level's Liberty check, as in r16.
+
+* pasubio_rx: views-liberty-check missed on axi_arvalid setup at SS,
+  476.94 ps from the model against 489.23 ps flat in functional mode and
+  3337.97 against 3350.25 ps in shift mode, 12.3 ps apart against the 10 ps
+  tolerance (pessimistic; listed as views_liberty_port). Every other check
+  passed.
+* pasubio_rx_1g25: every check passed. Its Liberty models agree with flat
+  timing within the tolerance on every interface and port, its SDC reads
+  back every worst slack within 1.0 ps of its own sign-off run, and its LEF
+  abstract equals the base level's in every pin, layer and the outline.
+
+Every bad case failed as it must on both levels, the new comparison of
+the grade's abstract with the base level's included.
