@@ -39,6 +39,12 @@ module tb_pasubio_rx;
   localparam bit [1:0]  STATE_ALIGNED = 2'd3;
 
   localparam real LANE_TO_CORE = 2.963 / 0.889;
+
+  // Clocks at which the workload's throughput bound is 0.36 lane blocks a
+  // core cycle (the plan, section 17.6)
+  localparam real BOUND_CORE_NS = 0.889;
+  localparam real BOUND_LANE_NS = 2.963;
+  localparam real BOUND_RATE    = 0.36;
   localparam real SPREAD       = 0.003;
   localparam real SPREAD_CYCLE = 8000.0;
 
@@ -704,6 +710,7 @@ module tb_pasubio_rx;
     reset_expectations();
 
     lane_period   = core_period * LANE_TO_CORE;
+    void'($value$plusargs("lane_period_ns=%f", lane_period));
     ctl_period    = 2.0 * core_period;
     drive_delay   = core_period / 4.0;
     axi.drive_delay = drive_delay;
@@ -1205,6 +1212,21 @@ module tb_pasubio_rx;
   // Sustained workload
   // --------------------------------------------------------------------------
 
+  // Throughput bound of the workload: the lanes' offered rate, scaled so that
+  // it is 0.36 lane blocks a core cycle at 889 ps and lanes of 2,963 ps.
+  // Rounded to 1e-9, so that the base clocks give 0.36 exactly.
+  function automatic real workload_rate_bound();
+    real bound = BOUND_RATE * (core_period / BOUND_CORE_NS) * (BOUND_LANE_NS / lane_period);
+    return real'(longint'(bound * 1.0e9)) / 1.0e9;
+  endfunction
+
+  // Latency bound of the workload: 5 lane periods and 12 core periods.
+  // Rounded to 1 fs, so that the base clocks give 25.483 ns exactly.
+  function automatic real workload_latency_bound();
+    real bound = 5.0 * lane_period + 12.0 * core_period;
+    return real'(longint'(bound * 1.0e6)) / 1.0e6;
+  endfunction
+
   task automatic test_workload();
     int      delays [4];
     int      window_first;
@@ -1212,12 +1234,35 @@ module tb_pasubio_rx;
     realtime window_start;
     realtime window_end;
     real     rate;
+    real     rate_bound;
+    real     latency_limit;
+    int      stall_beat;
+    int      stall_cycles;
+
+    // A bad input for the bounds' own cases: pix_ready held low for
+    // stall_cycles once the window holds stall_beat beats
+    stall_beat   = -1;
+    stall_cycles = 0;
+    void'($value$plusargs("workload_stall_beat=%d", stall_beat));
+    void'($value$plusargs("workload_stall_cycles=%d", stall_cycles));
+    rate_bound    = workload_rate_bound();
+    latency_limit = workload_latency_bound();
 
     watchdog_ns = 20000.0;
     start_of_run();
     random_delays(delays, 0, -1);
     bring_up(delays, 1);
     latency_check = 1;
+
+    if (stall_beat >= 0 && stall_cycles > 0)
+      fork
+        begin
+          while (first_beat_index < 0 || last_beat_index - first_beat_index < stall_beat)
+            @(posedge core_clk);
+          $display("%0.3f pix_ready held low for %0d core cycles", $realtime, stall_cycles);
+          pulse_pix_ready(stall_cycles);
+        end
+      join_none
 
     while (first_beat_index < 0 || last_beat_index - first_beat_index < 2400)
       @(posedge core_clk);
@@ -1231,10 +1276,13 @@ module tb_pasubio_rx;
 
     rate = blocks_per_cycle(window_first, window_start, window_last, window_end);
     $display("FIGURE lane_blocks_per_cycle %0.4f", rate);
+    $display("bound of lane_blocks_per_cycle: at least %0.4f (core %0.3f ns, lanes %0.3f ns)",
+             rate_bound, core_period, lane_period);
     $display("FIGURE latency_ns %0.3f", worst_latency);
-    if (rate < 0.36)
+    $display("bound of latency_ns: at most %0.3f", latency_limit);
+    if (rate < rate_bound)
       fail($sformatf("throughput %0.4f lane blocks per core cycle", rate));
-    if (worst_latency > 25.483)
+    if (worst_latency > latency_limit)
       fail($sformatf("worst aligned latency %0.3f ns", worst_latency));
     if (!caught_up)
       fail("the stream never reached the aligned latency");
