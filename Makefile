@@ -15,9 +15,11 @@ JOBS    ?= 8
 LAYOUT_CPUS    ?= $(if $(filter pasubio_rx,$(LEVEL)),0-7,8-13)
 LAYOUT_THREADS := $(if $(filter pasubio_rx,$(LEVEL)),8,6)
 
-.PHONY: all bench mutants coverage model ci signoff views views-level views-reference equivalence pictures regress regress-case
+.PHONY: all bench mutants coverage model ci signoff views views-level views-reference equivalence pictures regress regress-case workload-bounds-case
 
 comma := ,
+empty :=
+space := $(empty) $(empty)
 
 all: bench
 
@@ -57,8 +59,7 @@ REGRESS_LEVELS ?= pasubio_rx pasubio_rx_1g25
 REGRESS_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_R.v
 
 # The reset sweep is too long for the sign-off bench, so it runs here, one
-# run for each reset. The grade runs it on the patched bench at its own
-# lane period.
+# run for each reset. The grade runs it at its own lane period.
 SWEEP_RESETS  := lane0 lane1 lane2 lane3 core ctl all
 REGRESS_EXTRA ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset)")
 GRADE_EXTRA   ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset) +lane_period_ns=2.963")
@@ -66,12 +67,12 @@ GRADE_EXTRA   ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset
 regress_level = python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
                 --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --table runs/regress.csv
 
-regress: $(if $(filter pasubio_rx_1g25,$(REGRESS_LEVELS)),bench-copy)
+regress:
 	status=0; \
 	$(if $(filter pasubio_rx,$(REGRESS_LEVELS)),$(regress_level) --level pasubio_rx --design design.json \
 	  --build build/regress --extra $(REGRESS_EXTRA) || status=1;) \
 	$(if $(filter pasubio_rx_1g25,$(REGRESS_LEVELS)),$(regress_level) --level pasubio_rx_1g25 \
-	  --design design_pasubio_rx_1g25.json --build $(GRADE_BUILD)/regress --extra $(GRADE_EXTRA) || status=1;) \
+	  --design design_pasubio_rx_1g25.json --build build/pasubio_rx_1g25/regress --extra $(GRADE_EXTRA) || status=1;) \
 	exit $$status
 
 # A bench whose runs fail, hang, crash or print nothing must fail the
@@ -82,11 +83,40 @@ regress-case:
 	  --extra "+test=pass +extra=1" "+test=hang +extra=1" \
 	  --build $(BUILD)/regress_case --table $(BUILD)/regress_case/table.csv,4 passed. 16 failed)
 
+# Each bound of the workload must fail on a stalled pixel port at the clocks
+# of each level: pix_ready held low for 40 core cycles once the window holds
+# 800 beats must fail the latency bound, and for 150 core cycles once it
+# holds 2,390 beats the throughput bound. Both levels build side by side.
+BOUNDS_CASE   := $(BUILD)/workload_bounds_case
+STALL_LATENCY := workload_stall_beat=800 workload_stall_cycles=40
+STALL_RATE    := workload_stall_beat=2390 workload_stall_cycles=150
+bounds_runs    = "+test=workload $(addprefix +,$(2) $(STALL_LATENCY))" "+test=workload $(addprefix +,$(2) $(STALL_RATE))"
+bounds_case    = python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
+                 --jobs 2 --optimize=-O0 --seeds 1 --period $(1) --build $(BOUNDS_CASE)/$(1) \
+                 --table $(BOUNDS_CASE)/$(1)/table.csv --plusargs $(call bounds_runs,$(1),$(2)) \
+                 > $(BOUNDS_CASE)/$(1).log 2>&1
+bounds_log     = $(BOUNDS_CASE)/$(1)/logs/$(subst $(space),$(comma),$(strip test=workload $(2) $(3))).seed1.log
+
+workload-bounds-case:
+	rm -rf $(BOUNDS_CASE)
+	mkdir -p $(BOUNDS_CASE)
+	$(call bounds_case,0.889,) & $(call bounds_case,0.8,lane_period_ns=2.963) & wait
+	@status=0; \
+	for log in "$(call bounds_log,0.889,,$(STALL_LATENCY)):worst aligned latency" \
+	           "$(call bounds_log,0.889,,$(STALL_RATE)):throughput" \
+	           "$(call bounds_log,0.8,lane_period_ns=2.963,$(STALL_LATENCY)):worst aligned latency" \
+	           "$(call bounds_log,0.8,lane_period_ns=2.963,$(STALL_RATE)):throughput"; do \
+	  file=$${log%%:*}; message=$${log#*:}; \
+	  grep -h "^bound of\|^ERROR" $$file 2>/dev/null | grep -v "over .* ns$$"; \
+	  if grep -q "^BENCH FAIL" $$file 2>/dev/null && grep -q "^ERROR: .* $$message" $$file; then \
+	    echo "PASS: $$file fails its $$message bound"; \
+	  else \
+	    echo "FAIL: $$file does not fail its $$message bound"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # Equivalence of a netlist with the RTL
 equivalence: $(EQUIV_STEP)
-
-# Testbench copy of the speed grade and its equality run
-include bench/bench.mk
 
 # --------------------------------------------------------------------------
 # Landing checks

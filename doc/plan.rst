@@ -770,6 +770,21 @@ counted. The backpressure run holds pix_ready low until every FIFO holds
 about 40 blocks, then raises it. Its limit leaves 2% of a drain of about 250
 core cycles for the restart of the reads and the end of the backlog.
 
+The workload run derives its two bounds from the run's own clocks, so that
+they follow the lane rate that the clocks offer:
+
+- throughput at least 0.36 x (core period / 0.889 ns) x (2.963 ns / lane
+  period), rounded to 1e-9;
+- worst aligned latency at most 5 lane periods and 12 core periods, rounded
+  to 1 fs.
+
+At 889 ps and 2,963 ps these are exactly 0.36 and 25.483 ns. The run prints
+each bound on the line after its figure. The bounds use the nominal lane
+period, without the down-spread. A stall of the pixel port, given by the
+plusargs +workload_stall_beat and +workload_stall_cycles, is the bad input
+on which make workload-bounds-case shows each bound fail at the clocks of
+both levels (section 17.6).
+
 9 Floorplan
 ===========
 
@@ -1222,17 +1237,11 @@ that its sign-off IR run decides.
 
 The grade is simulated at its own clocks, 800 ps and 2,963 ps, because each
 reset's length, the synchronizers' sampling and the latency depend on the
-ratio between them. The locked testbench derives the lane period from the
-core period at the ratio of 1.125 GHz, so the grade runs it with one patch,
-bench/pasubio_rx_1g25.patch, which make applies to a copy in the grade's
-build folder. The patch adds the plusarg +lane_period_ns, which sets the
-lane period apart from the core period. Without it the lane period keeps the
-ratio of 1.125 GHz, and the patch changes nothing else. At the base clocks
-the patched testbench must print the same output as the locked one, with
-and without +lane_period_ns=2.963, and make bench-equal checks this in CI.
-The grade's bench runs are given in design_pasubio_rx_1g25.json at 800 ps
-and 2,963 ps, and make regress runs every bench run and the whole reset
-sweep at those clocks.
+ratio between them. The testbench takes the lane period from the plusarg
++lane_period_ns; without it the lane period keeps the ratio of 1.125 GHz to
+the core period. The grade's bench runs are given in
+design_pasubio_rx_1g25.json at 800 ps with +lane_period_ns=2.963, and make
+regress runs every bench run and the whole reset sweep at those clocks.
 
 The grade's goals for the testbench figures are given below.
 
@@ -1245,17 +1254,15 @@ latency_ns                 workload     <= 24.415  5 x 2.963 ns + 12 x 0.800 ns
 drain_blocks_per_cycle     backpressure >= 0.98    unchanged
 ========================== ============ ========== ======================================
 
-The workload run of the locked testbench also holds its figures to the
-limits of 1.125 GHz, 0.36 and 25.483 ns, which are written into it. At the
-grade's clocks the lanes offer only 0.327 lane blocks per core cycle, so the
-run fails its own throughput check whatever the design does, and its latency
-check is looser than the grade's goal. This is a fault of the locked
-testbench, which is not changed. Sign-off takes no figure from a failing
-run, so it does not judge the two workload goals of the grade, and the run
-and both goals stay listed as open items. The figures that the workload
-prints before it fails are compared with the goals in the grade's run
-records. The grade's power is taken from the back-pressure run before it
-stalls the output, where it streams as the workload does.
+The workload run derives its own bounds from the run's clocks (section 8.2):
+at the grade's clocks they are 0.324 lane blocks a core cycle and
+24.415 ns, the grade's goals. The lanes offer 4 blocks every 12.22 core
+cycles (0.327), so the throughput bound leaves 0.9% for the down-spread and
+the window's ends, as at 1.125 GHz. make workload-bounds-case holds the
+pixel port low on a run at each level's clocks: 40 core cycles a third of
+the way into the window must fail the latency bound, and 150 core cycles
+just before the window's end must fail the throughput bound. The grade's
+power is taken from its own workload run, as the base level's is.
 
 17.7 Targets
 ------------

@@ -44,20 +44,6 @@ input_ns  = [0.5, 1.0]
 output_ns = [0.0, 1.0]
 
 # ==========================================================================
-# Power
-# ==========================================================================
-
-# The workload run fails at this level's clocks on the base level's
-# throughput figure, which the locked testbench holds, so power is taken from
-# the back-pressure run before it stalls the output. Over this window it
-# streams all four lanes at full rate with the output ready, as the workload
-# does: 0.327 lane blocks a core cycle, from 500 to 1,800 ns (1,625 cycles).
-[power]
-workload = "test=backpressure,lane_period_ns=2.963"
-from_ns  = 500
-to_ns    = 1800
-
-# ==========================================================================
 # Memories
 # ==========================================================================
 

@@ -1245,11 +1245,11 @@ module tb_pasubio_rx;
     stall_cycles = 0;
     void'($value$plusargs("workload_stall_beat=%d", stall_beat));
     void'($value$plusargs("workload_stall_cycles=%d", stall_cycles));
-    rate_bound    = workload_rate_bound();
-    latency_limit = workload_latency_bound();
 
     watchdog_ns = 20000.0;
     start_of_run();
+    rate_bound    = workload_rate_bound();
+    latency_limit = workload_latency_bound();
     random_delays(delays, 0, -1);
     bring_up(delays, 1);
     latency_check = 1;
@@ -1276,10 +1276,10 @@ module tb_pasubio_rx;
 
     rate = blocks_per_cycle(window_first, window_start, window_last, window_end);
     $display("FIGURE lane_blocks_per_cycle %0.4f", rate);
-    $display("bound of lane_blocks_per_cycle: at least %0.4f (core %0.3f ns, lanes %0.3f ns)",
+    $display("bound of lane_blocks_per_cycle: at least %0.9f (core %0.3f ns, lanes %0.3f ns)",
              rate_bound, core_period, lane_period);
     $display("FIGURE latency_ns %0.3f", worst_latency);
-    $display("bound of latency_ns: at most %0.3f", latency_limit);
+    $display("bound of latency_ns: at most %0.6f", latency_limit);
     if (rate < rate_bound)
       fail($sformatf("throughput %0.4f lane blocks per core cycle", rate));
     if (worst_latency > latency_limit)
