@@ -1,3 +1,13 @@
+     - The testbench takes the lane period from the plusarg
+       +lane_period_ns, whose default keeps the ratio of 1.125 GHz, and
+       every grade run is at 800 ps and 2,963 ps (release 1.2 applied a
+       one-line patch to a copy of the then locked testbench instead).
+       Section 5.4 gives each reset's minimum length at both levels, and
+       section 5.6 shows what it covers at 3.70 core cycles a lane cycle
+       (section 17.6).
+     - the grade's bench runs of design_pasubio_rx_1g25.json in the
+       sign-off bench check of signoff/pasubio_rx_1g25.toml, and the reset
+       sweep at the grade's clocks under make regress (runs/regress.csv)
 .. ===========================================================================
 .. design_review.rst  Pasubio-RX plan review findings
 .. ===========================================================================
@@ -13,9 +23,9 @@ every one is fixed in the Pasubio-RX specification. In section 1, rows R1
 to R13 come from that review and rows S1 to S3 from a second reading of the
 plan. The 1.25 GHz speed grade (section 17) was reviewed later in the same
 way, against the requirements, the whole plan and the limits of both levels.
-Its findings stand in section 2, in a table of their own with rows S1 to S4,
-which are named speed grade S1 to S4 wherever they could be taken for the
-rows of section 1. Section numbers refer to the specification.
+Its findings stand in section 2, in a table of their own with rows S1 to S5,
+which are named speed grade S1 to S5 wherever they could be taken for the
+rows of section 1. Row S5 was found by the grade's runs, not by a review. Section numbers refer to the specification.
 
 1 Findings
 ==========
@@ -247,6 +257,23 @@ them.
        and output flip-flops next to the south pins (section 17.4).
      - the grade's placement and sign-off run records in runs/, which give
        the worst ctl to ctl and south port paths at both levels
+   * - S5
+     - Found by the grade's runs (r17, r18), not by the plan review: the
+       workload run held two figures of the base clocks as fixed bounds,
+       0.36 lane blocks a core cycle and 25.483 ns. At 800 ps and 2,963 ps
+       the lanes offer 0.3268, so the run failed on every netlist and at
+       every seed, and the grade could not be signed off whatever its
+       layout.
+     - high
+     - The workload derives both bounds from the run's clocks: throughput
+       at least 0.36 x (core period / 0.889 ns) x (2.963 ns / lane period),
+       latency at most 5 lane periods and 12 core periods, exactly 0.36 and
+       25.483 ns at the base clocks, and prints them beside its figures
+       (sections 8.2 and 17.6).
+     - the grade's workload run at its clocks and the base level's
+       workload with its bounds printed, in the sign-off bench check of
+       each level, and make workload-bounds-case, where a stalled pixel
+       port fails each bound at each level's clocks
 
 One point was raised without a failing case: the grade's static IR drop on
 the unchanged grid. Run r16 gave 2.27% at 1.125 GHz, which would grow to
