@@ -1227,6 +1227,21 @@ module tb_pasubio_rx;
     return real'(longint'(bound * 1.0e6)) / 1.0e6;
   endfunction
 
+  // A bad input for the bounds' own cases (make workload-bounds-case):
+  // pix_ready held low for +workload_stall_cycles core cycles once the
+  // workload's window holds +workload_stall_beat beats
+  initial begin : workload_stall
+    int stall_beat;
+    int stall_cycles;
+    if ($value$plusargs("workload_stall_beat=%d", stall_beat)
+        && $value$plusargs("workload_stall_cycles=%d", stall_cycles)) begin
+      wait (latency_check && first_beat_index >= 0
+            && last_beat_index - first_beat_index >= stall_beat);
+      $display("%0.3f pix_ready held low for %0d core cycles", $realtime, stall_cycles);
+      pulse_pix_ready(stall_cycles);
+    end
+  end
+
   task automatic test_workload();
     int      delays [4];
     int      window_first;
@@ -1236,15 +1251,6 @@ module tb_pasubio_rx;
     real     rate;
     real     rate_bound;
     real     latency_limit;
-    int      stall_beat;
-    int      stall_cycles;
-
-    // A bad input for the bounds' own cases: pix_ready held low for
-    // stall_cycles once the window holds stall_beat beats
-    stall_beat   = -1;
-    stall_cycles = 0;
-    void'($value$plusargs("workload_stall_beat=%d", stall_beat));
-    void'($value$plusargs("workload_stall_cycles=%d", stall_cycles));
 
     watchdog_ns = 20000.0;
     start_of_run();
@@ -1254,15 +1260,6 @@ module tb_pasubio_rx;
     bring_up(delays, 1);
     latency_check = 1;
 
-    if (stall_beat >= 0 && stall_cycles > 0)
-      fork
-        begin
-          while (first_beat_index < 0 || last_beat_index - first_beat_index < stall_beat)
-            @(posedge core_clk);
-          $display("%0.3f pix_ready held low for %0d core cycles", $realtime, stall_cycles);
-          pulse_pix_ready(stall_cycles);
-        end
-      join_none
 
     while (first_beat_index < 0 || last_beat_index - first_beat_index < 2400)
       @(posedge core_clk);
