@@ -134,7 +134,6 @@ but mutants at 93.3%.
 | flow/ | floorplan, grid, pins, scan, clock-tree, routing, report and view scripts |
 | scripts/ | die sizing, IR feed points, floorplan check and the project's own checks |
 | signoff/ | sign-off configuration of each level, locked limits, feed points |
-| bench/ | the grade's one patch to the locked testbench, and its make include |
 | doc/ | specification, interface, plan review, protocol models, integration notes |
 | runs/ | table and records of the runs that decided something |
 | tests/cases/ | bad inputs that each own check must fail on, and model traces |
@@ -155,15 +154,14 @@ block, takes it through placement, stops on open constraints, a constraint
 that matches nothing, an illegal macro or an unconnected supply, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed
 layout and checks the floorplan, utilization and scan targets, each check
-with a bad case that it must fail on. For the grade it also shows that the
-patched bench prints what the locked bench prints at the base clocks
-(make bench-equal). LEVEL=pasubio_rx_1g25 selects the grade for the
-targets below that build one level.
+with a bad case that it must fail on. The grade's bench runs at its own
+clocks, 800 ps and lanes of 2,963 ps. LEVEL=pasubio_rx_1g25 selects the
+grade for the targets below that build one level.
 
 | Target | Purpose |
 |---|---|
 | make bench | the testbench under sign-off |
-| make bench-equal | the grade's patched bench against the locked one at the base clocks, on the workload |
+| make workload-bounds-case | the workload's throughput and latency bounds, each seen to fail on a stalled pixel port at both levels' clocks (outside CI) |
 | make synth | synthesis to build/synth, or build/pasubio_rx_1g25/synth for the grade |
 | make layout | synthesis and the layout flow to GDS in the level's build folder |
 | make signoff | both levels side by side from a clean checkout: layout, the whole sign-off and the own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
