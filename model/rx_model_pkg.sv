@@ -290,6 +290,107 @@ package rx_model_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Lock search
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int drops;
+    int last_drop;
+    int lock_block;
+    int lock_offset;
+    int lock_end;
+  } search_result_t;
+
+  // Header test at every bit position: valid[p] is set when bits p to p + 3,
+  // in time order, read a sync-header code.
+  function automatic void header_map(const ref bit bits [$], input int first, input int count,
+                                     ref bit valid []);
+    valid = new[count];
+    for (int p = 0; p < count; p++)
+      valid[p] = valid_header({bits[first + p + 3], bits[first + p + 2], bits[first + p + 1],
+                               bits[first + p]});
+  endfunction
+
+  class search_model;
+
+    int offsets;
+    int schedule;
+    int trackers;
+    bit busy    [];
+    int offset  [];
+    int headers [];
+
+    function new(int offsets);
+      this.offsets = offsets;
+      schedule     = (BLOCK_BITS + offsets - 1) / offsets;
+      trackers     = offsets / 2 + 2;
+      busy         = new[trackers];
+      offset       = new[trackers];
+      headers      = new[trackers];
+    endfunction
+
+    // One search over a header map from search block 0 at bit start, until
+    // the lane locks or the map ends. Blocks with a dropped pass are counted
+    // when their last bit is at count_from or later. The block that locks
+    // counts no drop. lock_block stays -1 when the map ends first.
+    function search_result_t run(const ref bit valid [], input int start, input int lock_count,
+                                 input int count_from);
+      search_result_t result;
+      int needed = lock_count < 2 ? 2 : lock_count;
+
+      result = '{drops: 0, last_drop: -1, lock_block: -1, lock_offset: -1, lock_end: -1};
+      foreach (busy[t])
+        busy[t] = 0;
+      for (int block = 0; start + BLOCK_BITS * block + BLOCK_BITS <= valid.size(); block++) begin
+        int base    = start + BLOCK_BITS * block;
+        int last    = base + BLOCK_BITS + 2;
+        int step    = offsets * (block % schedule);
+        int next    = 0;
+        bit dropped = 0;
+
+        // Trackers first, each freed at its first invalid header
+        for (int t = 0; t < trackers; t++) begin
+          if (!busy[t])
+            continue;
+          if (!valid[base + offset[t]]) begin
+            busy[t] = 0;
+          end else begin
+            headers[t]++;
+            if (headers[t] >= needed && result.lock_block < 0) begin
+              result.lock_block  = block;
+              result.lock_offset = offset[t];
+              result.lock_end    = last;
+            end
+          end
+        end
+        if (result.lock_block >= 0)
+          return result;
+
+        // Passes in slot order, each to the lowest free tracker
+        for (int slot = 0; slot < offsets && step + slot < BLOCK_BITS; slot++) begin
+          if (!valid[base + step + slot])
+            continue;
+          while (next < trackers && busy[next])
+            next++;
+          if (next == trackers) begin
+            dropped = 1;
+            break;
+          end
+          busy[next]    = 1;
+          offset[next]  = step + slot;
+          headers[next] = 1;
+        end
+        if (dropped && last >= count_from) begin
+          result.drops++;
+          result.last_drop = last;
+        end
+      end
+      return result;
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
   // Scrambler, 1 + x^39 + x^58, one per lane
   // --------------------------------------------------------------------------
 

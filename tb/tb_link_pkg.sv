@@ -354,10 +354,29 @@ package tb_link_pkg;
     int             restarts_redrawn;
     int             false_offset;
 
-    function new(int lane, stream_source source);
+    // Bits sent, and the searches that may still run on them
+    search_model    searcher;
+    bit             sent[$];
+    int             sent_bits;
+    int             search_starts[$];
+    int             search_counts[$];
+    int             search_ends[$];
+    int             predicted_drops;
+    int             drop_last_bit;
+    int             drop_redraws;
+    int             drop_spread[2];
+    string          drop_cause;
+    string          differ_cause;
+
+    function new(int lane, stream_source source, int search_offsets);
       this.lane        = lane;
       this.source      = source;
       this.stream      = source.stream;
+      searcher         = new(search_offsets);
+      sent_bits        = 0;
+      predicted_drops  = 0;
+      drop_last_bit    = -1;
+      drop_redraws     = 0;
       scrambler        = new({$urandom, $urandom});
       streaming        = 0;
       start_position   = -1;
@@ -382,13 +401,21 @@ package tb_link_pkg;
     // are never sent, since the source begins the new stream at the wake:
     // only the rest of a begun block is kept ahead of the delay. A redraw
     // cannot break a run of valid headers that lies wholly in kept bits, so
-    // a stream still failing after 100 draws ends the run.
-    function void start(int group, int delay_bits, int lock_count, int window_blocks);
+    // a stream still failing after 100 draws ends the run. The search starts
+    // at pending word known_word, or else at any word up to four blocks past
+    // the stream's first header, and the stream is also drawn again until
+    // every such start drops passes in as many search blocks.
+    function void start(int group, int delay_bits, int lock_count, int window_blocks,
+                        int known_word = -1);
       int kept_bits   = pending.size();
       int kept_blocks = 0;
       int tries       = 0;
+      int lead        = window_blocks - (searcher.schedule + lock_count - 1);
+      bit chance;
+      bit differ;
       bit found;
 
+      predicted_drops = 0;
       while (kept_blocks < block_end.size() && block_end[kept_blocks] < 131)
         kept_blocks++;
       if (kept_blocks < block_end.size())
@@ -404,13 +431,24 @@ package tb_link_pkg;
         while (start_position < 0
                || pending.size() < start_position + (window_blocks + lock_count) * 132)
           refill();
-        found = false_lock(lock_count, start_position, start_position + window_blocks * 132);
-        tries++;
-        if (found)
+        chance = false_lock(lock_count, start_position, start_position + window_blocks * 132);
+        differ = !chance && drops_differ(known_word >= 0 ? known_word : 0,
+                                         known_word >= 0 ? known_word
+                                                         : (start_position + lead * 132) / 40,
+                                         lock_count, 0);
+        found  = chance || differ;
+        if (chance)
           redraws++;
+        if (differ) begin
+          drop_redraws++;
+          differ_cause = drop_cause;
+        end
+        tries++;
         if (found && tries >= 100)
-          $fatal(1, "lane %0d: no stream without a chance lock in 100 draws at a wake", lane);
+          $fatal(1, "lane %0d: no stream without a chance lock or a start-dependent tracker drop in 100 draws at a wake (%s)",
+                 lane, differ ? drop_cause : "chance lock");
       end while (found);
+      commit_drops();
       pattern_bits = 0;
       mark_lock(lock_count);
     endfunction
@@ -422,6 +460,11 @@ package tb_link_pkg;
     // left as it was. A new seed garbles the first 58 payload bits of the
     // first block built again. That block begins within 132 bits, so the reset
     // or the flush that follows it stops the lane before it can be written.
+    // The new search may start at any word up to window_blocks less the
+    // search bound, and the searches begun earlier run on until the flush
+    // reaches the lane, so the blocks are also drawn again until every new
+    // start drops passes in as many search blocks and no earlier search drops
+    // one from here on.
     function void restart(int lock_count, int window_blocks);
       int        first      = 0;
       int        kept_bits  = pending.size();
@@ -431,8 +474,12 @@ package tb_link_pkg;
       int        last_start = window_blocks * 132;
       bit [57:0] history    = scrambler.history;
       int        tries      = 0;
+      int        last_word  = (window_blocks - (searcher.schedule + lock_count - 1)) * 132 / 40;
+      bit        chance;
+      bit        differ;
       bit        found;
 
+      predicted_drops = 0;
       if (!streaming || !source.awake)
         return;
       while (first < block_end.size() && block_end[first] < 131)
@@ -453,17 +500,136 @@ package tb_link_pkg;
         start_position = position;
         while (block_end.size() <= first || pending.size() < last_start + 132)
           refill();
-        found = false_lock(lock_count, block_end[block_end.size() - 1] - 131, last_start);
+        chance = false_lock(lock_count, block_end[block_end.size() - 1] - 131, last_start);
+        differ = !chance && drops_differ(0, last_word, lock_count, 1);
+        found  = chance || differ;
         tries++;
-        if (found) begin
+        if (chance) begin
           redraws++;
           restarts_redrawn++;
         end
+        if (differ) begin
+          drop_redraws++;
+          differ_cause = drop_cause;
+        end
         if (tries > 100)
-          $fatal(1, "lane %0d: no stream without a chance lock in 100 draws", lane);
+          $fatal(1, "lane %0d: no stream without a chance lock or a start-dependent tracker drop in 100 draws (%s)",
+                 lane, differ ? drop_cause : "chance lock");
       end while (found);
+      commit_drops();
       if (start_position >= 0)
         mark_lock(lock_count);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Tracker drops
+    // ------------------------------------------------------------------
+
+    // A drop in a block that ends this close to a reset or a read may or may
+    // not be counted by then.
+    localparam int DROP_SETTLE = 320;
+    localparam int SENT_KEPT   = 64 * 132;
+
+    int new_starts[$];
+    int new_counts[$];
+    int new_ends[$];
+    int new_drops;
+    int new_last_drop;
+
+    // Header map from an absolute bit position to the last bit built
+    function void sent_map(int first, ref bit valid []);
+      int oldest = sent_bits - sent.size();
+      int count  = sent_bits + pending.size() - first;
+      bit bits [];
+      bits = new[count];
+      for (int p = first; p < sent_bits; p++)
+        bits[p - first] = sent[p - oldest];
+      for (int p = 0; p < pending.size(); p++)
+        bits[sent_bits - first + p] = pending[p];
+      valid = new[count > 3 ? count - 3 : 0];
+      foreach (valid[p])
+        valid[p] = valid_header({bits[p + 3], bits[p + 2], bits[p + 1], bits[p]});
+    endfunction
+
+    // Searches from every pending word of first_word to last_word, and with
+    // earlier set those of the earlier starts that may still run. Returns 1
+    // when two new starts drop passes in different numbers of search blocks,
+    // when a new start does not lock within the bits built, or when an
+    // earlier search would drop a pass in a block that is not yet settled.
+    function bit drops_differ(int first_word, int last_word, int lock_count, bit earlier);
+      int             oldest = sent_bits - sent.size();
+      int             lowest = sent_bits + 40 * first_word;
+      int             settle = sent_bits - DROP_SETTLE;
+      bit             valid [];
+      search_result_t result;
+
+      new_starts.delete();
+      new_counts.delete();
+      new_ends.delete();
+      new_drops     = -1;
+      new_last_drop = -1;
+      if (earlier)
+        foreach (search_starts[k])
+          if (search_starts[k] >= oldest && search_starts[k] < lowest)
+            lowest = search_starts[k];
+      sent_map(lowest, valid);
+
+      if (earlier)
+        foreach (search_starts[k]) begin
+          if (search_starts[k] < oldest)
+            continue;
+          if (search_ends[k] >= 0 && search_ends[k] < settle)
+            continue;
+          result = searcher.run(valid, search_starts[k] - lowest, search_counts[k], settle - lowest);
+          if (result.drops > 0) begin
+            drop_cause = $sformatf("a search begun before would drop passes in %0d more blocks",
+                                   result.drops);
+            return 1;
+          end
+          new_starts.push_back(search_starts[k]);
+          new_counts.push_back(search_counts[k]);
+          new_ends.push_back(result.lock_block < 0 ? -1 : result.lock_end + lowest);
+        end
+
+      drop_spread[0] = -1;
+      drop_spread[1] = -1;
+      for (int word = first_word; word <= last_word; word++) begin
+        int start = sent_bits + 40 * word;
+        result = searcher.run(valid, start - lowest, lock_count, 0);
+        if (result.lock_block < 0) begin
+          drop_cause = $sformatf("the search from word %0d does not lock within the bits built",
+                                 word);
+          return 1;
+        end
+        if (drop_spread[0] < 0 || result.drops < drop_spread[0])
+          drop_spread[0] = result.drops;
+        if (result.drops > drop_spread[1])
+          drop_spread[1] = result.drops;
+        if (result.last_drop >= 0 && result.last_drop + lowest > new_last_drop)
+          new_last_drop = result.last_drop + lowest;
+        new_starts.push_back(start);
+        new_counts.push_back(lock_count);
+        new_ends.push_back(result.lock_end + lowest);
+      end
+      new_drops  = drop_spread[0];
+      drop_cause = $sformatf("search starts give %0d to %0d blocks with a dropped pass",
+                             drop_spread[0], drop_spread[1]);
+      return drop_spread[0] != drop_spread[1];
+    endfunction
+
+    // The agreed count becomes the prediction of this search.
+    function void commit_drops();
+      predicted_drops = new_drops;
+      if (new_last_drop > drop_last_bit)
+        drop_last_bit = new_last_drop;
+      search_starts = new_starts;
+      search_counts = new_counts;
+      search_ends   = new_ends;
+    endfunction
+
+    // A predicted drop that a reset or a read now could still come before
+    function bit drops_unsettled();
+      return drop_last_bit >= 0 && drop_last_bit >= sent_bits - DROP_SETTLE;
     endfunction
 
     function void drop_after(int kept_bits, int kept_blocks);
@@ -597,8 +763,13 @@ package tb_link_pkg;
       lock_in_word  = 0;
       while (pending.size() < 40)
         refill();
-      for (int n = 0; n < 40; n++)
+      for (int n = 0; n < 40; n++) begin
         word[n] = pending.pop_front();
+        sent.push_back(word[n]);
+      end
+      sent_bits += 40;
+      while (sent.size() > SENT_KEPT)
+        void'(sent.pop_front());
       while (block_end.size() > 0 && block_end[0] < 40) begin
         completing.push_back(block_index[0]);
         void'(block_end.pop_front());
@@ -639,6 +810,9 @@ package tb_link_pkg;
       block_index.delete();
       block_seed.delete();
       completing.delete();
+      search_starts.delete();
+      search_counts.delete();
+      search_ends.delete();
     endfunction
 
     // Words lost while the lane clock was stopped. A block that had begun is

@@ -400,12 +400,17 @@ module tb_pasubio_rx;
   task automatic finish_run();
     errors += axi.failures;
     if (board != null) begin
-      int redraws = 0;
-      foreach (serializer[n])
-        redraws += serializer[n].redraws;
+      int redraws      = 0;
+      int drop_redraws = 0;
+      foreach (serializer[n]) begin
+        redraws      += serializer[n].redraws;
+        drop_redraws += serializer[n].drop_redraws;
+      end
       $display("%0d beats and %0d descriptors checked, %0d alignments, %0d losses",
                board.beats_checked, board.descriptors_checked, link_ups, link_downs);
       $display("%0d lane streams drawn again to avoid a chance lock", redraws);
+      $display("%0d lane streams drawn again to avoid a tracker drop count that depends on the search start",
+               drop_redraws);
       if (board.choices_cut > 0)
         $display("%0d model choices dropped over the limit of %0d", board.choices_cut,
                  board.max_candidates);
@@ -669,12 +674,44 @@ module tb_pasubio_rx;
   // are redrawn first. The window covers a reset of up to eight blocks, the
   // flush handshake and the search bound.
   function automatic void restart_search(int lane, string cause);
-    int drawn = serializer[lane].restarts_redrawn;
+    int drawn   = serializer[lane].restarts_redrawn;
+    int dropped = serializer[lane].drop_redraws;
+    check_search_cut(lane, cause);
     serializer[lane].restart(lock_setting < 2 ? 2 : lock_setting, lock_blocks(lock_setting) + 14);
     if (serializer[lane].restarts_redrawn != drawn)
       $display("%0.3f ns: lane %0d stream drawn again after %s, %0d times (offset %0d passed)",
                $realtime, lane, cause, serializer[lane].restarts_redrawn - drawn,
                serializer[lane].false_offset);
+    if (serializer[lane].drop_redraws != dropped)
+      $display("%0.3f ns: lane %0d stream drawn again after %s, %0d times (%s)", $realtime, lane,
+               cause, serializer[lane].drop_redraws - dropped, serializer[lane].differ_cause);
+    expect_search_drops(lane);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tracker drops
+  // --------------------------------------------------------------------------
+
+  // Each search block with a dropped pass, as the model counts it for the
+  // lane's bits from the search start on, is expected in CNT_TRK_BUSY.
+  function automatic void expect_search_drops(int lane);
+    expect_low[CNT_TRK_BUSY + lane]  += serializer[lane].predicted_drops;
+    expect_high[CNT_TRK_BUSY + lane] += serializer[lane].predicted_drops;
+  endfunction
+
+  // A counter reset clears the drops of the searches begun before it. The
+  // searches begun with the reset are counted after it.
+  function automatic void keep_search_drops();
+    for (int n = 0; n < 4; n++)
+      expect_search_drops(n);
+  endfunction
+
+  // A new search or a reset that may come before a predicted drop leaves the
+  // count unknown, so it fails instead of being guessed.
+  function automatic void check_search_cut(int lane, string cause);
+    if (serializer[lane].drops_unsettled())
+      fail($sformatf("lane %0d: %s may cut the search before its predicted tracker drop", lane,
+                     cause));
   endfunction
 
   function automatic void restart_searches(string cause = "a reset");
@@ -704,7 +741,7 @@ module tb_pasubio_rx;
     stream = new();
     source = new(stream);
     for (int n = 0; n < 4; n++)
-      serializer[n] = new(n, source);
+      serializer[n] = new(n, source, SEARCH_OFFSETS);
     board = new(stream);
     stream.set_panel(0, 0);
     reset_expectations();
@@ -799,6 +836,7 @@ module tb_pasubio_rx;
     ctl_in_reset  = 0;
     board.link_lost($realtime, 1);
     reset_expectations();
+    keep_search_drops();
   endtask
 
   task automatic configure(input bit [13:0] width, input bit [13:0] height);
@@ -815,7 +853,7 @@ module tb_pasubio_rx;
   // ==========================================================================
 
   // Start every lane at the source's next group after its own bit delay.
-  task automatic start_stream(input int delays [4]);
+  task automatic start_stream(input int delays [4], input int known_word = -1);
     int group;
     source.wake();
     group = stream.groups();
@@ -827,15 +865,17 @@ module tb_pasubio_rx;
     // The lane may leave flush up to 4 blocks after its first header.
     for (int n = 0; n < 4; n++) begin
       lane_delay_bits[n] = delays[n];
+      check_search_cut(n, "a wake");
       serializer[n].start(group, delays[n], lock_setting < 2 ? 2 : lock_setting,
-                          lock_blocks(lock_setting) + 4);
+                          lock_blocks(lock_setting) + 4, known_word);
+      expect_search_drops(n);
     end
   endtask
 
-  task automatic wake_link(input int delays [4]);
+  task automatic wake_link(input int delays [4], input int known_word = -1);
     stop_requested = 0;
     ctl_slot();
-    start_stream(delays);
+    start_stream(delays, known_word);
     sb_wake = 1;
     @(posedge ctl_clk);
     wake_time = $realtime;
@@ -1014,6 +1054,10 @@ module tb_pasubio_rx;
     // was set in the core at that edge or one core cycle before, so the read
     // may miss it. Only what was known before the read is required of it.
     board.parse_all();
+    for (int n = 0; n < 4; n++)
+      if (serializer[n].drops_unsettled())
+        fail($sformatf("%s: lane %0d counters read before its predicted tracker drop settled",
+                       where, n));
     for (int k = 0; k < COUNTERS; k++) begin
       least = expect_low[k];
       read_register(ADDR_COUNTERS + 4 * k, value);
@@ -1450,21 +1494,26 @@ module tb_pasubio_rx;
     // Junk that passes at every second offset fills every tracker. It ends
     // where the stream starts, well after the search has begun, and spans two
     // whole search blocks wherever they fall. A tracker that it fed still needs
-    // three chance passes to lock falsely, which the source redraws.
+    // three chance passes to lock falsely, which the source redraws. The lane
+    // clocks stop through the wake, so that each lane leaves flush at the
+    // second edge of its clock and its search starts with the first word sent.
+    wait_ctl(12);
+    lane_running = 0;
+    #(2.0 * lane_period);
     for (int n = 0; n < 4; n++) begin
       serializer[n].pattern_bits = 3 * 132 + 4;
       delays[n] = 6 * 132 + $urandom_range(0, 131);
     end
-    wake_link(delays);
+    wake_link(delays, 0);
+    for (int n = 0; n < 4; n++) begin
+      $display("lane %0d: tracker fill predicts %0d search blocks with a dropped pass", n,
+               serializer[n].predicted_drops);
+      if (serializer[n].predicted_drops == 0)
+        fail($sformatf("lane %0d: the tracker fill drops no pass", n));
+    end
+    wait_ctl(40);
+    lane_running = 4'hF;
     watch_wake(6, 0, 4000.0, lock_time);
-    expect_low[CNT_TRK_BUSY]      = 1;
-    expect_high[CNT_TRK_BUSY]     = 1000;
-    expect_low[CNT_TRK_BUSY + 1]  = 1;
-    expect_high[CNT_TRK_BUSY + 1] = 1000;
-    expect_low[CNT_TRK_BUSY + 2]  = 1;
-    expect_high[CNT_TRK_BUSY + 2] = 1000;
-    expect_low[CNT_TRK_BUSY + 3]  = 1;
-    expect_high[CNT_TRK_BUSY + 3] = 1000;
     wait_groups(10);
 
     // Single header errors and three in a row keep the lock
@@ -1580,6 +1629,7 @@ module tb_pasubio_rx;
     for (int n = 0; n < 4; n++) begin
       probe_headers(headers[n], error_blocks[n]);
       probe_bits(bits, delays[n], headers[n], chances[n]);
+      expect_probe_drops(n, bits, lock_count);
       serializer[n].load_probe(bits);
       phy_data[n] = serializer[n].next_word(starts);
       probe_edges[n].delete();
@@ -1827,6 +1877,19 @@ module tb_pasubio_rx;
     return outcome;
   endfunction
 
+  // Drops of the search over a probe, which starts at SEARCH_START
+  function automatic void expect_probe_drops(int lane, const ref bit bits [$],
+                                             input int lock_count);
+    bit             valid [];
+    search_result_t result;
+    header_map(bits, 0, bits.size() - 3, valid);
+    result = serializer[lane].searcher.run(valid, SEARCH_START, lock_count, 0);
+    if (result.lock_block < 0)
+      fail($sformatf("probe lane %0d: the search model finds no lock", lane));
+    expect_low[CNT_TRK_BUSY + lane]  += result.drops;
+    expect_high[CNT_TRK_BUSY + lane] += result.drops;
+  endfunction
+
   // Sampling edge of the word that holds a probe bit, -1 until it comes
   function automatic realtime bit_arrival(int lane, int position);
     int word = position / 40;
@@ -1865,6 +1928,7 @@ module tb_pasubio_rx;
       probe_headers(headers, error_block[n]);
       rank_bits(bits, plans[n], headers);
       outcome[n] = search_model(bits, plans[n].block, offset);
+      expect_probe_drops(n, bits, RANK_LOCK);
       if (outcome[n].rank != plans[n].rank || outcome[n].tracker != plans[n].held + plans[n].rank
           || outcome[n].lock_block != plans[n].block + RANK_LOCK - 1
           || outcome[n].lock_offset != offset || outcome[n].drops != 0 || outcome[n].ambiguous)
@@ -2386,6 +2450,7 @@ module tb_pasubio_rx;
       expect_low[k]  = 0;
       expect_high[k] = 0;
     end
+    keep_search_drops();
     interrupt_must = 0;
     interrupt_may  = 0;
   endtask
@@ -3210,6 +3275,7 @@ module tb_pasubio_rx;
       stop_requested = 0;
     board.link_lost($realtime, 1);
     reset_expectations();
+    keep_search_drops();
   endtask
 
   // The control reset keeps the counters and INT_STATUS. It clears PANEL,
@@ -3452,8 +3518,10 @@ module tb_pasubio_rx;
     block = pick_block(lane, group + 15, transfer);
     for (int n = 0; n < 4; n++) begin
       lane_delay_bits[n] = delays[n];
+      check_search_cut(n, "a wake");
       serializer[n].start(group, delays[n], lock_setting < 2 ? 2 : lock_setting,
                           lock_blocks(lock_setting) + 4);
+      expect_search_drops(n);
     end
     sb_wake = 1;
     @(posedge ctl_clk);
