@@ -88,6 +88,9 @@ equivalence: $(EQUIV_STEP)
 # Testbench copy of the speed grade and its equality run
 include bench/bench.mk
 
+# Testbench runs on changed RTL
+include tests/bench_cases.mk
+
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
