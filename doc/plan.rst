@@ -229,7 +229,8 @@ lower free tracker. A pass is handed over even when a tracker already follows
 its offset. A pass that finds every tracker busy is dropped, and each search
 block with a dropped pass is counted in the lane's CNT_TRK_BUSY. A tracker
 that has seen LOCK_COUNT valid headers in a row, the first pass included,
-locks the lane at its offset, and every other tracker is freed.
+locks the lane at its offset, and every other tracker is freed. The passes
+of the block that locks are neither handed over nor counted.
 
 The lane therefore locks within B + LOCK_COUNT - 1 blocks of its first word
 when no pass is dropped, which is 10 blocks at 29 offsets and LOCK_COUNT 6.
@@ -1279,3 +1280,59 @@ SLVT share                      at most 25% of cells
 die area                        at most 16,960 um2
 starting utilization            54%, within one point
 =============================== ==============================================
+
+18 Verification
+===============
+
+18.1 Tracker drop prediction
+----------------------------
+
+The testbench checks CNT_TRK_BUSY of each lane against an exact count at
+every read. The reference model runs the search of section 3.1 over the
+bits sent to the lane, from a search start until the lane locks, and counts
+the search blocks with a dropped pass. Each count that a search start gives
+is added to the lane's expected value when the search begins.
+
+The start is the word sampled at the edge where the lane leaves flush. The
+testbench does not see that edge, so it runs the model from every start word
+that its stimulus allows, as given below.
+
+============================================ ===================================================
+Search begun by                              Start words run
+============================================ ===================================================
+a wake with the lane clocks running          every word from the next one sent to four blocks
+                                             past the first header of the stream
+a wake with the lane clocks stopped (the     the first word sent after the clock starts, or the
+tracker fill of lock_search, the lock        second word of a probe whose first word is driven
+probes)                                      before the clock starts
+a lane reset, a core reset, sb_link_up       every word from the next one sent to 14 blocks
+falling outside a sleep, a lane clock        later
+starting
+============================================ ===================================================
+
+When two start words give different counts, the blocks not yet begun are
+drawn again with a new scrambler seed, as for a stream that would lock by
+chance at a wrong offset, until every start gives the same count. Each run
+prints how many streams were drawn again for either reason. Bits already
+sent and the rest of a block already begun cannot change, so a count that
+still differs after 100 draws ends the run with an error.
+
+A search that is still running when a reset or a flush starts another one
+is cut at an edge that the testbench does not see either. Before a new
+search is predicted, the searches that may still run are run again over the
+bits as now drawn, and the stream is drawn again until none of them drops a
+pass in a block that ends later than 8 words before the next word sent.
+The run fails when a new search starts, or a counter is read, within 8 words
+of the end of a block whose drop has been predicted, because the count is
+not known at that point.
+
+Two neighbouring offsets never both read a sync-header code, so at most 15
+of the 29 offsets of a block pass, and the first block of a search, with all
+16 trackers free, never drops a pass. A lane that loses its lock in
+ALIGNED searches again at once, and the flush that follows reaches it about
+five lane cycles later, before its second search block is evaluated at
+about nine, so that search is not predicted.
+
+The tracker fill of lock_search must predict at least one block with a
+dropped pass on every lane, and its counters are checked like all others.
+
