@@ -118,6 +118,9 @@ workload-bounds-case:
 # Equivalence of a netlist with the RTL
 equivalence: $(EQUIV_STEP)
 
+# Testbench runs on changed RTL
+include tests/bench_cases.mk
+
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
