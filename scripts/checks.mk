@@ -170,6 +170,53 @@ assert-cases:
 	  --work $(ASSERT_WORK) --simulate '$(ASSERT_SIMULATE)'
 
 # ============================================================================
+# Search clock gates
+# ============================================================================
+
+SEARCH_GATE_WORK  ?= $(CHECKS_WORK)/search_gate
+SEARCH_GATE_FILES  = $(addprefix $(CHECKS_ROOT)/tests/search_gate/, \
+                       search_gate_pkg.sv search_gate_check.sv search_link_check.sv search_gate_binds.sv)
+
+# Runs in which the link comes up, and the run of the bad cases
+SEARCH_GATE_RUNS  ?= workload backpressure wake_skew lock_search sdp_rect regs resets \
+                     reset_random overflow sleep_stopped murphi_cases
+SEARCH_GATE_CASE  ?= backpressure
+
+# The checkers are bound to the clock gate cell and to the top level by
+# type, which the sign-off bench may not do, so they are compiled here only.
+# The bench's own verdict is left to sign-off, and only the checkers' is
+# read: $(call search_gate_run,RTL FOLDER,RUN,LOG)
+search_gate_rtl = $(addprefix $(1)/,$(notdir $(XPROP_RTL)))
+search_gate_run = $(call sim_bench_rtl,tb_pasubio_rx,$(call search_gate_rtl,$(1)) $(ASSERT_BENCH) $(SEARCH_GATE_FILES),$(XPROP_CELLS),+test=$(2)) \
+                  > $(3) 2>&1; grep -E "ERROR: .*(gated clock|search clock)|^search (gates|clock)|^SEARCH GATE" $(3); \
+                  grep -q "^SEARCH GATE PASS" $(3)
+
+# A copy of the RTL with one sed script applied: $(call search_gate_copy,CASE,FILE)
+search_gate_copy = rm -rf $(SEARCH_GATE_WORK)/$(1) && mkdir -p $(SEARCH_GATE_WORK)/$(1) && \
+                   cp -R $(CHECKS_ROOT)/rtl $(SEARCH_GATE_WORK)/$(1)/rtl && \
+                   sed -i -f $(CASES)/$(1).sed $(SEARCH_GATE_WORK)/$(1)/rtl/$(2) && \
+                   ! cmp -s $(CHECKS_ROOT)/rtl/$(2) $(SEARCH_GATE_WORK)/$(1)/rtl/$(2)
+
+.PHONY: search-gate search-gate-cases
+
+search-gate:
+	@mkdir -p $(SEARCH_GATE_WORK)
+	@failed=""; for run in $(SEARCH_GATE_RUNS); do \
+	  echo "==== $$run"; \
+	  { $(call search_gate_run,$(CHECKS_ROOT)/rtl,$$run,$(SEARCH_GATE_WORK)/rtl.$$run.log); } || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: search gate check missed in:$$failed"; exit 1; fi; \
+	echo "PASS: search gate check in $(words $(SEARCH_GATE_RUNS)) runs"
+
+# Lane 0's test enable held high shows at the gate, and every search gate
+# held open shows only while the link is up.
+search-gate-cases:
+	@$(call search_gate_copy,search_gate_test_high,pasubio_rx.sv)
+	@$(call search_gate_copy,search_gate_enable_high,rx_lane.sv)
+	@$(call expect_failure,$(call search_gate_run,$(SEARCH_GATE_WORK)/search_gate_test_high/rtl,$(SEARCH_GATE_CASE),$(SEARCH_GATE_WORK)/test_high.log),u_lane0\.u_search_gate\.u_icg.*gated clock rose with the enable low (test enable 1))
+	@$(call expect_failure,$(call search_gate_run,$(SEARCH_GATE_WORK)/search_gate_enable_high/rtl,$(SEARCH_GATE_CASE),$(SEARCH_GATE_WORK)/enable_high.log),search clock ran at .* while the link was up)
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 
