@@ -250,7 +250,55 @@ and the link realigns. The testbench accepts a lock only at the true offset, and
 the word that completes the first run of LOCK_COUNT valid headers there,
 counting the chance passes in the data it sent ahead of the stream.
 
-The search logic is clock-gated while the lane is locked.
+The search logic runs on the search clock, which is the lane clock passed
+through the lane's clock gate. The gate's enable is high while the lane
+reset (the output of its synchronizer) is asserted, while the lane is in
+flush, and while the lane is not locked. Its test enable is scan_en or
+test_mode. The enable follows registers on the lane clock, and the gate
+latches both inputs while the clock is low, so the state after one rising
+edge decides whether the next rising edge reaches the search logic. With
+scan_en and test_mode low, the search clock runs as given below.
+
+=============================================== ============================
+State after lane clock edge n                   Search clock at edge n + 1
+=============================================== ============================
+lane reset asserted                             rises
+in flush                                        rises
+not locked                                      rises
+locked, with neither lane reset nor flush       held low
+=============================================== ============================
+
+The search clock therefore rises at the edge at which the lane locks,
+which frees every tracker and restarts the schedule, and then stays low
+until the lane loses its lock, enters flush or is reset. It rises again
+from the first edge after any of these. With scan_en or test_mode high it
+rises at every edge (section 13.1). Every search register loads only under
+lane reset, flush or a search block, and search blocks are cut only while
+the lane is not locked, so an edge that the gate holds would only reload
+held values. The gate changes nothing at the ports and saves the clock
+power of the search logic while the link is up.
+
+A lane that loses its lock or is reset while the link is up runs its
+search clock from its next edge, and sb_link_up falls at most five core
+cycles after the lock was lost or the lane reset asserted (two
+synchronizer stages, the link state and the ctl_clk register of
+sb_link_up). While the link is up, a search
+clock edge more than five core cycles before sb_link_up falls is therefore
+a fault.
+
+No port shows the search clock, and the testbench may not reach into the
+design, so the testbench does not check this section's search clock.
+make search-gate checks it on the RTL in every bench run in which the link
+comes up, outside sign-off, with one checker bound to the clock gate cell
+type (ICGx1_ASAP7_75t_R) and one bound to the top level. At every gate the
+gated clock must rise exactly at the edges after which the enable was
+high, while scan_en and test_mode are low, and no search clock may rise
+while sb_link_up is high, apart from the last five core cycles before it
+falls. make search-gate-cases shows each check failing, on a copy of the
+RTL with lane 0's test enable tied high and on one with the enable tied
+high in every lane. The gate-level runs of sign-off see the gates only as
+the cell instances of the flat netlist (u_lane0.u_search_gate.u_icg to
+u_lane3.u_search_gate.u_icg), where nothing checks them.
 
 3.2 Gearbox, descrambler and flags
 ----------------------------------
