@@ -298,7 +298,10 @@ falls. make search-gate-cases shows each check failing, on a copy of the
 RTL with lane 0's test enable tied high and on one with the enable tied
 high in every lane. The gate-level runs of sign-off see the gates only as
 the cell instances of the flat netlist (u_lane0.u_search_gate.u_icg to
-u_lane3.u_search_gate.u_icg), where nothing checks them.
+u_lane3.u_search_gate.u_icg), where the testbench does not check them.
+make search-gate-netlist runs the same checkers on the synthesized
+netlist, where they find the four gate cells by type and see the same
+gated edges as on the RTL.
 
 3.2 Gearbox, descrambler and flags
 ----------------------------------

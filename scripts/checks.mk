@@ -197,7 +197,18 @@ search_gate_copy = rm -rf $(SEARCH_GATE_WORK)/$(1) && mkdir -p $(SEARCH_GATE_WOR
                    sed -i -f $(CASES)/$(1).sed $(SEARCH_GATE_WORK)/$(1)/rtl/$(2) && \
                    ! cmp -s $(CHECKS_ROOT)/rtl/$(2) $(SEARCH_GATE_WORK)/$(1)/rtl/$(2)
 
-.PHONY: search-gate search-gate-cases
+# The same runs on a netlist, with cell models read from the TT libraries.
+# Their clock gate has no function there, so the behavioural model stands in.
+SEARCH_GATE_NETLIST ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/synth/pasubio_rx.v
+SEARCH_GATE_CELLS    = $(SEARCH_GATE_WORK)/cells.v
+SEARCH_GATE_GATES    = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(MEMORY_MODELS) $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
+
+search_gate_netlist = $(call sim_bench_rtl,tb_pasubio_rx,$(SEARCH_GATE_GATES) $(SEARCH_GATE_NETLIST) \
+                        $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f)) $(SEARCH_GATE_FILES),$(SEARCH_GATE_CELLS),+test=$(1)) \
+                      > $(2) 2>&1; grep -E "ERROR: .*(gated clock|search clock)|^search (gates|clock)|^SEARCH GATE" $(2); \
+                      grep -q "^SEARCH GATE PASS" $(2)
+
+.PHONY: search-gate search-gate-cases search-gate-netlist
 
 search-gate:
 	@mkdir -p $(SEARCH_GATE_WORK)
@@ -207,6 +218,17 @@ search-gate:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: search gate check missed in:$$failed"; exit 1; fi; \
 	echo "PASS: search gate check in $(words $(SEARCH_GATE_RUNS)) runs"
+
+search-gate-netlist:
+	@mkdir -p $(SEARCH_GATE_WORK)
+	@$(YOSYS) -q -p "$(foreach lib,$(call corner_libs,TT),read_liberty -ignore_miss_func $(lib);) \
+	  delete ICGx1_ASAP7_75t_R; write_verilog -noattr $(SEARCH_GATE_CELLS)"
+	@failed=""; for run in $(SEARCH_GATE_RUNS); do \
+	  echo "==== $$run"; \
+	  { $(call search_gate_netlist,$$run,$(SEARCH_GATE_WORK)/netlist.$$run.log); } || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: search gate check on $(SEARCH_GATE_NETLIST) missed in:$$failed"; exit 1; fi; \
+	echo "PASS: search gate check on $(SEARCH_GATE_NETLIST) in $(words $(SEARCH_GATE_RUNS)) runs"
 
 # Lane 0's test enable held high shows at the gate, and every search gate
 # held open shows only while the link is up.
