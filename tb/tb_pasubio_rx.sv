@@ -1245,11 +1245,13 @@ module tb_pasubio_rx;
     stall_cycles = 0;
     void'($value$plusargs("workload_stall_beat=%d", stall_beat));
     void'($value$plusargs("workload_stall_cycles=%d", stall_cycles));
-    rate_bound    = workload_rate_bound();
-    latency_limit = workload_latency_bound();
 
     watchdog_ns = 20000.0;
     start_of_run();
+
+    // The lane period is set when the run starts
+    rate_bound    = workload_rate_bound();
+    latency_limit = workload_latency_bound();
     random_delays(delays, 0, -1);
     bring_up(delays, 1);
     latency_check = 1;
