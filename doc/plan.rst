@@ -287,21 +287,21 @@ clock edge more than five core cycles before sb_link_up falls is therefore
 a fault.
 
 No port shows the search clock, and the testbench may not reach into the
-design, so the testbench does not check this section's search clock.
-make search-gate checks it on the RTL in every bench run in which the link
+design, so the testbench does not check this section's search clock. make
+check-search-gate checks it on the RTL in every bench run in which the link
 comes up, outside sign-off, with one checker bound to the clock gate cell
 type (ICGx1_ASAP7_75t_R) and one bound to the top level. At every gate the
-gated clock must rise exactly at the edges after which the enable was
-high, while scan_en and test_mode are low, and no search clock may rise
-while sb_link_up is high, apart from the last five core cycles before it
-falls. make search-gate-cases shows each check failing, on a copy of the
-RTL with lane 0's test enable tied high and on one with the enable tied
-high in every lane. The gate-level runs of sign-off see the gates only as
-the cell instances of the flat netlist (u_lane0.u_search_gate.u_icg to
-u_lane3.u_search_gate.u_icg), where the testbench does not check them.
-make search-gate-netlist runs the same checkers on the synthesized
-netlist, where they find the four gate cells by type and see the same
-gated edges as on the RTL.
+gated clock must rise exactly at the edges after which the enable was high,
+while scan_en and test_mode are low, and no search clock may rise while
+sb_link_up is high, apart from the last five core cycles before it falls.
+make check-search-gate-case shows each check failing, on a copy of the RTL
+with lane 0's test enable tied high and on one with the enable tied high in
+every lane. The gate-level runs of sign-off see the gates only as the cell
+instances of the flat netlist (u_lane0.u_search_gate.u_icg to
+u_lane3.u_search_gate.u_icg), where the testbench does not check them. make
+check-search-gate-netlist runs the same checkers on the synthesized
+netlist, where they find the four gate cells by type and see the same gated
+edges as on the RTL.
 
 3.2 Gearbox, descrambler and flags
 ----------------------------------

@@ -52,7 +52,7 @@ expect_failure = out="$$($(1) 2>&1)"; status=$$?; echo "$$out"; \
                    echo "FAIL: the bad case did not fail with: $(2)"; exit 1; \
                  fi
 
-CHECKS = check-holdbuf check-clocks check-slvt check-util check-xprop check-scan
+CHECKS = check-holdbuf check-clocks check-slvt check-util check-xprop check-scan check-search-gate
 
 .PHONY: check-all check-cases $(CHECKS) $(addsuffix -case,$(CHECKS)) check-scan-small
 
@@ -208,9 +208,9 @@ search_gate_netlist = $(call sim_bench_rtl,tb_pasubio_rx,$(SEARCH_GATE_GATES) $(
                       > $(2) 2>&1; grep -E "ERROR: .*(gated clock|search clock)|^search (gates|clock)|^SEARCH GATE" $(2); \
                       grep -q "^SEARCH GATE PASS" $(2)
 
-.PHONY: search-gate search-gate-cases search-gate-netlist
+.PHONY: check-search-gate check-search-gate-case check-search-gate-netlist
 
-search-gate:
+check-search-gate:
 	@mkdir -p $(SEARCH_GATE_WORK)
 	@failed=""; for run in $(SEARCH_GATE_RUNS); do \
 	  echo "==== $$run"; \
@@ -219,7 +219,7 @@ search-gate:
 	if [ -n "$$failed" ]; then echo "FAIL: search gate check missed in:$$failed"; exit 1; fi; \
 	echo "PASS: search gate check in $(words $(SEARCH_GATE_RUNS)) runs"
 
-search-gate-netlist:
+check-search-gate-netlist:
 	@mkdir -p $(SEARCH_GATE_WORK)
 	@$(YOSYS) -q -p "$(foreach lib,$(call corner_libs,TT),read_liberty -ignore_miss_func $(lib);) \
 	  delete ICGx1_ASAP7_75t_R; write_verilog -noattr $(SEARCH_GATE_CELLS)"
@@ -232,7 +232,7 @@ search-gate-netlist:
 
 # Lane 0's test enable held high shows at the gate, and every search gate
 # held open shows only while the link is up.
-search-gate-cases:
+check-search-gate-case:
 	@$(call search_gate_copy,search_gate_test_high,pasubio_rx.sv)
 	@$(call search_gate_copy,search_gate_enable_high,rx_lane.sv)
 	@$(call expect_failure,$(call search_gate_run,$(SEARCH_GATE_WORK)/search_gate_test_high/rtl,$(SEARCH_GATE_CASE),$(SEARCH_GATE_WORK)/test_high.log),u_lane0\.u_search_gate\.u_icg.*gated clock rose with the enable low (test enable 1))

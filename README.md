@@ -174,5 +174,5 @@ targets below that build one level.
 | make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
 | make pictures | the pictures in runs/pictures: each level's floorplan by unit, and the placed and routed base level scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
-| make search-gate | the lane search clock gates against their enable and the link state, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make search-gate-cases runs them on two bad RTL copies, and make search-gate-netlist on the synthesized netlist |
+| make check-search-gate | the lane search clock gates against their enable and the link state, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make check-search-gate-case runs them on two bad RTL copies, and make check-search-gate-netlist on the synthesized netlist |
 | make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_OPT=-O1 builds for an hour and runs in a quarter of an hour, -O0 the other way round), with the table in runs/regress.csv (outside CI) |
