@@ -103,7 +103,8 @@ regression row regress_grade_workload; the grade is not signed off. The
 rows of release 1.1 stay open: the axi_arvalid timing-model miss of the
 base level (12.3 ps pessimistic against the check's 10 ps; the grade's
 models agree within 6.1 ps on every port), drawn mutant 15, which changes
-only clock power, and the regression's dropped tracker pass (run r15,
+only clock power and which the testbench may not see (make
+check-search-gate catches it outside sign-off, run r20), and the regression's dropped tracker pass (run r15,
 section 3), which cannot be fixed while the bench is locked. make
 bench-equal takes about 7 minutes in CI, over the 5 planned. The memories
 have only a typical timing and power view, so the timing, power and IR
