@@ -1227,6 +1227,22 @@ module tb_pasubio_rx;
     return real'(longint'(bound * 1.0e6)) / 1.0e6;
   endfunction
 
+  // A bad input for the bounds' own cases: pix_ready held low for
+  // stall_cycles once the window holds stall_beat beats. It runs as a process
+  // of its own, because a fork inside the workload task keeps the simulator
+  // from flattening the bench, whose build then takes over an hour.
+  int stall_beat   = -1;
+  int stall_cycles = 0;
+  bit stall_armed  = 0;
+
+  initial begin
+    wait (stall_armed);
+    while (first_beat_index < 0 || last_beat_index - first_beat_index < stall_beat)
+      @(posedge core_clk);
+    $display("%0.3f pix_ready held low for %0d core cycles", $realtime, stall_cycles);
+    pulse_pix_ready(stall_cycles);
+  end
+
   task automatic test_workload();
     int      delays [4];
     int      window_first;
@@ -1236,13 +1252,7 @@ module tb_pasubio_rx;
     real     rate;
     real     rate_bound;
     real     latency_limit;
-    int      stall_beat;
-    int      stall_cycles;
 
-    // A bad input for the bounds' own cases: pix_ready held low for
-    // stall_cycles once the window holds stall_beat beats
-    stall_beat   = -1;
-    stall_cycles = 0;
     void'($value$plusargs("workload_stall_beat=%d", stall_beat));
     void'($value$plusargs("workload_stall_cycles=%d", stall_cycles));
 
@@ -1256,15 +1266,7 @@ module tb_pasubio_rx;
     bring_up(delays, 1);
     latency_check = 1;
 
-    if (stall_beat >= 0 && stall_cycles > 0)
-      fork
-        begin
-          while (first_beat_index < 0 || last_beat_index - first_beat_index < stall_beat)
-            @(posedge core_clk);
-          $display("%0.3f pix_ready held low for %0d core cycles", $realtime, stall_cycles);
-          pulse_pix_ready(stall_cycles);
-        end
-      join_none
+    stall_armed = (stall_beat >= 0 && stall_cycles > 0);
 
     while (first_beat_index < 0 || last_beat_index - first_beat_index < 2400)
       @(posedge core_clk);
