@@ -95,12 +95,44 @@ after lane 0's, so each of the four gates failed the gate check once its
 lane had locked (lane 0 first, at 350.088 ns), and the link check failed. With no mutant selected the same build passed,
 with the counts of the RTL.
 
-4 Open
+4 Sign-off runs
+===============
+
+The first bench and mutants runs of this branch under sign-off both
+stopped at the bench build:
+
+.. code-block:: text
+
+   error run: make had not finished after 60 minutes (patience = 3 triples every time-out); see .../so_bench/bench/compile.log
+
+The fork that the workload's stall case had added inside the workload task
+kept the simulator from flattening the bench into its root module, so the
+bench's single initial process, about 565,000 lines of C++, was compiled at
+the fast optimization level instead of as a slow function, as in release
+1.2. The stall case now runs as a process of its own, and the bench
+flattens as before. The workload also computed its bounds before the run
+set its clocks, so its latency bound read 10.668 ns at the base clocks and
+the run failed. The bounds are now taken after the run starts, and read
+0.3600 and 25.483 ns.
+
+With both changes the bench passed under sign-off (--only
+lock,design,bench), with its twelve runs taking 19.9 s together. The
+whole run took 7 min 33 s, most of it in the build.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 19 s
+   PASS  bench        20 of 20 items passed, 449 s
+   figures: bench_lane_blocks_per_cycle=0.363 bench_latency_ns=16.019 bench_drain_blocks_per_cycle=1
+
+A mutants run of this branch was started after that and had not finished
+when this record was written, so the score stands as in release run r16.
+The gate-level runs of sign-off were not run.
+
+5 Open
 ======
 
 Mutant 15 stays a survivor of sign-off's mutants run, because the testbench
 that it runs may not hold the checkers, and the row mutant_search_gate stays
-in the pending list with make check-search-gate standing in. The bench's
-workload run computed its bounds before the run set its clocks, so its
-latency bound read 10.668 ns at the base clocks. The bounds are now taken
-after the run starts, and read 0.3600 and 25.483 ns.
+in the pending list with make check-search-gate standing in.
