@@ -103,7 +103,8 @@ regression row regress_grade_workload; the grade is not signed off. The
 rows of release 1.1 stay open: the axi_arvalid timing-model miss of the
 base level (12.3 ps pessimistic against the check's 10 ps; the grade's
 models agree within 6.1 ps on every port), drawn mutant 15, which changes
-only clock power, and the regression's dropped tracker pass (run r15,
+only clock power and which the testbench may not see (make
+check-search-gate catches it outside sign-off, run r20), and the regression's dropped tracker pass (run r15,
 section 3), which cannot be fixed while the bench is locked. make
 bench-equal takes about 7 minutes in CI, over the 5 planned. The memories
 have only a typical timing and power view, so the timing, power and IR
@@ -172,4 +173,5 @@ grade for the targets below that build one level.
 | make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
 | make pictures | the pictures in runs/pictures: each level's floorplan by unit, and the placed and routed base level scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
+| make check-search-gate | the lane search clock gates against their enable and the link state, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make check-search-gate-case runs them on two bad RTL copies, and make check-search-gate-netlist on the synthesized netlist |
 | make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_OPT=-O1 builds for an hour and runs in a quarter of an hour, -O0 the other way round), with the table in runs/regress.csv (outside CI) |
