@@ -63,6 +63,7 @@ def build(options, design, root):
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--x-initial", "unique", "--x-assign", "unique",
         "--top-module", top, "--Mdir", obj, "-o", "bench", "-j", str(options.jobs),
+        "--output-groups", "4", "--output-split-cfuncs", "1000",
         "-MAKEFLAGS", f"OPT_FAST={options.optimize} OPT_GLOBAL={options.optimize}",
     ]
     command += [f"-I{path}" for path in includes]
