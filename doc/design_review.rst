@@ -1,13 +1,3 @@
-     - The testbench takes the lane period from the plusarg
-       +lane_period_ns, whose default keeps the ratio of 1.125 GHz, and
-       every grade run is at 800 ps and 2,963 ps (release 1.2 applied a
-       one-line patch to a copy of the then locked testbench instead).
-       Section 5.4 gives each reset's minimum length at both levels, and
-       section 5.6 shows what it covers at 3.70 core cycles a lane cycle
-       (section 17.6).
-     - the grade's bench runs of design_pasubio_rx_1g25.json in the
-       sign-off bench check of signoff/pasubio_rx_1g25.toml, and the reset
-       sweep at the grade's clocks under make regress (runs/regress.csv)
 .. ===========================================================================
 .. design_review.rst  Pasubio-RX plan review findings
 .. ===========================================================================
@@ -25,7 +15,8 @@ plan. The 1.25 GHz speed grade (section 17) was reviewed later in the same
 way, against the requirements, the whole plan and the limits of both levels.
 Its findings stand in section 2, in a table of their own with rows S1 to S5,
 which are named speed grade S1 to S5 wherever they could be taken for the
-rows of section 1. Row S5 was found by the grade's runs, not by a review. Section numbers refer to the specification.
+rows of section 1. Row S5 was found by the grade's runs, not by a review.
+Section numbers refer to the specification.
 
 1 Findings
 ==========
@@ -213,18 +204,16 @@ them.
        3.00 lane cycles against 2.70), and the reset sweep would pass a
        length too short for silicon.
      - high
-     - The grade's testbench is the locked one with a single patch, applied
-       by make to a copy, that sets the lane period apart from the core
-       period, changes nothing else and gives the locked testbench's output
-       at the base clocks. Every grade run is at 800 ps and 2,963 ps.
+     - The testbench takes the lane period from the plusarg
+       +lane_period_ns, whose default keeps the ratio of 1.125 GHz, and
+       every grade run is at 800 ps and 2,963 ps (release 1.2 applied a
+       one-line patch to a copy of the then locked testbench instead).
        Section 5.4 gives each reset's minimum length at both levels, and
        section 5.6 shows what it covers at 3.70 core cycles a lane cycle
        (section 17.6).
      - the grade's bench runs of design_pasubio_rx_1g25.json in the
-       sign-off bench check of signoff/pasubio_rx_1g25.toml, the reset sweep
-       at the grade's clocks under make regress (runs/regress.csv), and
-       make bench-equal in CI, which compares the patched testbench with
-       the locked one
+       sign-off bench check of signoff/pasubio_rx_1g25.toml, and the reset
+       sweep at the grade's clocks under make regress (runs/regress.csv)
    * - S2
      - At 800 ps with the locked ratio, 5 lane cycles and 12 core cycles
        take 22.93 ns, so a goal of 24.415 ns would pass 5 lane cycles and

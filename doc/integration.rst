@@ -492,10 +492,8 @@ abstract and must fail this comparison.
 -----------
 
 The grade's figures are given below beside those of pasubio_rx, both from
-release run r19, which repeats run r16 for the base level. The grade's
-power is taken from the back-pressure run between 500 and 1,800 ns, where
-it streams as the workload does (specification, section 17.6), while the
-base level's is the mean over its whole workload run.
+release run r21 (release 1.3), whose layouts equal those of release 1.2
+byte for byte. Each level's power is the mean over its own workload run.
 
 ==================================== ======================== ========================
 Figure                               pasubio_rx               pasubio_rx_1g25
@@ -508,14 +506,15 @@ insertion delay, worst               180.3 ps (core_clk, SS)  185.8 ps (core_clk
 skew, worst functional domain        24.5 ps (lane_clk1, SS)  23.4 ps (core_clk, SS)
 skew of scan_clk over the six trees  51.5 ps (SS)             57.0 ps (SS)
 hold-buffer area                     99.9 um2 (1.53%)         98.95 um2 (1.53%)
-block power                          64.6 mW                  70.03 mW
+block power                          64.60 mW                 70.08 mW
 static IR drop, VDD and VSS          2.27%, 2.20%             2.47%, 2.40%
 timing models, ports beyond 10 ps    axi_arvalid setup at     none; every port within
                                      SS, -12.29 ps            6.05 ps (desc_ready hold,
                                                               SS)
 ==================================== ======================== ========================
 
-The grade is not signed off. Its verdict is open because the locked
-testbench's workload run bounds the throughput at the base level's figure
-(specification, section 17.6), and every timing, clock, power and layout
-target of the grade is met.
+Both grades are signed off: each gives SIGNOFF PASS in run r21, the
+grade with its own workload run at 800 ps and lanes of 2,963 ps (0.3267
+lane blocks a core cycle against 0.324, 16.90 ns against 24.415 ns),
+coverage of 99.7% of lines and branches and 96.7% of mutants. The
+timing-model miss of section 8 (axi_arvalid) concerns the base level only.

@@ -37,4 +37,6 @@ r18   grade first layout       sign-off  +60.0    0        +9.6   0        0    
 r19   release 1.2, base        sign-off  +116.2   0        +6.4   0        0     48,489  6,524
 r19   release 1.2, grade       sign-off  +60.0    0        +9.6   0        0     48,387  6,487
 r20   search gate check        bench     --       --       --     --       --    --      --
+r21   release 1.3, base        sign-off  +116.2   0        +6.4   0        0     48,489  6,524
+r21   release 1.3, grade       sign-off  +60.0    0        +9.6   0        0     48,387  6,487
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

@@ -16,6 +16,8 @@ pasubio_rx,synth_cells,43279
 pasubio_rx,timed_endpoints,27680
 pasubio_rx,wire_length_um,342120
 pasubio_rx_1g25,bench_drain_blocks_per_cycle,1.0152
+pasubio_rx_1g25,bench_lane_blocks_per_cycle,0.3267
+pasubio_rx_1g25,bench_latency_ns,16.903
 pasubio_rx_1g25,cell_area_um2,6487.05
 pasubio_rx_1g25,core_area_um2,16306.6
 pasubio_rx_1g25,die_area_um2,16957.1
@@ -24,7 +26,7 @@ pasubio_rx_1g25,exceptions,16
 pasubio_rx_1g25,hold_slack_ns,0.009637
 pasubio_rx_1g25,max_delays_ns,5.363
 pasubio_rx_1g25,period_ns,0.8
-pasubio_rx_1g25,power_mw,70.0285
+pasubio_rx_1g25,power_mw,70.0762
 pasubio_rx_1g25,setup_slack_ns,0.060016
 pasubio_rx_1g25,synth_cells,43317
 pasubio_rx_1g25,timed_endpoints,27680

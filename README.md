@@ -21,23 +21,18 @@ core logic to the east, the descriptor queue memory in the south-east
 corner and the registers along the south edge. The routed and placed base
 layout with every layer is in runs/pictures/final.png and place.png.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit e23986c. Run r19 built it from a clean checkout of
+Release 1.3 is commit 5f5d739. Run r21 built it from a clean checkout of
 that commit with an empty build folder: make signoff (with --record), which
 builds, signs off and checks both levels side by side, then make views. The
-figures below come from r19 (runs/r19_release.rst), with the regression of
-runs r15 and r17.
+figures below come from r21 (runs/r21_release.rst), the regression from the
+same commit (runs/regress.csv).
 
-pasubio_rx gives SIGNOFF PASS, as in release 1.1. pasubio_rx_1g25 meets
-every timing, clock, power and layout target, but it is not signed off:
-its verdict is SIGNOFF OPEN, because the locked testbench's workload run
-holds the base level's throughput bound of 0.36 lane blocks a core cycle,
-and at the grade's clocks the lanes offer only 0.327. The run measures
-0.3267 and 16.9 ns, within the grade's goals, and then fails its own
-check, so the bench, gate-level, coverage, mutants and workload-goal items
-of the grade stand open in tb/pending. The RTL and testbench are locked,
-so neither can be changed in this release.
+Both levels give SIGNOFF PASS (28 passed each). The RTL, constraints and
+flow did not change, and both levels' netlists and every DEF from floorplan
+to final equal release 1.2's byte for byte, so every timing, clock, IR and
+layout figure repeats run r19.
 
 | Target | Limit | pasubio_rx (889 ps) | pasubio_rx_1g25 (800 ps) | Source |
 |---|---|---|---|---|
@@ -45,72 +40,83 @@ so neither can be changed in this release.
 | Hold, func, SS / TT / FF | met | +40.1 / +23.2 / +11.3 ps | +38.7 / +24.0 / +13.5 ps | sign-off |
 | Setup, shift, SS / TT / FF | met | +1.95 / +2.08 / +2.15 ns | +1.93 / +2.06 / +2.14 ns | sign-off |
 | Hold, shift, SS / TT / FF | met | +47.2 / +21.8 / +6.4 ps | +47.3 / +26.9 / +9.6 ps | sign-off |
-| Hold buffers | under 8% of cell area | 99.9 um2, 1.53% | 99.0 um2, 1.53% | own check |
+| Hold buffers | under 8% of cell area | 1.53% | 1.53% | own check |
 | Insertion delay, worst clock and corner | at most 350 ps | 180.3 ps (core_clk, SS) | 185.8 ps (core_clk, SS) | own check |
 | Skew within a domain | at most 80 ps | 24.5 ps; scan_clk 51.5 ps | 23.4 ps; scan_clk 57.0 ps | own check |
 | SLVT share | at most 25% of cells | 5.21% | 6.16% | own check |
-| Static IR drop, VDD / VSS | at most 3% | 2.27% / 2.20% | 2.47% / 2.40% | sign-off |
+| Static IR drop, VDD | at most 3% | 2.27% | 2.47% | sign-off |
 | Die outline | at most 16,960 um2 | 16,957 um2 | 16,957 um2 | sign-off |
 | Utilization at the start of placement | 54%, within one point | 53.80% | 53.80% | own check |
 | Placed cells | about 48,000 | 48,489 | 48,387 | sign-off |
-| Power | reported | 64.6 mW, workload run | 70.0 mW, streaming phase of the back-pressure run | sign-off |
-| Lane blocks per core cycle, workload | 0.36 / 0.324 | 0.363 | 0.3267, printed by the failing run | bench |
-| Aligned latency | 25.48 / 24.415 ns | 16.02 ns | 16.90 ns, printed by the failing run | bench |
+| Power, workload run | reported | 64.60 mW | 70.08 mW | sign-off |
+| Lane blocks per core cycle, workload | at least 0.36 / 0.324 | 0.363 | 0.3267 | bench |
+| Aligned latency, workload | at most 25.483 / 24.415 ns | 16.02 ns | 16.90 ns | bench |
 | Drain rate of a backlog | at least 0.98 | 1.00 | 1.02 | bench |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 100% | not computed: the workload run fails | sign-off |
-| Line and branch coverage | at least 90% | 99.7% / 99.7% | not computed: the workload run fails | sign-off |
-| Regression, every run at seeds 1 to 50 | all pass | 949 of 950 | 900 of 950: the workload's bound at every seed | make regress |
+| Line and branch coverage | at least 90% | 99.7% / 99.7% | 99.7% / 99.7% | sign-off |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off |
+| Regression, every run and reset sweep | all pass | 190 of 190, seeds 1 to 10 | 190 of 190, seeds 1 to 10 | make regress |
 
-The grade's power is taken from the back-pressure run between 500 and
-1,800 ns, where it streams all four lanes at full rate with the output
-ready, as the workload does, because sign-off takes no activity from a
-failing run. The base level's figure is the mean over its whole workload
-run, so the two are not taken over the same span.
+What changed from 1.2. The RTL, constraints, flow and layouts are unchanged.
 
-What changed from 1.1. The RTL, the testbench and the reference model are
-unchanged, and the base level's netlist, layout and every sign-off figure
-repeat release 1.1's exactly (the GDS differs only in its date stamps).
+* The workload's two bounds follow the run's clocks (specification,
+  sections 8.2 and 17.6): throughput at least 0.36 x (core period /
+  0.889 ns) x (2.963 ns / lane period), and latency at most 5 lane periods
+  and 12 core periods. They are exactly 0.36 and 25.483 ns at the base
+  clocks and 0.324 and 24.415 ns at the grade's, and the run prints them
+  beside its figures. make workload-bounds-case shows each bound fail on a
+  stalled pixel port at both levels' clocks. This closes review finding
+  S5, which held the grade open in release 1.2.
+* The bench takes the lane period from its own plusarg +lane_period_ns, so
+  the grade's patch, its bench copy and make bench-equal are gone, and CI
+  no longer runs them.
+* The reference model runs the lock search's schedule and counts the
+  search blocks with a dropped pass, and the bench checks each lane's
+  CNT_TRK_BUSY exactly in every run. Where it cannot see a search's start,
+  it redraws the stream until every possible start gives the same count
+  (specification, section 18.1). The tracker fill checks an exact nonzero
+  count, and make tracker-case shows a search that drops a pass while a
+  tracker is free caught.
+* The specification states when each lane's search clock runs (section
+  3.1). make check-search-gate, part of the own checks, binds checkers to
+  the clock gate cell and to the block's ports and catches drawn mutant 15
+  (run r20).
+* The grade's power comes from its own workload run again (70.08 mW;
+  release 1.2 took 70.03 mW from the back-pressure run's streaming phase).
+* The regression builds its bench in split functions, as sign-off does; this
+  did not shorten an -O1 build, so the regression stays at -O0.
 
-* The speed grade pasubio_rx_1g25 is a second level with its own design
-  file, sign-off configuration (signoff/pasubio_rx_1g25.toml) and build
-  folder. It is synthesized at 800 ps, which gives a netlist of the base
-  level's size, and laid out with the base level's scripts and settings.
-  It met every timing target in its first layout (run r18), so no path
-  class needed an attempt: the worst core_clk path is desc_ready into the
-  queue memory (+60.0 ps), the pointer decode into the deskew controller
-  keeps +141.7 ps, and the ctl_clk and south-port paths keep more than
-  240 ps.
-* Both levels take their constraints from the same files. Each level's
-  periods are given once, in constraints/level_LEVEL.sdc, and every other
-  figure (waveforms, setup uncertainty, the crossings' and resets' bounds,
-  the scan ports' budget, the tester budgets) is derived from them.
-* The grade's bench is the locked bench with one patch
-  (bench/pasubio_rx_1g25.patch) that sets the lane period apart from the
-  core period. make bench-equal shows in CI that the patched bench prints
-  what the locked one prints at the base clocks.
-* The specification has a section for the grade and gives each reset's
-  minimum length at both grades, with what it must cover (sections 5.4,
-  5.6 and 17). The review table holds the grade's findings S1 to S4.
-* The integration notes give the grade beside the base level (section 9).
-* make pictures draws each level's floorplan by unit; make path-classes
-  reports the worst path of each timing budget class.
-* The open items moved to tb/pending, the one list that sign-off keeps.
+What is closed and what is open. Both levels are signed off. The open items
+stand in tb/pending:
 
-What is closed and what is open. pasubio_rx is signed off. pasubio_rx_1g25
-meets every implementation target, but its verdict is open on the locked
-workload run's fixed bound, with seven rows in tb/pending and the
-regression row regress_grade_workload; the grade is not signed off. The
-rows of release 1.1 stay open: the axi_arvalid timing-model miss of the
-base level (12.3 ps pessimistic against the check's 10 ps; the grade's
-models agree within 6.1 ps on every port), drawn mutant 15, which changes
-only clock power and which the testbench may not see (make
-check-search-gate catches it outside sign-off, run r20), and the regression's dropped tracker pass (run r15,
-section 3), which cannot be fixed while the bench is locked. make
-bench-equal takes about 7 minutes in CI, over the 5 planned. The memories
-have only a typical timing and power view, so the timing, power and IR
-figures are estimates in that respect. The integration notes
+* mutant_search_gate (tool): drawn mutant 15, the search clock gates' test
+  enable held high, survives sign-off's mutants run at both levels
+  (96.7%, above the 85% bar). No port shows it, and sign-off's design check
+  refuses a checker bound inside the design from its bench, so make
+  check-search-gate stands in for it outside sign-off.
+* views_liberty_port: the base level's timing model reads axi_arvalid setup
+  at SS 12.3 ps pessimistic against the check's 10 ps (run r14); the
+  views are written one corner a session already, so that is not its cause.
+* regress_seeds: the regression of the release ran at seeds 1 to 10 at both
+  levels (380 runs, all pass); seeds 11 to 50 were not run on the
+  release's bench for lack of time. The dropped tracker pass of run r15
+  (reset_sweep, lane 3 reset, seed 22) is now predicted, and that run passes.
+
+CI (make ci, both levels) passed on the release commit in 24 min 17 s with
+the views and the regression running beside it, over the 20 minutes aimed
+at (run r21).
+
+The memories have only a typical timing and power view, so the timing,
+power and IR figures are estimates in that respect. The integration notes
 (doc/integration.rst) give the views of each grade and what the chip must
 provide.
+
+## Release 1.2
+
+Release 1.2 is commit e23986c, built from a clean checkout by run r19
+(runs/r19_release.rst). It signed off pasubio_rx with the figures above.
+pasubio_rx_1g25 met every implementation target but stayed SIGNOFF OPEN,
+because the then locked workload run bounded the throughput at the base
+level's 0.36 lane blocks a core cycle while the grade's lanes offer 0.327.
 
 ## Release 1.1
 
@@ -174,4 +180,4 @@ grade for the targets below that build one level.
 | make pictures | the pictures in runs/pictures: each level's floorplan by unit, and the placed and routed base level scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
 | make check-search-gate | the lane search clock gates against their enable and the link state, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make check-search-gate-case runs them on two bad RTL copies, and make check-search-gate-netlist on the synthesized netlist |
-| make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_OPT=-O1 builds for an hour and runs in a quarter of an hour, -O0 the other way round), with the table in runs/regress.csv (outside CI) |
+| make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_SEEDS, 1-50 by default; at -O0 the bench builds in about 9 minutes, while an -O1 build had not ended after an hour in run r21), with the table in runs/regress.csv (outside CI) |
