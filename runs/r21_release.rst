@@ -2,9 +2,9 @@
 .. r21_release.rst  Release 1.3 of both levels from a clean checkout
 .. ===========================================================================
 
-==================================================
+====================================================
 r21 Release 1.3 of both levels from a clean checkout
-==================================================
+====================================================
 
 Commit 5f5d739 was cloned into a new folder with an empty build folder, and
 ``make signoff SIGNOFF_ARGS=--record`` and ``make views`` ran there one after
