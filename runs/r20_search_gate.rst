@@ -92,8 +92,8 @@ The checkers were also run, in the same simulator, on the flat mutated RTL
 of release 1.2's mutants run with +signoff_mutant=15, in the back-pressure
 run. The four gates share one test enable net there, which Yosys names
 after lane 0's, so each of the four gates failed the gate check once its
-lane had locked (lane 0 first, at 350.088 ns), and the link check failed. With no mutant selected the same build passed,
-with the counts of the RTL.
+lane had locked (lane 0 first, at 350.088 ns), and the link check failed.
+With no mutant selected the same build passed, with the counts of the RTL.
 
 4 Sign-off runs
 ===============
@@ -111,9 +111,9 @@ bench's single initial process, about 565,000 lines of C++, was compiled at
 the fast optimization level instead of as a slow function, as in release
 1.2. The stall case now runs as a process of its own, and the bench
 flattens as before. The workload also computed its bounds before the run
-set its clocks, so its latency bound read 10.668 ns at the base clocks and
-the run failed. The bounds are now taken after the run starts, and read
-0.3600 and 25.483 ns.
+set its clocks, so its latency bound read 10.668 ns at the base clocks, and
+the run failed its latency check at 17.797 ns. The bounds are now taken
+after the run starts, and read 0.3600 and 25.483 ns.
 
 With both changes the bench passed under sign-off (--only
 lock,design,bench), with its twelve runs taking 19.9 s together. The
@@ -126,8 +126,21 @@ whole run took 7 min 33 s, most of it in the build.
    PASS  bench        20 of 20 items passed, 449 s
    figures: bench_lane_blocks_per_cycle=0.363 bench_latency_ns=16.019 bench_drain_blocks_per_cycle=1
 
-A mutants run of this branch was started after that and had not finished
-when this record was written, so the score stands as in release run r16.
+The mutants run of this branch (--only mutants -j 4) took 13 min 8 s and
+gave the score of release run r16, with mutant 15 the only survivor.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 784 s
+           note: survivor 15 (all): rtl/pasubio_rx.sv:119: u_rst_core.test_mode stuck at 1 in 'scan_en | test_mode', in the logic of u_lane0.u_search_gate.test_enable
+
+=============== ======================= =======================
+Draw            Release run r16         This run
+=============== ======================= =======================
+all modules     29 of 30 (96.7%)        29 of 30 (96.7%)
+control logic   20 of 20 (100%)         20 of 20 (100%)
+=============== ======================= =======================
+
 The gate-level runs of sign-off were not run.
 
 5 Open
