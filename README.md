@@ -100,6 +100,9 @@ stand in tb/pending:
   levels (380 runs, all pass); seeds 11 to 50 were not run on the
   release's bench for lack of time. The dropped tracker pass of run r15
   (reset_sweep, lane 3 reset, seed 22) is now predicted, and that run passes.
+* bench_checks_unseen: three guards added with the tracker drop prediction
+  (a count read before a predicted drop settles, a probe the model cannot
+  lock, the 100-draw end) have not yet been seen to fail on a bad input.
 
 CI (make ci, both levels) passed on the release commit in 24 min 17 s with
 the views and the regression running beside it, over the 20 minutes aimed
