@@ -130,6 +130,10 @@ Every bad case failed as it must on both levels.
 CI (.ci/run on a fresh clone of commit 5f5d739, empty HOME) exited 0 in
 24 min 17 s, while the views and the regression ran beside it on the same
 machine; it no longer builds a bench copy or runs the equality run.
+A second CI run, on commit 7f56fd1 (records only after 5f5d739) with the
+machine otherwise idle, exited 0 in 25 min 1 s. CI is therefore over the
+20 minutes aimed at, although the equality run is gone; where its time goes
+was not measured.
 
 5 Bench bad cases and regression
 ================================

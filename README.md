@@ -105,8 +105,9 @@ stand in tb/pending:
   lock, the 100-draw end) have not yet been seen to fail on a bad input.
 
 CI (make ci, both levels) passed on the release commit in 24 min 17 s with
-the views and the regression running beside it, over the 20 minutes aimed
-at (run r21).
+the views and the regression running beside it, and on the records commit
+7f56fd1 in 25 min 1 s on an idle machine, over the 20 minutes aimed at
+(run r21); where its time goes was not measured.
 
 The memories have only a typical timing and power view, so the timing,
 power and IR figures are estimates in that respect. The integration notes
