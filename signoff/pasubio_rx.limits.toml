@@ -92,3 +92,9 @@ min    = 0.98
 [[goal]]
 figure = "die_area_um2"
 max    = 16960
+
+# Power recovery: the workload's power at least 10% below release 1.3's
+# 64.60 mW (run r21)
+[[goal]]
+figure = "power_mw"
+max    = 58.1
