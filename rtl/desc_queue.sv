@@ -5,6 +5,7 @@
 module desc_queue (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        test_enable,
   input  logic        desc_in_valid,
   input  logic [63:0] desc_in_data,
   output logic        desc_valid,
@@ -55,9 +56,22 @@ module desc_queue (
   assign read_allowed = ~memory_empty & ~write_memory;
   assign read_memory  = read_allowed & (room_on_hold | (desc_ready & room_on_pop));
 
+  // Queue memory clock
+  // An enqueue takes the port in a cycle with no read, so the gate follows
+  // every enable of the port. It stays open while the memory holds entries,
+  // which keeps the late desc_ready off the gate's enable.
+  logic memory_clk;
+
+  clock_gate u_memory_gate (
+    .clk         (core_clk),
+    .enable      (write_memory | ~memory_empty | core_rst),
+    .test_enable (test_enable),
+    .gclk        (memory_clk)
+  );
+
   // Queue memory
   mem_1p_256x64 u_mem (
-    .clk   (core_clk),
+    .clk   (memory_clk),
     .ce    (write_memory | read_memory),
     .we    (write_memory),
     .addr  (write_memory ? write_address : read_address),

@@ -7,6 +7,7 @@ module lane_fifo
 (
   input  logic         lane_clk,
   input  logic         lane_rst,
+  input  logic         test_enable,
   input  logic         wr_valid,
   input  logic [127:0] wr_payload,
   input  logic [3:0]   wr_flags,
@@ -123,23 +124,43 @@ module lane_fifo
     end
   end
 
+  // Memory clocks
+  // Each memory port is clocked only when its enable is set or its domain
+  // is in reset, so the memories' clock power follows the data rate.
+  logic memory_write_clk;
+  logic memory_read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (lane_clk),
+    .enable      (write | lane_rst),
+    .test_enable (test_enable),
+    .gclk        (memory_write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (rd_en | core_rst),
+    .test_enable (test_enable),
+    .gclk        (memory_read_clk)
+  );
+
   mem_2clk_64x64 u_mem_lo (
-    .wclk  (lane_clk),
+    .wclk  (memory_write_clk),
     .wen   (write),
     .waddr (write_binary[5:0]),
     .wdata (wr_payload[63:0]),
-    .rclk  (core_clk),
+    .rclk  (memory_read_clk),
     .ren   (rd_en),
     .raddr (read_address[5:0]),
     .rdata (rd_payload[63:0])
   );
 
   mem_2clk_64x64 u_mem_hi (
-    .wclk  (lane_clk),
+    .wclk  (memory_write_clk),
     .wen   (write),
     .waddr (write_binary[5:0]),
     .wdata (wr_payload[127:64]),
-    .rclk  (core_clk),
+    .rclk  (memory_read_clk),
     .ren   (rd_en),
     .raddr (read_address[5:0]),
     .rdata (rd_payload[127:64])

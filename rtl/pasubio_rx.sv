@@ -220,6 +220,7 @@ module pasubio_rx #(
   lane_fifo u_fifo0 (
     .lane_clk         (lane_clk0),
     .lane_rst         (lane_rst[0]),
+    .test_enable      (test_enable),
     .wr_valid         (wr_valid[0]),
     .wr_payload       (wr_payload[0]),
     .wr_flags         (wr_flags[0]),
@@ -252,6 +253,7 @@ module pasubio_rx #(
   lane_fifo u_fifo1 (
     .lane_clk         (lane_clk1),
     .lane_rst         (lane_rst[1]),
+    .test_enable      (test_enable),
     .wr_valid         (wr_valid[1]),
     .wr_payload       (wr_payload[1]),
     .wr_flags         (wr_flags[1]),
@@ -284,6 +286,7 @@ module pasubio_rx #(
   lane_fifo u_fifo2 (
     .lane_clk         (lane_clk2),
     .lane_rst         (lane_rst[2]),
+    .test_enable      (test_enable),
     .wr_valid         (wr_valid[2]),
     .wr_payload       (wr_payload[2]),
     .wr_flags         (wr_flags[2]),
@@ -316,6 +319,7 @@ module pasubio_rx #(
   lane_fifo u_fifo3 (
     .lane_clk         (lane_clk3),
     .lane_rst         (lane_rst[3]),
+    .test_enable      (test_enable),
     .wr_valid         (wr_valid[3]),
     .wr_payload       (wr_payload[3]),
     .wr_flags         (wr_flags[3]),
@@ -434,6 +438,7 @@ module pasubio_rx #(
   pix_fifo u_pix_fifo (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .test_enable   (test_enable),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_sof      (beat_sof),
@@ -475,6 +480,7 @@ module pasubio_rx #(
   desc_queue u_queue (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .test_enable   (test_enable),
     .desc_in_valid (desc_in_valid),
     .desc_in_data  (desc_in_data),
     .desc_valid    (desc_valid),

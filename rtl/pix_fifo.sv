@@ -7,6 +7,7 @@ module pix_fifo
 (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         test_enable,
 
   // Pixel beats
   input  logic         beat_valid,
@@ -27,7 +28,7 @@ module pix_fifo
 
   localparam int LAST_ENTRY = PIX_FIFO_DEPTH - 1;
 
-  logic [PIX_FIFO_DEPTH-1:0][129:0] entry;
+  wire  [PIX_FIFO_DEPTH-1:0][129:0] entry;
   logic [2:0]   head;
   logic [2:0]   tail;
   logic [2:0]   count;
@@ -89,13 +90,25 @@ module pix_fifo
   // --- Storage --------------------------------------------------------------
 
   // Credits guarantee a free entry at the tail whenever a beat arrives, so the
-  // beat is written there even when it goes straight to the port.
-  always_ff @(posedge core_clk) begin
-    for (int index = 0; index < PIX_FIFO_DEPTH; index++) begin
-      if (beat_valid && tail == 3'(index)) begin
-        entry[index] <= {beat_sof, beat_eol, beat_data};
-      end
+  // beat is written there even when it goes straight to the port. Each entry
+  // is clocked through its own gate, which is its only hold. The gate also
+  // opens in reset, when the entries take junk that no pointer reaches.
+  for (genvar index = 0; index < PIX_FIFO_DEPTH; index++) begin : entries
+    logic         entry_clk;
+    logic [129:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      ((beat_valid && tail == 3'(index)) || core_rst),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {beat_sof, beat_eol, beat_data};
     end
+
+    assign entry[index] = stored;
   end
 
   // --- Pointers -------------------------------------------------------------

@@ -114,13 +114,17 @@ module rx_lane
   // Lock search
   // ==========================================================================
 
-  logic search_enable;
-  logic search_clk;
+  logic         search_enable;
+  logic         search_clk;
+  logic [134:0] search_input;
   logic lock_found;
   logic pass_dropped;
 
   // Search state is cleared at lock, so the gate may stop it until unlock
   assign search_enable = !locked || lane_flush || lane_rst;
+
+  // The slots see zeros, which no header matches, while the gate holds them
+  assign search_input = cut[CUT_BITS-1:CUT_BITS-135] & {135{search_enable}};
 
   clock_gate u_search_gate (
     .clk         (lane_clk),
@@ -137,7 +141,7 @@ module rx_lane
     .flush        (lane_flush),
     .lock_count   (lock_count),
     .evaluate     (search_cut),
-    .search_bits  (cut[CUT_BITS-1:CUT_BITS-135]),
+    .search_bits  (search_input),
     .lock_found   (lock_found),
     .lock_offset  (lock_offset),
     .pass_dropped (pass_dropped)
