@@ -32,15 +32,31 @@ foreach region [$block getRegions] {
 # well before the registers, so the pins come off now and go back onto the
 # register trees below.
 set memory_clock_pins {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend memory_clock_pins [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    # A memory clocked through its own clock gate keeps the gate as its
+    # driver. The gate comes off the tree instead and takes the buffer's
+    # place below.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      if {[lsearch -exact $memory_gates $gate] < 0} {
+        set clock_pin [$gate findITerm CLK]
+        lappend memory_gates $gate
+        lappend memory_clock_pins [list $clock_pin [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+      }
+      continue
+    }
+    lappend memory_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
   }
 }
 
@@ -71,10 +87,31 @@ clock_tree_synthesis \
 # the depth of the registers. A memory clock pin has 25 fF, as much as a
 # whole leaf cluster, so it is never hung on a tree net directly.
 set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set memory_gate   [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set memory_count 0
+set gate_count   0
 foreach entry $memory_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # A memory clock gate goes to the middle of its memory pins
+  set gate [$iterm getInst]
+  set gated [expr {[lsearch -exact $memory_gates $gate] >= 0}]
+  if {$gated} {
+    set sum_x 0
+    set sum_y 0
+    set pins 0
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink getInst] ne $gate} {
+        lassign [$sink getAvgXY] found sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+        incr pins
+      }
+    }
+    set pin_x [expr {$sum_x / $pins}]
+    set pin_y [expr {$sum_y / $pins}]
+  }
 
   # Nearest leaf buffer of this tree
   set feed ""
@@ -113,6 +150,17 @@ foreach entry $memory_clock_pins {
     utl::error FLW 941 "No leaf buffer found on $root_name."
   }
 
+  # The gate drives its memory pins as the buffer would, so it is sized
+  # like one
+  if {$gated} {
+    $gate swapMaster $memory_gate
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    $iterm connect $feed
+    incr gate_count
+    continue
+  }
+
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$memory_count]
   set clock_net [odb::dbNet_create $block clknet_memory_$memory_count]
   $clock_net setSigType CLOCK
@@ -123,7 +171,7 @@ foreach entry $memory_clock_pins {
   $iterm connect $clock_net
   incr memory_count
 }
-utl::info FLW 942 "Hung $memory_count memory clock pins on the register trees."
+utl::info FLW 942 "Hung $memory_count memory clock pins and $gate_count memory clock gates on the register trees."
 
 # ---------------------------------------------------------------------------
 # ctl_clk matched to core_clk
