@@ -85,9 +85,9 @@ clock_tree_synthesis \
 # Each memory clock pin gets a buffer of its own beside the pin, fed from
 # the net that feeds the nearest leaf buffer of its clock, so it sits at
 # the depth of the registers. A memory clock pin has 25 fF, as much as a
-# whole leaf cluster, so it is never hung on a tree net directly.
+# whole leaf cluster, so it is never hung on a tree net or a gate directly.
 set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set memory_gate   [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set memory_gate   [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
 set memory_count 0
 set gate_count   0
 foreach entry $memory_clock_pins {
@@ -116,6 +116,7 @@ foreach entry $memory_clock_pins {
   # Nearest leaf buffer of this tree
   set feed ""
   set feed_distance 0
+  set parents [dict create]
   set frontier [list [$block findNet $root_name]]
   while {[llength $frontier] > 0} {
     set next {}
@@ -134,6 +135,7 @@ foreach entry $memory_clock_pins {
         }
         if {!$leaf} {
           lappend next $out
+          dict set parents [$out getName] $net
           continue
         }
         set box [$cell getBBox]
@@ -150,13 +152,34 @@ foreach entry $memory_clock_pins {
     utl::error FLW 941 "No leaf buffer found on $root_name."
   }
 
-  # The gate drives its memory pins as the buffer would, so it is sized
-  # like one
+  # A gate is fed one level above the leaf buffers, and each of its
+  # memory pins gets a buffer, so that the gate and the buffer together
+  # take the place of the leaf buffer and the memory buffer.
   if {$gated} {
+    if {[dict exists $parents [$feed getName]]} {
+      set feed [dict get $parents [$feed getName]]
+    }
     $gate swapMaster $memory_gate
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
     $iterm connect $feed
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach sink [$gated_net getITerms] {
+      if {[$sink getInst] eq $gate} {
+        continue
+      }
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$memory_count]
+      set clock_net [odb::dbNet_create $block clknet_memory_$memory_count]
+      $clock_net setSigType CLOCK
+      $buffer setLocation $sink_x $sink_y
+      $buffer setPlacementStatus PLACED
+      $sink disconnect
+      [$buffer findITerm A] connect $gated_net
+      [$buffer findITerm Y] connect $clock_net
+      $sink connect $clock_net
+      incr memory_count
+    }
     incr gate_count
     continue
   }
