@@ -52,7 +52,7 @@ expect_failure = out="$$($(1) 2>&1)"; status=$$?; echo "$$out"; \
                    echo "FAIL: the bad case did not fail with: $(2)"; exit 1; \
                  fi
 
-CHECKS = check-holdbuf check-clocks check-slvt check-util check-xprop check-scan check-search-gate
+CHECKS = check-holdbuf check-clocks check-slvt check-util check-xprop check-scan check-clock-gates
 
 .PHONY: check-all check-cases $(CHECKS) $(addsuffix -case,$(CHECKS)) check-scan-small
 
@@ -170,73 +170,97 @@ assert-cases:
 	  --work $(ASSERT_WORK) --simulate '$(ASSERT_SIMULATE)'
 
 # ============================================================================
-# Search clock gates
+# Clock gates
 # ============================================================================
 
-SEARCH_GATE_WORK  ?= $(CHECKS_WORK)/search_gate
-SEARCH_GATE_FILES  = $(addprefix $(CHECKS_ROOT)/tests/search_gate/, \
-                       search_gate_pkg.sv search_gate_check.sv search_link_check.sv search_gate_binds.sv)
+CLOCK_GATE_WORK  ?= $(CHECKS_WORK)/clock_gates
+CLOCK_GATE_TESTS  = $(CHECKS_ROOT)/tests/clock_gates
+CLOCK_GATE_FILES  = $(addprefix $(CLOCK_GATE_TESTS)/, \
+                      clock_gates_pkg.sv gate_cell_check.sv gate_enable_check.sv \
+                      search_isolation_check.sv clock_gates_top_check.sv)
 
-# Runs in which the link comes up, and the run of the bad cases
-SEARCH_GATE_RUNS  ?= workload backpressure wake_skew lock_search sdp_rect regs resets \
-                     reset_random overflow sleep_stopped murphi_cases
-SEARCH_GATE_CASE  ?= backpressure
+# Runs in which the link comes up, and the runs of the bad cases
+CLOCK_GATE_RUNS      ?= workload backpressure wake_skew lock_search sdp_rect regs resets \
+                        reset_random overflow sleep_stopped murphi_cases
+CLOCK_GATE_CASE_RUNS ?= workload backpressure lock_search sleep_stopped
 
-# The checkers are bound to the clock gate cell and to the top level by
-# type, which the sign-off bench may not do, so they are compiled here only.
-# The bench's own verdict is left to sign-off, and only the checkers' is
-# read: $(call search_gate_run,RTL FOLDER,RUN,LOG)
-search_gate_rtl = $(addprefix $(1)/,$(notdir $(XPROP_RTL)))
-search_gate_run = $(call sim_bench_rtl,tb_pasubio_rx,$(call search_gate_rtl,$(1)) $(ASSERT_BENCH) $(SEARCH_GATE_FILES),$(XPROP_CELLS),+test=$(2)) \
-                  > $(3) 2>&1; grep -E "ERROR: .*(gated clock|search clock)|^search (gates|clock)|^SEARCH GATE" $(3); \
-                  grep -q "^SEARCH GATE PASS" $(3)
+# The bench at the level's clocks
+BENCH_CLOCKS = $(shell awk '/^set core_period/ { printf "+period_ns=%.3f ", $$3 / 1000 } \
+                            /^set lane_period/ { printf "+lane_period_ns=%.3f", $$3 / 1000 }' \
+                 $(CHECKS_ROOT)/constraints/level_$(LEVEL).sdc)
 
-# A copy of the RTL with one sed script applied: $(call search_gate_copy,CASE,FILE)
-search_gate_copy = rm -rf $(SEARCH_GATE_WORK)/$(1) && mkdir -p $(SEARCH_GATE_WORK)/$(1) && \
-                   cp -R $(CHECKS_ROOT)/rtl $(SEARCH_GATE_WORK)/$(1)/rtl && \
-                   sed -i -f $(CASES)/$(1).sed $(SEARCH_GATE_WORK)/$(1)/rtl/$(2) && \
-                   ! cmp -s $(CHECKS_ROOT)/rtl/$(2) $(SEARCH_GATE_WORK)/$(1)/rtl/$(2)
+clock_gate_lines = grep -E "ERROR: .*(gated clock|test enable|search clock|table gives|search input|bound)|^(gate cells|search clocks|gate enables|search isolation):|^CLOCK GATES" $(1); \
+                   grep -q "^CLOCK GATES PASS" $(1)
+
+# The checkers are bound by module type, which the sign-off bench may not
+# do, so they are compiled here only. The bench's own verdict is left to
+# sign-off, and only the checkers' is read: $(call clock_gate_run,RTL FOLDER,RUN,LOG)
+clock_gate_rtl = $(addprefix $(1)/,$(notdir $(XPROP_RTL)))
+clock_gate_run = $(call sim_bench_rtl,tb_pasubio_rx,$(call clock_gate_rtl,$(1)) $(ASSERT_BENCH) \
+                   $(CLOCK_GATE_FILES) $(CLOCK_GATE_TESTS)/rtl_binds.sv,$(XPROP_CELLS),+test=$(2) $(BENCH_CLOCKS)) \
+                 > $(3) 2>&1; $(call clock_gate_lines,$(3))
+
+# A copy of the RTL with one sed script applied: $(call clock_gate_copy,CASE,FILE)
+clock_gate_copy = rm -rf $(CLOCK_GATE_WORK)/$(1) && mkdir -p $(CLOCK_GATE_WORK)/$(1) && \
+                  cp -R $(CHECKS_ROOT)/rtl $(CLOCK_GATE_WORK)/$(1)/rtl && \
+                  sed -i -f $(CASES)/$(1).sed $(CLOCK_GATE_WORK)/$(1)/rtl/$(2) && \
+                  ! cmp -s $(CHECKS_ROOT)/rtl/$(2) $(CLOCK_GATE_WORK)/$(1)/rtl/$(2)
+
+# A bad case must fail with its message in every case run: $(call clock_gate_case,CASE,FILE,MESSAGE)
+clock_gate_case = $(call clock_gate_copy,$(1),$(2)) && \
+                  for run in $(CLOCK_GATE_CASE_RUNS); do \
+                    echo "==== $(1) $$run"; \
+                    $(call expect_failure,$(call clock_gate_run,$(CLOCK_GATE_WORK)/$(1)/rtl,$$run,$(CLOCK_GATE_WORK)/$(1).$$run.log),$(3)); \
+                  done
 
 # The same runs on a netlist, with cell models read from the TT libraries.
 # Their clock gate has no function there, so the behavioural model stands in.
-SEARCH_GATE_NETLIST ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/synth/pasubio_rx.v
-SEARCH_GATE_CELLS    = $(SEARCH_GATE_WORK)/cells.v
-SEARCH_GATE_GATES    = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(MEMORY_MODELS) $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
+CLOCK_GATE_NETLIST ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)/synth/pasubio_rx.v
+CLOCK_GATE_CELLS    = $(CLOCK_GATE_WORK)/cells.v
+CLOCK_GATE_MODELS   = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(MEMORY_MODELS) $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v
 
-search_gate_netlist = $(call sim_bench_rtl,tb_pasubio_rx,$(SEARCH_GATE_GATES) $(SEARCH_GATE_NETLIST) \
-                        $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f)) $(SEARCH_GATE_FILES),$(SEARCH_GATE_CELLS),+test=$(1)) \
-                      > $(2) 2>&1; grep -E "ERROR: .*(gated clock|search clock)|^search (gates|clock)|^SEARCH GATE" $(2); \
-                      grep -q "^SEARCH GATE PASS" $(2)
+clock_gate_netlist = $(call sim_bench_rtl,tb_pasubio_rx,$(CLOCK_GATE_MODELS) $(CLOCK_GATE_NETLIST) \
+                       $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f)) \
+                       $(CLOCK_GATE_FILES) $(CLOCK_GATE_TESTS)/netlist_binds.sv,$(CLOCK_GATE_CELLS),+test=$(1) $(BENCH_CLOCKS)) \
+                     > $(2) 2>&1; $(call clock_gate_lines,$(2))
 
-.PHONY: check-search-gate check-search-gate-case check-search-gate-netlist
+.PHONY: check-clock-gates check-clock-gates-case check-clock-gates-netlist
 
-check-search-gate:
-	@mkdir -p $(SEARCH_GATE_WORK)
-	@failed=""; for run in $(SEARCH_GATE_RUNS); do \
+check-clock-gates:
+	@mkdir -p $(CLOCK_GATE_WORK)
+	@failed=""; for run in $(CLOCK_GATE_RUNS); do \
 	  echo "==== $$run"; \
-	  { $(call search_gate_run,$(CHECKS_ROOT)/rtl,$$run,$(SEARCH_GATE_WORK)/rtl.$$run.log); } || failed="$$failed $$run"; \
+	  { $(call clock_gate_run,$(CHECKS_ROOT)/rtl,$$run,$(CLOCK_GATE_WORK)/rtl.$$run.log); } || failed="$$failed $$run"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL: search gate check missed in:$$failed"; exit 1; fi; \
-	echo "PASS: search gate check in $(words $(SEARCH_GATE_RUNS)) runs"
+	if [ -n "$$failed" ]; then echo "FAIL: clock gate check missed in:$$failed"; exit 1; fi; \
+	echo "PASS: clock gate check in $(words $(CLOCK_GATE_RUNS)) runs"
 
-check-search-gate-netlist:
-	@mkdir -p $(SEARCH_GATE_WORK)
+# The flat netlist has no module signals, so the table's enables and the
+# search isolation are carried to it by the equivalence proof of synthesis
+# against the RTL (make equivalence). Here every gate cell must follow its
+# enable, the 18 cells of the table must be bound, and the search clocks
+# must stand while the link is up.
+check-clock-gates-netlist:
+	@test -s $(CLOCK_GATE_NETLIST) || { echo "FAIL: no netlist at $(CLOCK_GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(CLOCK_GATE_WORK)
 	@$(YOSYS) -q -p "$(foreach lib,$(call corner_libs,TT),read_liberty -ignore_miss_func $(lib);) \
-	  delete ICGx1_ASAP7_75t_R; write_verilog -noattr $(SEARCH_GATE_CELLS)"
-	@failed=""; for run in $(SEARCH_GATE_RUNS); do \
+	  delete ICGx1_ASAP7_75t_R; write_verilog -noattr $(CLOCK_GATE_CELLS)"
+	@failed=""; for run in $(CLOCK_GATE_RUNS); do \
 	  echo "==== $$run"; \
-	  { $(call search_gate_netlist,$$run,$(SEARCH_GATE_WORK)/netlist.$$run.log); } || failed="$$failed $$run"; \
+	  { $(call clock_gate_netlist,$$run,$(CLOCK_GATE_WORK)/netlist.$$run.log); } || failed="$$failed $$run"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL: search gate check on $(SEARCH_GATE_NETLIST) missed in:$$failed"; exit 1; fi; \
-	echo "PASS: search gate check on $(SEARCH_GATE_NETLIST) in $(words $(SEARCH_GATE_RUNS)) runs"
+	if [ -n "$$failed" ]; then echo "FAIL: clock gate check on $(CLOCK_GATE_NETLIST) missed in:$$failed"; exit 1; fi; \
+	echo "PASS: clock gate check on $(CLOCK_GATE_NETLIST) in $(words $(CLOCK_GATE_RUNS)) runs"
 
-# Lane 0's test enable held high shows at the gate, and every search gate
-# held open shows only while the link is up.
-check-search-gate-case:
-	@$(call search_gate_copy,search_gate_test_high,pasubio_rx.sv)
-	@$(call search_gate_copy,search_gate_enable_high,rx_lane.sv)
-	@$(call expect_failure,$(call search_gate_run,$(SEARCH_GATE_WORK)/search_gate_test_high/rtl,$(SEARCH_GATE_CASE),$(SEARCH_GATE_WORK)/test_high.log),u_lane0\.u_search_gate\.u_icg.*gated clock rose with the enable low (test enable 1))
-	@$(call expect_failure,$(call search_gate_run,$(SEARCH_GATE_WORK)/search_gate_enable_high/rtl,$(SEARCH_GATE_CASE),$(SEARCH_GATE_WORK)/enable_high.log),search clock ran at .* while the link was up)
+# Lane 0's test enable held high shows at its gate cell, and the search
+# enables tied high against the table and at the link. Pixel FIFO entry
+# gates held open show against the table, and the search isolation held
+# open at the search input.
+check-clock-gates-case:
+	@$(call clock_gate_case,search_gate_test_high,pasubio_rx.sv,u_lane0\.u_search_gate\.u_icg: gated clock rose with the enable low (test enable 1))
+	@$(call clock_gate_case,search_gate_enable_high,rx_lane.sv,search clock ran at .* while the link was up)
+	@$(call clock_gate_case,pix_entry_gate_open,pix_fifo.sv,u_pix_fifo\.entries\[[0-4]\]\.u_entry_gate\.u_icg: enable 1 where the table gives 0)
+	@$(call clock_gate_case,search_isolation_open,rx_lane.sv,u_lane[0-3]: search input not zero with its gate enable low)
 
 # ============================================================================
 # Scan shift

@@ -1,15 +1,16 @@
 // ============================================================================
-// search_gate_binds.sv  Search gate checkers bound by module type
+// netlist_binds.sv  Clock gate checkers bound to the flat netlist
 // ============================================================================
 
-bind ICGx1_ASAP7_75t_R search_gate_check u_search_gate_check (
+bind ICGx1_ASAP7_75t_R gate_cell_check u_gate_cell_check (
   .clk         (CLK),
   .enable      (ENA),
   .test_enable (SE),
   .gclk        (GCLK)
 );
 
-bind pasubio_rx search_link_check u_search_link_check (
+// The netlist holds no module signals to build the table's enables from
+bind pasubio_rx clock_gates_top_check #(.TABLE(0)) u_clock_gates_top_check (
   .core_clk   (core_clk),
   .core_rst_n (core_rst_n),
   .ctl_rst_n  (ctl_rst_n),
