@@ -32,6 +32,7 @@ include tools/pnr.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow/views.mk
 
 # --------------------------------------------------------------------------

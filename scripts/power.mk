@@ -1,0 +1,138 @@
+# ============================================================================
+# power.mk  Power split and idle power of a routed level
+# ============================================================================
+
+# POWER_TREE is the level's build folder, or a release's, which holds the
+# same layout/, views/ and signoff/ below it.
+POWER_TREE    ?= $(CHECKS_ROOT)/$(LEVEL_BUILD)
+POWER_WORK    ?= $(CHECKS_ROOT)/build/power_work/$(LEVEL)
+POWER_CPUS    ?= 10-13
+POWER_THREADS ?= 4
+
+POWER_NETLIST  = $(POWER_TREE)/layout/results/asap7/pasubio_rx/base/6_final.v
+POWER_SIGNOFF  = $(POWER_TREE)/signoff/$(LEVEL)
+POWER_SPEF     = $(POWER_TREE)/views/$(LEVEL).spef
+POWER_LIMITS   = $(CHECKS_ROOT)/signoff/$(LEVEL).limits.toml
+POWER_LIBS     = $(call corner_libs,TT) $(MEMORY_LIBS)
+
+power_pinned = taskset -c $(POWER_CPUS)
+
+# Split by unit: $(call power_split,REPORT,INSTANCE TABLE,TITLE,OUTPUT WITHOUT SUFFIX)
+power_split = $(power_pinned) $(PYTHON) -B $(CHECKS_DIR)/power_split.py --report $(1) --instances $(2) \
+              --netlist $(POWER_NETLIST) --liberty $(POWER_LIBS) --limits $(POWER_LIMITS) \
+              --title "$(3)" --txt $(4).txt --csv $(4).csv
+
+.PHONY: power-split power-split-case idle-power idle-window-case
+
+# ============================================================================
+# Workload
+# ============================================================================
+
+power-split:
+	@mkdir -p $(POWER_WORK)
+	@$(call power_split,$(POWER_SIGNOFF)/report.json,$(POWER_SIGNOFF)/power/instances.tsv,$(LEVEL) workload: $(POWER_SIGNOFF),$(POWER_WORK)/workload_split)
+
+# A report without one of its figures must fail the split.
+power-split-case:
+	@mkdir -p $(POWER_WORK)/split_case
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["macro_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/report.json $(POWER_WORK)/split_case/report.json
+	@$(call expect_failure,$(call power_split,$(POWER_WORK)/split_case/report.json,$(POWER_SIGNOFF)/power/instances.tsv,case,$(POWER_WORK)/split_case/split),figure macro_power_mw is missing)
+
+# ============================================================================
+# Idle
+# ============================================================================
+
+IDLE_WORK    = $(POWER_WORK)/idle
+IDLE_SCOPE   = tb_pasubio_rx.dut
+IDLE_STOPPED = lane_clk0 lane_clk1 lane_clk2 lane_clk3
+IDLE_CYCLES ?= 1000
+
+# The sleep run and the core period from the level's design file
+IDLE_DESIGN    = $(CHECKS_ROOT)/$(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(CHECKS_ROOT)/signoff/$(LEVEL).toml)
+design_value   = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(IDLE_DESIGN)")); print($(1))')
+IDLE_PERIOD_NS = $(call design_value,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"))
+IDLE_RUN       = $(call design_value,next(run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=sleep_stopped"))
+
+# The locked bench holds the lane clocks stopped for only 200 ns before the
+# core reset of its sleep run, about 225 core cycles, so the copy waits
+# 1,200 ns there. Nothing else in the run changes.
+IDLE_SED = /task automatic test_sleep_stopped/,/pulse_core_reset(16)/ s/\#(200\.0);/\#(1200.0);/
+
+IDLE_BENCH   = $(addprefix $(CHECKS_ROOT)/,$(filter-out tb/tb_pasubio_rx.sv,$(shell cat $(CHECKS_ROOT)/tb/files.f))) \
+               $(IDLE_WORK)/bench/tb_pasubio_rx.sv
+IDLE_SOURCES = $(CHECKS_ROOT)/rtl/rx_pkg.sv $(MEMORY_MODELS) $(IDLE_WORK)/gates.v $(POWER_NETLIST) $(IDLE_BENCH)
+
+idle-power: $(IDLE_WORK)/power/report.json
+	@$(call power_split,$<,$(IDLE_WORK)/power/instances.tsv,$(LEVEL) idle: $(POWER_TREE),$(IDLE_WORK)/split)
+	@cat $(IDLE_WORK)/window.txt $(IDLE_WORK)/split.txt > $(POWER_WORK)/idle_power.txt
+	@echo "written $(POWER_WORK)/idle_power.txt"
+
+# A new tree or run starts again from the simulation.
+$(IDLE_WORK)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(POWER_TREE)) $(IDLE_RUN) +period_ns=$(IDLE_PERIOD_NS)" | cmp -s - $@ || \
+	  echo "$(abspath $(POWER_TREE)) $(IDLE_RUN) +period_ns=$(IDLE_PERIOD_NS)" > $@
+
+$(IDLE_WORK)/bench/tb_pasubio_rx.sv: $(CHECKS_ROOT)/tb/tb_pasubio_rx.sv
+	mkdir -p $(@D)
+	sed '$(IDLE_SED)' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^>')" -ne 1 ] || ! diff $< $@ | grep -q '^>  *#(1200\.0);$$'; then \
+	  echo "FAIL: the sleep run's wait was not changed in the copy"; rm -f $@; exit 1; \
+	fi
+
+# Cell models from the TT libraries. The clock gates have no function there,
+# so the behavioural model stands in for each gate cell of the netlist.
+$(IDLE_WORK)/cells.v:
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(call corner_libs,TT),read_liberty -ignore_miss_func $(lib);) \
+	  delete ICG*; write_verilog -noattr $@"
+
+$(IDLE_WORK)/gates.v: $(POWER_NETLIST) $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v $(IDLE_WORK)/settings.txt
+	mkdir -p $(@D)
+	echo "// Generated by scripts/power.mk from tb/models/ICGx1_ASAP7_75t_R.v" > $@
+	for gate in $$(sed -n 's/^ *\(ICG[A-Za-z0-9_]*\) .*/\1/p' $(POWER_NETLIST) | sort -u); do \
+	  sed "s/\bICGx1_ASAP7_75t_R\b/$$gate/g" $(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v >> $@; \
+	done
+
+$(IDLE_WORK)/sleep.vcd: $(IDLE_WORK)/settings.txt $(IDLE_WORK)/bench/tb_pasubio_rx.sv $(IDLE_WORK)/cells.v \
+                        $(IDLE_WORK)/gates.v $(POWER_NETLIST)
+	@test -n "$(IDLE_RUN)" -a -n "$(IDLE_PERIOD_NS)" || { echo "FAIL: no sleep_stopped run in $(IDLE_DESIGN)"; exit 1; }
+	rm -f $@
+	$(power_pinned) $(call sim_bench_dump,tb_pasubio_rx,$(IDLE_SOURCES),$(IDLE_WORK)/cells.v,$(IDLE_RUN) +period_ns=$(IDLE_PERIOD_NS),$@.part) \
+	  > $(IDLE_WORK)/sleep.log 2>&1 || { tail -20 $(IDLE_WORK)/sleep.log; exit 1; }
+	@grep -E "^(test|BENCH)" $(IDLE_WORK)/sleep.log
+	@grep -q "^BENCH PASS" $(IDLE_WORK)/sleep.log || { echo "FAIL: the sleep run of the copy did not pass"; exit 1; }
+	mv $@.part $@
+
+$(IDLE_WORK)/window.vcd: $(IDLE_WORK)/sleep.vcd $(CHECKS_DIR)/idle_window.py
+	rm -f $@
+	$(power_pinned) $(PYTHON) -B $(CHECKS_DIR)/idle_window.py --vcd $< --scope $(IDLE_SCOPE) \
+	  --core-period-ns $(IDLE_PERIOD_NS) --min-cycles $(IDLE_CYCLES) --report $(IDLE_WORK)/window.txt --out $@.part
+	mv $@.part $@
+
+# Power at sign-off's power corner: TT, every Vt, functional constraints,
+# with the hand-off parasitics
+$(IDLE_WORK)/power/report.json: $(IDLE_WORK)/window.vcd $(CHECKS_DIR)/idle_power.tcl $(POWER_SPEF) $(POWER_LIMITS)
+	rm -f $@
+	IDLE_LEFS="$(CHECK_LEFS)" IDLE_LIBS="$(POWER_LIBS)" IDLE_NETLIST=$(POWER_NETLIST) IDLE_SPEF=$(POWER_SPEF) \
+	IDLE_SDC=$(CHECKS_ROOT)/constraints/func.sdc SIGNOFF_CORNER=TT SIGNOFF_MODE=func \
+	IDLE_VCD=$< IDLE_SCOPE=$(lastword $(subst ., ,$(IDLE_SCOPE))) IDLE_STOPPED_CLOCKS="$(IDLE_STOPPED)" \
+	IDLE_LIMITS=$(POWER_LIMITS) IDLE_OUT=$(@D) \
+	$(power_pinned) $(OPENROAD) -no_init -exit -threads $(POWER_THREADS) $(CHECKS_DIR)/idle_power.tcl \
+	  > $(IDLE_WORK)/power.log 2>&1 || { grep -E "FAIL|ERROR" $(IDLE_WORK)/power.log || tail -20 $(IDLE_WORK)/power.log; exit 1; }
+	@grep -E "^(vcd|unannotated|FIGURE)" $(IDLE_WORK)/power.log
+	@test -f $@ || { echo "FAIL: no report from $(IDLE_WORK)/power.log"; exit 1; }
+
+# The locked bench's sleep run has no idle window of 1,000 core cycles, so
+# the window search must fail on its dump.
+IDLE_CASE = $(POWER_WORK)/idle_window_case
+
+idle-window-case:
+	@mkdir -p $(IDLE_CASE)
+	@$(power_pinned) $(call sim_bench_dump,tb_pasubio_rx,$(XPROP_RTL) $(MEMORY_MODELS) \
+	  $(addprefix $(CHECKS_ROOT)/,$(shell cat $(CHECKS_ROOT)/tb/files.f)),$(CHECKS_ROOT)/tb/models/ICGx1_ASAP7_75t_R.v,$(IDLE_RUN) +period_ns=$(IDLE_PERIOD_NS),$(IDLE_CASE)/sleep.vcd) \
+	  > $(IDLE_CASE)/sleep.log 2>&1 || { tail -20 $(IDLE_CASE)/sleep.log; exit 1; }
+	@grep -q "^BENCH PASS" $(IDLE_CASE)/sleep.log || { echo "FAIL: the locked bench's sleep run did not pass"; exit 1; }
+	@$(call expect_failure,$(PYTHON) -B $(CHECKS_DIR)/idle_window.py --vcd $(IDLE_CASE)/sleep.vcd --scope $(IDLE_SCOPE) \
+	  --core-period-ns $(IDLE_PERIOD_NS) --min-cycles $(IDLE_CYCLES),FAIL: no idle window of at least $(IDLE_CYCLES) core cycles)
