@@ -65,8 +65,14 @@ SWEEP_RESETS  := lane0 lane1 lane2 lane3 core ctl all
 REGRESS_EXTRA ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset)")
 GRADE_EXTRA   ?= $(foreach reset,$(SWEEP_RESETS),"+test=reset_sweep +sweep_reset=$(reset) +lane_period_ns=2.963")
 
+# Each run is built and run in one step by the simulator, which takes about
+# 3 s a run where the sign-off simulator's build at -O0 takes about 50.
+# REGRESS_RUNNER= falls back to one build of the sign-off simulator.
+REGRESS_RUNNER ?= $(sim_seeded)
+
 regress_level = python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
-                --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --table runs/regress.csv
+                --jobs $(REGRESS_JOBS) --optimize=$(REGRESS_OPT) --seeds $(REGRESS_SEEDS) --table runs/regress.csv \
+                $(if $(REGRESS_RUNNER),--runner "$(REGRESS_RUNNER)")
 
 regress:
 	status=0; \

@@ -107,9 +107,25 @@ def judge(lines, status, timed_out):
     return "pass", ""
 
 
-def run_one(binary, root, logs, plusargs, seed, period, timeout):
+def compile_and_run(options, design):
+    """Command words of a simulator that builds and runs in one step, less the
+    seed, which the runner string takes as {seed}."""
+    bench = design["bench"]
+    sources = options.models + design["files"] + bench_files(options, bench)
+    includes = sorted({os.path.dirname(path) or "." for path in sources} | set(design.get("inc", [])) |
+                      set(bench.get("inc", [])))
+    words = [f"-I{path}" for path in includes]
+    words += [f"-D{define}" for define in design.get("defines", []) + bench.get("defines", [])]
+    return words + ["--top", bench["top"]] + sources
+
+
+def run_one(binary, root, logs, plusargs, seed, period, timeout, runner=None):
     name = run_name(plusargs)
-    command = [binary, f"+verilator+seed+{seed}"] + plusargs.split() + [f"+period_ns={period}"]
+    if runner:
+        command = shlex.split(runner[0].replace("{seed}", str(seed))) + runner[1]
+    else:
+        command = [binary, f"+verilator+seed+{seed}"]
+    command += plusargs.split() + [f"+period_ns={period}"]
     log = os.path.join(logs, f"{name}.seed{seed}.log")
     started = time.time()
     timed_out = False
@@ -212,6 +228,8 @@ def main():
     parser.add_argument("--level", help="level named in the table; the design's top by default")
     parser.add_argument("--period", type=float, help="core_clk period in ns instead of the design's")
     parser.add_argument("--bench-dir", help="folder of a patched bench copy, which replaces the bench's tb/ files")
+    parser.add_argument("--runner", help="command of a simulator that builds and runs each run in one step, "
+                                         "with {seed} for the seed, in place of the build")
     options = parser.parse_args()
 
     root = os.path.dirname(os.path.abspath(options.design))
@@ -235,13 +253,19 @@ def main():
 
     # Taken before the table is rewritten, which would count as a change
     commit = commit_of(root)
-    binary = build(options, design, root)
+    runner = None
+    if options.runner:
+        binary = None
+        runner = (options.runner, compile_and_run(options, design))
+        os.makedirs(options.build, exist_ok=True)
+    else:
+        binary = build(options, design, root)
     logs = os.path.join(options.build, "logs")
     os.makedirs(logs, exist_ok=True)
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_one, binary, root, logs, plusargs, seed, period, options.timeout)
+        futures = [pool.submit(run_one, binary, root, logs, plusargs, seed, period, options.timeout, runner)
                    for plusargs in runs for seed in seeds]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
