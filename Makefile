@@ -142,7 +142,7 @@ CI_CHECKS  := $(if $(filter pasubio_rx,$(LEVEL)),lock$(comma)design$(comma)bench
 # Each level's CPUs, so that the two run side by side
 CI_CPUS    := $(if $(filter pasubio_rx,$(LEVEL)),0-5,8-13)
 
-.PHONY: ci-level ci-function ci-layout ci-equiv ci-early ci-floorplan
+.PHONY: ci-level ci-function ci-build ci-layout ci-equiv ci-early ci-floorplan
 
 # Both levels side by side, each in a make of its own, whose steps run one
 # after the other
@@ -152,7 +152,13 @@ ci:
 ci.%:
 	$(MAKE) -j1 ci-level LEVEL=$*
 
-ci-level: ci-function ci-layout ci-equiv ci-early ci-floorplan
+# The sign-off function checks and the layout steps need nothing of each
+# other, so they run side by side, and the layout steps one after another.
+ci-level:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-build
+
+ci-build:
+	$(MAKE) -j1 ci-layout ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(JOBS) --out $(BUILD)/ci/function
