@@ -1,5 +1,5 @@
 # ============================================================================
-# bench_cases.mk  Testbench runs on a changed copy of the RTL
+# bench_cases.mk  Testbench runs on a changed copy of the RTL or bench
 # ============================================================================
 
 TRACKER_CASE     ?= build/tracker_case
@@ -26,3 +26,62 @@ tracker-case: tracker-case-copy
 	  --design $(TRACKER_CASE)/design.json --build $(TRACKER_CASE)/regress \
 	  --table $(TRACKER_CASE)/table.csv --plusargs "$(TRACKER_CASE_RUN)"; \
 	  status=$$?; cat $(TRACKER_CASE_LOG); exit $$status',counter \(8\|9\|10\|11\) reads [0-9]*$(comma) expected)
+
+# ============================================================================
+# Bench guards
+# ============================================================================
+
+BENCH_CASES ?= build/bench_cases
+open_paren  := (
+
+# Copy of the design and bench with one file changed by tests/cases/NAME.sed:
+# $(call bench_case_copy,NAME,FILE)
+bench_case_copy = rm -rf $(BENCH_CASES)/$(1) && mkdir -p $(BENCH_CASES)/$(1) && \
+                  cp -R rtl model tb design.json $(BENCH_CASES)/$(1)/ && \
+                  sed -i -f tests/cases/$(1).sed $(BENCH_CASES)/$(1)/$(2) && \
+                  ! cmp -s $(2) $(BENCH_CASES)/$(1)/$(2)
+
+# One run of the copy at seed 1, then the head of its log, which holds the
+# first errors: $(call bench_case_run,NAME,PLUSARGS)
+bench_case_run = sh -c 'python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
+                 --models $(REGRESS_MODELS) --jobs 2 --optimize=-O0 --seeds 1 \
+                 --design $(BENCH_CASES)/$(1)/design.json --build $(BENCH_CASES)/$(1)/regress \
+                 --table $(BENCH_CASES)/$(1)/table.csv --plusargs "$(2)"; \
+                 status=$$?; head -n 40 $(BENCH_CASES)/$(1)/regress/logs/*.log; exit $$status'
+
+BENCH_GUARD_CASES := bench-fill-counters bench-fill-reset bench-rank-pitch bench-drop-spread \
+                     bench-restart-window
+
+.PHONY: bench-guard-cases $(BENCH_GUARD_CASES)
+
+# Each case builds its own copy, so make -j2 runs two side by side.
+bench-guard-cases: $(BENCH_GUARD_CASES)
+
+# Drops of the tracker fill are predicted but not yet sent, so a counter read
+# then must fail.
+bench-fill-counters:
+	$(call bench_case_copy,fill_counters_early,tb/tb_pasubio_rx.sv)
+	@$(call expect_failure,$(call bench_case_run,fill_counters_early,+test=lock_search),ERROR: .* counters read before its predicted tracker drop settled)
+
+# A reset in the first words of the tracker fill may cut its drops short.
+bench-fill-reset:
+	$(call bench_case_copy,fill_lane_reset,tb/tb_pasubio_rx.sv)
+	@$(call expect_failure,$(call bench_case_run,fill_lane_reset,+test=lock_search),ERROR: .* a reset may cut the search before its predicted tracker drop)
+
+# Headers that drift by one bit a block give the search no run to lock on.
+# The rank probes stand in for those of the offset sweep, whose wakes wait
+# out the whole probe when no lane locks and take over five minutes.
+bench-rank-pitch:
+	$(call bench_case_copy,rank_pitch_short,tb/tb_pasubio_rx.sv)
+	@$(call expect_failure,$(call bench_case_run,rank_pitch_short,+test=lock_ranks),ERROR: .* the search model finds no lock)
+
+# Every draw at a wake then seems to depend on the search start.
+bench-drop-spread:
+	$(call bench_case_copy,drop_spread_unset,tb/tb_link_pkg.sv)
+	@$(call expect_failure,$(call bench_case_run,drop_spread_unset,+test=lock_search),start-dependent tracker drop in 100 draws at a wake)
+
+# A search that starts at the window's end never locks within the bits built,
+# so every draw after a link drop fails.
+bench-restart-window:
+	$(call bench_case_copy,restart_window_full,tb/tb_link_pkg.sv)
+	@$(call expect_failure,$(call bench_case_run,restart_window_full,+test=lock_search),start-dependent tracker drop in 100 draws $(open_paren))
