@@ -195,7 +195,7 @@ VIEWS       := $(BUILD)/views
 
 layout:
 	$(MAKE) synth
-	$(MAKE) floorplan place cts grt route finish LAYOUT_WORK=$(abspath $(LAYOUT)) \
+	$(MAKE) floorplan place cts grt route power finish LAYOUT_WORK=$(abspath $(LAYOUT)) \
 	  LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_CORES=$(LAYOUT_THREADS)
 
 # Rewrites the committed feed points when the grid has moved

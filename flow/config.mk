@@ -122,6 +122,27 @@ export SLEW_MARGIN            = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 
 # ---------------------------------------------------------------------------
+# Power recovery
+# ---------------------------------------------------------------------------
+
+# Slack in ps that threshold swaps and downsizing must leave on the routed
+# layout. Setup keeps 40 ps at the slow corner, about 5% of the grade's
+# core period, because the stage's extraction and sign-off's may differ by
+# a few ps and the swaps bring many paths down to the margin at once. Hold
+# keeps 10 ps at the fast corner, below the 11.3 to 12.0 ps that the routed
+# layouts of release 1.3 hold there, so that the stage does not pad paths
+# that already met hold at sign-off. The same hold margin applies in shift
+# mode, whose constraints the stage reads for its last repair.
+export POWER_SETUP_MARGIN_SLOW = 40
+export POWER_HOLD_MARGIN_FAST  = 10
+export SHIFT_SDC               = $(ROOT_DIR)/constraints/shift.sdc
+
+# Threshold flavours by name suffix, lowest first, and cells swapped in one
+# set before the timing is checked
+export POWER_VT_ORDER          = SL L R
+export POWER_SWAP_CHUNK        = 500
+
+# ---------------------------------------------------------------------------
 # Final report
 # ---------------------------------------------------------------------------
 

@@ -25,7 +25,7 @@ LAYOUT_MAKE     = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
 # forcing every stage again.
 LAYOUT_KEEP     = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts grt route finish floorplan-check floorplan-check-case scan-check-case \
+.PHONY: floorplan place cts grt route power finish floorplan-check floorplan-check-case scan-check-case \
         layout-runner layout-constraints
 
 layout-runner:
@@ -70,6 +70,29 @@ route: layout-runner
 	$(call stage_def,5_2_route)
 	$(call stage_def,5_route)
 	$(call stage_report,5_route,routed)
+
+# Threshold swaps, downsizing, incremental route and timing repair on the
+# routed design. The finish stage reads 5_route.odb, so the recovered
+# design is copied over it and the routed one is kept as
+# 5_route_unrecovered.odb. Both come from 5_3_fillcell.odb, which every new
+# route writes, so the stage runs again after a route and finish after it.
+POWER_LOG = $(LAYOUT_WORK)/logs/asap7/pasubio_rx/base/5_3_power.log
+
+power: layout-runner $(LAYOUT_RESULTS)/5_3_power.odb
+	cat $(LAYOUT_WORK)/reports/asap7/pasubio_rx/base/5_3_power.txt
+	$(call stage_def,5_3_power)
+	$(call stage_report,5_3_power,routed)
+
+$(LAYOUT_RESULTS)/5_route_unrecovered.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb
+	cp $< $@
+
+$(LAYOUT_RESULTS)/5_3_power.odb: $(LAYOUT_RESULTS)/5_route_unrecovered.odb $(LAYOUT_DIR)/power_recovery.tcl \
+                                 $(LAYOUT_DIR)/config.mk | layout-runner
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) run RUN_SCRIPT=$(LAYOUT_DIR)/power_recovery.tcl \
+	  RUN_LOG_NAME_STEM=5_3_power CORNERS="slow typical fast" > /dev/null || \
+	  { tail -20 $(POWER_LOG); exit 1; }
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/5_3_power.sdc
+	cp $@ $(LAYOUT_RESULTS)/5_route.odb
 
 # Final report and GDS. The platform has no metal fill rules, so the fill
 # step only copies the routed design.
