@@ -225,3 +225,37 @@ while {[clock_midpoint core_clk] - [clock_midpoint ctl_clk] > $step_ps / 2 && $c
 }
 utl::info FLW 943 [format "ctl_clk delayed by %d buffers, middle %.1f ps against %.1f ps of core_clk." \
   $ctl_delay_count [clock_midpoint ctl_clk] [clock_midpoint core_clk]]
+
+# ---------------------------------------------------------------------------
+# Lane trees against the core tree in shift mode
+# ---------------------------------------------------------------------------
+
+# Earliest or latest register clock arrival, slow corner
+proc clock_edge {clock which} {
+  with_output_to_variable text {
+    report_clock_latency -clock $clock -corner slow -digits 1
+  }
+  regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late
+  return [set $which]
+}
+
+# In shift mode one scan clock drives all six trees, and the gated branches
+# of the core tree deepen it, so the shallow lane trees would leave the
+# scan clock's skew over 80 ps (87 ps at SS). Each lane tree is delayed at
+# its root until its earliest register is within 55 ps of the core tree's
+# latest, which leaves room for the memory pins hung below. The PHY inputs
+# are timed against the lane clock at the pin, so a later tree costs them
+# hold slack, which the repair after the tree restores where it runs short.
+set lane_target_ps 55.0
+foreach lane {0 1 2 3} {
+  set lane_root [[$block findBTerm lane_clk$lane] getNet]
+  set lane_delay_count 0
+  while {[clock_edge core_clk late] - [clock_edge lane_clk$lane early] > $lane_target_ps && $lane_delay_count < 4} {
+    insert_buffer -net [$lane_root getName] -buffer_cell BUFx6f_ASAP7_75t_L \
+      -buffer_name clkbuf_lane${lane}_delay_$lane_delay_count -net_name clknet_lane${lane}_delay_$lane_delay_count
+    incr lane_delay_count
+    estimate_parasitics -placement
+  }
+  utl::info FLW 944 [format "lane_clk%d delayed by %d buffers, earliest %.1f ps against %.1f ps latest of core_clk." \
+    $lane $lane_delay_count [clock_edge lane_clk$lane early] [clock_edge core_clk late]]
+}
