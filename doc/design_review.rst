@@ -16,6 +16,8 @@ way, against the requirements, the whole plan and the limits of both levels.
 Its findings stand in section 2, in a table of their own with rows S1 to S5,
 which are named speed grade S1 to S5 wherever they could be taken for the
 rows of section 1. Row S5 was found by the grade's runs, not by a review.
+The power recovery of release 1.4 was reviewed before its RTL was written,
+and its findings stand in section 3, rows P1 to P4.
 Section numbers refer to the specification.
 
 1 Findings
@@ -268,3 +270,75 @@ One point was raised without a failing case: the grade's static IR drop on
 the unchanged grid. Run r16 gave 2.27% at 1.125 GHz, which would grow to
 about 2.5% with 11% more power, inside the 3% limit. Section 17.5 compares it
 with the block's own share and leaves it to the grade's sign-off IR run.
+
+3 Power findings
+================
+
+The power recovery of release 1.4 (section 19) was reviewed in the same way
+before its RTL was written. Its findings, rows P1 to P4, are given below
+with their severity, their fix and the run that covers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A synchronous reset never reaches a bank behind a closed gate. Under
+       back-pressure the pixel port's bank holds pix_valid = 1 with its
+       enable at 0, so a core reset at its minimum length gives the bank no
+       edge and the stale beat leaves when pix_ready rises. A control reset
+       with AXI idle would leave the enable register set.
+     - high
+     - Every gate's enable is the bank's load condition OR its domain's
+       synchronized reset, from the ungated reset synchronizer, and the
+       table of gated banks gives each reset term (section 19.2). The pixel
+       port registers and the control registers are not gated.
+     - the resets and reset_random runs of both levels' sign-off bench
+       check, the reset sweep at minimum length under make regress at both
+       levels' clocks (runs/regress.csv), the four-state run after reset
+       (make check-xprop), and make check-clock-gates, which compares every
+       enable with the table, in release run r24
+   * - P2
+     - A mutant of a new gate or of the search isolation can survive the
+       locked testbench, because a gate held open or the isolation held
+       transparent may change only power, as drawn mutant 15 of the search
+       gates does.
+     - medium
+     - A fine gate is its bank's only hold, so holding it open makes the
+       bank load on every edge. The project's clock gate check binds
+       checkers to the gate cell and to the units that hold gates and
+       covers every gate and the isolation against the table; a survivor
+       that changes only power stays listed with its cause. The testbench
+       stays locked.
+     - sign-off's mutants run at both levels in release run r24, and make
+       check-clock-gates-case, where a pixel FIFO entry gate held open and
+       the isolation held transparent fail the check
+   * - P3
+     - Gating the single-port queue memory's clock with its read enable
+       loses every enqueue, because an enqueue wins the port in a cycle
+       with no read.
+     - medium
+     - A memory clock is gated only with every enable of its port: the queue
+       memory's with write_memory or a non-zero stored_count, which covers
+       every read, and a lane FIFO memory's read clock with its read enable
+       (section 19.4).
+     - the sdp_rect and workload runs, which check every descriptor against
+       the model, in both levels' sign-off bench and gate-level checks of
+       release run r24
+   * - P4
+     - Calling the post-route power recovery the block's ECO stage breaks
+       the ECO rule, because a late fix written into the level's own flow
+       changes the frozen scripts and would be signed off without a frozen
+       table of its own.
+     - medium
+     - Power recovery is an ordinary stage of each level's flow, after
+       detailed routing and ahead of the final report, with its slack
+       margins stated per corner (section 19.6). A late fix asked for as
+       an ECO stays a separate script on the routed database, with any
+       patch in eco/ and its own sign-off configuration.
+     - the flow's stage list (flow/flow.mk) and release run r24

@@ -289,20 +289,12 @@ a fault.
 
 No port shows the search clock, and the testbench may not reach into the
 design, so the testbench does not check this section's search clock. make
-check-search-gate checks it on the RTL in every bench run in which the link
-comes up, outside sign-off, with one checker bound to the clock gate cell
-type (ICGx1_ASAP7_75t_R) and one bound to the top level. At every gate the
-gated clock must rise exactly at the edges after which the enable was high,
-while scan_en and test_mode are low, and no search clock may rise while
-sb_link_up is high, apart from the last five core cycles before it falls.
-make check-search-gate-case shows each check failing, on a copy of the RTL
-with lane 0's test enable tied high and on one with the enable tied high in
-every lane. The gate-level runs of sign-off see the gates only as the cell
-instances of the flat netlist (u_lane0.u_search_gate.u_icg to
-u_lane3.u_search_gate.u_icg), where the testbench does not check them. make
-check-search-gate-netlist runs the same checkers on the synthesized
-netlist, where they find the four gate cells by type and see the same gated
-edges as on the RTL.
+check-clock-gates checks it on the RTL in every bench run in which the link
+comes up, outside sign-off, together with every other clock gate of section
+19.2: no search clock may rise while sb_link_up is high, apart from the last
+five core cycles before it falls. make check-clock-gates-case shows it
+failing on a copy of the RTL with lane 0's test enable tied high and on one
+with the enable tied high in every lane.
 
 3.2 Gearbox, descrambler and flags
 ----------------------------------
@@ -1129,14 +1121,20 @@ reached an alignment on a FIFO with a hole (section 15). The crossing
 assertions of section 12.2 were added later without changing the logic, and
 synthesis gives the same netlist with them.
 
+Release 1.4 changes the RTL for power alone (section 19), after the power
+split of release 1.3 (run r22): the memory clocks and the pixel FIFO entries
+are gated, and the lock search's input is isolated while its clock is held.
+The function at the ports is unchanged, and the testbench and reference
+model of release 1.3 pass on the new RTL at both levels' clocks.
+
 17 1.25 GHz speed grade
 =======================
 
 The level pasubio_rx_1g25 is a speed grade of the block for timing
 controllers whose frame-buffer neighbors run faster. It is the same design
 as pasubio_rx with core_clk at 1.25 GHz, reached by implementation alone.
-The RTL is that of release 1.0, and the testbench and reference model are
-those of release 1.1, all unchanged. The ports, pin plan, outline, memory
+The RTL is the base level's, and the testbench and reference model are the
+same for both levels. The ports, pin plan, outline, memory
 placement, power grid, scan chains, modes, clock names and port prefixes
 are those of pasubio_rx, so the grade drops into the same place in a chip
 and its LEF abstract has the same pins. Its limits stand in
@@ -1394,3 +1392,146 @@ about nine, so that search is not predicted.
 The tracker fill of lock_search must predict at least one block with a
 dropped pass on every lane, and its counters are checked like all others.
 
+
+19 Power
+========
+
+Release 1.4 lowers the block's power at both levels with the function at the
+ports unchanged. The workload draws at most 58.1 mW at 1.125 GHz and 63.0 mW
+at 1.25 GHz, as sign-off measures it on the final netlist, and the idle
+figure of section 19.5 is at most half of release 1.3's.
+
+19.1 Where the power goes
+-------------------------
+
+Release 1.3's workload power, split from sign-off's figures and its instance
+table (run r22), is given below for the base level. The fixed power that the
+limits add to each memory instance is counted under the memories.
+
+=================================== ==========
+Part                                mW
+=================================== ==========
+memories, clock pins and leakage    35.7
+memories, fixed per instance        19.5
+flip-flops                          5.0
+clock tree buffers                  2.3
+combinational logic and buffers     2.2
+=================================== ==========
+
+The nine memories' clock pins draw an internal energy at every clock edge,
+whether the port is enabled or not. Each lane FIFO memory is read about once
+in every eleven core cycles and written once in every three lane cycles, so
+their clocks are gated first. The pixel FIFO's five entries are the largest
+register bank of the core domain that loads under one enable. Banks of the
+parser, deskew and event units draw under 0.5 mW each and keep their hold
+multiplexers.
+
+19.2 Clock gates
+----------------
+
+Every gate is an instance of the clock_gate wrapper (ICGx1_ASAP7_75t_R, or a
+larger ICG where section 11 places it in the tree) with the test enable
+scan_en | test_mode. Each gate's enable is the bank's load condition OR the
+synchronized reset of its domain, taken from the ungated reset synchronizer,
+so a reset at its minimum length reaches every gated register. A gated bank
+has no hold multiplexer, so the gate is its only hold. The gates are listed
+below.
+
+=================================== =========== ================================== =================== ===========================
+Gate                                Clock       Enable                             Reset term          Bank
+=================================== =========== ================================== =================== ===========================
+u_laneN.u_search_gate (N = 0 to 3)  lane_clkN   not locked, or lane_flush          lane reset          search registers
+u_fifoN.u_write_gate                lane_clkN   write                              lane reset          write port of u_mem_lo and
+                                                                                                       u_mem_hi (2 x 64 bits)
+u_fifoN.u_read_gate                 core_clk    rd_en                              core reset          read port of u_mem_lo and
+                                                                                                       u_mem_hi (2 x 64 bits)
+u_queue.u_memory_gate               core_clk    write_memory, or stored_count      core reset          queue memory (64 bits)
+                                                not zero
+u_pix_fifo.entries[K].u_entry_gate  core_clk    beat_valid and tail = K            core reset          entry K (130 bits)
+(K = 0 to 4)
+=================================== =========== ================================== =================== ===========================
+
+No edge that a gate holds would change a bank register, for the reasons
+below.
+
+- Search registers: they load only under lane reset, flush or a search
+  block, and search blocks are cut only while the lane is not locked
+  (section 3.1).
+- Lane FIFO memories: a write port writes only with wen, which is the gate's
+  enable, and a read port updates its output only with ren, which is the
+  read gate's enable. The read data are held between reads as before.
+- Queue memory: its one port is enabled by ce, which is write_memory or
+  read_memory. A read needs a stored entry, so the enable write_memory or a
+  non-zero stored_count covers both without desc_ready, which arrives late
+  at its pin. An enqueue takes the port in a cycle with no read, so a gate
+  that followed the read enable alone would lose it.
+- Pixel FIFO entries: an entry loads only at the tail, with beat_valid. In
+  reset the gate also opens and the entries take the beat inputs, which no
+  pointer reaches, because reset clears head, tail and count.
+
+Synchronizers, Gray pointer registers, reset synchronizers and every other
+register of a crossing stay on ungated clocks, and no gated clock feeds a
+sync_2ff. make check-clock-gates binds checkers to the gate cell and to the
+four units that hold gates. On the RTL, in every bench run in which the link
+comes up, every gate's enable pin must equal the table's expression, every
+gated clock must follow its latched enable, and exactly 18 gates must be
+bound. On the synthesized netlist it checks the 18 gate cells against their
+enables. The netlist carries no unit signals, so the table's expressions
+reach it through the equivalence proof of synthesis.
+
+19.3 Search isolation
+---------------------
+
+The 29 search slots take 135 bits of the gearbox's cut register. In each
+lane, the search input is the cut bits ANDed with the search gate's enable,
+so the slots see zeros while their registers are held, and live bits at every
+edge at which the registers load. No header code is all zeros, so the slots'
+logic stands still while the lane is locked. The search's outputs are read
+only in a search block, which is never cut while the lane is locked, so the
+isolation changes nothing at the ports. make check-clock-gates requires the
+search input to be zero whenever the enable is low and equal to the cut bits
+whenever it is high, and fails on a copy of the RTL with the isolation held
+transparent.
+
+19.4 Memory clocks
+------------------
+
+Every memory clock is gated. A memory's clock gate is placed at the middle
+of its memory pins and fed one level above the leaf buffers of its clock's
+tree, and each memory pin has a clock buffer of its own, so that the
+memories stay at the depth of the registers (section 11).
+
+=========================== ============ ============ =====================================
+Memory                      Port         Clock        Gate enable
+=========================== ============ ============ =====================================
+u_fifoN.u_mem_lo, u_mem_hi  write        lane_clkN    write (wen), or lane reset
+u_fifoN.u_mem_lo, u_mem_hi  read         core_clk     rd_en (ren), or core reset
+u_queue.u_mem               read, write  core_clk     write_memory, or stored_count not
+                                                      zero, or core reset
+=========================== ============ ============ =====================================
+
+19.5 Idle figure
+----------------
+
+The idle figure is the power of the final netlist, with the parasitics of
+the hand-off views, at sign-off's power corner (TT, every threshold voltage,
+func mode), with the activity of a netlist simulation of the testbench's
+sleep_stopped run. It is taken over the window in which every lane clock is
+stopped, no reset is asserted and core_clk and ctl_clk run, of at least
+1,000 core cycles. The longest such window of the run as written is 339 core
+cycles, so the run is made on a copy of the testbench in which the wait
+before the core reset with the lane clocks stopped is 1,200 ns in place of
+200 ns. That window is 1,349 core cycles at 1.125 GHz and 1,499 at
+1.25 GHz, and the link is asleep with its receiver enabled. make
+idle-power gives the figure with and without the fixed memory power of the
+limits, and make idle-window-case shows that the written run has no window
+long enough.
+
+19.6 Power recovery
+-------------------
+
+After detailed routing, each level's flow runs a power recovery stage ahead
+of the final report. Cells whose paths keep more slack than a margin stated
+for each corner move to a higher threshold voltage or a smaller size, then
+the touched nets are routed again and timing is repaired. It is an ordinary
+stage of the flow, not an ECO. The margins are set in flow/config.mk.
