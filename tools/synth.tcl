@@ -63,6 +63,17 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Each reset synchronizer's test-mode bypass is kept as a net, so that the
+# asynchronous reset pin cannot be merged into the logic of the registers
+# that it clears. Merged, it reached lane 0's registers of the 1.25 GHz
+# grade through terms that test_mode does not block (sign-off's crossings
+# check, release run r24).
+set bypass_nets [get_nets -hierarchical u_rst_*.bypass]
+if {[llength $bypass_nets] != 6} {
+    error "expected the bypass nets of 6 reset synchronizers, found [llength $bypass_nets]"
+}
+set_dont_touch $bypass_nets
+
 # ============================================================================
 # Synthesis
 # ============================================================================
