@@ -302,7 +302,7 @@ with their severity, their fix and the run that covers each of them.
        check, the reset sweep at minimum length under make regress at both
        levels' clocks (runs/regress.csv), the four-state run after reset
        (make check-xprop), and make check-clock-gates, which compares every
-       enable with the table, in release run r24
+       enable with the table, in release run r25
    * - P2
      - A mutant of a new gate or of the search isolation can survive the
        locked testbench, because a gate held open or the isolation held
@@ -315,7 +315,7 @@ with their severity, their fix and the run that covers each of them.
        covers every gate and the isolation against the table; a survivor
        that changes only power stays listed with its cause. The testbench
        stays locked.
-     - sign-off's mutants run at both levels in release run r24, and make
+     - sign-off's mutants run at both levels in release run r25, and make
        check-clock-gates-case, where a pixel FIFO entry gate held open and
        the isolation held transparent fail the check
    * - P3
@@ -329,7 +329,7 @@ with their severity, their fix and the run that covers each of them.
        (section 19.4).
      - the sdp_rect and workload runs, which check every descriptor against
        the model, in both levels' sign-off bench and gate-level checks of
-       release run r24
+       release run r25
    * - P4
      - Calling the post-route power recovery the block's ECO stage breaks
        the ECO rule, because a late fix written into the level's own flow
@@ -341,4 +341,4 @@ with their severity, their fix and the run that covers each of them.
        margins stated per corner (section 19.6). A late fix asked for as
        an ECO stays a separate script on the routed database, with any
        patch in eco/ and its own sign-off configuration.
-     - the flow's stage list (flow/flow.mk) and release run r24
+     - the flow's stage list (flow/flow.mk) and release run r25

@@ -39,4 +39,9 @@ r19   release 1.2, grade       sign-off  +60.0    0        +9.6   0        0    
 r20   search gate check        bench     --       --       --     --       --    --      --
 r21   release 1.3, base        sign-off  +116.2   0        +6.4   0        0     48,489  6,524
 r21   release 1.3, grade       sign-off  +60.0    0        +9.6   0        0     48,387  6,487
+r22   power split of 1.3       power     --       --       --     --       --    --      --
+r23   gated RTL, base          GDS       +42.4    0        +9.7   0        0     47,737  6,424
+r23   gated RTL, grade         GDS       +42.0    0        +12.3  0        0     48,235  6,500
+r24   release attempt, base    sign-off  +44.6    0        +11.3  0        0     47,737  6,424
+r24   release attempt, grade   sign-off  +45.3    0        +11.5  0        0     48,235  6,500
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

@@ -183,5 +183,8 @@ grade for the targets below that build one level.
 | make model | the protocol models over their whole state space (outside CI); make model-case runs their bad copies |
 | make pictures | the pictures in runs/pictures: each level's floorplan by unit, and the placed and routed base level scaled from the flow's stage pictures (needs ImageMagick) |
 | make assert-cases | the crossing assertions, each seen to fail once on a mutated RTL copy |
-| make check-search-gate | the lane search clock gates against their enable and the link state, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make check-search-gate-case runs them on two bad RTL copies, and make check-search-gate-netlist on the synthesized netlist |
-| make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_SEEDS, 1-50 by default; at -O0 the bench builds in about 9 minutes, while an -O1 build had not ended after an hour in run r21), with the table in runs/regress.csv (outside CI) |
+| make check-clock-gates | the 18 clock gates against the specification's table of gated banks and the search isolation, on the RTL in every run in which the link comes up, with checkers bound by type outside sign-off; make check-clock-gates-case runs them on four bad RTL copies, and make check-clock-gates-netlist checks the gate cells on the synthesized netlist |
+| make power-split | sign-off's workload power of a level split by part and by unit (POWER_TREE selects another build tree, such as a release's) |
+| make idle-power | the idle power of a level's final netlist with its hand-off parasitics at TT, over the sleep run's window with every lane clock stopped (specification, section 19.5); make idle-window-case shows the bench's own run too short for it |
+| make bench-guard-cases | the tracker drop prediction's guards, each seen to fail on a bad copy of the bench (outside CI) |
+| make regress | every bench run and the whole reset sweep at seeds 1 to 50 on the RTL, at each level's clocks, in parallel (REGRESS_JOBS, 6 by default; REGRESS_SEEDS, 1-50 by default), each run built and run in one step by the simulator, about 40 minutes for both levels on 5 cores, with the table in runs/regress.csv (outside CI) |
