@@ -188,10 +188,20 @@ states, so both figures are estimates.
 =================================== =======================================
 Figure                              Value
 =================================== =======================================
-block power at the workload         64.6 mW
-static IR drop, VDD                 2.27% (15.9 mV)
-static IR drop, VSS                 2.20% (15.4 mV)
+block power at the workload         34.1 mW (64.6 mW in release 1.3)
+block power with the link asleep    23.9 mW, 4.4 mW without the fixed
+                                    memory power (52.3 and 32.8 mW in
+                                    release 1.3)
+static IR drop, VDD                 1.09% (7.6 mV)
 =================================== =======================================
+
+The power and IR figures are those of release run r25 (release 1.4), the
+idle figure that of make idle-power on its final netlist (specification,
+section 19.5). In release 1.4 the block gates the clocks of its nine
+memories and of its pixel FIFO entries inside, with ICG cells whose test
+enable is scan_en | test_mode, so every gate is open in shift and capture.
+The chip needs no clock gating of its own on the block's clock ports, and
+with the link asleep only core_clk and ctl_clk need to run.
 
 6 Test
 ======
@@ -491,9 +501,11 @@ abstract and must fail this comparison.
 9.5 Figures
 -----------
 
-The grade's figures are given below beside those of pasubio_rx, both from
-release run r21 (release 1.3), whose layouts equal those of release 1.2
-byte for byte. Each level's power is the mean over its own workload run.
+The grade's figures are given below beside those of pasubio_rx. The power
+figures come from release run r25 (release 1.4), the others from release
+run r21 (release 1.3), whose layouts equal those of release 1.2 byte for
+byte; the timing of release 1.4 is given in runs/r25_release.rst. Each
+level's power is the mean over its own workload run.
 
 ==================================== ======================== ========================
 Figure                               pasubio_rx               pasubio_rx_1g25
@@ -506,8 +518,8 @@ insertion delay, worst               180.3 ps (core_clk, SS)  185.8 ps (core_clk
 skew, worst functional domain        24.5 ps (lane_clk1, SS)  23.4 ps (core_clk, SS)
 skew of scan_clk over the six trees  51.5 ps (SS)             57.0 ps (SS)
 hold-buffer area                     99.9 um2 (1.53%)         98.95 um2 (1.53%)
-block power                          64.60 mW                 70.08 mW
-static IR drop, VDD and VSS          2.27%, 2.20%             2.47%, 2.40%
+block power (release 1.4, run r25)   34.10 mW                 36.61 mW
+block power, link asleep (r25)       23.90 mW                 26.47 mW
 timing models, ports beyond 10 ps    axi_arvalid setup at     none; every port within
                                      SS, -12.29 ps            6.05 ps (desc_ready hold,
                                                               SS)
@@ -518,3 +530,8 @@ grade with its own workload run at 800 ps and lanes of 2,963 ps (0.3267
 lane blocks a core cycle against 0.324, 16.90 ns against 24.415 ns),
 coverage of 99.7% of lines and branches and 96.7% of mutants. The
 timing-model miss of section 8 (axi_arvalid) concerns the base level only.
+In release 1.4 (run r25) the grade gives SIGNOFF PASS again, while the base
+level fails sign-off's DRC check on two V0.M1.AUX.3 markers, so release
+1.3 stays the signed-off release of pasubio_rx. The views of release 1.4
+were not finished when these notes were written, and the outline, pins and
+views described above are those of release 1.3, which 1.4 keeps.

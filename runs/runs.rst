@@ -44,4 +44,6 @@ r23   gated RTL, base          GDS       +42.4    0        +9.7   0        0    
 r23   gated RTL, grade         GDS       +42.0    0        +12.3  0        0     48,235  6,500
 r24   release attempt, base    sign-off  +44.6    0        +11.3  0        0     47,737  6,424
 r24   release attempt, grade   sign-off  +45.3    0        +11.5  0        0     48,235  6,500
+r25   release 1.4, base        sign-off  +48.7    0        +13.8  0        2     48,018  6,468
+r25   release 1.4, grade       sign-off  +46.5    0        +11.6  0        0     48,036  6,482
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. r25_release.rst  Release run of 1.4, both levels from a clean checkout
+.. ===========================================================================
+
+====================================
+r25 Release 1.4
+====================================
+
+Run r25 built commit 5befdfc from a clean checkout with an empty build
+folder: make signoff SIGNOFF_ARGS=--record, both levels side by side, then
+make views. The layouts took 22 minutes and sign-off about 85 minutes, with
+the regression of the same commit running beside them.
+
+1 Verdicts
+==========
+
+pasubio_rx_1g25 gives SIGNOFF PASS (28 passed). pasubio_rx fails one check,
+with the 27 others passing:
+
+.. code-block:: text
+
+   FAIL  drc
+           fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the
+           direction perpendicular to the M1 length' at (28.75, 75.47) in pasubio_rx,
+           (102.14, 56.84) in pasubio_rx; stock blocks have none
+           note: the deck ran on 36 of the die's 180 windows; --seed draws others
+
+Both markers lie among INVx1, AO32x1 and OR2 cells of the core logic. The
+base layout of run r24, from the netlist before the reset bypass fix, had
+none in the windows drawn, and the router's own check finds no violation
+on either layout. The cause was not found in this session; the marker is
+listed in tb/pending, and release 1.3 stays the signed-off release of
+pasubio_rx.
+
+2 Figures
+=========
+
+=================================== ============== ================
+Figure                              pasubio_rx     pasubio_rx_1g25
+=================================== ============== ================
+workload power                      34.10 mW       36.61 mW
+goal                                58.1 mW        63.0 mW
+release 1.3 (run r21)               64.60 mW       70.08 mW
+clock / sequential / combinational  1.88 / 4.25    2.00 / 4.40
+                                    / 1.90 mW      / 1.78 mW
+memories, library / fixed           6.58 / 19.50   6.71 / 21.73
+setup, func, SS / TT / FF           +48.7 / +194.1 +46.5 / +154.8
+                                    / +257.1 ps    / +211.2 ps
+hold, func, SS / TT / FF            +45.2 / +25.3  +42.3 / +22.4
+                                    / +13.8 ps     / +11.6 ps
+setup, shift, SS / TT / FF          +1.33 / +2.07  +1.31 / +2.10
+                                    / +2.15 ns     / +2.17 ns
+hold, shift, SS / TT / FF           +45.2 / +27.1  +44.4 / +25.8
+                                    / +13.8 ps     / +13.9 ps
+static IR drop                      1.09%          1.18%
+placed cells                        48,018         48,036
+coverage, lines / branches          99.7% / 99.7%  99.7% / 99.7%
+mutants, all / control              100% / 100%    100% / 100%
+hold buffers (own check)            2.65%          2.57%
+SLVT share (own check)              0.31%          0.09%
+utilization at placement start      53.20%         53.47%
+=================================== ============== ================
+
+By unit at the base level without the fixed memory power, each lane FIFO
+now draws 1.79 mW (8.35 in release 1.3), the queue 0.58 mW (3.51), the
+pixel FIFO 0.56 mW (1.29) and the clock tree buffers 1.86 mW (2.26); the
+memories' library power fell from 35.71 to 6.58 mW.
+
+The idle figure of make idle-power on r25's final netlists, over the same
+window as release 1.3's (1,347 core cycles at 889 ps, 1,497 at 800 ps), at
+TT, is given below. These runs took the flow's own extracted parasitics
+(6_final.spef), because the hand-off SPEF of make views was not yet written
+when they ran; release 1.3's figures used the hand-off SPEF.
+
+=================================== ============== ================
+Idle                                pasubio_rx     pasubio_rx_1g25
+=================================== ============== ================
+with the fixed memory power         23.90 mW       26.47 mW
+at most (half of release 1.3)       26.16 mW       28.99 mW
+without it                          4.40 mW        4.74 mW
+at most (half of release 1.3)       16.41 mW       18.13 mW
+memories, library                   1.16 mW        1.16 mW
+=================================== ============== ================
+
+Every clock gate lies within 11.4 um of the centre of the cells that it
+drives in the base layout, each memory gate within 4.1 um.
+
+3 Regression
+============
+
+make regress on the same commit, seeds 1 to 50, every run and the seven
+reset sweeps at each level's clocks, passed 949 of 950 runs at 889 ps and
+948 of 950 at 800 ps with lanes of 2,963 ps (runs/regress.csv; the grade's
+header reads "with uncommitted changes" because the table itself had been
+rewritten by the base level). The three misses are the control-reset runs
+of tb/pending row regress_control_reset, which release 1.3's RTL repeats.
+
+4 Not finished here
+===================
+
+The own checks of make signoff (check-all, check-cases) and make views were
+still running when these records were written, so their figures (the
+clock check's insertion and skew, the scan shift, the timing models) are
+not given for this run; the clock check on the fourth layouts of run r23
+gave scan_clk 54.6 ps of skew at SS.
