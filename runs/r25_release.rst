@@ -25,10 +25,14 @@ with the 27 others passing:
            (102.14, 56.84) in pasubio_rx; stock blocks have none
            note: the deck ran on 36 of the die's 180 windows; --seed draws others
 
-Both markers lie among INVx1, AO32x1 and OR2 cells of the core logic. The
-base layout of run r24, from the netlist before the reset bypass fix, had
-none in the windows drawn, and the router's own check finds no violation
-on either layout. The cause was not found in this session; the marker is
+Both markers lie among INVx1, AO32x1, OR2x2 and NOR2x1 cells of the core
+logic, each an 18 nm box, and the cells around them kept their masters
+through the power recovery stage, or changed only their threshold voltage
+(AO32x1 _66358_, LVT to RVT). The base layout of run r24, from the netlist
+before the reset bypass fix, had none in the windows drawn, and the
+router's own check finds no violation on either layout. The deck draws 36
+of 180 windows, so neither r24's layout nor r25's grade is shown free of
+such markers in the windows that it did not draw. The cause was not found in this session; the marker is
 listed in tb/pending, and release 1.3 stays the signed-off release of
 pasubio_rx.
 
