@@ -14,8 +14,8 @@ pasubio_rx with its core clock at 1.125 GHz, and pasubio_rx_1g25 at
 <img src="runs/pictures/pasubio_rx_units.png" width="280" alt="Floorplan of pasubio_rx by unit"> <img src="runs/pictures/pasubio_rx_1g25_units.png" width="280" alt="Floorplan of pasubio_rx_1g25 by unit">
 
 The pictures show the routed cells of each grade by unit, with the power
-grid and wires hidden: pasubio_rx as released (left) and pasubio_rx_1g25
-(right). The four lane front ends lie in bands on the west side, lane 0 to
+grid and wires hidden, from release run r25 (release 1.4): pasubio_rx
+(left) and pasubio_rx_1g25 (right). The four lane front ends lie in bands on the west side, lane 0 to
 the north, beside the column of four back-to-back memory pairs, with the
 core logic to the east, the descriptor queue memory in the south-east
 corner and the registers along the south edge. The routed and placed base
