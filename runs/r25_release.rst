@@ -99,11 +99,18 @@ header reads "with uncommitted changes" because the table itself had been
 rewritten by the base level). The three misses are the control-reset runs
 of tb/pending row regress_control_reset, which release 1.3's RTL repeats.
 
-4 Not finished here
-===================
+4 Own checks
+============
 
-The own checks of make signoff (check-all, check-cases) and make views were
-still running when these records were written, so their figures (the
-clock check's insertion and skew, the scan shift, the timing models) are
-not given for this run; the clock check on the fourth layouts of run r23
-gave scan_clk 54.6 ps of skew at SS.
+The own checks of make signoff passed at both levels (check-all 7 of 7,
+check-cases 7 of 7). The clock check gave, at SS, a worst insertion of
+239.6 ps (base) and 244.6 ps (grade), both on scan_clk, a worst functional
+skew of 48.9 and 46.5 ps (core_clk), and scan_clk's skew over the six trees
+of 71.9 and 70.9 ps. The hold cells take 2.65% and 2.57% of the cell area;
+at the base level the PHY inputs' share, 42.79 um2, passes its 40 um2
+budget line, because the lane trees now start later (run r23), within the
+8% limit as a whole. make check-clock-gates passed all 11 runs at each
+level, with 18 gates bound and judged and 0 errors.
+
+make views was still running when this record was written, so the timing
+models and their checks of release 1.4 are not given here.

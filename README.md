@@ -44,8 +44,8 @@ pasubio_rx_1g25 gives SIGNOFF PASS (28 passed). pasubio_rx fails sign-off's DRC 
 | Setup, shift, SS / TT / FF | met | +1.33 / +2.07 / +2.15 ns | +1.31 / +2.10 / +2.17 ns | sign-off |
 | Hold, shift, SS / TT / FF | met | +45.2 / +27.1 / +13.8 ps | +44.4 / +25.8 / +13.9 ps | sign-off |
 | Hold buffers | under 8% of cell area | 2.65% | 2.57% | own check |
-| Insertion delay, worst clock and corner | at most 350 ps | not run in r25 (r23: 229.4 ps, scan_clk, SS) | not run in r25 | own check |
-| Skew within a domain | at most 80 ps | not run in r25 (r23: 37.4 ps; scan_clk 54.6 ps) | not run in r25 | own check |
+| Insertion delay, worst clock and corner | at most 350 ps | 239.6 ps (scan_clk, SS) | 244.6 ps (scan_clk, SS) | own check |
+| Skew within a domain | at most 80 ps | 48.9 ps (core_clk, SS); scan_clk 71.9 ps | 46.5 ps (core_clk, SS); scan_clk 70.9 ps | own check |
 | SLVT share | at most 25% of cells | 0.31% | 0.09% | own check |
 | Static IR drop, VDD | at most 3% | 1.09% | 1.18% | sign-off |
 | Die outline | at most 16,960 um2 | 16,957 um2 | 16,957 um2 | sign-off |
@@ -56,7 +56,7 @@ pasubio_rx_1g25 gives SIGNOFF PASS (28 passed). pasubio_rx fails sign-off's DRC 
 | Drain rate of a backlog | at least 0.98 | 1.00 | 1.02 | bench |
 | Line and branch coverage | at least 90% | 99.7% / 99.7% | 99.7% / 99.7% | sign-off |
 | Mutants caught, all modules / control | 85% / 70% | 100% / 100% | 100% / 100% | sign-off |
-| Clock gates against their table | every enable as specified | pass, 11 runs (r23 RTL) | pass, 11 runs (r23 RTL) | make check-clock-gates |
+| Clock gates against their table | every enable as specified | pass, 11 runs | pass, 11 runs | make check-clock-gates |
 | Regression, every run and reset sweep | all pass | 949 of 950, seeds 1 to 50 | 948 of 950, seeds 1 to 50 | make regress |
 
 What changed from 1.3.
@@ -90,7 +90,7 @@ What changed from 1.3.
 * The specification gains its section 19 on power, and the review table
   findings P1 to P4 with their runs.
 
-What is closed and what is open. The power targets are met at both levels: 34.10 and 36.61 mW at the workload against 58.1 and 63.0, and 23.90 and 26.47 mW at idle against 26.16 and 28.99. pasubio_rx_1g25 is signed off in 1.4; pasubio_rx is not, on its DRC markers. The idle figures of r25 were taken with the flow's extracted parasitics, because the hand-off SPEF was not yet written. The own checks of make signoff and make views were still running when the records were written; the clock gate check's figures come from its runs on the same RTL before the release (r23), and the clock check's from the fourth layouts of r23. The open items stand in tb/pending:
+What is closed and what is open. The power targets are met at both levels: 34.10 and 36.61 mW at the workload against 58.1 and 63.0, and 23.90 and 26.47 mW at idle against 26.16 and 28.99. pasubio_rx_1g25 is signed off in 1.4; pasubio_rx is not, on its DRC markers. The idle figures of r25 were taken with the flow's extracted parasitics, because the hand-off SPEF was not yet written. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels; make views was still running when these records were written. The open items stand in tb/pending:
 
 * regress_control_reset: three runs of the regression fail, all in the
   resets run at its control reset (seed 34 at 889 ps, seeds 9 and 50 at
