@@ -519,7 +519,7 @@ skew, worst functional domain        24.5 ps (lane_clk1, SS)  23.4 ps (core_clk,
 skew of scan_clk over the six trees  51.5 ps (SS)             57.0 ps (SS)
 hold-buffer area                     99.9 um2 (1.53%)         98.95 um2 (1.53%)
 block power (release 1.4, run r25)   34.10 mW                 36.61 mW
-block power, link asleep (r25)       23.90 mW                 26.47 mW
+block power, link asleep (r25)       23.88 mW                 26.44 mW
 timing models, ports beyond 10 ps    axi_arvalid setup at     none; every port within
                                      SS, -12.29 ps            6.05 ps (desc_ready hold,
                                                               SS)
@@ -532,6 +532,6 @@ coverage of 99.7% of lines and branches and 96.7% of mutants. The
 timing-model miss of section 8 (axi_arvalid) concerns the base level only.
 In release 1.4 (run r25) the grade gives SIGNOFF PASS again, while the base
 level fails sign-off's DRC check on two V0.M1.AUX.3 markers, so release
-1.3 stays the signed-off release of pasubio_rx. The views of release 1.4
-were not finished when these notes were written, and the outline, pins and
-views described above are those of release 1.3, which 1.4 keeps.
+1.3 stays the signed-off release of pasubio_rx. Release 1.4 keeps the
+outline, pins and view files described above; its views pass their checks
+but for the base level's shift-mode SDC read-back (1.341 ps against 1.0).

@@ -72,9 +72,9 @@ memories' library power fell from 35.71 to 6.58 mW.
 
 The idle figure of make idle-power on r25's final netlists, over the same
 window as release 1.3's (1,347 core cycles at 889 ps, 1,497 at 800 ps), at
-TT, is given below. These runs took the flow's own extracted parasitics
-(6_final.spef), because the hand-off SPEF of make views was not yet written
-when they ran; release 1.3's figures used the hand-off SPEF.
+TT, is given below, first with the flow's own extracted parasitics
+(6_final.spef), which were ready before the views; section 4 gives the
+figures with the hand-off SPEF, as release 1.3's were taken.
 
 =================================== ============== ================
 Idle                                pasubio_rx     pasubio_rx_1g25
@@ -107,10 +107,20 @@ check-cases 7 of 7). The clock check gave, at SS, a worst insertion of
 239.6 ps (base) and 244.6 ps (grade), both on scan_clk, a worst functional
 skew of 48.9 and 46.5 ps (core_clk), and scan_clk's skew over the six trees
 of 71.9 and 70.9 ps. The hold cells take 2.65% and 2.57% of the cell area;
-at the base level the PHY inputs' share, 42.79 um2, passes its 40 um2
+at the base level the PHY inputs' share, 42.79 um2, goes over its 40 um2
 budget line, because the lane trees now start later (run r23), within the
 8% limit as a whole. make check-clock-gates passed all 11 runs at each
 level, with 18 gates bound and judged and 0 errors.
 
-make views was still running when this record was written, so the timing
-models and their checks of release 1.4 are not given here.
+make views (35 minutes, started beside sign-off once the layouts were
+written) wrote every view of both levels. Every check passed at the grade
+and all but one at the base level, whose hand-off SDC, read back on the
+hand-off netlist and SPEF, gives shift-mode setup at SS of 1.331096 ns
+against sign-off's 1.329755 ns, 1.341 ps apart against the check's 1.0 ps
+(tb/pending views_sdc_readback). Both levels' timing models pass their
+check, the base level's axi_arvalid miss of release 1.3 included.
+
+make idle-power with the hand-off SPEF of these views, as release 1.3's
+figures were taken, gave 23.88 mW (4.38 mW without the fixed memory power)
+at the base level and 26.44 mW (4.71 mW) at the grade, within 0.03 mW of
+the figures with the flow's parasitics above.

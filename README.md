@@ -37,8 +37,8 @@ pasubio_rx_1g25 gives SIGNOFF PASS (28 passed). pasubio_rx fails sign-off's DRC 
 | Target | Limit | pasubio_rx (889 ps) | pasubio_rx_1g25 (800 ps) | Source |
 |---|---|---|---|---|
 | Power, workload run | at most 58.1 / 63.0 mW | 34.10 mW (64.60 in 1.3) | 36.61 mW (70.08 in 1.3) | sign-off |
-| Power, idle window | at most half of 1.3's | 23.90 mW (52.32 in 1.3) | 26.47 mW (57.98 in 1.3) | make idle-power |
-| Idle, without the limits' fixed memory power | at most half of 1.3's | 4.40 mW (32.82 in 1.3) | 4.74 mW (36.25 in 1.3) | make idle-power |
+| Power, idle window | at most half of 1.3's | 23.88 mW (52.32 in 1.3) | 26.44 mW (57.98 in 1.3) | make idle-power |
+| Idle, without the limits' fixed memory power | at most half of 1.3's | 4.38 mW (32.82 in 1.3) | 4.71 mW (36.25 in 1.3) | make idle-power |
 | Setup, func, SS / TT / FF | met | +48.7 / +194.1 / +257.1 ps | +46.5 / +154.8 / +211.2 ps | sign-off |
 | Hold, func, SS / TT / FF | met | +45.2 / +25.3 / +13.8 ps | +42.3 / +22.4 / +11.6 ps | sign-off |
 | Setup, shift, SS / TT / FF | met | +1.33 / +2.07 / +2.15 ns | +1.31 / +2.10 / +2.17 ns | sign-off |
@@ -90,7 +90,7 @@ What changed from 1.3.
 * The specification gains its section 19 on power, and the review table
   findings P1 to P4 with their runs.
 
-What is closed and what is open. The power targets are met at both levels: 34.10 and 36.61 mW at the workload against 58.1 and 63.0, and 23.90 and 26.47 mW at idle against 26.16 and 28.99. pasubio_rx_1g25 is signed off in 1.4; pasubio_rx is not, on its DRC markers. The idle figures of r25 were taken with the flow's extracted parasitics, because the hand-off SPEF was not yet written. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels; make views was still running when these records were written. The open items stand in tb/pending:
+What is closed and what is open. The power targets are met at both levels: 34.10 and 36.61 mW at the workload against 58.1 and 63.0, and 23.88 and 26.44 mW at idle against 26.16 and 28.99, with the hand-off parasitics as for release 1.3. pasubio_rx_1g25 is signed off in 1.4; pasubio_rx is not, on its DRC markers. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels. make views wrote every view of both levels and passed every check but one: the base level's hand-off SDC reads shift-mode setup at SS 1.341 ps away from sign-off's, against a tolerance of 1.0 ps. The open items stand in tb/pending:
 
 * regress_control_reset: three runs of the regression fail, all in the
   resets run at its control reset (seed 34 at 889 ps, seeds 9 and 50 at
@@ -98,7 +98,12 @@ What is closed and what is open. The power targets are met at both levels: 34.10
   is rejected against a panel of 0, as the interface specifies, while the
   locked bench gives its model the new panel only after the reset. Release
   1.3's RTL fails the same runs in the same way.
-* views_liberty_port: the base level's timing model read axi_arvalid setup at SS 12.3 ps pessimistic against the check's 10 ps in release 1.3 (run r14); the views of release 1.4 were not finished when this was written, so the row stands as it was.
+* pasubio_rx:drc:rule/V0.M1.AUX.3: the two DRC markers of the base level
+  in r25, whose cause was not found.
+* views_sdc_readback: the base level's hand-off SDC, read back, differs
+  from sign-off by 1.341 ps on shift-mode setup at SS (tolerance 1.0 ps).
+  The timing-model miss of release 1.3 (axi_arvalid) no longer shows, so
+  its row is closed.
 
 The drawn mutant 15 of release 1.3, the search gates' test enable held
 high, survived there: sign-off reached its set-aside analysis for a
