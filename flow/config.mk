@@ -48,8 +48,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # Routing layers
 # ---------------------------------------------------------------------------
 
-# M8 and M9 carry power only.
-export MIN_ROUTING_LAYER      = M1
+# M8 and M9 carry power only. Signals route from M2 up, as on stock ASAP7
+# blocks: the router reaches cell pins by VIA12 but draws no M1 wires. An
+# M1 wire that the router lays against a pin merges with the pin's M1 over
+# the pin's V0, which the router cannot see (its technology has no V0), and
+# the merged M1 is then wider than the V0 on every side (rule V0.M1.AUX.3
+# of the layout deck; runs r25 and r26).
+export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
 # ---------------------------------------------------------------------------
