@@ -280,10 +280,10 @@ proc ::source {args} {
 # Mean clock arrival
 # ===========================================================================
 
-# Latency of a clock edge at a pin, midway between its early and late
-# arrival: {clock {corner latency}} for each clock whose source edge (rise,
-# fall or either) reaches the pin's edge.
-proc ::views::pin_latency {pin edge {source_edge either}} {
+# Early and late latency of a clock edge at a pin: {clock {corner {early
+# late}}} for each clock whose source edge (rise, fall or either) reaches
+# the pin's edge.
+proc ::views::pin_edges {pin edge {source_edge either}} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {
@@ -304,7 +304,19 @@ proc ::views::pin_latency {pin edge {source_edge either}} {
         set by_corner {}
         foreach {corner latency} [dict get $times $clock] { dict lappend by_corner $corner $latency }
         dict for {corner values} $by_corner {
-            dict set found $clock $corner [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+            dict set found $clock $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+    }
+    return $found
+}
+
+# Latency midway between the early and the late one: {clock {corner
+# latency}}.
+proc ::views::pin_latency {pin edge {source_edge either}} {
+    set found {}
+    dict for {clock corners} [pin_edges $pin $edge $source_edge] {
+        dict for {corner pair} $corners {
+            dict set found $clock $corner [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
         }
     }
     return $found
@@ -353,9 +365,18 @@ proc ::views::sinks {clock} {
     return $found
 }
 
-# Answers the SDC's arrival query with the clock and a reference pin: the
-# register, reached by the clock's rising edge, whose rising latency is
-# nearest the mean at every corner.
+# Answers the SDC's arrival query with the clock and a reference pin.
+#
+# Sign-off's helper times each corner in a session of its own and names
+# there the register whose rising latency, midway between early and late,
+# is nearest that corner's mean. The hand-off SDC names one pin for every
+# corner. Two registers equally near the mean can still differ in their
+# early and late latencies: in release run r25 the helper's register at SS
+# and the register nearest the mean at all three corners lay within 0.1 ps
+# of the mean, but their late latencies were 1.4 ps apart, which moved
+# every shift-mode port budget at SS by as much. So the pin written here is
+# the register whose early and late latencies lie nearest, at every corner,
+# to those of the register that the helper names at that corner.
 proc ::at_mean_arrival {clock_name} {
     set clock [get_clocks $clock_name]
     set name [get_name $clock]
@@ -371,24 +392,55 @@ proc ::at_mean_arrival {clock_name} {
     }
     set means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 
-    set ranked {}
+    # Early and late rising latency of each register at each corner, and
+    # the helper's register at each corner: nearest the corner's mean,
+    # the first by name among equals.
+    set edges {}
+    set nearest {}
     dict for {pin latencies} $sinks {
-        set rising [::views::pin_latency $pin rise rise]
+        set rising [::views::pin_edges $pin rise rise]
         if {![dict exists $rising $name]} continue
-        set offset 0.0
+        set label [get_full_name $pin]
+        dict set edges $label [dict get $rising $name]
         dict for {corner mean} $means {
-            if {![dict exists $rising $name $corner]} { set offset Inf; break }
-            set offset [expr {max($offset, abs([dict get $rising $name $corner] - $mean))}]
+            if {![dict exists $rising $name $corner]} continue
+            lassign [dict get $rising $name $corner] early late
+            set offset [expr {abs(($early + $late) / 2 - $mean)}]
+            if {![dict exists $nearest $corner]} {
+                dict set nearest $corner [list $offset $label]
+                continue
+            }
+            lassign [dict get $nearest $corner] best best_label
+            if {$offset < $best || ($offset == $best && [string compare $label $best_label] < 0)} {
+                dict set nearest $corner [list $offset $label]
+            }
         }
-        lappend ranked [list $offset [get_full_name $pin] $pin]
     }
-    if {![llength $ranked]} { error "$name reaches no register upright" }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+    if {![dict size $edges]} { error "$name reaches no register upright" }
+    foreach corner [dict keys $means] {
+        if {![dict exists $nearest $corner]} { error "$name reaches no register upright at $corner" }
+    }
+
+    set ranked {}
+    dict for {label corners} $edges {
+        set gap 0.0
+        dict for {corner mean} $means {
+            if {![dict exists $corners $corner]} { set gap Inf; break }
+            lassign [dict get $corners $corner] early late
+            lassign [dict get $edges [lindex [dict get $nearest $corner] 1] $corner] helper_early helper_late
+            set gap [expr {max($gap, abs($early - $helper_early), abs($late - $helper_late))}]
+        }
+        lappend ranked [list $gap $label]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap label
+    set pin [get_pins $label]
 
     set at [lmap {corner mean} $means { format "%s %.3f" $corner [sta::time_sta_ui $mean] }]
+    set helper [lmap {corner choice} $nearest { format "%s %s" $corner [lindex $choice 1] }]
     ::views::note arrival [::views::site] [list \
         "Mean arrival of $name at its [dict size $sinks] registers (ps): [join $at {, }]." \
-        "Reference pin $label, within [format %.3f [sta::time_sta_ui $offset]] ps of it at every corner."]
+        "Registers nearest the mean, as sign-off's helper names them: [join $helper {, }]." \
+        "Reference pin $label, whose early and late arrivals lie within [format %.3f [sta::time_sta_ui $gap]] ps of theirs at every corner."]
     return [list -clock $name -reference_pin $pin]
 }
 
