@@ -15,7 +15,7 @@ ASPECT_TOLERANCE = 0.01
 POSITION_TOLERANCE = 1.0
 CENTRE_TOLERANCE = 2.0
 SCAN_CHAINS = 16
-SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 REQUIRED_DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFFHQx4_ASAP7*"]
 LANE_MEMORY = "fakeregfile_64x64"
@@ -576,9 +576,9 @@ def check_scan(layout, outputs, report):
 
 def check_layers(layout, config, report):
     good = True
-    if config.get("MIN_ROUTING_LAYER") != "M1" or config.get("MAX_ROUTING_LAYER") != "M7":
+    if config.get("MIN_ROUTING_LAYER") != "M2" or config.get("MAX_ROUTING_LAYER") != "M7":
         report.fail("layers", f"routing layers {config.get('MIN_ROUTING_LAYER')} to "
-                    f"{config.get('MAX_ROUTING_LAYER')}, expected M1 to M7")
+                    f"{config.get('MAX_ROUTING_LAYER')}, expected M2 to M7")
         good = False
     dont_use = config.get("DONT_USE_CELLS", "").split()
     missing = [p for p in REQUIRED_DONT_USE if p not in dont_use]
@@ -608,7 +608,7 @@ def check_layers(layout, config, report):
             report.fail("layers", f"supply net {name} has no straps on both M8 and M9")
             good = False
     if good:
-        report.ok("layers", "signals on M1 to M7, M8 and M9 for power only, supply pins on M9")
+        report.ok("layers", "signals on M2 to M7, M8 and M9 for power only, supply pins on M9")
 
 
 # ---------------------------------------------------------------------------
