@@ -901,8 +901,12 @@ South  core_clk, ctl_clk, core and control     153    the two clocks side by
 
 The cell rails run on M1 and M2. Straps on M5 cross every memory's M4 supply
 pins, and straps on M6 and M7 carry the grid up to M8 and M9. M8 and M9
-carry only power, and the block's supply pins are on M9. Signals route on M1
-to M7. The M9 straps lie under the bump columns of section 10.2, one strap
+carry only power, and the block's supply pins are on M9. Signals route on M2
+to M7, as on stock ASAP7 blocks. Up to release run r25 of release 1.4
+they started at M1, and the router's M1 wires beside and across cell
+pins merged with the pins' M1 over their V0 cuts, which the layout deck
+marks (V0.M1.AUX.3) and the router, whose technology has no V0, cannot
+see (run r26). The M9 straps lie under the bump columns of section 10.2, one strap
 of the column's net under each.
 
 10.2 Feed points

@@ -25,16 +25,17 @@ with the 27 others passing:
            (102.14, 56.84) in pasubio_rx; stock blocks have none
            note: the deck ran on 36 of the die's 180 windows; --seed draws others
 
-Both markers lie among INVx1, AO32x1, OR2x2 and NOR2x1 cells of the core
-logic, each an 18 nm box, and the cells around them kept their masters
-through the power recovery stage, or changed only their threshold voltage
-(AO32x1 _66358_, LVT to RVT). The base layout of run r24, from the netlist
-before the reset bypass fix, had none in the windows drawn, and the
-router's own check finds no violation on either layout. The deck draws 36
-of 180 windows, so neither r24's layout nor r25's grade is shown free of
-such markers in the windows that it did not draw. The cause was not found in this session; the marker is
-listed in tb/pending, and release 1.3 stays the signed-off release of
-pasubio_rx.
+Each marker is an 18 nm box on a V0 of a logic cell's input pin: at
+(28.75, 75.47) on OAI22x1 _67202_ pin A2 (net _31522_), at (102.14, 56.84)
+on AOI21x1 _45011_ pin A2 (net _08572_). In both, the router had drawn M1 wires
+against the pin's M1 over the V0, and the merged M1 there is wider than
+the V0 on every side. The wires were drawn by detailed routing and stayed
+through the power recovery stage and the finish unchanged. The signal
+routing started at M1. Run r26 (runs/r26_v0_markers.rst) records the
+cause, the further draws on this layout and the fix; this section first
+said that the cells around the markers were INVx1, AO32x1, OR2x2 and
+NOR2x1 and that the cause was not found, which r26's reading of the GDS
+replaced.
 
 2 Figures
 =========
