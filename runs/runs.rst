@@ -46,4 +46,9 @@ r24   release attempt, base    sign-off  +44.6    0        +11.3  0        0    
 r24   release attempt, grade   sign-off  +45.3    0        +11.5  0        0     48,235  6,500
 r25   release 1.4, base        sign-off  +48.7    0        +13.8  0        2     48,018  6,468
 r25   release 1.4, grade       sign-off  +46.5    0        +11.6  0        0     48,036  6,482
+r26   signals from M2, base    GDS       +40.1    0        +13.4  0        0     47,974  6,468
+r27   release attempt, base    sign-off  +45.9    0        +13.1  0        0     47,974  6,468
+r27   release attempt, grade   sign-off  +43.3    0        +11.4  0        0     47,992  6,466
+r28   release 1.4, base        sign-off  +45.9    0        +13.1  0        0     47,974  6,468
+r28   release 1.4, grade       sign-off  +43.3    0        +11.4  0        0     47,992  6,466
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
