@@ -30,8 +30,9 @@ typical-only timing and power views are estimates in that respect.
 ==================
 
 The block is a rectangle of 114.21 x 148.47 um (16,957 um2), with its core
-from (1.080, 1.350) to (113.130, 146.880) um. Signals route on M1 to M7 and
-the supplies on M8 and M9. The signal pins are grouped by edge and interface
+from (1.080, 1.350) to (113.130, 146.880) um. Signals route on M2 to M7 and
+the supplies on M8 and M9; M1 holds only the cells' own metal and the
+router's via landings on cell pins. The signal pins are grouped by edge and interface
 as given below.
 
 ====== ============================================= ====== ====== =========
@@ -189,13 +190,13 @@ states, so both figures are estimates.
 Figure                              Value
 =================================== =======================================
 block power at the workload         34.1 mW (64.6 mW in release 1.3)
-block power with the link asleep    23.9 mW, 4.4 mW without the fixed
+block power with the link asleep    23.8 mW, 4.3 mW without the fixed
                                     memory power (52.3 and 32.8 mW in
                                     release 1.3)
 static IR drop, VDD                 1.09% (7.6 mV)
 =================================== =======================================
 
-The power and IR figures are those of release run r25 (release 1.4), the
+The power and IR figures are those of release run r28 (release 1.4), the
 idle figure that of make idle-power on its final netlist (specification,
 section 19.5). In release 1.4 the block gates the clocks of its nine
 memories and of its pixel FIFO entries inside, with ICG cells whose test
@@ -501,37 +502,36 @@ abstract and must fail this comparison.
 9.5 Figures
 -----------
 
-The grade's figures are given below beside those of pasubio_rx. The power
-figures come from release run r25 (release 1.4), the others from release
-run r21 (release 1.3), whose layouts equal those of release 1.2 byte for
-byte; the timing of release 1.4 is given in runs/r25_release.rst. Each
-level's power is the mean over its own workload run.
+The grade's figures are given below beside those of pasubio_rx, from
+release run r28 (release 1.4); runs/r28_release.rst gives every corner.
+Each level's power is the mean over its own workload run, and the idle
+figure that of make idle-power over the idle window.
 
-==================================== ======================== ========================
-Figure                               pasubio_rx               pasubio_rx_1g25
-==================================== ======================== ========================
-worst setup slack, func, SS          +116.2 ps                +60.0 ps
-worst hold slack, func, SS, TT, FF   +40.1, +23.2, +11.3 ps   +38.7, +24.0, +13.5 ps
-worst setup slack, shift, SS         +1949 ps                 +1930 ps
-worst hold slack, shift, SS, TT, FF  +47.2, +21.8, +6.4 ps    +47.3, +26.9, +9.6 ps
-insertion delay, worst               180.3 ps (core_clk, SS)  185.8 ps (core_clk, SS)
-skew, worst functional domain        24.5 ps (lane_clk1, SS)  23.4 ps (core_clk, SS)
-skew of scan_clk over the six trees  51.5 ps (SS)             57.0 ps (SS)
-hold-buffer area                     99.9 um2 (1.53%)         98.95 um2 (1.53%)
-block power (release 1.4, run r25)   34.10 mW                 36.61 mW
-block power, link asleep (r25)       23.88 mW                 26.44 mW
-timing models, ports beyond 10 ps    axi_arvalid setup at     none; every port within
-                                     SS, -12.29 ps            6.05 ps (desc_ready hold,
-                                                              SS)
-==================================== ======================== ========================
+=================================== ======================== ========================
+Figure                              pasubio_rx               pasubio_rx_1g25
+=================================== ======================== ========================
+worst setup slack, func, SS         +45.9 ps                 +43.3 ps
+worst hold slack, func, SS, TT, FF  +42.5, +23.0, +13.1 ps   +39.4, +20.6, +11.4 ps
+worst setup slack, shift, SS        +1301 ps                 +1313 ps
+worst hold slack, shift, SS, TT, FF +46.2, +25.0, +13.3 ps   +42.6, +26.1, +13.8 ps
+insertion delay, worst              233.9 ps (lane_clk0, SS) 223.8 ps (lane_clk3, SS)
+skew, worst functional domain       49.5 ps (core_clk, SS)   45.3 ps (core_clk, SS)
+skew of scan_clk over the six trees 64.4 ps (SS)             47.6 ps (SS)
+hold-buffer area                    161.14 um2 (2.49%)       163.92 um2 (2.54%)
+block power at the workload         34.07 mW                 36.56 mW
+block power, link asleep            23.83 mW                 26.41 mW
+timing models                       every port within the    every port within the
+                                    check's tolerance        check's tolerance
+=================================== ======================== ========================
 
-Both grades are signed off: each gives SIGNOFF PASS in run r21, the
-grade with its own workload run at 800 ps and lanes of 2,963 ps (0.3267
-lane blocks a core cycle against 0.324, 16.90 ns against 24.415 ns),
-coverage of 99.7% of lines and branches and 96.7% of mutants. The
-timing-model miss of section 8 (axi_arvalid) concerns the base level only.
-In release 1.4 (run r25) the grade gives SIGNOFF PASS again, while the base
-level fails sign-off's DRC check on two V0.M1.AUX.3 markers, so release
-1.3 stays the signed-off release of pasubio_rx. Release 1.4 keeps the
-outline, pins and view files described above; its views pass their checks
-but for the base level's shift-mode SDC read-back (1.341 ps against 1.0).
+Both grades are signed off in release 1.4: each gives SIGNOFF PASS in run
+r28, the grade with its own workload run at 800 ps and lanes of 2,963 ps
+(0.3267 lane blocks a core cycle against 0.324, 16.90 ns against
+24.415 ns), coverage of 99.7% of lines and branches and 100% of mutants.
+Release 1.4 keeps the outline, pins and view files described above. Its
+views pass their checks but for the base level's SDC read-back, whose
+functional setup at FF reads 1.056 ps from sign-off's against the check's
+1.0 ps: the hand-off SDC names one reference register for the mean clock
+arrival at all corners, where sign-off names one a corner. Timing the
+block at FF with the hand-off SDC can differ from sign-off by that much on
+a port path.

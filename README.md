@@ -6,7 +6,7 @@ words from the PHY, each on its own recovered clock, finds block lock,
 descrambles and deskews the lanes, and delivers a 128-bit valid/ready pixel
 stream and 64-bit selective-update descriptors to the frame-buffer
 controller. Registers and error counters sit behind a 32-bit AXI4-Lite port.
-The block is built flat in ASAP7, with 48,018 placed cells and nine memories
+The block is built flat in ASAP7, with 47,974 placed cells (release 1.4, base level) and nine memories
 on a die of 114.21 x 148.47 um, in two speed grades from the same RTL:
 pasubio_rx with its core clock at 1.125 GHz, and pasubio_rx_1g25 at
 1.25 GHz, with the same pins, outline and floorplan.
@@ -14,7 +14,7 @@ pasubio_rx with its core clock at 1.125 GHz, and pasubio_rx_1g25 at
 <img src="runs/pictures/pasubio_rx_units.png" width="280" alt="Floorplan of pasubio_rx by unit"> <img src="runs/pictures/pasubio_rx_1g25_units.png" width="280" alt="Floorplan of pasubio_rx_1g25 by unit">
 
 The pictures show the routed cells of each grade by unit, with the power
-grid and wires hidden, from release run r25 (release 1.4): pasubio_rx
+grid and wires hidden, from release run r28 (release 1.4): pasubio_rx
 (left) and pasubio_rx_1g25 (right). The four lane front ends lie in bands on the west side, lane 0 to
 the north, beside the column of four back-to-back memory pairs, with the
 core logic to the east, the descriptor queue memory in the south-east
@@ -23,34 +23,40 @@ layout with every layer is in runs/pictures/final.png and place.png.
 
 ## Release 1.4
 
-Release 1.4 is commit 5befdfc, built by run r25 (runs/r25_release.rst) from
+Release 1.4 is commit a898fcb, built by run r28 (runs/r28_release.rst) from
 a clean checkout of that commit with an empty build folder: make signoff
 (with --record), which builds, signs off and checks both levels side by
-side, then make views. It lowers the block's power at both levels with the
-function at the ports, the pins and the outline unchanged. The figures below
-come from r25; the regression from the same commit (runs/regress.csv); the
-idle figures from make idle-power on r25's final netlists; and release
-1.3's power from run r22.
+side, with make views beside it. It lowers the block's power at both levels
+with the function at the ports, the pins and the outline unchanged. The
+figures below come from r28; the regression and the idle figures from the
+same checkout (make regress, make idle-power with the hand-off SPEF); and
+release 1.3's power from run r22. The README's figures are from r28 unless
+a row names another run.
 
-pasubio_rx_1g25 gives SIGNOFF PASS (28 passed). pasubio_rx fails sign-off's DRC check on 2 markers of rule V0.M1.AUX.3, with its 27 other checks passing, so it is not signed off in 1.4, and release 1.3 (commit 5f5d739, run r21) stays the signed-off release of pasubio_rx. Both levels meet every power and implementation target below.
+Both levels give SIGNOFF PASS (28 passed each): pasubio_rx and
+pasubio_rx_1g25 are signed off in 1.4. The first release run of 1.4, r25,
+signed off the grade only, as the base level's DRC check found two
+markers of rule V0.M1.AUX.3; runs r26 to r28 found their cause and fixed
+it at both levels.
 
 | Target | Limit | pasubio_rx (889 ps) | pasubio_rx_1g25 (800 ps) | Source |
 |---|---|---|---|---|
-| Power, workload run | at most 58.1 / 63.0 mW | 34.10 mW (64.60 in 1.3) | 36.61 mW (70.08 in 1.3) | sign-off |
-| Power, idle window | at most half of 1.3's | 23.88 mW (52.32 in 1.3) | 26.44 mW (57.98 in 1.3) | make idle-power |
-| Idle, without the limits' fixed memory power | at most half of 1.3's | 4.38 mW (32.82 in 1.3) | 4.71 mW (36.25 in 1.3) | make idle-power |
-| Setup, func, SS / TT / FF | met | +48.7 / +194.1 / +257.1 ps | +46.5 / +154.8 / +211.2 ps | sign-off |
-| Hold, func, SS / TT / FF | met | +45.2 / +25.3 / +13.8 ps | +42.3 / +22.4 / +11.6 ps | sign-off |
-| Setup, shift, SS / TT / FF | met | +1.33 / +2.07 / +2.15 ns | +1.31 / +2.10 / +2.17 ns | sign-off |
-| Hold, shift, SS / TT / FF | met | +45.2 / +27.1 / +13.8 ps | +44.4 / +25.8 / +13.9 ps | sign-off |
-| Hold buffers | under 8% of cell area | 2.65% | 2.57% | own check |
-| Insertion delay, worst clock and corner | at most 350 ps | 239.6 ps (scan_clk, SS) | 244.6 ps (scan_clk, SS) | own check |
-| Skew within a domain | at most 80 ps | 48.9 ps (core_clk, SS); scan_clk 71.9 ps | 46.5 ps (core_clk, SS); scan_clk 70.9 ps | own check |
-| SLVT share | at most 25% of cells | 0.31% | 0.09% | own check |
+| Power, workload run | at most 58.1 / 63.0 mW | 34.07 mW (64.60 in 1.3) | 36.56 mW (70.08 in 1.3) | sign-off |
+| Power, idle window | at most half of 1.3's | 23.83 mW (52.32 in 1.3) | 26.41 mW (57.98 in 1.3) | make idle-power |
+| Idle, without the limits' fixed memory power | at most half of 1.3's | 4.33 mW (32.82 in 1.3) | 4.68 mW (36.25 in 1.3) | make idle-power |
+| Setup, func, SS / TT / FF | met | +45.9 / +196.2 / +273.5 ps | +43.3 / +155.1 / +210.7 ps | sign-off |
+| Hold, func, SS / TT / FF | met | +42.5 / +23.0 / +13.1 ps | +39.4 / +20.6 / +11.4 ps | sign-off |
+| Setup, shift, SS / TT / FF | met | +1.30 / +2.07 / +2.15 ns | +1.31 / +2.11 / +2.18 ns | sign-off |
+| Hold, shift, SS / TT / FF | met | +46.2 / +25.0 / +13.3 ps | +42.6 / +26.1 / +13.8 ps | sign-off |
+| DRC, judged rules | no marker | none in 36 windows; none in 164 of 180 with run r26's draws | none in 36 windows; none in 163 of 180 with run r26's draws | sign-off |
+| Hold buffers | under 8% of cell area | 2.49% | 2.54% | own check |
+| Insertion delay, worst clock and corner | at most 350 ps | 233.9 ps (lane_clk0 and scan_clk, SS) | 223.8 ps (lane_clk3 and scan_clk, SS) | own check |
+| Skew within a domain | at most 80 ps | 49.5 ps (core_clk, SS); scan_clk 64.4 ps | 45.3 ps (core_clk, SS); scan_clk 47.6 ps | own check |
+| SLVT share | at most 25% of cells | 0.05% | 0.04% | own check |
 | Static IR drop, VDD | at most 3% | 1.09% | 1.18% | sign-off |
 | Die outline | at most 16,960 um2 | 16,957 um2 | 16,957 um2 | sign-off |
 | Utilization at the start of placement | 54%, within one point | 53.20% | 53.47% | own check |
-| Placed cells | about 48,000 | 48,018 | 48,036 | sign-off |
+| Placed cells | about 48,000 | 47,974 | 47,992 | sign-off |
 | Lane blocks per core cycle, workload | at least 0.36 / 0.324 | 0.363 | 0.3267 | bench |
 | Aligned latency, workload | at most 25.483 / 24.415 ns | 16.02 ns | 16.90 ns | bench |
 | Drain rate of a backlog | at least 0.98 | 1.00 | 1.02 | bench |
@@ -89,8 +95,19 @@ What changed from 1.3.
   layout steps.
 * The specification gains its section 19 on power, and the review table
   findings P1 to P4 with their runs.
+* Signals route from M2 up, as on stock ASAP7 blocks (run r26). Routed
+  from M1, the router had drawn M1 wires beside and across cell pins,
+  which merged with the pins' M1 over their V0 cuts: sign-off's DRC check
+  marked four such V0s in the base layout of the first 1.4 release run and
+  one in its grade, once the windows beyond its first draw were drawn.
+  With M2 the lowest routing layer, the layouts hold no router M1, and
+  draws over 164 and 163 of the 180 windows of each level found no marker
+  of a judged rule.
+* The hand-off SDC's reference pin for the sign-off helper's mean clock
+  arrival is the register whose early and late arrivals lie nearest to
+  those of the register that the helper names at each corner (run r26).
 
-What is closed and what is open. The power targets are met at both levels: 34.10 and 36.61 mW at the workload against 58.1 and 63.0, and 23.88 and 26.44 mW at idle against 26.16 and 28.99, with the hand-off parasitics as for release 1.3. pasubio_rx_1g25 is signed off in 1.4; pasubio_rx is not, on its DRC markers. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels. make views wrote every view of both levels and passed every check but one: the base level's hand-off SDC reads shift-mode setup at SS 1.341 ps away from sign-off's, against a tolerance of 1.0 ps. The open items stand in tb/pending:
+What is closed and what is open. Both levels are signed off, and every power target is met: 34.07 and 36.56 mW at the workload against 58.1 and 63.0, and 23.83 and 26.41 mW at idle against 26.16 and 28.99, with the hand-off parasitics as for release 1.3. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels. make views wrote every view of both levels and passed every check but one, the base level's SDC read-back. The open items stand in tb/pending:
 
 * regress_control_reset: three runs of the regression fail, all in the
   resets run at its control reset (seed 34 at 889 ps, seeds 9 and 50 at
@@ -98,23 +115,28 @@ What is closed and what is open. The power targets are met at both levels: 34.10
   is rejected against a panel of 0, as the interface specifies, while the
   locked bench gives its model the new panel only after the reset. Release
   1.3's RTL fails the same runs in the same way.
-* pasubio_rx:drc:rule/V0.M1.AUX.3: the two DRC markers of the base level
-  in r25, whose cause was not found.
-* views_sdc_readback: the base level's hand-off SDC, read back, differs
-  from sign-off by 1.341 ps on shift-mode setup at SS (tolerance 1.0 ps).
-  The timing-model miss of release 1.3 (axi_arvalid) no longer shows, so
-  its row is closed.
+* views_sdc_readback: the base level's hand-off SDC, read back on the
+  hand-off netlist and SPEF, gives functional setup at FF 1.056 ps away
+  from sign-off's, against the check's tolerance of 1.0 ps; every other
+  mode, corner and check, and every one at the grade, agrees within
+  0.665 ps. The hand-off SDC names one reference register for the sign-off
+  helper's mean clock arrival at all corners, while the helper names its
+  own at each corner; run r26 narrowed the gap (shift setup at SS, 1.341 ps
+  in r25, now 0.665) but one SDC cannot close it on every layout.
+* DRC windows: sign-off draws 36 of each level's 180 windows; with run
+  r26's further draws on the same layouts, 16 windows of the base level
+  and 17 of the grade's, those with the fewest signal wires, have not
+  been checked. The router draws no M1 anywhere on either layout.
 
 The drawn mutant 15 of release 1.3, the search gates' test enable held
-high, survived there: sign-off reached its set-aside analysis for a
-mutant that shows only when a clock gate's test pin rises (the proof file
-spread15 of run r21), which ran out of its CPU time undecided, so it stayed
-a survivor. In release 1.4 the same draw is test_mode inverted in the test
-enable that all 18 gates share, which opens the pixel FIFO entry gates, and
-the back-pressure run catches it, so the mutant_search_gate row is closed.
+high, survived there: sign-off's set-aside analysis for it (proof spread15
+of run r21) ran out of its CPU time undecided. In release 1.4 the same draw
+is test_mode inverted in the test enable that all 18 gates share, which
+opens the pixel FIFO entry gates, and the back-pressure run catches it, so
+the mutant_search_gate row is closed.
 
-CI (make ci, both levels) passed on commit 5befdfc in 19 min 43 s with the
-release run beside it, within the 20 minutes aimed at.
+CI (make ci, both levels) ran on the records commit of this release; its
+time is given in runs/r28_release.rst.
 
 The memories have only a typical timing and power view, so the timing,
 power and IR figures are estimates in that respect. The integration notes
