@@ -120,3 +120,10 @@ capture register, which differs with the reference. One SDC for all
 corners cannot name each corner's register, so views_sdc_readback stays
 listed in tb/pending, with the check's 1.0 ps tolerance unchanged. Shift
 setup at SS, the item of r25, now reads back 0.665 ps off (1.341 in r25).
+
+5 CI
+====
+
+make ci (both levels), through .ci/run on a clean clone of commit 2c4d564
+with an empty HOME and build folder, passed in 14 min 55 s on an otherwise
+idle machine. The commits after it change only this record and the README.

@@ -84,7 +84,7 @@ What changed from 1.3.
   detailed routing moves cells to higher threshold voltages and smaller
   sizes on spare slack (40 ps of setup at SS, 10 ps of hold at FF), repairs
   late slew and shift-mode hold, and reroutes the changed nets (finding
-  P4). SLVT cells fell from 5.2% to 0.31%.
+  P4). SLVT cells fell from 5.2% to 0.05% (base level, run r28).
 * Each reset synchronizer's test-mode bypass is a net of its own that
   synthesis keeps, after the grade of release run r24 failed the crossings
   check on a bypass merged into lane 0's logic (runs/r24_release_attempt.rst).
@@ -135,8 +135,10 @@ is test_mode inverted in the test enable that all 18 gates share, which
 opens the pixel FIFO entry gates, and the back-pressure run catches it, so
 the mutant_search_gate row is closed.
 
-CI (make ci, both levels) ran on the records commit of this release; its
-time is given in runs/r28_release.rst.
+CI (make ci, both levels) passed on the records commit 2c4d564 of this
+release in 14 min 55 s, on a clean clone with an empty HOME
+(runs/r28_release.rst); the commits after it change only the records and
+this README.
 
 The memories have only a typical timing and power view, so the timing,
 power and IR figures are estimates in that respect. The integration notes
