@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The flow bars its list only after this hook, and the tree builder sizes
+# clock gates, which took ICGx3 and ICGx8DC into the layouts of release 1.4.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The platform's clock wire is about 51 ohm/um, and the trunks run on M5
 # at about 19.
 set_wire_rc -clock -layer M5

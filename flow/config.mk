@@ -78,6 +78,7 @@ export MACRO_ROWS_HALO_Y      = 1.0
 # Memories, keep-outs and regions are set with the outline, and pins at the
 # end of the floorplan. A footprint script also makes the flow skip its own
 # pin placer, which would move those pins again.
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/cell_bar.tcl
 export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS         = $(FLOW_DIR)/pins.tcl
@@ -125,6 +126,7 @@ export SLEW_MARGIN            = 10
 # ---------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Power recovery

@@ -10,19 +10,12 @@
 set_global_routing_layer_adjustment M6 0.10
 
 # ---------------------------------------------------------------------------
-# Delay cells for hold repair
+# Repair on the routes
 # ---------------------------------------------------------------------------
 
-# The flow bars its list of cells again ahead of its repair on the global
-# routes, so the list is written out by name without the delay cells,
-# which hold repair is to use here as after the tree.
-set barred {}
-foreach pattern $::env(DONT_USE_CELLS) {
-  foreach cell [get_lib_cells -quiet */$pattern] {
-    set name [get_name $cell]
-    if {![regexp {^HB[1-4]xp67_ASAP7_75t_R$} $name]} {
-      lappend barred $name
-    }
-  }
-}
-set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+# The flow's repair here takes setup and hold in one call under one list
+# of barred cells, so either the delay cells are barred from hold repair or
+# setup repair may use them. The repair is done by route_repair.tcl after
+# the routes instead, with the whole list barred and the delay cells freed
+# for hold repair alone.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
