@@ -85,7 +85,14 @@ views-netlist-case:
 	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/latch_bypassed.v \
 	  --chains $(VIEW_CHAINS),FAIL: 1 lockup latches are on no chain)
 
-VIEW_CASE_TARGETS = views-gds-case views-lef-case $(if $(VIEW_REFERENCE),views-lef-reference-case) views-netlist-case
+views-netlist-barred-case:
+	@mkdir -p $(VIEW_CASES)
+	@$(PYTHON) -B $(CASES)/netlist_barred_master.py $(VIEW_DIR)/$(LEVEL).v $(VIEW_CASES)/barred_master.v
+	@$(call expect_failure,$(PYTHON) -B $(VIEWS_ROOT)/scripts/check_netlist.py --netlist $(VIEW_CASES)/barred_master.v \
+	  --chains $(VIEW_CHAINS),FAIL: 1 instances of barred masters outside their roles: 1 INVxp33_ASAP7_75t_R)
+
+VIEW_CASE_TARGETS = views-gds-case views-lef-case $(if $(VIEW_REFERENCE),views-lef-reference-case) views-netlist-case \
+                    views-netlist-barred-case
 
 views-cases:
 	@status=0; for case in $(VIEW_CASE_TARGETS); do \

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from barred_masters import CONFIG, barred_patterns, classify, summary
+
 MODULE = "pasubio_rx"
 CHAINS = 16
 MEMORIES = {"fakeregfile_64x64": 8, "fakeram_256x64": 1}
@@ -119,8 +121,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed Verilog netlist")
     parser.add_argument("--chains", required=True, help="chain file written by scan stitching")
+    parser.add_argument("--config", default=CONFIG, help="flow settings holding DONT_USE_CELLS")
     args = parser.parse_args()
-    for path in (args.netlist, args.chains):
+    for path in (args.netlist, args.chains, args.config):
         if not os.path.isfile(path):
             sys.exit(f"FAIL: cannot read {path}")
 
@@ -138,6 +141,14 @@ def main():
     for memory, count in MEMORIES.items():
         if cells[memory] != count:
             faults.append(f"{cells[memory]} instances of {memory}, expected {count}")
+
+    # Barred masters outside the roles in which the flow places them
+    roles, barred = classify({name: cell for name, (cell, _) in instances.items()},
+                             barred_patterns(args.config))
+    print(f"barred    {', '.join(f'{count} {role}' for role, count in sorted(roles.items())) or 'none'} "
+          f"in their roles, {len(barred)} outside")
+    if barred:
+        faults.append(f"{len(barred)} instances of barred masters outside their roles: {summary(barred)}")
 
     # Scan ports
     for chain in range(CHAINS):
@@ -186,7 +197,7 @@ def main():
         print(f"FAIL: {fault}")
     if faults:
         sys.exit(1)
-    print("PASS: 16 chains traced from scan_in to scan_out, as stitched")
+    print("PASS: 16 chains traced from scan_in to scan_out, as stitched, and no barred master outside its role")
 
 
 if __name__ == "__main__":
