@@ -44,22 +44,22 @@ views-spef:
 	@test -s $(VIEWS_SPEF) && test -s $(VIEWS_NETLIST)
 
 # ============================================================================
-# SDC of each mode
+# SDC of each scenario, a mode at a corner
 # ============================================================================
 
 views-sdc: liberty-clock-gates
 	@test -s $(VIEWS_SPEF) || { echo "FAIL: $(VIEWS_SPEF) is missing, run views-spef"; exit 1; }
-	@for mode in $(VIEWS_MODES); do \
-	  log=$(VIEWS_WORK)/sdc_$$mode.log; \
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  log=$(VIEWS_WORK)/sdc_$${mode}_$$corner.log; \
 	  VIEW_MODE=$$mode VIEW_MODE_SDC=constraints/$$mode.sdc VIEW_ROOT=$(CHECKS_ROOT) \
-	  VIEW_OUT=$(VIEWS_DIR)/$(LEVEL)_$$mode.sdc VIEW_CORNERS="$(VIEWS_CORNERS)" \
+	  VIEW_OUT=$(VIEWS_DIR)/$(LEVEL)_$${mode}_$$corner.sdc VIEW_CORNERS=$$corner \
 	  VIEW_LIBS_SS="$(call views_libs,SS)" VIEW_LIBS_TT="$(call views_libs,TT)" VIEW_LIBS_FF="$(call views_libs,FF)" \
 	  VIEW_LEFS="$(CHECK_LEFS)" VIEW_DEF=$(VIEWS_DEF) VIEW_SPEF=$(VIEWS_SPEF) VIEW_ODB=$(VIEWS_LAYOUT) \
 	  VIEW_HELPER=$(VIEWS_HELPER) VIEW_COMMIT=$(VIEWS_COMMIT) \
 	  $(OPENROAD) -no_splash -no_init -exit -threads $(VIEWS_JOBS) $(CHECKS_ROOT)/flow/views_sdc.tcl > $$log 2>&1; \
-	  if ! grep -q "^wrote " $$log; then tail -5 $$log; echo "FAIL: $$mode SDC not written"; exit 1; fi; \
+	  if ! grep -q "^wrote " $$log; then tail -5 $$log; echo "FAIL: $$mode $$corner SDC not written"; exit 1; fi; \
 	  grep "^wrote " $$log; \
-	done
+	done; done
 
 # ============================================================================
 # Read-back against sign-off

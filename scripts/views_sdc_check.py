@@ -16,7 +16,7 @@ SESSION_SECONDS = 1800
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--sdc-dir", required=True)
-parser.add_argument("--name", required=True, help="level, the stem of the SDC file names")
+parser.add_argument("--name", required=True, help="level, the stem of the scenarios' SDC file names")
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--libs", nargs="+", action="append", required=True,
@@ -49,7 +49,7 @@ except (OSError, ValueError, KeyError) as error:
 # ============================================================================
 
 def session(mode, corner):
-    sdc = os.path.join(args.sdc_dir, f"{args.name}_{mode}.sdc")
+    sdc = os.path.join(args.sdc_dir, f"{args.name}_{mode}_{corner}.sdc")
     log = os.path.join(args.work, f"{mode}_{corner}.log")
     if not os.path.isfile(sdc):
         return mode, corner, None, f"{sdc} is missing"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# views_sdc_drop.py  Copy of a hand-off SDC with one line removed
+# views_sdc_drop.py  Copies of hand-off SDCs with one line removed
 # ============================================================================
 
 import argparse
@@ -24,13 +24,14 @@ for key in ("mode", "corners", "drop"):
     if key not in fields:
         sys.exit(f"FAIL: {args.case} gives no '{key}:'")
 
-name = f"{args.name}_{fields['mode']}.sdc"
-lines = open(os.path.join(args.sdc_dir, name)).read().split("\n")
-found = [number for number, line in enumerate(lines) if line.strip() == fields["drop"]]
-if len(found) != 1:
-    sys.exit(f"FAIL: the line to drop is found {len(found)} times in {name}, not once")
-del lines[found[0]]
 os.makedirs(args.out, exist_ok=True)
-with open(os.path.join(args.out, name), "w") as handle:
-    handle.write("\n".join(lines))
-print(f"{name}: line {found[0] + 1} dropped: {fields['drop']}")
+for corner in fields["corners"].split():
+    name = f"{args.name}_{fields['mode']}_{corner}.sdc"
+    lines = open(os.path.join(args.sdc_dir, name)).read().split("\n")
+    found = [number for number, line in enumerate(lines) if line.strip() == fields["drop"]]
+    if len(found) != 1:
+        sys.exit(f"FAIL: the line to drop is found {len(found)} times in {name}, not once")
+    del lines[found[0]]
+    with open(os.path.join(args.out, name), "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"{name}: line {found[0] + 1} dropped: {fields['drop']}")
