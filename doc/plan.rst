@@ -582,6 +582,41 @@ in the core cycle that follows, so the reset must still be asserted then.
 ENABLE reads 0, and the link then returns to SLEEP, which needs nothing
 more of the reset.
 
+The core reads the control registers straight from their flops, because
+every ctl_clk edge is a core_clk edge and the paths between the two clocks
+are timed as synchronous (sections 5.1 and 12.2). The core cycle that starts
+at the control reset's first edge therefore already sees every reset value.
+The window between the reset's action and the core's use of the reset
+values is zero core cycles at both levels, as the table below gives for
+each register that the core uses.
+
+============ ============================== ================ ================
+Register     Used in the core by            Window at        Window at
+                                            1.125 GHz        1.25 GHz
+============ ============================== ================ ================
+PANEL        region tracker, rectangle      0 core cycles    0 core cycles
+             check
+CTRL.ENABLE  deskew controller, with        0 core cycles    0 core cycles
+             sb_wake
+============ ============================== ================ ================
+
+INT_ENABLE is used only in the control domain, where it gates sb_irq from
+the same edge. LOCK returns to 6 at the same edge, and each lane takes it
+only while it is held in flush (Pasubio-RX ports and registers, section
+2.3).
+
+A rectangle checked (section 7.2) in the core cycle that starts at the
+reset's first edge, or later, is judged against a panel of 0 by 0 and
+rejected. CNT_RECT_REJECT (counter 12) counts it, INT_STATUS bit 4
+(RECT_REJECT) is set, and no descriptor for it leaves the descriptor port.
+A rectangle checked in the cycle before is judged against the old PANEL.
+Every rectangle thus has one outcome. The link stops reading at the next
+block boundary, so only the rectangles already read are checked after the
+reset's action. The testbench cannot see the cycle in which a rectangle is
+checked. It bounds that cycle from the beats of the data blocks around the
+rectangle in stream order, and takes either outcome only for a rectangle
+whose bounds span the reset's first edge.
+
 A lane reset acts at its first lane edge. It clears the front end, the
 marker record and the event toggles, and holds the lane's flush and read
 pointer synchronizers at their reset values. The core sees the reset at
@@ -724,6 +759,14 @@ zero and it lies inside the panel, by the rule and with the PANEL values
 given in Pasubio-RX ports and registers, section 3.3. An accepted rectangle
 becomes one 64-bit descriptor in the layout of that document, section 1.2. A
 rejected rectangle is counted in CNT_RECT_REJECT and sets RECT_REJECT.
+
+The tracker checks a rectangle in stage C10 (section 8.1), the core cycle
+after the parser decodes its block, against the PANEL values in force in
+that cycle. This is the cycle in which its packet is decoded in the sense of
+Pasubio-RX ports and registers, section 2.2. A data block in the rectangle's
+place would sit in the pixel output register in that cycle, and while the
+output FIFO is empty its beat is offered at pix_data at the edge that ends
+it. Section 5.6 gives the check around a control reset.
 
 7.3 Descriptor queue
 --------------------
