@@ -20,9 +20,12 @@ package tb_link_pkg;
 
     block_t  blocks[$];
     realtime arrival[$];
+    realtime offered[$];
     realtime first_word[$];
     bit      marker_group[$];
     panel_t  panels[$];
+    realtime reset_action[$];
+    int      reset_end[$];
     int      corrupted[LANES];
     int      last_corrupted[LANES];
 
@@ -30,8 +33,11 @@ package tb_link_pkg;
       return marker_group.size();
     endfunction
 
+    // A written panel ends the window of the last control reset's panel.
     function void set_panel(bit [13:0] width, bit [13:0] height);
       panel_t panel;
+      if (reset_end.size() > 0 && reset_end[$] < 0)
+        reset_end[$] = blocks.size();
       panel.index  = blocks.size();
       panel.width  = width;
       panel.height = height;
@@ -47,6 +53,24 @@ package tb_link_pkg;
         if (panels[i].index <= index)
           found = panels[i];
       return found;
+    endfunction
+
+    // A control reset acts on PANEL at a ctl_clk edge. Each model choice
+    // then gives the reset's panel of 0 from one block on, until PANEL is
+    // written again.
+    function int control_reset(realtime action);
+      reset_action.push_back(action);
+      reset_end.push_back(-1);
+      return reset_action.size() - 1;
+    endfunction
+
+    function panel_t panel_from(int index, int reset, int cut);
+      panel_t panel = panel_at(index);
+      if (reset >= 0 && index >= cut && (reset_end[reset] < 0 || index < reset_end[reset])) begin
+        panel.width  = 0;
+        panel.height = 0;
+      end
+      return panel;
     endfunction
 
     // Every block of the group sampled, or lost to a stopped lane clock
@@ -307,6 +331,7 @@ package tb_link_pkg;
         end
         stream.blocks.push_back(block);
         stream.arrival.push_back(-1);
+        stream.offered.push_back(-1);
         stream.first_word.push_back(-1);
       end
       if (marker)

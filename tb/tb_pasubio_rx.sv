@@ -218,6 +218,7 @@ module tb_pasubio_rx;
   bit             ctl_in_reset;
   realtime        core_reset_edge;
   realtime        ctl_reset_edge;
+  int             ctl_reset_number;
   int             lane_delay_bits [4];
   int             lock_setting;
 
@@ -257,6 +258,7 @@ module tb_pasubio_rx;
   bit             desc_was_stalled;
   logic [63:0]    desc_held;
   realtime        last_core_edge;
+  realtime        pix_stall_time;
   bit             track_drain;
   realtime        drain_release;
   realtime        drain_first_time;
@@ -475,6 +477,7 @@ module tb_pasubio_rx;
           end
           finish_run();
         end
+        stream.offered[index] = beat_launch_time;
         if (beats_seen == watched_beat)
           watched_index = index;
         beats_seen++;
@@ -547,6 +550,8 @@ module tb_pasubio_rx;
                      ($realtime - core_reset_edge) / core_period, seen_pix_valid,
                      seen_pix_sof, seen_pix_eol, seen_desc_valid));
 
+    if (pix_ready !== 1'b1)
+      pix_stall_time = $realtime;
     last_core_edge = $realtime;
   end
 
@@ -2453,6 +2458,25 @@ module tb_pasubio_rx;
     interrupt_may  = 0;
   endtask
 
+  // The control reset acts on the registers at the third ctl_clk edge after
+  // its port falls, and the core takes PANEL, ENABLE and LOCK in the core
+  // cycle that starts there.
+  task automatic take_ctl_reset(input realtime fall);
+    realtime action = ctl_edge_after(fall, 3);
+    wait_until(action + drive_delay);
+    lock_setting     = 6;
+    ctl_reset_number = board.control_reset(action);
+  endtask
+
+  // Rectangles around the action are judged once the core has stopped
+  // reading the old stream.
+  function automatic void judge_ctl_reset(string where);
+    string reason;
+    if (!board.judge_reset(ctl_reset_number, core_period, pix_stall_time < link_up_time, reason))
+      fail($sformatf("%s: no model choice judges the rectangles around the control reset as the core did: %s",
+                     where, reason));
+  endfunction
+
   // The counters and INT_STATUS live in the core domain and keep their
   // values through a control reset.
   task automatic pulse_ctl_reset(input int cycles);
@@ -2461,9 +2485,11 @@ module tb_pasubio_rx;
     ctl_in_reset   = 1;
     ctl_reset_edge = $realtime;
     stop_requested = 1;
-    wait_ctl(cycles);
+    take_ctl_reset($realtime);
+    wait_ctl(cycles - 3);
     #(drive_delay);
     ctl_rst_n = 1;
+    judge_ctl_reset("control reset");
     fork
       begin
         wait_ctl(2);
@@ -2471,6 +2497,29 @@ module tb_pasubio_rx;
           ctl_in_reset = 0;
       end
     join_none
+  endtask
+
+  // A line of rectangles that the panel accepts, each after a beat, so that
+  // the control reset acts while they are decoded. The reset falls a few
+  // beats into the line.
+  task automatic rectangle_line(input int pairs);
+    int first = source.serial;
+    int index = -1;
+    source.directed.push_back(line_start_block(16'(pairs), source.random_bits()));
+    for (int k = 0; k < pairs; k++) begin
+      source.directed.push_back(source.random_rectangle(1));
+      source.directed.push_back(source.video_block());
+    end
+    source.directed.push_back(control_block(TYPE_LINE_END, source.random_bits()));
+    while (index < 0) begin
+      @(posedge core_clk);
+      for (int b = stream.blocks.size() - 1; b >= 0 && b >= stream.blocks.size() - 400; b--)
+        if (stream.blocks[b].header != SYNC_CONTROL && stream.blocks[b].payload[31:0] == first + 3)
+          index = b;
+    end
+    while (stream.offered[index] < 0)
+      @(posedge core_clk);
+    wait_core($urandom_range(0, 24));
   endtask
 
   // Read in the first cycle after the control reset ends
@@ -2527,7 +2576,9 @@ module tb_pasubio_rx;
     wait_link_up(6000.0);
     wait_groups(20);
 
-    // Control reset alone, with a read waiting for its end
+    // Control reset alone, with a read waiting for its end, while rectangles
+    // are decoded
+    rectangle_line(24);
     fork
       pulse_ctl_reset(16);
       begin
@@ -2538,7 +2589,6 @@ module tb_pasubio_rx;
     join
     expect_register(ADDR_CTRL, 0);
     expect_register(ADDR_PANEL, 0);
-    stream.set_panel(0, 0);
     check_counters("control reset", 0);
     relink(3);
     wait_groups(20);
@@ -2590,6 +2640,7 @@ module tb_pasubio_rx;
 
       quiesce();
       clear_counters(32'h3FFFF);
+      clear_interrupts();
       wait_ctl(phase);
       fork
         pulse_ctl_reset(16);
@@ -3277,18 +3328,19 @@ module tb_pasubio_rx;
   endtask
 
   // The control reset keeps the counters and INT_STATUS. It clears PANEL,
-  // which the model takes from here on.
+  // which the core takes at the reset's action.
   task automatic sweep_ctl_pulse(input realtime fall, input realtime rise);
     wait_until(fall);
     ctl_rst_n      = 0;
     ctl_in_reset   = 1;
     ctl_reset_edge = $realtime;
     stop_requested = 1;
-    stream.set_panel(0, 0);
     pulse.link_up         = sb_link_up;
     pulse.fall[RESET_CTL] = $realtime;
+    take_ctl_reset($realtime);
     wait_until(rise);
     ctl_rst_n = 1;
+    judge_ctl_reset("control reset");
     pulse.rise[RESET_CTL] = $realtime;
     pulse.ctl_release     = ctl_edge_after($realtime, 2);
     wait_ctl(2);

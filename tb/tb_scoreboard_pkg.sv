@@ -28,6 +28,8 @@ package tb_scoreboard_pkg;
     int unsigned counter_base[COUNTERS];
     int unsigned interrupt_base[COUNTERS];
     int          descriptors_dropped;
+    int          reset;
+    int          cut;
 
     function candidate copy();
       candidate other = new();
@@ -43,6 +45,8 @@ package tb_scoreboard_pkg;
       other.counter_base        = counter_base;
       other.interrupt_base      = interrupt_base;
       other.descriptors_dropped = descriptors_dropped;
+      other.reset               = reset;
+      other.cut                 = cut;
       return other;
     endfunction
 
@@ -64,8 +68,9 @@ package tb_scoreboard_pkg;
     endfunction
 
     function string key();
-      return $sformatf("%0d:%0d:%0d:%0d:%0d:%0d:%s", start_index, live_index, epoch,
-                       last_output, live.beats.size(), live.descriptors.size(), live.key());
+      return $sformatf("%0d:%0d:%0d:%0d:%0d:%0d:%0d:%0d:%s", start_index, live_index, epoch,
+                       last_output, live.beats.size(), live.descriptors.size(), reset, cut,
+                       live.key());
     endfunction
 
   endclass
@@ -109,6 +114,8 @@ package tb_scoreboard_pkg;
       entry.placeholder         = 0;
       entry.last_output         = -1;
       entry.descriptors_dropped = 0;
+      entry.reset               = -1;
+      entry.cut                 = 0;
       foreach (entry.counter_base[k]) begin
         entry.counter_base[k]   = 0;
         entry.interrupt_base[k] = 0;
@@ -145,8 +152,8 @@ package tb_scoreboard_pkg;
     // Parsing
     // ------------------------------------------------------------------
 
-    function void parse_one(parser_model parser, ref int index);
-      panel_t panel = stream.panel_at(index);
+    function void parse_one(candidate entry, parser_model parser, ref int index);
+      panel_t panel = stream.panel_from(index, entry.reset, entry.cut);
       parser.step(stream.blocks[index], index, panel.width, panel.height);
       index++;
     endfunction
@@ -155,7 +162,7 @@ package tb_scoreboard_pkg;
       while (entry.live.beats.size() == 0) begin
         if (entry.live_index >= stream.blocks.size())
           return 0;
-        parse_one(entry.live, entry.live_index);
+        parse_one(entry, entry.live, entry.live_index);
       end
       return 1;
     endfunction
@@ -164,7 +171,7 @@ package tb_scoreboard_pkg;
       while (entry.live.descriptors.size() == 0) begin
         if (entry.live_index >= stream.blocks.size())
           return 0;
-        parse_one(entry.live, entry.live_index);
+        parse_one(entry, entry.live, entry.live_index);
       end
       return 1;
     endfunction
@@ -174,7 +181,7 @@ package tb_scoreboard_pkg;
       parser_model parser = entry.base.copy();
       index = entry.base_index;
       while (index <= entry.last_output)
-        parse_one(parser, index);
+        parse_one(entry, parser, index);
       parser.beats.delete();
       parser.descriptors.delete();
       return parser;
@@ -224,10 +231,10 @@ package tb_scoreboard_pkg;
         end
         if (index >= stream.blocks.size() || index >= limit_index)
           break;
-        panel = stream.panel_at(index);
+        panel = stream.panel_from(index, entry.reset, entry.cut);
         if (parser.produces_output(stream.blocks[index], panel.width, panel.height))
           break;
-        parse_one(parser, index);
+        parse_one(entry, parser, index);
       end
 
       // Marker groups that arrived after the loss and were not tried yet
@@ -399,6 +406,132 @@ package tb_scoreboard_pkg;
     endfunction
 
     // ------------------------------------------------------------------
+    // Control reset
+    // ------------------------------------------------------------------
+
+    function bit old_panel_accepts(int index);
+      block_t block = stream.blocks[index];
+      panel_t panel = stream.panel_at(index);
+      if (block.header != SYNC_CONTROL || block.payload[7:0] != TYPE_SDP
+          || block.payload[15:8] != SDP_RECTANGLE)
+        return 0;
+      return rectangle_accepted(block.payload[29:16], block.payload[45:32], block.payload[61:48],
+                                block.payload[77:64], panel.width, panel.height);
+    endfunction
+
+    // The same choice with the reset's panel from block cut on. Rectangles
+    // that it has parsed already from there on are rejected instead.
+    function candidate cut_at(candidate entry, int reset, int cut);
+      candidate    child = entry.copy();
+      descriptor_t kept[$];
+      child.reset = reset;
+      child.cut   = cut;
+      foreach (child.live.descriptors[d])
+        if (child.live.descriptors[d].index >= cut) begin
+          child.live.rect_accept--;
+          child.live.rect_reject++;
+        end else begin
+          kept.push_back(child.live.descriptors[d]);
+        end
+      child.live.descriptors = kept;
+      return child;
+    endfunction
+
+    // The bench does not see the cycle in which the core decodes a
+    // rectangle, so each choice is split at the reset's action. The first
+    // rectangle judged against the reset's panel may be any one that the old
+    // panel accepts and that no output has yet shown decoded, or none.
+    // judge_reset() later keeps the choices that the pixel beats allow.
+    function int control_reset(realtime action);
+      candidate split[$];
+      int       reset = stream.control_reset(action);
+      foreach (candidates[c]) begin
+        candidate entry = candidates[c];
+        if (entry.placeholder || (entry.reset >= 0 && stream.reset_end[entry.reset] < 0)) begin
+          split.push_back(entry);
+          continue;
+        end
+        for (int index = entry.last_output + 1; index < stream.blocks.size(); index++)
+          if (old_panel_accepts(index))
+            split.push_back(cut_at(entry, reset, index));
+        split.push_back(cut_at(entry, reset, stream.blocks.size()));
+      end
+      keep(split);
+      return reset;
+    endfunction
+
+    // Bounds of the core cycle in which the rectangle of a block is checked,
+    // from the pixel beats around it. The parser takes blocks in stream
+    // order, at most one a cycle. A data block's beat is offered at the
+    // second edge after the start of the cycle in which the parser takes it,
+    // and a rectangle is checked in the cycle after that one. The lower bound
+    // holds only while the output FIFO passes every beat straight through.
+    // A realignment between the beat and the rectangle skips blocks that
+    // arrived over microseconds, so it only loosens the bounds.
+    function void decode_bounds(int index, real period, bit through,
+                                output realtime earliest, output realtime latest);
+      earliest = -1;
+      latest   = -1;
+      for (int k = index + 1; k < stream.blocks.size() && k <= index + 64; k++)
+        if (stream.offered[k] >= 0) begin
+          latest = stream.offered[k] - (k - index + 1) * period;
+          break;
+        end
+      if (through)
+        for (int j = index - 1; j >= 0 && j >= index - 64; j--)
+          if (stream.offered[j] >= 0) begin
+            earliest = stream.offered[j] + (index - j - 1) * period;
+            break;
+          end
+    endfunction
+
+    // A choice stands if its first rectangle against the reset's panel may
+    // have been checked at or after the action, and every rectangle before it
+    // that the old panel accepts may have been checked before the action.
+    function bit judge_reset(int reset, real period, bit through, output string reason);
+      candidate survivors[$];
+      int       judged = 0;
+      realtime  action = stream.reset_action[reset];
+      realtime  earliest;
+      realtime  latest;
+      reason = "";
+      foreach (candidates[c]) begin
+        candidate entry = candidates[c];
+        bit       fits  = 1;
+        if (entry.reset != reset) begin
+          survivors.push_back(entry);
+          continue;
+        end
+        judged++;
+        if (entry.cut < stream.blocks.size() && old_panel_accepts(entry.cut)) begin
+          decode_bounds(entry.cut, period, through, earliest, latest);
+          if (latest >= 0 && latest < action - 0.001) begin
+            fits = 0;
+            if (reason == "")
+              reason = $sformatf("block %0d's rectangle rejected, but checked by %0.3f ns, before the control reset acted at %0.3f ns",
+                                 entry.cut, latest, action);
+          end
+        end
+        for (int index = entry.cut - 1; fits && index >= 0 && index >= entry.cut - 256; index--)
+          if (old_panel_accepts(index)) begin
+            decode_bounds(index, period, through, earliest, latest);
+            if (earliest >= action - 0.001) begin
+              fits = 0;
+              if (reason == "")
+                reason = $sformatf("block %0d's rectangle accepted, but checked at %0.3f ns or later, after the control reset acted at %0.3f ns",
+                                   index, earliest, action);
+            end
+          end
+        if (fits)
+          survivors.push_back(entry);
+      end
+      if (judged > 0 && survivors.size() == candidates.size() - judged)
+        return 0;
+      keep(survivors);
+      return 1;
+    endfunction
+
+    // ------------------------------------------------------------------
     // Counters and interrupt bits decided by the parser
     // ------------------------------------------------------------------
 
@@ -407,7 +540,7 @@ package tb_scoreboard_pkg;
         candidate entry = candidates[c];
         if (!entry.placeholder)
           while (entry.live_index < stream.blocks.size())
-            parse_one(entry.live, entry.live_index);
+            parse_one(entry, entry.live, entry.live_index);
       end
     endfunction
 
@@ -458,7 +591,7 @@ package tb_scoreboard_pkg;
            && stream.group_complete(group); group++) begin
         index = 4 * group;
         for (int lane = 0; lane < LANES; lane++)
-          parse_one(parser, index);
+          parse_one(entry, parser, index);
       end
       return parser.counter(number);
     endfunction
