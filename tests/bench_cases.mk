@@ -42,15 +42,19 @@ bench_case_copy = rm -rf $(BENCH_CASES)/$(1) && mkdir -p $(BENCH_CASES)/$(1) && 
                   ! cmp -s $(2) $(BENCH_CASES)/$(1)/$(2)
 
 # One run of the copy at seed 1, then the head of its log, which holds the
-# first errors: $(call bench_case_run,NAME,PLUSARGS)
+# first errors: $(call bench_case_run,NAME,PLUSARGS). Each run is built and
+# run in one step, as in the regression, because the sign-off simulator's
+# build at -O0 takes about five minutes, the regression's limit, for the
+# resets run.
 bench_case_run = sh -c 'python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
                  --models $(REGRESS_MODELS) --jobs 2 --optimize=-O0 --seeds 1 \
                  --design $(BENCH_CASES)/$(1)/design.json --build $(BENCH_CASES)/$(1)/regress \
-                 --table $(BENCH_CASES)/$(1)/table.csv --plusargs "$(2)"; \
+                 --table $(BENCH_CASES)/$(1)/table.csv --plusargs "$(2)" \
+                 $(if $(REGRESS_RUNNER),--runner "$(REGRESS_RUNNER)"); \
                  status=$$?; head -n 40 $(BENCH_CASES)/$(1)/regress/logs/*.log; exit $$status'
 
 BENCH_GUARD_CASES := bench-fill-counters bench-fill-reset bench-rank-pitch bench-drop-spread \
-                     bench-restart-window
+                     bench-restart-window bench-panel-late bench-reject-flag
 
 .PHONY: bench-guard-cases $(BENCH_GUARD_CASES)
 
@@ -85,3 +89,38 @@ bench-drop-spread:
 bench-restart-window:
 	$(call bench_case_copy,restart_window_full,tb/tb_link_pkg.sv)
 	@$(call expect_failure,$(call bench_case_run,restart_window_full,+test=lock_search),start-dependent tracker drop in 100 draws $(open_paren))
+
+# A core that keeps the old panel for 8 core cycles after the control reset
+# acts accepts a rectangle that the reset's panel must reject.
+bench-panel-late:
+	$(call bench_case_copy,panel_reset_late,rtl/rx_region.sv)
+	@$(call expect_failure,$(call bench_case_run,panel_reset_late,+test=resets),rectangle accepted$(comma) but checked at .* after the control reset acted)
+
+# RECT_REJECT set by the control reset, with no rectangle counted, must fail
+# the interrupt check after the reset.
+bench-reject-flag:
+	$(call bench_case_copy,reject_flag_unmatched,rtl/rx_events.sv)
+	@$(call expect_failure,$(call bench_case_run,reject_flag_unmatched,+test=resets),control reset after a clear$(comma) phase 0: INT_STATUS bit 4 set without its event)
+
+# ============================================================================
+# Control reset runs
+# ============================================================================
+
+# Runs of the resets test in which a rectangle is checked in the core cycle
+# at which the control reset acts on PANEL, at the clocks of each level
+CONTROL_CASES ?= $(BUILD)/control_reset_cases
+
+control_reset_case = python3 scripts/regress.py --simulator "$(BENCH_SIM)" --models $(REGRESS_MODELS) \
+                     --jobs 2 --optimize=-O0 --seeds $(1) --design $(2) --build $(CONTROL_CASES)/$(3) \
+                     --table $(CONTROL_CASES)/$(3)/table.csv --plusargs "$(4)" \
+                     $(if $(REGRESS_RUNNER),--runner "$(REGRESS_RUNNER)")
+
+.PHONY: control-reset-cases control-reset-base control-reset-grade
+
+control-reset-cases: control-reset-base control-reset-grade
+
+control-reset-base:
+	$(call control_reset_case,34,design.json,base,+test=resets)
+
+control-reset-grade:
+	$(call control_reset_case,9$(comma)50,design_pasubio_rx_1g25.json,grade,+test=resets +lane_period_ns=2.963)
