@@ -295,14 +295,17 @@ Liberty         per mode and corner, the late and      reset ports and clock pin
                 pessimistic (a listed miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
-                128 lockup latches; nine memories      flow's netlist of the same
-                                                       database, not on this file
+                128 lockup latches; nine memories;     flow's netlist of the same
+                no master that the flow's cell list    database, not on this file
+                bars, outside the roles in which the
+                flow places scan flip-flops, clock
+                gates and delay cells
 SPEF            equal to the parasitics that sign-off  a second extraction corner,
                 extracted, apart from its date line    which the kit does not have
-SDC             read back in a fresh session per       paths beyond the worst ones
-                corner on the netlist and SPEF: worst
-                setup and hold equal to sign-off's
-                within 1 ps in both modes
+SDC             each scenario's file read back in a    paths beyond the worst ones
+                fresh session of its corner on the
+                netlist and SPEF: worst setup and
+                hold equal to sign-off's within 1 ps
 =============== ====================================== =============================
 
 The LEF abstract closes M1 to M9 over the whole outline, pins included, so
@@ -315,13 +318,29 @@ internal.
 
 The SPEF is extracted with the platform's single rules file and the via
 resistances of its RC settings. ASAP7 has one extraction corner, so the same
-SPEF serves the SS, TT and FF timing views. Each mode has one
-self-contained SDC, which loads in OpenSTA and OpenROAD without any source
-command or sign-off helper. The port budgets of the east and south edges,
-and every port in shift mode, count from a reference register clock pin of
-the routed layout, which lies within a fraction of a picosecond of its
-clock's mean register arrival at every corner (about 1.3 ps for scan_clk).
-The block must be timed with every clock propagated.
+SPEF serves the SS, TT and FF timing views. Each scenario, a mode at a
+corner, has its own self-contained SDC, which loads in OpenSTA and
+OpenROAD without any source command or sign-off helper. The port budgets
+of the east and south edges, and every port in shift mode, count from the
+mean register arrival of their clock, which the SDC gives as a reference
+register clock pin of the routed layout. Sign-off names at each corner the
+register nearest that corner's mean, and two such registers can differ by
+a picosecond in their early and late arrivals, so each scenario's file
+names the register of its own corner. A consumer reads, for each corner
+that it times, the file of that corner and mode, as listed below, and never
+a file of another corner. The block must be timed with every clock
+propagated.
+
+========= ======= ============================ ================================
+Mode      Corner  pasubio_rx                   pasubio_rx_1g25
+========= ======= ============================ ================================
+func      SS      pasubio_rx_func_SS.sdc       pasubio_rx_1g25_func_SS.sdc
+func      TT      pasubio_rx_func_TT.sdc       pasubio_rx_1g25_func_TT.sdc
+func      FF      pasubio_rx_func_FF.sdc       pasubio_rx_1g25_func_FF.sdc
+shift     SS      pasubio_rx_shift_SS.sdc      pasubio_rx_1g25_shift_SS.sdc
+shift     TT      pasubio_rx_shift_TT.sdc      pasubio_rx_1g25_shift_TT.sdc
+shift     FF      pasubio_rx_shift_FF.sdc      pasubio_rx_1g25_shift_FF.sdc
+========= ======= ============================ ================================
 
 Each mode and corner has a pair of Liberty models, a late one for max
 analysis and an early one for min analysis, as listed below. Both hold the
@@ -483,8 +502,8 @@ GDS            pasubio_rx.gds                  pasubio_rx_1g25.gds
 LEF abstract   pasubio_rx.lef                  pasubio_rx_1g25.lef
 netlist        pasubio_rx.v                    pasubio_rx_1g25.v
 SPEF           pasubio_rx.spef                 pasubio_rx_1g25.spef
-SDC            pasubio_rx_func.sdc,            pasubio_rx_1g25_func.sdc,
-               pasubio_rx_shift.sdc            pasubio_rx_1g25_shift.sdc
+SDC            pasubio_rx_MODE_CORNER.sdc,     pasubio_rx_1g25_MODE_CORNER.sdc,
+               one a scenario (section 8)      one a scenario
 Liberty        the pairs of section 8          the same pairs with pasubio_rx_1g25 in
                                                place of pasubio_rx (pasubio_rx_1g25_SS.lib,
                                                pasubio_rx_1g25_shift_SS_early.lib)
