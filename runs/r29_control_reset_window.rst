@@ -151,5 +151,7 @@ around its control resets, so the accepted ones are judged in the resets
 run alone. The guard cases, make bench-guard-cases, are not part of make ci.
 The same sign-off checks at the grade (signoff/pasubio_rx_1g25.toml, into
 build/bench15/signoff_grade) were started after the regression at seeds 51
-to 100 and had passed lock and design only when this record was written,
-so the grade's bench, coverage and mutants figures are not checked here.
+to 100. Lock, design, bench (20 of 20, the twelve runs in 118 s) and
+coverage passed, with the same two lines and one branch of lane_search.sv
+uncovered as at the base level. Its mutants check had not ended when this
+record was written, so the grade's mutant figures are not checked here.
