@@ -7,8 +7,9 @@ checked, and the markers that each run reported, by rule and place.
 
 Each argument is the output folder of a 'signoff run ... --only drc' (or of
 a whole run), which holds drc/window*.gds and drc/violations.txt. A window
-is placed in the die's grid by the median centre of its short shapes, as
-the cut writes every shape that touches the window whole. The die outline
+is placed in the die's grid at the square, next to the median centre of its
+short shapes, that the most of its shapes touch within 0.6 um, as the cut
+writes every shape that touches the window whole. The die outline
 comes from --def. Rules that sign-off does not judge (its stock list, read
 from the run's report) are counted but not listed.
 
@@ -27,9 +28,11 @@ import re
 import sys
 
 import klayout.db as db
+import numpy as np
 
 WINDOW_UM = 10.0
 SHORT_UM = 5.0
+MARGIN_UM = 0.6
 
 
 def die_outline(def_file):
@@ -51,10 +54,11 @@ def place_window(gds, grid):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
-    xs, ys = [], []
+    boxes, xs, ys = [], [], []
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             box = shape.dbbox()
+            boxes.append((box.left, box.bottom, box.right, box.top))
             if box.width() < SHORT_UM and box.height() < SHORT_UM:
                 xs.append(box.center().x)
                 ys.append(box.center().y)
@@ -64,9 +68,28 @@ def place_window(gds, grid):
     ys.sort()
     x, y = xs[len(xs) // 2], ys[len(ys) // 2]
     left, bottom, width, height, columns, lines = grid
-    column = min(columns - 1, max(0, int((x - left) / (width / columns))))
-    line = min(lines - 1, max(0, int((y - bottom) / (height / lines))))
-    return column, line
+    step_x, step_y = width / columns, height / lines
+    column = min(columns - 1, max(0, int((x - left) / step_x)))
+    line = min(lines - 1, max(0, int((y - bottom) / step_y)))
+
+    # The cut holds every shape that touches the window and its margin, so
+    # the window is the square near the median that the most shapes touch.
+    # The median alone drifts a column west over the queue memory, where
+    # the window's own short shapes are few.
+    boxes = np.array(boxes)
+    counts = {}
+    for near_column in range(max(0, column - 1), min(columns, column + 2)):
+        for near_line in range(max(0, line - 1), min(lines, line + 2)):
+            x0 = left + near_column * step_x - MARGIN_UM
+            y0 = bottom + near_line * step_y - MARGIN_UM
+            x1, y1 = x0 + step_x + 2 * MARGIN_UM, y0 + step_y + 2 * MARGIN_UM
+            touching = (boxes[:, 0] <= x1) & (boxes[:, 2] >= x0) & (boxes[:, 1] <= y1) & (boxes[:, 3] >= y0)
+            counts[(near_column, near_line)] = int(touching.sum())
+    best = max(counts.values())
+    places = [place for place, count in counts.items() if count == best]
+    if len(places) != 1:
+        sys.exit(f"FAIL: {gds} is touched equally by squares {places}")
+    return places[0]
 
 
 def main():
