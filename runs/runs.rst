@@ -51,4 +51,9 @@ r27   release attempt, base    sign-off  +45.9    0        +13.1  0        0    
 r27   release attempt, grade   sign-off  +43.3    0        +11.4  0        0     47,992  6,466
 r28   release 1.4, base        sign-off  +45.9    0        +13.1  0        0     47,974  6,468
 r28   release 1.4, grade       sign-off  +43.3    0        +11.4  0        0     47,992  6,466
+r29   control reset, bench     bench     --       --       --     --       --    --      --
+r30   barred masters, base     sign-off  +56.3    0        +13.4  0        0     48,207  6,459
+r30   barred masters, grade    sign-off  +43.0    0        +12.2  0        0     48,290  6,494
+r31   release 1.5, base        sign-off  +56.3    0        +13.4  0        0     48,207  6,459
+r31   release 1.5, grade       sign-off  +43.0    0        +12.2  0        0     48,290  6,494
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

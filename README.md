@@ -6,7 +6,7 @@ words from the PHY, each on its own recovered clock, finds block lock,
 descrambles and deskews the lanes, and delivers a 128-bit valid/ready pixel
 stream and 64-bit selective-update descriptors to the frame-buffer
 controller. Registers and error counters sit behind a 32-bit AXI4-Lite port.
-The block is built flat in ASAP7, with 47,974 placed cells (release 1.4, base level) and nine memories
+The block is built flat in ASAP7, with 48,207 placed cells (release 1.5, base level) and nine memories
 on a die of 114.21 x 148.47 um, in two speed grades from the same RTL:
 pasubio_rx with its core clock at 1.125 GHz, and pasubio_rx_1g25 at
 1.25 GHz, with the same pins, outline and floorplan.
@@ -14,136 +14,116 @@ pasubio_rx with its core clock at 1.125 GHz, and pasubio_rx_1g25 at
 <img src="runs/pictures/pasubio_rx_units.png" width="280" alt="Floorplan of pasubio_rx by unit"> <img src="runs/pictures/pasubio_rx_1g25_units.png" width="280" alt="Floorplan of pasubio_rx_1g25 by unit">
 
 The pictures show the routed cells of each grade by unit, with the power
-grid and wires hidden, from release run r28 (release 1.4): pasubio_rx
+grid and wires hidden, from run r30, whose layouts equal release run r31's (release 1.5): pasubio_rx
 (left) and pasubio_rx_1g25 (right). The four lane front ends lie in bands on the west side, lane 0 to
 the north, beside the column of four back-to-back memory pairs, with the
 core logic to the east, the descriptor queue memory in the south-east
 corner and the registers along the south edge. The routed and placed base
 layout with every layer is in runs/pictures/final.png and place.png.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit a898fcb, built by run r28 (runs/r28_release.rst) from
+Release 1.5 is commit 0c226f4, built by run r31 (runs/r31_release.rst) from
 a clean checkout of that commit with an empty build folder: make signoff
 (with --record), which builds, signs off and checks both levels side by
-side, with make views beside it. It lowers the block's power at both levels
-with the function at the ports, the pins and the outline unchanged. The
-figures below come from r28; the regression and the idle figures from the
-same checkout (make regress, make idle-power with the hand-off SPEF); and
-release 1.3's power from run r22. The README's figures are from r28 unless
-a row names another run.
+side, with make views beside it, then make regress and make idle-power on
+the same checkout. It closes the open items of 1.4 at their causes, with
+the function at the ports, the pins and the outline unchanged. The figures
+below come from r31 unless a row names another run; 1.4's are from r28.
 
 Both levels give SIGNOFF PASS (28 passed each): pasubio_rx and
-pasubio_rx_1g25 are signed off in 1.4. The first release run of 1.4, r25,
-signed off the grade only, as the base level's DRC check found two
-markers of rule V0.M1.AUX.3; runs r26 to r28 found their cause and fixed
-it at both levels.
+pasubio_rx_1g25 are signed off in 1.5.
 
 | Target | Limit | pasubio_rx (889 ps) | pasubio_rx_1g25 (800 ps) | Source |
 |---|---|---|---|---|
-| Power, workload run | at most 58.1 / 63.0 mW | 34.07 mW (64.60 in 1.3) | 36.56 mW (70.08 in 1.3) | sign-off |
-| Power, idle window | at most half of 1.3's | 23.83 mW (52.32 in 1.3) | 26.41 mW (57.98 in 1.3) | make idle-power |
-| Idle, without the limits' fixed memory power | at most half of 1.3's | 4.33 mW (32.82 in 1.3) | 4.68 mW (36.25 in 1.3) | make idle-power |
-| Setup, func, SS / TT / FF | met | +45.9 / +196.2 / +273.5 ps | +43.3 / +155.1 / +210.7 ps | sign-off |
-| Hold, func, SS / TT / FF | met | +42.5 / +23.0 / +13.1 ps | +39.4 / +20.6 / +11.4 ps | sign-off |
-| Setup, shift, SS / TT / FF | met | +1.30 / +2.07 / +2.15 ns | +1.31 / +2.11 / +2.18 ns | sign-off |
-| Hold, shift, SS / TT / FF | met | +46.2 / +25.0 / +13.3 ps | +42.6 / +26.1 / +13.8 ps | sign-off |
-| DRC, judged rules | no marker | none in 36 windows; none in 164 of 180 with run r26's draws | none in 36 windows; none in 163 of 180 with run r26's draws | sign-off |
-| Hold buffers | under 8% of cell area | 2.49% | 2.54% | own check |
-| Insertion delay, worst clock and corner | at most 350 ps | 233.9 ps (lane_clk0 and scan_clk, SS) | 223.8 ps (lane_clk3 and scan_clk, SS) | own check |
-| Skew within a domain | at most 80 ps | 49.5 ps (core_clk, SS); scan_clk 64.4 ps | 45.3 ps (core_clk, SS); scan_clk 47.6 ps | own check |
-| SLVT share | at most 25% of cells | 0.05% | 0.04% | own check |
+| Power, workload run | at most 58.1 / 63.0 mW | 34.07 mW (34.07 in 1.4) | 36.59 mW (36.56 in 1.4) | sign-off |
+| Power, idle window | at most 26.16 / 28.99 mW | 23.84 mW (23.83 in 1.4) | 26.33 mW (26.41 in 1.4) | make idle-power |
+| Idle, without the limits' fixed memory power | at most 16.41 / 18.13 mW | 4.34 mW (4.33 in 1.4) | 4.60 mW (4.68 in 1.4) | make idle-power |
+| Setup, func, SS / TT / FF | met | +56.3 / +202.4 / +270.3 ps | +43.0 / +144.6 / +199.2 ps | sign-off |
+| Hold, func, SS / TT / FF | met | +44.1 / +23.9 / +13.4 ps | +33.6 / +20.4 / +12.2 ps | sign-off |
+| Setup, shift, SS / TT / FF | met | +1.32 / +2.05 / +2.14 ns | +1.34 / +2.08 / +2.15 ns | sign-off |
+| Hold, shift, SS / TT / FF | met | +44.8 / +27.6 / +13.4 ps | +33.6 / +20.4 / +12.2 ps | sign-off |
+| DRC, judged rules | no marker | none in 180 of 180 windows (r31 and the draws of r30) | none in 180 of 180 windows (r31 and the draws of r30) | sign-off |
+| Hold buffers | under 8% of cell area | 2.82% | 2.81% | own check |
+| Insertion delay, worst clock and corner | at most 350 ps | 249.3 ps (lane_clk2 and scan_clk, SS) | 251.0 ps (lane_clk2 and scan_clk, SS) | own check |
+| Skew within a domain | at most 80 ps | 50.2 ps (core_clk, SS); scan_clk 63.0 ps | 41.0 ps (lane_clk2, SS); scan_clk 56.7 ps | own check |
+| SLVT share | at most 25% of cells | 0.28% | 0.10% | own check |
 | Static IR drop, VDD | at most 3% | 1.09% | 1.18% | sign-off |
 | Die outline | at most 16,960 um2 | 16,957 um2 | 16,957 um2 | sign-off |
 | Utilization at the start of placement | 54%, within one point | 53.20% | 53.47% | own check |
-| Placed cells | about 48,000 | 47,974 | 47,992 | sign-off |
+| Placed cells | about 48,000 | 48,207 | 48,290 | sign-off |
+| Barred masters outside their roles, final netlist | none | none | none | make views |
 | Lane blocks per core cycle, workload | at least 0.36 / 0.324 | 0.363 | 0.3267 | bench |
 | Aligned latency, workload | at most 25.483 / 24.415 ns | 16.02 ns | 16.90 ns | bench |
 | Drain rate of a backlog | at least 0.98 | 1.00 | 1.02 | bench |
 | Line and branch coverage | at least 90% | 99.7% / 99.7% | 99.7% / 99.7% | sign-off |
 | Mutants caught, all modules / control | 85% / 70% | 100% / 100% | 100% / 100% | sign-off |
-| Clock gates against their table | every enable as specified | pass, 11 runs | pass, 11 runs | make check-clock-gates |
-| Regression, every run and reset sweep | all pass | 949 of 950, seeds 1 to 50 | 948 of 950, seeds 1 to 50 | make regress |
+| Hand-off SDC read back against sign-off | within 1.0 ps, every scenario | within 0.001 ps, 12 of 12 | within 0.001 ps, 12 of 12 | make views |
+| Regression, every run and reset sweep | all pass | 950 of 950, seeds 1 to 50 | 950 of 950, seeds 1 to 50 | make regress |
 
-What changed from 1.3.
+What changed from 1.4.
 
-* Memory clocks are gated (specification, section 19). Each lane FIFO's
-  read clock follows its read enable and its write clock its write, and the
-  queue memory's clock runs while it is written or holds entries. Their
-  clock pins drew 35.7 of the 45.1 mW that the library gives at the
-  workload of 1.3, and 28.4 of 32.8 mW at idle (run r22).
-* The five pixel FIFO entries load through clock gates in place of hold
-  multiplexers, and the lock search sees zeros while its clock is held.
-  Every gate's enable includes its domain's synchronized reset (review
-  finding P1), and make check-clock-gates holds all 18 gates and the
-  isolation to the specification's table on the RTL and the synthesized
-  netlist, with four bad RTL copies that fail it.
-* Each memory clock gate sits at its memory pins, fed a level above the
-  leaf buffers, and each lane tree is delayed at its root so that scan_clk's
-  skew over the six trees stays under 80 ps. A power recovery stage after
-  detailed routing moves cells to higher threshold voltages and smaller
-  sizes on spare slack (40 ps of setup at SS, 10 ps of hold at FF), repairs
-  late slew and shift-mode hold, and reroutes the changed nets (finding
-  P4). SLVT cells fell from 5.2% to 0.05% (base level, run r28).
-* Each reset synchronizer's test-mode bypass is a net of its own that
-  synthesis keeps, after the grade of release run r24 failed the crossings
-  check on a bypass merged into lane 0's logic (runs/r24_release_attempt.rst).
-* The regression builds and runs each run in one step in the simulator, so
-  seeds 1 to 50 at both levels take about 40 minutes. The tracker drop
-  prediction's guards are each shown failing on a bad bench copy (make
-  bench-guard-cases). CI runs its sign-off function checks beside its
-  layout steps.
-* The specification gains its section 19 on power, and the review table
-  findings P1 to P4 with their runs.
-* Signals route from M2 up, as on stock ASAP7 blocks (run r26). Routed
-  from M1, the router had drawn M1 wires beside and across cell pins,
-  which merged with the pins' M1 over their V0 cuts: sign-off's DRC check
-  marked four such V0s in the base layout of the first 1.4 release run and
-  one in its grade, once the windows beyond its first draw were drawn.
-  With M2 the lowest routing layer, the layouts hold no router M1, and
-  draws over 164 and 163 of the 180 windows of each level found no marker
-  of a judged rule.
-* The hand-off SDC's reference pin for the sign-off helper's mean clock
-  arrival is the register whose early and late arrivals lie nearest to
-  those of the register that the helper names at each corner (run r26).
+* The flow bars its list of cells at every repair (run r30). The floorplan
+  stage repaired timing before any cell was barred, which took 3,527 cells
+  of the barred xp sizes into the grade's layout (1,648 in its final
+  netlist), and the tree builder sized nine clock gates at each level to
+  barred ICGx3 and ICGx8DC. The bar is now set ahead of both, and the
+  repair on the global routes frees the delay cells for hold repair
+  alone. The netlist check of make views fails on a barred master outside
+  the roles in which the flow places scan flip-flops, clock gates and
+  delay cells, and is seen to fail on a copy with one barred inverter.
+* The hand-off SDC is written per scenario, a mode at a corner, each
+  naming the reference register that sign-off names at that corner
+  (run r30). One SDC for all corners had read the base level's functional
+  setup at FF back 1.056 ps from sign-off in 1.4.
+* The specification states the rectangle check at a control reset
+  (sections 5.6 and 7.2): a rectangle checked from the core cycle that
+  starts at the reset's action on is judged against a panel of 0, with no
+  window between at either level. The bench's model now takes the reset's
+  values there, and judges the rectangles around the action from the
+  pixel beats that bound their check cycle (run r29). The three failing
+  runs of 1.4 are named cases that pass, and two bad RTL copies fail the
+  new check (make bench-guard-cases).
+* Every one of the 180 DRC windows of each level was drawn by sign-off's
+  DRC check at some seed, on layouts equal to r31's (run r30).
 
-What is closed and what is open. Both levels are signed off, and every power target is met: 34.07 and 36.56 mW at the workload against 58.1 and 63.0, and 23.83 and 26.41 mW at idle against 26.16 and 28.99, with the hand-off parasitics as for release 1.3. The own checks of make signoff (check-all and check-cases, 7 and 7 at each level) passed at both levels. make views wrote every view of both levels and passed every check but one, the base level's SDC read-back. The open items stand in tb/pending:
+What is closed and what is open. Both levels are signed off, and every
+target above holds at both levels. The own checks of make signoff
+(check-all and check-cases, 7 and 7 at each level) passed at both levels,
+and make views wrote every view of both levels and passed every check and
+bad case, the SDC read-back of all six scenarios of each level among them.
+Every run of make regress at seeds 1 to 50 passed at both levels. The
+open items stand in tb/pending:
 
-* regress_control_reset: three runs of the regression fail, all in the
-  resets run at its control reset (seed 34 at 889 ps, seeds 9 and 50 at
-  800 ps). A rectangle decoded in the cycle at which the reset clears PANEL
-  is rejected against a panel of 0, as the interface specifies, while the
-  locked bench gives its model the new panel only after the reset. Release
-  1.3's RTL fails the same runs in the same way.
-* views_sdc_readback: the base level's hand-off SDC, read back on the
-  hand-off netlist and SPEF, gives functional setup at FF 1.056 ps away
-  from sign-off's, against the check's tolerance of 1.0 ps; every other
-  mode, corner and check, and every one at the grade, agrees within
-  0.665 ps. The hand-off SDC names one reference register for the sign-off
-  helper's mean clock arrival at all corners, while the helper names its
-  own at each corner; run r26 narrowed the gap (shift setup at SS, 1.341 ps
-  in r25, now 0.665) but one SDC cannot close it on every layout.
-* DRC windows: sign-off draws 36 of each level's 180 windows; with run
-  r26's further draws on the same layouts, 16 windows of the base level
-  and 17 of the grade's, those with the fewest signal wires, have not
-  been checked. The router draws no M1 anywhere on either layout.
+* sweep_wake_edge_race: seeds 51 to 100 of the regression, run once on
+  the finished bench, fail one run at each level (the lane 2 reset sweep
+  at seed 62 at 889 ps, the resets run at seed 96 at 800 ps). The wake
+  trial of a lane reset plans the reset from a count of lane edges taken
+  in a time step in which that lane rises, so the pulse starts one edge
+  late. It is a race of the bench, which the bench of 1.4 has at seed 62
+  too; seeds 1 to 50 do not draw it.
 
-The drawn mutant 15 of release 1.3, the search gates' test enable held
-high, survived there: sign-off's set-aside analysis for it (proof spread15
-of run r21) ran out of its CPU time undecided. In release 1.4 the same draw
-is test_mode inverted in the test enable that all 18 gates share, which
-opens the pixel FIFO entry gates, and the back-pressure run catches it, so
-the mutant_search_gate row is closed.
-
-CI (make ci, both levels) passed on the records commit 2c4d564 of this
-release in 14 min 55 s, on a clean clone with an empty HOME
-(runs/r28_release.rst); the commits after it change only the records and
-this README.
+The guard cases of the bench (make bench-guard-cases, the two new bad RTL
+copies among them) and the named control-reset cases run outside CI.
 
 The memories have only a typical timing and power view, so the timing,
 power and IR figures are estimates in that respect. The integration notes
 (doc/integration.rst) give the views of each grade and what the chip must
 provide.
+
+CI (make ci, both levels) is run on the records commit of this release, on a clean clone with an empty HOME.
+
+## Release 1.4
+
+Release 1.4 is commit a898fcb, built by run r28 (runs/r28_release.rst).
+Both levels gave SIGNOFF PASS. It gated the memory clocks and the pixel
+FIFO entries, added a power recovery stage after detailed routing, and
+moved the signals' lowest routing layer to M2, which cut the workload
+power from 64.60 to 34.07 mW at the base level and from 70.08 to 36.56 mW
+at the grade. Its open items, which release 1.5 closed, were the three
+control-reset runs of the regression, the base level's SDC read-back at
+FF (1.056 ps against 1.0), 16 and 17 DRC windows never drawn, and barred
+masters in its layouts, found after the release (run r30).
 
 ## Release 1.3
 
