@@ -522,35 +522,32 @@ abstract and must fail this comparison.
 -----------
 
 The grade's figures are given below beside those of pasubio_rx, from
-release run r28 (release 1.4); runs/r28_release.rst gives every corner.
+release run r31 (release 1.5); runs/r31_release.rst gives every corner.
 Each level's power is the mean over its own workload run, and the idle
 figure that of make idle-power over the idle window.
 
 =================================== ======================== ========================
 Figure                              pasubio_rx               pasubio_rx_1g25
 =================================== ======================== ========================
-worst setup slack, func, SS         +45.9 ps                 +43.3 ps
-worst hold slack, func, SS, TT, FF  +42.5, +23.0, +13.1 ps   +39.4, +20.6, +11.4 ps
-worst setup slack, shift, SS        +1301 ps                 +1313 ps
-worst hold slack, shift, SS, TT, FF +46.2, +25.0, +13.3 ps   +42.6, +26.1, +13.8 ps
-insertion delay, worst              233.9 ps (lane_clk0, SS) 223.8 ps (lane_clk3, SS)
-skew, worst functional domain       49.5 ps (core_clk, SS)   45.3 ps (core_clk, SS)
-skew of scan_clk over the six trees 64.4 ps (SS)             47.6 ps (SS)
-hold-buffer area                    161.14 um2 (2.49%)       163.92 um2 (2.54%)
-block power at the workload         34.07 mW                 36.56 mW
-block power, link asleep            23.83 mW                 26.41 mW
+worst setup slack, func, SS         +56.3 ps                 +43.0 ps
+worst hold slack, func, SS, TT, FF  +44.1, +23.9, +13.4 ps   +33.6, +20.4, +12.2 ps
+worst setup slack, shift, SS        +1321 ps                 +1343 ps
+worst hold slack, shift, SS, TT, FF +44.8, +27.6, +13.4 ps   +33.6, +20.4, +12.2 ps
+insertion delay, worst              249.3 ps (lane_clk2, SS) 251.0 ps (lane_clk2, SS)
+skew, worst functional domain       50.2 ps (core_clk, SS)   41.0 ps (lane_clk2, SS)
+skew of scan_clk over the six trees 63.0 ps (SS)             56.7 ps (SS)
+hold-buffer area                    181.83 um2 (2.82%)       182.41 um2 (2.81%)
+block power at the workload         34.07 mW                 36.59 mW
+block power, link asleep            23.84 mW                 26.33 mW
 timing models                       every port within the    every port within the
                                     check's tolerance        check's tolerance
+scenario SDC read-back              within 0.001 ps          within 0.001 ps
 =================================== ======================== ========================
 
-Both grades are signed off in release 1.4: each gives SIGNOFF PASS in run
-r28, the grade with its own workload run at 800 ps and lanes of 2,963 ps
+Both grades are signed off in release 1.5: each gives SIGNOFF PASS in run
+r31, the grade with its own workload run at 800 ps and lanes of 2,963 ps
 (0.3267 lane blocks a core cycle against 0.324, 16.90 ns against
 24.415 ns), coverage of 99.7% of lines and branches and 100% of mutants.
-Release 1.4 keeps the outline, pins and view files described above. Its
-views pass their checks but for the base level's SDC read-back, whose
-functional setup at FF reads 1.056 ps from sign-off's against the check's
-1.0 ps: the hand-off SDC names one reference register for the mean clock
-arrival at all corners, where sign-off names one a corner. Timing the
-block at FF with the hand-off SDC can differ from sign-off by that much on
-a port path.
+Release 1.5 keeps the outline and pins described above. Its SDC is one
+file a scenario in place of one a mode (section 8), and its views pass
+every check.
