@@ -137,4 +137,6 @@ and found no marker of a judged rule.
 ====
 
 make ci (both levels), through .ci/run on a clean clone of the records
-commit with an empty HOME and build folder, is given in the README.
+commit 318bf4a with an empty HOME and build folder, passed in 17 min 26 s.
+The commits after it change only the integration notes, this record and
+the README.

@@ -111,7 +111,10 @@ power and IR figures are estimates in that respect. The integration notes
 (doc/integration.rst) give the views of each grade and what the chip must
 provide.
 
-CI (make ci, both levels) is run on the records commit of this release, on a clean clone with an empty HOME.
+CI (make ci, both levels) passed on the records commit 318bf4a of this
+release in 17 min 26 s, on a clean clone with an empty HOME
+(runs/r31_release.rst); the commits after it change only the integration
+notes, the records and this README.
 
 ## Release 1.4
 
