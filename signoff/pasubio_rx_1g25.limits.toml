@@ -10,7 +10,9 @@ kit  = "asap7"
 cells = 96000
 
 [limits]
-ir_drop_pct = 3.0
+# The chip keeps 0.5% of the 3% on each rail for its own levels down to
+# the block's feed points (specification, IR drop), so the block has 2.5%.
+ir_drop_pct = 2.5
 
 [routing]
 top_layer        = "M7"
