@@ -203,8 +203,9 @@ is a loss of alignment as any other (LINK_DOWN and CNT_REALIGN).
 -----------------------------
 
 Each INT_STATUS bit is set by its event and stays set until software
-writes 1 to it. sb_irq is high while any bit of INT_STATUS AND INT_ENABLE
-is 1. The table gives the events.
+writes 1 to it. sb_irq is the OR of the bits of INT_STATUS AND INT_ENABLE,
+registered on ctl_clk, and takes a change of either register at the first
+ctl_clk edge after it. The table gives the events.
 
 ==== ================ ========================================================
 Bit  Name             Set when

@@ -600,10 +600,10 @@ CTRL.ENABLE  deskew controller, with        0 core cycles    0 core cycles
              sb_wake
 ============ ============================== ================ ================
 
-INT_ENABLE is used only in the control domain, where it gates sb_irq from
-the same edge. LOCK returns to 6 at the same edge, and each lane takes it
-only while it is held in flush (Pasubio-RX ports and registers, section
-2.3).
+INT_ENABLE is used only in the control domain, where the reset clears it
+and sb_irq at the same edge (Pasubio-RX ports and registers, section 2.5).
+LOCK returns to 6 at the same edge, and each lane takes it only while it is
+held in flush (Pasubio-RX ports and registers, section 2.3).
 
 A rectangle checked (section 7.2) in the core cycle that starts at the
 reset's first edge, or later, is judged against a panel of 0 by 0 and
