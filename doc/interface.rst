@@ -127,8 +127,11 @@ ends is served normally.
 
 The AXI4-Lite slave decodes the low 12 bits of the byte address. Only
 aligned 32-bit accesses are defined. Addresses that are not in the
-register map return SLVERR, read as 0, and ignore writes. The table
-gives every register. RO bits ignore writes, and reserved bits read 0.
+register map return SLVERR, read as 0, and ignore writes. A write changes
+only the bytes whose axi_wstrb bit is 1, so W1C and CNT_CLEAR bits in a
+byte whose strobe is 0 clear nothing, and the response does not depend on
+the strobes. The table gives every register. RO bits ignore writes, and
+reserved bits read 0.
 
 ======= ================ ====== ========== ==================================
 Offset  Name             Access Reset      Contents
@@ -251,8 +254,9 @@ A counter clear and an event of that counter in the same core cycle leave
 the counter at 1: the clear acts first and the event is counted. An
 INT_STATUS write of 1 and a new event of that bit in the same cycle leave
 the bit set. A clear reaches the core domain in the core cycle after the
-ctl_clk edge at which the write takes effect (section 3.1), and a read samples the counters at
-the ctl_clk edge that accepts the read address.
+ctl_clk edge at which the write takes effect (section 3.1). A read samples
+the register that it addresses, STATUS, INT_STATUS, QUEUE_LEVEL and the
+counters included, at the ctl_clk edge that accepts the read address.
 
 Lane events (header errors, overflows, dropped passes) reach the core
 domain through toggle synchronizers and are counted at the third core_clk
