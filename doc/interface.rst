@@ -30,9 +30,12 @@ phy_laneN_data[39:0]  in     lane_clkN  lane word, bit 0 received first
 -------------------------------------------
 
 The pixel stream and the descriptor port face the frame-buffer controller.
-Both are valid/ready interfaces. A beat transfers on a rising core_clk edge
-at which valid and ready are both high. While valid is high and ready is
-low, the data and side-band bits of the beat are held.
+Both are valid/ready interfaces, and the rules below apply to a descriptor
+as to a pixel beat. A beat is offered at the rising core_clk edge that
+launches it, after which valid is high with the beat's data and side-band
+bits. It transfers at the first later edge at which ready is high, so one
+core cycle after it is offered when ready stays high. While valid is high
+and ready is low, the data and side-band bits of the beat are held.
 
 ===================== ====== ========== =====================================
 Port                  Dir    Clock      Function

@@ -764,9 +764,9 @@ The tracker checks a rectangle in stage C10 (section 8.1), the core cycle
 after the parser decodes its block, against the PANEL values in force in
 that cycle. This is the cycle in which its packet is decoded in the sense of
 Pasubio-RX ports and registers, section 2.2. A data block in the rectangle's
-place would sit in the pixel output register in that cycle, and while the
-output FIFO is empty its beat is offered at pix_data at the edge that ends
-it. Section 5.6 gives the check around a control reset.
+place would be offered at pix_data (that document, section 1.2) at the edge
+that ends that cycle, while the output FIFO is empty and pix_ready is high.
+Section 5.6 gives the check around a control reset.
 
 7.3 Descriptor queue
 --------------------
@@ -784,8 +784,9 @@ Pasubio-RX ports and registers, section 3.3.
 
 The latency of a block is measured from the lane clock edge that samples
 the last word needed for that block and for every block before it in stream
-order, to the core clock edge at which it is offered at pix_data with
-pix_ready high. It is at most 5 lane cycles plus 12 core cycles (25.48 ns).
+order, to the core clock edge at which it is offered at pix_data (Pasubio-RX
+ports and registers, section 1.2) with pix_ready high. It is at most 5 lane
+cycles plus 12 core cycles (25.48 ns).
 
 8.1 Latency budget
 ------------------
