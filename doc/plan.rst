@@ -846,17 +846,26 @@ lane_blocks_per_cycle      workload     >= 0.36   lane blocks accounted for
                                                   lane blocks
 latency_ns                 workload     <= 25.48  the worst aligned latency
                                                   of the run
-drain_blocks_per_cycle     backpressure >= 0.98   lane blocks taken per core
-                                                  cycle while the backlog
-                                                  drains
+drain_blocks_per_cycle     backpressure >= 0.98   lane blocks in stream
+                                                  order, control blocks
+                                                  included, per core cycle,
+                                                  over the drain window
 ========================== ============ ========= ===========================
 
 The workload runs all four lanes at full rate with the output ready. Its
 limit lies 1% below 4/11, because the down-spread lowers the mean lane rate
 by about 0.25% and the blocks in flight at both ends of the window are not
 counted. The backpressure run holds pix_ready low until every FIFO holds
-about 40 blocks, then raises it. Its limit leaves 2% of a drain of about 250
-core cycles for the restart of the reads and the end of the backlog.
+about 40 blocks, then raises it. The drain window runs from the first beat
+that the port takes after the rise to the first beat whose latency is again
+at most four core cycles over the latency limit, taken with lane cycles at
+the slow end of the spread. The figure is the number of lane blocks after
+the first beat's block up to the last beat's, over the core cycles between
+the two transfers. It also counts blocks read before pix_ready rose, the
+beats that wait in the output FIFO and the control blocks among them, so it
+can exceed the rate of one block a cycle at which the core reads. Its limit
+leaves 2% of a drain of about 250 core cycles for the restart of the reads
+and the end of the backlog.
 
 The workload run derives its two bounds from the run's own clocks, so that
 they follow the lane rate that the clocks offer:
