@@ -146,7 +146,10 @@ A typical start-up sequence is as follows.
 3. Write PANEL and, where needed, LOCK, then set CTRL.ENABLE.
 4. Raise sb_wake. The lane clocks may be running already or start later,
    in any order, because the link waits in its flush handshake until every
-   lane clock runs.
+   lane clock runs. Where a lane clock stopped after its lane acknowledged
+   the flush of SLEEP, the running lanes lock meanwhile, so STATUS reads
+   SEARCH with their LOCKED bits set (0x1C with lanes 0 and 1 stopped)
+   until the stopped clocks start (specification, section 4.2).
 
 After power-up the lane resets are rarely needed, since every wake resets
 the lane FIFOs and the lock search through the flush handshake. In test mode

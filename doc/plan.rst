@@ -381,10 +381,16 @@ has four phases.
    acknowledgment. The core raises a new request only after every
    acknowledgment is low.
 
-A lane whose clock is stopped holds the handshake in phase 2, so every other
-lane stays in flush and writes nothing. No write pointer can therefore run
-ahead of a read pointer that has not yet been reset. The request is high
-while the core is in reset and in SLEEP.
+A lane whose clock stopped before it raised its acknowledgment holds the
+handshake in phase 2, so every other lane stays in flush and writes
+nothing. A lane whose clock stopped in SLEEP after raising it lets the
+wake's handshake clear the read side and lower the request, and then holds
+phase 4. The other lanes leave flush meanwhile and search, lock and write
+under the trimming of section 4.1, so STATUS shows SEARCH with their
+LOCKED bits, until the stopped lane's clock starts and it leaves flush in
+turn. In both cases no write pointer can run ahead of a read pointer that
+has not yet been reset. The request is high while the core is in reset,
+and in SLEEP once every acknowledgment of the previous handshake is low.
 
 A lane clock that stops while the link is awake, after its lane has locked
 and written a marker, leaves the link waiting for that lane's blocks. An
@@ -688,7 +694,7 @@ is simulated only at its own clocks.
 
 The deskew controller has the states SLEEP, SEARCH, ALIGN and ALIGNED.
 
-* SLEEP holds the flush request high. The link is awake while
+* SLEEP raises the flush request and holds it high. The link is awake while
   sb_wake and CTRL.ENABLE are both 1, and SLEEP then moves to SEARCH.
 * SEARCH runs the flush handshake, then waits until all four lanes are
   locked, and moves to ALIGN.
