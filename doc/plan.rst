@@ -725,7 +725,17 @@ marker record from before the gap. A new flush request, like the one of
 SLEEP, rises only once every acknowledgment of the previous handshake is
 low.
 A link that is no longer awake stops reading at the next block boundary and
-returns to SLEEP. The blocks already read leave through the output FIFO.
+returns to SLEEP. When the link leaves ALIGNED for any reason but a core
+reset, every block already read, the block that failed a marker check
+included, is decoded as usual, and the beats among them leave through the
+output FIFO.
+
+A block's marker check is made two core cycles after its read, and only
+while the link is ALIGNED. The first check that fails in a stay in ALIGNED
+is counted in CNT_MARKER_ERR and sets MARKER_ERR, also in the last core
+cycle of the stay, in which a loss of lock, an overflow, a lane reset or
+the end of the wake takes the link out. The link leaves one core cycle
+after a failed check, and no later check of that stay is counted.
 
 The largest lane-to-lane skew is 8 blocks. The last lane to lock holds a
 marker within 4 blocks of its lock, and the start block of the latest lane
@@ -751,7 +761,8 @@ brings it to 0 carries pix_eol. Data blocks of an open line that arrive after
 the count has reached 0 are dropped as fill. A LINE_END outside an open line
 is ignored. When the link leaves ALIGNED, the parser closes an open line
 without pix_eol and counts no line length error, because the loss of
-alignment is counted in CNT_REALIGN.
+alignment is counted in CNT_REALIGN. It keeps a pix_sof that a FRAME_START
+has left pending, so the first beat after the next alignment carries it.
 
 The frame tag is kept in the parser. An SDP of type 0x01 is handed to the
 region tracker with its four fields and the frame tag in force when the SDP
