@@ -174,7 +174,10 @@ CNT_SDP_OTHER and dropped.
 After a wake, the source sends a resync marker group in every fourth group,
 for at least 128 groups. Its sequence number counts up by one from marker to
 marker, modulo 16. Once the link is aligned, the source sends a marker group
-every 256 groups, and the sequence number goes on counting.
+every 256 groups, and the sequence number goes on counting. Marker groups
+are always a multiple of four groups apart, also across a wake, because a
+lane can record a marker sent before the wake once the wake's flush is
+done, and the alignment takes each number behind as four groups (section 6).
 
 2.6 Lines and frames
 --------------------
