@@ -231,7 +231,8 @@ them as stated here.
   and ALIGN as well as in ALIGNED. During the flush release the new flush
   waits until every acknowledgment has fallen.
 * In ALIGN, marker numbers further apart than the largest skew allows (more
-  than 2 numbers in the design) are not aligned on. The link flushes again.
+  than three numbers in the design) are not aligned on. The link flushes
+  again.
 * Trimming starts once the read side has been reset, two core cycles after
   the last acknowledgment arrives, so that it never acts on a write pointer
   from before the flush.
