@@ -199,11 +199,25 @@ Bits   Name         Meaning
 6      LINK_UP      the same as sb_link_up
 ====== ============ ==========================================================
 
+Lane N locks at the second lane_clkN edge after the edge that samples the
+word completing the lock, which is the word holding bit 134 of the search
+block that finds it (Pasubio-RX specification, section 3.1). It loses its
+lock on header errors at the second lane_clkN edge after the edge that
+samples the word holding the last bit of the fourth block in a row with a
+header error. A flush clears the lock at the lane edge at which it clears
+the write pointer, and a lane reset at the first edge at which it acts
+(that document, section 5.6). Bit N of LOCKED follows at the third core_clk
+edge after the lane edge at which the lock changes, two to three core
+cycles after it.
+
 sb_link_up and STATUS.LINK_UP show the ALIGNED state as the ctl_clk edges
-sample it. A lane or control reset that meets the end of an alignment can
-leave ALIGNED after one core cycle, so such a short stay may never show
-there. INT_STATUS.LINK_UP is still set, and a stay that a lane reset ends
-is a loss of alignment as any other (LINK_DOWN and CNT_REALIGN).
+sample it. A lane, control or core reset that meets the end of an alignment
+can end the stay in ALIGNED after one core cycle, which then shows there for
+one ctl_clk cycle or not at all. After a lane or control reset,
+INT_STATUS.LINK_UP is still set, and a stay that a lane reset ends is a loss
+of alignment as any other (LINK_DOWN and CNT_REALIGN). A core reset that
+acts one core cycle after the link enters ALIGNED clears INT_STATUS at that
+edge, so the stay leaves no LINK_UP event.
 
 2.5 INT_STATUS and INT_ENABLE
 -----------------------------

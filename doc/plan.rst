@@ -316,9 +316,10 @@ Flag   Name         Set for
 3      HDR_ERR      header neither 4'h3 nor 4'hC
 ====== ============ =========================================================
 
-A block with a header error is counted in CNT_HDR_ERR, sets HDR_ERR and is
-passed on as a data block. Four blocks in a row with header errors lose the
-lock, and the lane searches again.
+A block with a header error is passed on as a data block. Its event, made
+at the lane clock edge given in section 5.5, is counted in CNT_HDR_ERR and
+sets HDR_ERR. Four blocks in a row with header errors lose the lock, and
+the lane searches again.
 
 3.3 Marker record
 -----------------
@@ -504,9 +505,13 @@ The counters and INT_STATUS count events in the core domain. Core events
 (line errors, rejected rectangles, dropped descriptors, other SDPs, link up,
 link down and marker errors) are counted at the core_clk edge after they
 occur. Lane events (header errors, FIFO overflows and search blocks with a
-dropped pass) are made at a lane clock edge, which flips a toggle. The toggle
-passes a two-stage synchronizer and a register that holds its last value, so
-the event is counted at the third core_clk edge after its lane edge.
+dropped pass) are made at a lane clock edge, which flips a toggle. A block's
+header error, the dropped write of an overflow and the dropped pass of a
+search block are made at the third lane clock edge after the edge that
+samples the word holding the last bit of the block, which for a search
+block is its bit 134, the last header bit of offset 131. The toggle passes a
+two-stage synchronizer and a register that holds its last value, so the
+event is counted at the third core_clk edge after its lane edge.
 
 Each reset takes effect through its own two-stage synchronizer. The release
 edge of a core reset is the second core_clk edge that samples core_rst_n
