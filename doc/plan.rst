@@ -32,7 +32,7 @@ two-clock memories that is written on the lane clock and read on core_clk.
 
 In the core domain the deskew controller aligns the four lanes on resync
 markers after every wake and then reads them in stream order, one lane block
-per core cycle. The parser sends video blocks through a four-entry output
+per core cycle. The parser sends video blocks through a five-entry output
 FIFO to the pixel port and hands selective-update rectangles to the region
 tracker. The region tracker checks each rectangle against the panel geometry
 and queues it as a descriptor in a single-port memory in front of the
@@ -61,7 +61,7 @@ rx_deskew        core_clk     marker alignment, read scheduler, read       1,200
                               data capture
 rx_parser        core_clk     block decode, line count, frame tag,         1,500        300
                               rectangle extraction
-pix_fifo         core_clk     four-entry output FIFO, pixel port           1,000        530
+pix_fifo         core_clk     five-entry output FIFO, pixel port           1,000        530
 rx_region        core_clk     rectangle check against the panel size       500          150
 desc_queue       core_clk     descriptor queue, prefetch registers,        600          200
                               descriptor port
@@ -554,7 +554,7 @@ sees the lane in reset, so it is never counted.
 
 Core events need blocks or an aligned link, so none occur between a core
 reset and the next alignment. A lane reset while the link is ALIGNED is a
-loss of lock, and the link's leaving ALIGNED is counted in CNT_LINK_DOWN
+loss of lock, and the link's leaving ALIGNED is counted in CNT_REALIGN
 and sets LINK_DOWN. A control reset sets ENABLE to 0, so an aligned link
 returns to SLEEP, which counts nothing. It leaves the counters and
 INT_STATUS as they are, and it clears INT_ENABLE, so sb_irq is low until
@@ -842,9 +842,9 @@ The memories read synchronously, with data 218 ps after the read clock and
 valid in that cycle only, so a read that has been issued cannot be held.
 Reads are therefore issued against credits from the output FIFO, which holds
 at least one entry for each read in flight and passes a beat straight
-through while it is empty. The four entries keep one read a cycle going only
-while the loop from read issue to the return of its credit is at most four
-core cycles. A fall of pix_ready, which arrives 355 ps into the cycle, never
+through while it is empty. Its five entries give six credits, which keep
+one read a cycle going because the loop from read issue to the return of its
+credit takes six core cycles. A fall of pix_ready, which arrives 355 ps into the cycle, never
 loses a block already read, and the latency with the output ready is
 unchanged.
 
