@@ -181,6 +181,8 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) floorplan-check LAYOUT_WORK=$(abspath $(CI_LAYOUT))
+	$(MAKE) feed-points FEED_DEF=$(CI_PLACED)/2_floorplan.def
+	$(MAKE) feed-points-case
 	$(MAKE) floorplan-check-case
 	$(MAKE) scan-check-case
 
@@ -191,17 +193,25 @@ ci-floorplan:
 LAYOUT      := $(BUILD)/layout
 FINAL       := $(LAYOUT)/results/asap7/$(TOP)/base
 VIEWS       := $(BUILD)/views
-.PHONY: layout feed-points signoff-run signoff-level
+.PHONY: layout feed-points feed-points-case signoff-run signoff-level
 
 layout:
 	$(MAKE) synth
 	$(MAKE) floorplan place cts grt route power finish LAYOUT_WORK=$(abspath $(LAYOUT)) \
 	  LAYOUT_CPUS=$(LAYOUT_CPUS) LAYOUT_CORES=$(LAYOUT_THREADS)
 
-# Rewrites the committed feed points when the grid has moved
+# Rewrites the committed feed points from a layout's grid and fails when
+# they change, or when a bump has no strap of its net under it
+FEED_DEF ?= $(FINAL)/6_final.def
+
 feed-points:
-	python3 scripts/feed_points.py $(FINAL)/6_final.def signoff/feed_points.toml
+	python3 scripts/feed_points.py $(FEED_DEF) signoff/feed_points.toml
 	git diff --exit-code signoff/feed_points.toml
+
+# A grid whose VDD strap has moved off the bump column at x = 75 um must fail.
+feed-points-case:
+	@$(call expect_failure,python3 scripts/feed_points.py tests/cases/feed_strap_moved.def \
+	  $(BUILD)/feed_points_case.toml,no M9 strap of the net under: VDD bump at (75.0$(comma) 15.0))
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a run that decided
 # something.

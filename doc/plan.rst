@@ -978,14 +978,26 @@ South  core_clk, ctl_clk, core and control     153    the two clocks side by
 -----------
 
 The cell rails run on M1 and M2. Straps on M5 cross every memory's M4 supply
-pins, and straps on M6 and M7 carry the grid up to M8 and M9. M8 and M9
-carry only power, and the block's supply pins are on M9. Signals route on M2
-to M7, as on stock ASAP7 blocks. Up to release run r25 of release 1.4
-they started at M1, and the router's M1 wires beside and across cell
-pins merged with the pins' M1 over their V0 cuts, which the layout deck
-marks (V0.M1.AUX.3) and the router, whose technology has no V0, cannot
-see (run r26). The M9 straps lie under the bump columns of section 10.2, one strap
-of the column's net under each.
+pins, and straps on M6 and M7 carry the grid up to M8 and M9. Signals route
+on M2 to M7, as on stock ASAP7 blocks. M8 and M9 carry only power, and the
+block's supply pins are on M9. The block is fed only at the bumps of
+section 10.2, so M8 and M9 are laid as dense straps, each below the 2 um
+width limit of the layout rules. The straps above the rails are given below.
+
+====== =========== =========== ===========================================
+Layer  Direction   Width (um)  Arrangement
+====== =========== =========== ===========================================
+M5     vertical    0.120       a VSS and a VDD strap every 5.4 um
+M6     horizontal  0.288       a VSS and a VDD strap every 5.4 um
+M7     vertical    0.544       a VSS and a VDD strap every 10.8 um
+M8     horizontal  1.600       a VSS and a VDD strap every 5.4 um, 2.7 um
+                               apart
+M9     vertical    1.800       straps every 3 um, VSS at x = 6 and 9 um and
+                               VDD at x = 12 and 15 um in every 12 um
+====== =========== =========== ===========================================
+
+M9 therefore has a strap of each bump column's net centred under each bump
+of section 10.2, at x = 15 and 75 um for VDD and x = 45 and 105 um for VSS.
 
 10.2 Feed points
 ----------------

@@ -15,17 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# M8 and M9 are thin and fed only where the chip's straps cross M9, so both
-# keep the M7 pitch. At 21.6 um the current of a feed point ran up to 14 um
-# along M9 to the next M8 strap, which gave over 5% of static drop.
+# M8 and M9 carry only power and are fed at the chip's bumps alone, so both
+# are dense straps below the deck's 2 um width limit. M9 runs two straps of
+# each net in every 12 um, which puts a VDD strap at x = 15 + 60i and a VSS
+# strap at x = 45 + 60i under the bump columns.
 
 add_pdn_stripe -grid core -layer M1 -width 0.018                                              -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018                                              -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch  5.40 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.200 -pitch 12.00 -offset 4.920 -nets {VSS VSS VDD VDD}
 
 # Default via arrays break cut spacing on V6 and V8, so those connections
 # get an explicit cut pitch.
