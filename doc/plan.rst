@@ -1052,7 +1052,13 @@ register trees of their domains rather than on a tree of their own, and may
 sit at the early end of the domain's window where that saves hold delay on
 their inputs. Each lane tree is local to its band and kept shallow, because
 the PHY inputs have only 100 ps of minimum input delay against the lane
-clock at the pin. The ctl_clk tree is matched to the insertion of the
+clock at the pin. In shift mode scan_clk drives all six trees, and the core
+tree, deepened by its gated branches, ends later than a shallow lane tree.
+Each lane tree is therefore delayed at its root by up to four BUFx6f
+buffers, until its earliest register is within 85 ps of the core tree's
+latest as estimated before routing, which holds the skew of scan_clk under
+80 ps. Every such buffer costs the PHY inputs hold cells, so the target is
+the loosest that keeps that skew within its limit. The ctl_clk tree is matched to the insertion of the
 core_clk tree, because the two domains are timed against each other. Clock
 buffers are LVT cells, and the trunks are routed with a non-default rule.
 

@@ -246,11 +246,11 @@ proc clock_edge {clock which} {
 # In shift mode one scan clock drives all six trees, and the gated branches
 # of the core tree deepen it, so the shallow lane trees would leave the
 # scan clock's skew over 80 ps (87 ps at SS). Each lane tree is delayed at
-# its root until its earliest register is within 55 ps of the core tree's
-# latest, which leaves room for the memory pins hung below. The PHY inputs
-# are timed against the lane clock at the pin, so a later tree costs them
-# hold slack, which the repair after the tree restores where it runs short.
-set lane_target_ps 55.0
+# its root until its earliest register is within 85 ps of the core tree's
+# latest, as estimated before routing. The PHY inputs are timed against the
+# lane clock at the pin, so every buffer here costs them hold cells, and a
+# tighter target overran their hold budget.
+set lane_target_ps 85.0
 foreach lane {0 1 2 3} {
   set lane_root [[$block findBTerm lane_clk$lane] getNet]
   set lane_delay_count 0
