@@ -202,6 +202,7 @@ module tb_pasubio_rx;
   real            lane_period;
   realtime        drive_delay;
   realtime        watchdog_ns;
+  realtime        watchdog_end;
   int             errors;
 
   link_stream     stream;
@@ -426,9 +427,11 @@ module tb_pasubio_rx;
     $finish;
   endtask
 
+  // Each test's build() moves the end to its own limit.
   initial begin
     wait (bench_ready);
-    #(watchdog_ns);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     fail($sformatf("watchdog: test %s still running", test_name));
     finish_run();
   end
@@ -750,6 +753,7 @@ module tb_pasubio_rx;
     board = new(stream);
     stream.set_panel(0, 0);
     reset_expectations();
+    watchdog_end = $realtime + watchdog_ns;
 
     lane_period   = core_period * LANE_TO_CORE;
     void'($value$plusargs("lane_period_ns=%f", lane_period));
@@ -4061,7 +4065,11 @@ module tb_pasubio_rx;
   endtask
 
 
+  // A comma-separated list runs its tests one after another, each from a
+  // new bench state and a reset of every domain.
   initial begin
+    string names [$];
+    int    first;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.889;
     if (!$value$plusargs("test=%s", test_name))
@@ -4070,26 +4078,33 @@ module tb_pasubio_rx;
     watchdog_ns = 60000.0;
     $display("test %s, core_clk %0.3f ns, SEARCH_OFFSETS %0d", test_name, core_period,
              SEARCH_OFFSETS);
-    case (test_name)
-      "workload":      test_workload();
-      "backpressure":  test_backpressure();
-      "wake_skew":     test_wake_skew();
-      "lock_search":   test_lock_search();
-      "lock_sweep":    test_lock_sweeps();
-      "lock_ranks":    test_lock_ranks();
-      "sdp_rect":      test_sdp_rect();
-      "regs":          test_regs();
-      "resets":        test_resets();
-      "reset_random":  test_reset_random();
-      "overflow":      test_overflow();
-      "sleep_stopped": test_sleep_stopped();
-      "murphi_cases":  test_murphi_cases();
-      "reset_sweep":   test_reset_sweep();
-      default: begin
-        build(0);
-        fail($sformatf("unknown test %s", test_name));
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
       end
-    endcase
+    foreach (names[t])
+      case (names[t])
+        "workload":           test_workload();
+        "backpressure":       test_backpressure();
+        "wake_skew":          test_wake_skew();
+        "lock_search":        test_lock_search();
+        "lock_sweep":         test_lock_sweeps();
+        "lock_ranks":         test_lock_ranks();
+        "sdp_rect":           test_sdp_rect();
+        "regs":               test_regs();
+        "resets":             test_resets();
+        "reset_random":       test_reset_random();
+        "overflow":           test_overflow();
+        "sleep_stopped":      test_sleep_stopped();
+        "murphi_cases":       test_murphi_cases();
+        "reset_sweep":        test_reset_sweep();
+        default: begin
+          build(0);
+          fail($sformatf("unknown test %s", names[t]));
+        end
+      endcase
     finish_run();
   end
 
