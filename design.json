@@ -111,7 +111,7 @@
       "+test=reset_random",
       "+test=overflow",
       "+test=sleep_stopped",
-      "+test=murphi_cases"
+      "+test=murphi_cases,marker_stale"
     ]
   },
   "spec": "doc/plan.rst",

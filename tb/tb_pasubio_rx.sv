@@ -3183,6 +3183,125 @@ module tb_pasubio_rx;
   endtask
 
   // --------------------------------------------------------------------------
+  // Realignment between sparse markers
+  // --------------------------------------------------------------------------
+
+  // Latest arrival of a group's four blocks, or -1 while one is missing
+  function automatic realtime group_last_arrival(int group);
+    realtime latest = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (stream.arrival[4 * group + n] < 0)
+        return -1;
+      if (stream.arrival[4 * group + n] > latest)
+        latest = stream.arrival[4 * group + n];
+    end
+    return latest;
+  endfunction
+
+  // A marker group with no other marker in the 255 groups before it
+  function automatic bit sparse_marker(int group);
+    if (!stream.marker_group[group])
+      return 0;
+    for (int earlier = group - 255; earlier < group; earlier++)
+      if (earlier >= 0 && stream.marker_group[earlier])
+        return 0;
+    return 1;
+  endfunction
+
+  // Lane 1 loses its lock 120 groups ahead of sparse marker group m, with
+  // lane 0 about five blocks ahead of the other lanes. Lane 0's block of m
+  // carries header 4'h5 and is written as data, so lanes 1 to 3 record m and
+  // lane 0 records only m + 256. Trimming has discarded the blocks of m long
+  // before then, so every lane must align on m + 256.
+  task automatic test_marker_stale();
+    int        delays [4];
+    int        built = 0;
+    int        marker = -1;
+    int        next;
+    int        downs;
+    int        ups;
+    bit [3:0]  header;
+    bit [31:0] value;
+    string     where = "marker_stale";
+
+    watchdog_ns = 40000.0;
+    start_of_run();
+    source.dense_on_loss = 0;
+    lead_delays(delays, 5, 0);
+    bring_up(delays, 1);
+    wait_groups(20);
+
+    // Marker groups m and m + 256, ahead of every block already built
+    for (int n = 0; n < 4; n++)
+      if (serializer[n].next_group > built)
+        built = serializer[n].next_group;
+    for (int group = built + 160; marker < 0; group++) begin
+      source.ensure_group(group);
+      if (sparse_marker(group))
+        marker = group;
+    end
+    next = marker + 256;
+    source.ensure_group(next);
+    if (!stream.marker_group[next] || !sparse_marker(next))
+      fail($sformatf("%s: group %0d is no sparse marker 256 groups after group %0d", where, next,
+                     marker));
+
+    // Four header errors on lane 1, and lane 0's copy of m taken as data
+    for (int n = 0; n < 4; n++)
+      if (serializer[n].next_group > marker - 120)
+        fail($sformatf("%s: lane %0d was sent group %0d before its headers were set", where, n,
+                       marker - 120));
+    for (int group = marker - 120; group < marker - 116; group++) begin
+      do
+        header = 4'($urandom);
+      while (valid_header(header));
+      stream.blocks[4 * group + 1].header = header;
+    end
+    stream.blocks[4 * marker].header = 4'h5;
+    expect_low[CNT_HDR_ERR + 1]  += 4;
+    expect_high[CNT_HDR_ERR + 1] += 4;
+    expect_low[CNT_HDR_ERR]      += 1;
+    expect_high[CNT_HDR_ERR]     += 1;
+    interrupt_must[INT_HDR_ERR] = 1;
+
+    // Loss of lock on lane 1
+    downs = link_downs;
+    while (stream.arrival[4 * (marker - 117) + 1] < 0)
+      @(posedge core_clk);
+    expect_link_drop(1000.0);
+    wait_core(50);
+    ups           = link_ups;
+    watched_beat  = beats_seen;
+    watched_index = -1;
+
+    // No alignment before every lane holds its copy of m + 256
+    while (link_ups == ups && group_last_arrival(next) < 0)
+      @(posedge core_clk);
+    if (link_ups != ups)
+      fail($sformatf("%s: link aligned at %0.3f ns, before every lane received marker group %0d (m + 256)",
+                     where, link_up_time, next));
+    else
+      wait_link_blocks(20, where);
+
+    // First beat from the groups after m + 256, and no second loss
+    while (watched_index < 0 && sb_link_up)
+      @(posedge core_clk);
+    if (watched_index >= 0 && watched_index / 4 <= next)
+      fail($sformatf("%s: first beat after the realignment from block %0d, not after marker group %0d",
+                     where, watched_index, next));
+    watched_beat = -1;
+    wait_groups(40);
+    if (link_downs != downs + 1 || !sb_link_up)
+      fail($sformatf("%s: alignment lost %0d times from lane 1's loss of lock, expected once", where,
+                     link_downs - downs));
+    read_register(ADDR_COUNTERS + 4 * CNT_MARKER_ERR, value);
+    if (value != 0)
+      fail($sformatf("%s: CNT_MARKER_ERR reads %0d after the realignment", where, value));
+    quiesce();
+    check_counters(where);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset sweep
   // --------------------------------------------------------------------------
 
@@ -4100,6 +4219,7 @@ module tb_pasubio_rx;
         "sleep_stopped":      test_sleep_stopped();
         "murphi_cases":       test_murphi_cases();
         "reset_sweep":        test_reset_sweep();
+        "marker_stale":       test_marker_stale();
         default: begin
           build(0);
           fail($sformatf("unknown test %s", names[t]));
