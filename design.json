@@ -106,7 +106,7 @@
       "+test=lock_search",
       "+test=lock_sweep",
       "+test=sdp_rect",
-      "+test=regs",
+      "+test=regs,clear_at_reset",
       "+test=resets",
       "+test=reset_random",
       "+test=overflow",

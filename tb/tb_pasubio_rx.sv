@@ -3302,6 +3302,93 @@ module tb_pasubio_rx;
   endtask
 
   // --------------------------------------------------------------------------
+  // Clears answered at a control reset's assertion
+  // --------------------------------------------------------------------------
+
+  // The write is accepted at edge A, the first ctl_clk edge that samples
+  // ctl_rst_n low. The reset is asserted at A + 1, where the response is
+  // launched, and acts at A + 2, where the master takes the response.
+  task automatic write_at_ctl_reset(input bit [11:0] address, input bit [31:0] value,
+                                    input string where);
+    logic [1:0] response;
+    realtime    fall;
+
+    ctl_slot();
+    fork
+      axi.write(address, value, response);
+      begin
+        ctl_slot();
+        ctl_rst_n      = 0;
+        fall           = $realtime;
+        ctl_in_reset   = 1;
+        ctl_reset_edge = $realtime;
+        stop_requested = 1;
+        take_ctl_reset(fall);
+      end
+    join
+    if (response != OKAY || axi.write_done_time > ctl_edge_after(fall, 1) + 0.01
+        || axi.write_done_time < ctl_edge_after(fall, 1) - 0.01
+        || $realtime > ctl_edge_after(fall, 3) + drive_delay + 0.01)
+      fail($sformatf("%s: write accepted at %0.3f ns and answered %0d by %0.3f ns, not at the reset's assertion (ctl_rst_n fell at %0.3f ns)",
+                     where, axi.write_done_time, response, $realtime, fall));
+
+    wait_ctl(13);
+    #(drive_delay);
+    ctl_rst_n = 1;
+    judge_ctl_reset(where);
+    wait_ctl(3);
+    ctl_in_reset = 0;
+  endtask
+
+  task automatic test_clear_at_reset();
+    int        delays [4];
+    bit [31:0] value;
+
+    watchdog_ns = 30000.0;
+    start_of_run();
+    source.sdp_other_percent = 100;
+    random_delays(delays, 2, -1);
+    bring_up(delays, 1);
+    wait_groups(60);
+    sleep_link();
+    check_counters("clear_at_reset, before the clears");
+
+    // Counter clear
+    read_register(ADDR_COUNTERS + 4 * CNT_SDP_OTHER, value);
+    if (value == 0)
+      fail("clear_at_reset: no other SDP counted, so the clear shows nothing");
+    write_at_ctl_reset(ADDR_CNT_CLEAR, 1 << CNT_SDP_OTHER, "counter clear at the control reset");
+    board.counters_cleared(1 << CNT_SDP_OTHER);
+    expect_low[CNT_SDP_OTHER]  = 0;
+    expect_high[CNT_SDP_OTHER] = 0;
+    read_register(ADDR_COUNTERS + 4 * CNT_SDP_OTHER, value);
+    if (value != 0)
+      fail($sformatf("clear_at_reset: CNT_SDP_OTHER reads %0d after a clear answered OKAY at the control reset's assertion",
+                     value));
+    check_counters("counter clear at the control reset");
+
+    // INT_STATUS write
+    read_register(ADDR_INT_STATUS, value);
+    if (value[7:0] == 0)
+      fail("clear_at_reset: INT_STATUS reads 0, so the write of 1s shows nothing");
+    write_at_ctl_reset(ADDR_INT_STATUS, 32'hFF, "INT_STATUS write at the control reset");
+    board.interrupts_cleared();
+    interrupt_must = 0;
+    interrupt_may  = 0;
+    read_register(ADDR_INT_STATUS, value);
+    if (value != 0)
+      fail($sformatf("clear_at_reset: INT_STATUS reads %h after a write of FF answered OKAY at the control reset's assertion",
+                     value));
+    check_counters("INT_STATUS write at the control reset");
+
+    resume();
+    relink(2);
+    wait_groups(20);
+    quiesce();
+    check_counters("clear_at_reset");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset sweep
   // --------------------------------------------------------------------------
 
@@ -4220,6 +4307,7 @@ module tb_pasubio_rx;
         "murphi_cases":       test_murphi_cases();
         "reset_sweep":        test_reset_sweep();
         "marker_stale":       test_marker_stale();
+        "clear_at_reset":     test_clear_at_reset();
         default: begin
           build(0);
           fail($sformatf("unknown test %s", names[t]));
