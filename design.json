@@ -109,7 +109,7 @@
       "+test=regs,clear_at_reset",
       "+test=resets",
       "+test=reset_random",
-      "+test=overflow",
+      "+test=overflow,sleep_lane_stopped",
       "+test=sleep_stopped",
       "+test=murphi_cases,marker_stale"
     ]

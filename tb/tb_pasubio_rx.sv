@@ -3389,6 +3389,90 @@ module tb_pasubio_rx;
   endtask
 
   // --------------------------------------------------------------------------
+  // Sleep behind a lane stopped in flush
+  // --------------------------------------------------------------------------
+
+  // Lanes 0 to 2 lock in SLEEP and run on for 1.5 us while the request
+  // waits for lane 3's acknowledgment. None of their writes may be dropped.
+  task automatic expect_sleep_trimmed(input string where);
+    bit [3:0]  locked;
+    bit [1:0]  state;
+    bit        link;
+    bit [31:0] value;
+    realtime   start;
+
+    wait_locked(4'b0111, 20, where);
+    start = $realtime;
+    while ($realtime - start < 1500.0) begin
+      read_status(locked, state, link);
+      if (state != STATE_SLEEP || link)
+        fail($sformatf("%s: STATE %0d, LINK_UP %0d while the link sleeps", where, state, link));
+      wait_blocks(4);
+    end
+    for (int n = 0; n < 4; n++) begin
+      read_register(ADDR_COUNTERS + 4 * (CNT_OVERFLOW + n), value);
+      if (value != 0)
+        fail($sformatf("%s: CNT_OVERFLOW%0d reads %0d while the link sleeps", where, n, value));
+    end
+    read_register(ADDR_INT_STATUS, value);
+    if (value[INT_OVERFLOW])
+      fail($sformatf("%s: INT_STATUS.OVERFLOW set while the link sleeps", where));
+  endtask
+
+  // Round 0 stops lane 3 in SLEEP ahead of the wake, round 1 as soon as
+  // STATUS reads SLEEP after it. sb_wake falls two ctl_clk cycles after it
+  // rose, once the read side is cleared and the request is low.
+  task automatic test_sleep_lane_stopped();
+    int       delays [4];
+    bit [3:0] locked;
+    bit [1:0] state;
+    bit       link;
+    realtime  start;
+    string    where;
+
+    watchdog_ns = 30000.0;
+    start_of_run();
+    for (int round = 0; round < 2; round++) begin
+      where = $sformatf("sleep_lane_stopped, round %0d", round);
+      resume();
+      random_delays(delays, 0, -1);
+      if (round == 0)
+        stop_in_sleep(3);
+      wake_link(delays);
+      wait_ctl(1);
+      #(drive_delay);
+      stop_requested = 1;
+      sb_wake = 0;
+      if (round == 1) begin
+        start = $realtime;
+        do
+          read_status(locked, state, link);
+        while (state != STATE_SLEEP && $realtime - start < 100.0);
+        stop_lane_clock(3);
+      end
+      expect_sleep_trimmed(where);
+
+      // Lane 3 lowers its acknowledgment, and the request flushes every lane.
+      start_lane_clock(3, round == 0 ? wake_time : stopped_at[3]);
+      start = $realtime;
+      do
+        read_status(locked, state, link);
+      while (locked != 0 && $realtime - start < 10 * block_time());
+      if (locked != 0)
+        fail($sformatf("%s: LOCKED %b after lane 3 ran again, expected every lane in flush", where,
+                       locked));
+      source.sleep();
+    end
+
+    resume();
+    random_delays(delays, 2, -1);
+    bring_up(delays, 1);
+    wait_groups(30);
+    sleep_link();
+    check_counters("sleep_lane_stopped");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset sweep
   // --------------------------------------------------------------------------
 
@@ -4308,6 +4392,7 @@ module tb_pasubio_rx;
         "reset_sweep":        test_reset_sweep();
         "marker_stale":       test_marker_stale();
         "clear_at_reset":     test_clear_at_reset();
+        "sleep_lane_stopped": test_sleep_lane_stopped();
         default: begin
           build(0);
           fail($sformatf("unknown test %s", names[t]));
