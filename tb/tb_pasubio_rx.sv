@@ -3473,6 +3473,89 @@ module tb_pasubio_rx;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lane clocks started after the core reset
+  // --------------------------------------------------------------------------
+
+  // Lane clock started with its reset held, released after 16 lane edges
+  task automatic start_lane_in_reset(input int lane);
+    start_lane_clock(lane, $realtime);
+    wait_lane(lane, 16);
+    drive_lane_reset(lane, 1);
+  endtask
+
+  // Lane counters and INT_STATUS, which no event has reached, read 0 with
+  // no unknown bit
+  task automatic expect_no_lane_events(input string where);
+    string       names [3] = '{"CNT_HDR_ERR", "CNT_OVERFLOW", "CNT_TRK_BUSY"};
+    logic [31:0] data;
+    logic [1:0]  response;
+    for (int k = 0; k < 12; k++) begin
+      axi.read(ADDR_COUNTERS + 4 * k, data, response);
+      if ($isunknown(data) || data != 0)
+        fail($sformatf("%s: %s%0d reads %h", where, names[k / 4], k % 4, data));
+    end
+    axi.read(ADDR_INT_STATUS, data, response);
+    if ($isunknown(data) || data != 0)
+      fail($sformatf("%s: INT_STATUS reads %h", where, data));
+  endtask
+
+  // Every lane clock is stopped at power-up, with all six resets held, and
+  // lane 1 starts first, in reset, once the core and control resets have
+  // ended. A lane holds its power-up state until its clock runs. A
+  // four-state run starts it unknown. The two-state runs of design.json
+  // draw it with +verilator+rand+reset+2 from the fixed seed 2, whatever
+  // seed the run has, because the outcome depends on that state. Seed 2
+  // gives lane 1 a state whose first edges, before its reset acts, change
+  // what the core sees of the lane.
+  task automatic test_lane_clock_late();
+    int    delays [4];
+    string where = "lane_clock_late";
+
+    watchdog_ns = 20000.0;
+    build(0);
+    lane_running = 0;
+
+    fork
+      wait_core(16);
+      wait_ctl(16);
+    join
+    ctl_slot();
+    core_rst_n = 1;
+    ctl_rst_n  = 1;
+    wait_ctl(3);
+    core_in_reset = 0;
+    ctl_in_reset  = 0;
+    board.link_lost($realtime, 1);
+    reset_expectations();
+    keep_search_drops();
+    monitors_on = 1;
+    configure(14'd1920, 14'd1080);
+    expect_no_lane_events($sformatf("%s, every lane clock stopped", where));
+
+    // Lane 1 in reset from its first edge
+    start_lane_clock(1, $realtime);
+    wait_lane(1, 16);
+    expect_no_lane_events($sformatf("%s, lane 1 clock running before lane_rst_n1 was released",
+                                    where));
+    drive_lane_reset(1, 1);
+    wait_lane(1, 20);
+    check_counters("lane 1 reset released");
+
+    // The other lanes one after another
+    foreach (delays[n])
+      if (n != 1)
+        start_lane_in_reset(n);
+    check_counters("every lane reset released");
+
+    resume();
+    random_delays(delays, 2, -1);
+    bring_up(delays, 1);
+    wait_groups(30);
+    sleep_link();
+    check_counters(where);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset sweep
   // --------------------------------------------------------------------------
 
@@ -4393,6 +4476,7 @@ module tb_pasubio_rx;
         "marker_stale":       test_marker_stale();
         "clear_at_reset":     test_clear_at_reset();
         "sleep_lane_stopped": test_sleep_lane_stopped();
+        "lane_clock_late":    test_lane_clock_late();
         default: begin
           build(0);
           fail($sformatf("unknown test %s", names[t]));
