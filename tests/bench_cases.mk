@@ -124,3 +124,62 @@ control-reset-base:
 
 control-reset-grade:
 	$(call control_reset_case,9$(comma)50,design_pasubio_rx_1g25.json,grade,+test=resets +lane_period_ns=2.963)
+
+# ============================================================================
+# Release 1.5 faults
+# ============================================================================
+
+# Each directed run of a fault found at the ports of release 1.5 must fail,
+# at the clocks of both levels, on a copy of the tree whose RTL has that
+# fault's mend undone (outside CI). The mended RTL is rtl/ unless
+# RELEASE_RTL names another folder, and a patch that does not apply to it
+# fails the case. The reverse patches were made from the mend commits:
+#   git diff 09f9a37 09f9a37~1 -- rtl > tests/cases/release_marker_copy.patch
+#   git diff 952211c 952211c~1 -- rtl > tests/cases/release_clear_mask.patch
+#   git diff a90afaf a90afaf~1 -- rtl > tests/cases/release_sleep_trim.patch
+#   git diff 6b36115 6b36115~1 -- rtl > tests/cases/release_lane_reset_view.patch
+RELEASE_CASES ?= $(BUILD)/release_cases
+RELEASE_RTL   ?= rtl
+
+release_case_copy = rm -rf $(RELEASE_CASES)/$(1) && mkdir -p $(RELEASE_CASES)/$(1) && \
+                    cp -R $(RELEASE_RTL) $(RELEASE_CASES)/$(1)/rtl && \
+                    cp -R model tb design.json $(RELEASE_CASES)/$(1)/ && \
+                    { patch -s -N -p1 -d $(RELEASE_CASES)/$(1) < tests/cases/$(1).patch || \
+                      { echo "FAIL: tests/cases/$(1).patch undoes no mend of $(RELEASE_RTL)"; exit 1; }; }
+
+# One run of the copy at seed 1 and core period PERIOD, then its errors, each
+# repeated line once: $(call release_case_run,CASE,PLUSARGS,PERIOD,MORE PLUSARGS)
+release_case_run = sh -c 'python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
+                   --models $(REGRESS_MODELS) --jobs 2 --optimize=-O0 --seeds 1 --period $(3) \
+                   --design $(RELEASE_CASES)/$(1)/design.json --build $(RELEASE_CASES)/$(1)/$(3) \
+                   --table $(RELEASE_CASES)/$(1)/$(3)/table.csv --plusargs "$(2) $(4)" \
+                   $(if $(REGRESS_RUNNER),--runner "$(REGRESS_RUNNER)"); \
+                   status=$$?; grep -h "ERROR\|%Error\|BENCH" $(RELEASE_CASES)/$(1)/$(3)/logs/*.log | \
+                   awk "!seen[\$$0]++" | head -n 20; exit $$status'
+
+# Both levels' runs of a case: $(call release_case,CASE,PLUSARGS,MESSAGE)
+release_case = $(call release_case_copy,$(1)) && \
+               { $(call expect_failure,$(call release_case_run,$(1),$(2),0.889,),$(3)); } && \
+               { $(call expect_failure,$(call release_case_run,$(1),$(2),0.8,+lane_period_ns=2.963),$(3)); }
+
+RELEASE_FAULT_CASES := release-marker-copy release-clear-mask release-sleep-trim release-lane-reset-view
+
+.PHONY: release-fault-cases $(RELEASE_FAULT_CASES)
+
+release-fault-cases: $(RELEASE_FAULT_CASES)
+
+# Lanes 1 to 3 load their read addresses from a record of m whose blocks are gone.
+release-marker-copy:
+	@$(call release_case,release_marker_copy,+test=marker_stale,marker_stale: link aligned at .*$(comma) before every lane received marker group)
+
+# A counter clear answered at the control reset's assertion is masked.
+release-clear-mask:
+	@$(call release_case,release_clear_mask,+test=clear_at_reset,CNT_SDP_OTHER reads [1-9][0-9]* after a clear answered OKAY)
+
+# Nothing trims the running lanes in SLEEP while lane 3 holds its acknowledgment.
+release-sleep-trim:
+	@$(call release_case,release_sleep_trim,+test=sleep_lane_stopped,round 0: CNT_OVERFLOW0 reads [1-9][0-9]* while the link sleeps)
+
+# The core takes a lane whose clock has never run as out of reset.
+release-lane-reset-view:
+	@$(call release_case,release_lane_reset_view,+test=lane_clock_late +verilator+rand+reset+2 +verilator+seed+2,lane_clock_late$(comma) .* reads\|rx_deskew: acknowledgment\|lane_fifo: )
