@@ -349,17 +349,29 @@ module lane_fifo
   // Core side: marker copy
   // ==========================================================================
 
+  // A read that passes the copy's entry discards the marker's block, so the
+  // copy is dropped. It already reads as invalid in the cycle of that read,
+  // because the deskew controller snapshots the copies in that cycle.
+  logic copy_valid;
+  logic copy_passed;
+
+  assign copy_passed = rd_en && (read_address == mk_ptr);
+
   always_ff @(posedge core_clk) begin
     if (core_rst || rd_clear || lane_rst_core) begin
-      mk_valid <= 1'b0;
-      mk_ptr   <= 7'd0;
-      mk_seq   <= 4'd0;
+      copy_valid <= 1'b0;
+      mk_ptr     <= 7'd0;
+      mk_seq     <= 4'd0;
     end else if (marker_arrived) begin
-      mk_valid <= marker_valid;
-      mk_ptr   <= marker_ptr;
-      mk_seq   <= marker_seq;
+      copy_valid <= marker_valid;
+      mk_ptr     <= marker_ptr;
+      mk_seq     <= marker_seq;
+    end else if (copy_passed) begin
+      copy_valid <= 1'b0;
     end
   end
+
+  assign mk_valid = copy_valid && !copy_passed;
 
 `ifdef PASUBIO_RX_ASSERTIONS
 
