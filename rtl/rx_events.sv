@@ -28,6 +28,7 @@ module rx_events (
 
   logic                cnt_clear_seen;
   logic                int_clear_seen;
+  logic                ctl_rst_last;
   logic                cnt_clear;
   logic                int_clear;
   logic [COUNTERS-1:0] counter_event;
@@ -36,16 +37,18 @@ module rx_events (
   logic [7:0]          int_clear_bits;
 
   // Clear toggle edges
-  // The control reset returns both toggles to 0, which looks like an edge
-  // here. The reference follows the toggle every cycle and ctl_rst_seen
-  // masks the compare, so a control reset never clears anything.
+  // The control reset returns both toggles to 0 at its first acting edge,
+  // two core cycles after ctl_rst_seen rises, which looks like an edge here.
+  // The compare is masked with ctl_rst_seen delayed by one core cycle, so a
+  // clear whose toggle flips at the edge that asserts the reset still acts.
   always_ff @(posedge core_clk) begin
     cnt_clear_seen <= cnt_clear_toggle;
     int_clear_seen <= int_clear_toggle;
+    ctl_rst_last   <= ctl_rst_seen;
   end
 
-  assign cnt_clear = (cnt_clear_toggle ^ cnt_clear_seen) & ~ctl_rst_seen;
-  assign int_clear = (int_clear_toggle ^ int_clear_seen) & ~ctl_rst_seen;
+  assign cnt_clear = (cnt_clear_toggle ^ cnt_clear_seen) & ~ctl_rst_last;
+  assign int_clear = (int_clear_toggle ^ int_clear_seen) & ~ctl_rst_last;
 
   // Saturating counters
   assign counter_event = {ev_marker_err,
