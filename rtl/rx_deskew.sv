@@ -58,7 +58,7 @@ module rx_deskew
   logic         aligned;
   logic         settled;
   logic         trim_enable;
-  logic         release_settled;
+  logic         levels_settled;
   logic         all_acks_high;
   logic         all_acks_low;
   logic         request_wanted;
@@ -106,23 +106,23 @@ module rx_deskew
   assign aligned   = (link_state == LINK_ALIGNED);
 
   assign settled     = (searching & (flush_phase == PHASE_LOCK)) | aligning | aligned;
-  // Trimming starts in the second cycle of the release, once the registered
-  // levels follow the cleared read addresses, so that a lane whose clock
-  // stops before it lowers its acknowledgment cannot let the others overflow
-  // while the release waits. A level from before the clear would move a read
-  // address past its write pointer.
+
+  // Trimming runs whenever the request is low outside ALIGNED, in SLEEP and
+  // SEARCH too, so that a lane whose clock stops before it lowers its
+  // acknowledgment cannot let the others overflow while the link waits for
+  // it. It skips the cycle after a read side clear or a pointer load, whose
+  // registered levels still follow the old read addresses and would move a
+  // read address past its write pointer.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      release_settled <= 1'b0;
+      levels_settled <= 1'b0;
     end
     else begin
-      release_settled <= searching & (flush_phase == PHASE_RELEASE);
+      levels_settled <= ~rd_clear & ~rd_load;
     end
   end
 
-  assign trim_enable = (searching & (flush_phase == PHASE_RELEASE) & release_settled)
-                     | (searching & (flush_phase == PHASE_LOCK))
-                     | aligning;
+  assign trim_enable = ~flush_req & ~aligned & levels_settled;
 
   assign all_acks_high = &flush_ack;
   assign all_acks_low  = ~|flush_ack;
