@@ -7,6 +7,7 @@ module lane_fifo
 (
   input  logic         lane_clk,
   input  logic         lane_rst,
+  input  logic         lane_rst_n,
   input  logic         test_enable,
   input  logic         wr_valid,
   input  logic [127:0] wr_payload,
@@ -221,6 +222,10 @@ module lane_fifo
     .q   (locked_core)
   );
 
+  logic lane_rst_synced;
+  logic lane_port_low;
+  logic lane_reset_unseen;
+
   // Taken as in reset until the synchronizer has refilled
   sync_2ff #(
     .RESET_VALUE (1'b1)
@@ -228,8 +233,30 @@ module lane_fifo
     .clk (core_clk),
     .rst (core_rst),
     .d   (lane_rst),
-    .q   (lane_rst_core)
+    .q   (lane_rst_synced)
   );
+
+  // Lane reset port
+  sync_2ff u_sync_lane_port (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (~lane_rst_n),
+    .q   (lane_port_low)
+  );
+
+  // A lane reset synchronizer holds its power-up value until its lane clock
+  // runs, so a lane that has never been clocked can look out of reset. A
+  // lane whose port is low when the core reset ends is therefore also taken
+  // as in reset while the port stays low, until its own reset has ended.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lane_reset_unseen <= lane_port_low;
+    end else if (!lane_port_low && !lane_rst_synced) begin
+      lane_reset_unseen <= 1'b0;
+    end
+  end
+
+  assign lane_rst_core = lane_rst_synced || (lane_reset_unseen && lane_port_low);
 
   // ==========================================================================
   // Core side: read address and level
@@ -384,6 +411,7 @@ module lane_fifo
   // been reset, because a random start state has no defined pointers.
   logic        core_reset_seen;
   logic        lane_reset_seen;
+  logic        lane_rst_last;
   logic        write_defined;
   logic        judge_off;
   int unsigned core_edges;
@@ -391,6 +419,7 @@ module lane_fifo
   initial begin
     core_reset_seen = 1'b0;
     lane_reset_seen = 1'b0;
+    lane_rst_last   = 1'b0;
     write_defined   = 1'b0;
     core_edges      = 0;
   end
@@ -402,12 +431,16 @@ module lane_fifo
     end
   end
 
-  // The write pointer has no reset, so it holds a defined value only from
-  // the first flush on.
+  // A lane reset counts as seen once it has held for two lane edges in a
+  // row, so that every sampled value the checks compare comes after it. A
+  // reset synchronizer that powers up asserted resets the lane for the first
+  // edge of its clock only. The write pointer has no reset, so it holds a
+  // defined value only from the first flush on.
   always @(posedge lane_clk) begin
-    if (lane_rst) begin
+    if (lane_rst && lane_rst_last) begin
       lane_reset_seen <= 1'b1;
     end
+    lane_rst_last <= lane_rst;
     if (lane_flush) begin
       write_defined <= 1'b1;
     end

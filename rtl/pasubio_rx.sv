@@ -220,6 +220,7 @@ module pasubio_rx #(
   lane_fifo u_fifo0 (
     .lane_clk         (lane_clk0),
     .lane_rst         (lane_rst[0]),
+    .lane_rst_n       (lane_rst_n0),
     .test_enable      (test_enable),
     .wr_valid         (wr_valid[0]),
     .wr_payload       (wr_payload[0]),
@@ -253,6 +254,7 @@ module pasubio_rx #(
   lane_fifo u_fifo1 (
     .lane_clk         (lane_clk1),
     .lane_rst         (lane_rst[1]),
+    .lane_rst_n       (lane_rst_n1),
     .test_enable      (test_enable),
     .wr_valid         (wr_valid[1]),
     .wr_payload       (wr_payload[1]),
@@ -286,6 +288,7 @@ module pasubio_rx #(
   lane_fifo u_fifo2 (
     .lane_clk         (lane_clk2),
     .lane_rst         (lane_rst[2]),
+    .lane_rst_n       (lane_rst_n2),
     .test_enable      (test_enable),
     .wr_valid         (wr_valid[2]),
     .wr_payload       (wr_payload[2]),
@@ -319,6 +322,7 @@ module pasubio_rx #(
   lane_fifo u_fifo3 (
     .lane_clk         (lane_clk3),
     .lane_rst         (lane_rst[3]),
+    .lane_rst_n       (lane_rst_n3),
     .test_enable      (test_enable),
     .wr_valid         (wr_valid[3]),
     .wr_payload       (wr_payload[3]),
