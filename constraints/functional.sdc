@@ -129,10 +129,11 @@ foreach lane {lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
 # Reset ports
 # ============================================================================
 
-# Each reset is asynchronous at its port and enters a two-stage synchronizer.
-# In test mode it bypasses the synchronizer and reaches every register of its
-# domain. The input delay only anchors the path, and the bound below, one
-# period of the domain's clock, replaces the clocked check.
+# Each reset is asynchronous at its port and enters a two-stage synchronizer,
+# and each lane reset enters a second one on core_clk. In test mode it
+# bypasses the synchronizer and reaches every register of its domain. The
+# input delay only anchors the path, and the bound below, one period of the
+# port's clock, replaces the clocked check.
 set_input_delay 0 -clock core_clk  [get_ports core_rst_n]
 set_input_delay 0 -clock ctl_clk   [get_ports ctl_rst_n]
 foreach lane {0 1 2 3} {

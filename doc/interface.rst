@@ -111,7 +111,9 @@ are stitched, scan_out is driven low.
 Each reset port is asynchronous and active low. It is sampled by a
 two-stage synchronizer on its own clock, so a reset takes effect two to
 three cycles after the port falls and ends two to three cycles after the
-port rises, with the clock running. The minimum lengths and the effect of
+port rises, with the clock running. A lane reset port is also sampled on
+core_clk, so that the core takes a lane whose clock has not yet run as in
+reset. The minimum lengths and the effect of
 each reset alone are given in the Pasubio-RX specification, section 5. While the logic behind a
 port is in reset, the port accepts no transfer.
 
@@ -280,7 +282,9 @@ domain through toggle synchronizers and are counted at the third core_clk
 edge after the lane clock edge of the event, two to three core cycles
 after it. While either side of such a synchronizer is in reset, and for two
 core cycles after, events are not counted, so that a reset never counts as
-an event. Which events are counted around each reset, and the rule for an
+an event. A lane whose reset port is held low counts as in reset from the
+end of a core reset until its own reset has ended, also before its clock
+has run. Which events are counted around each reset, and the rule for an
 event in flight when a reset ends, are given in the Pasubio-RX
 specification, section 5.5.
 

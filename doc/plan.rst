@@ -359,14 +359,19 @@ the distance falls into 1 to 64. The lane takes its FIFO as full only when
 the write pointer is exactly 64 ahead of the synchronized read pointer, so a
 read pointer that leads the write pointer never blocks a write.
 
-Before the link is aligned, from the cycle after the read side is cleared
-in phase 3 of the flush handshake until ALIGN ends, the core advances the
-read address of every lane whose FIFO holds more than 32 blocks, one block a
-cycle, and discards what it passes. Trimming starts before the handshake
-ends, so that a lane whose clock stops before it lowers its acknowledgment
-cannot let the other lanes overflow. The marker records always point at
-blocks that are still held, and the FIFOs cannot overflow while the link
-waits for a sparse marker.
+Whenever the flush request is low and the link is not ALIGNED, in SLEEP
+and SEARCH as well as in ALIGN, the core advances the read address of every
+lane whose FIFO holds more than 32 blocks, one block a cycle, and discards
+what it passes. It skips the cycle after the read side is cleared and the
+cycle after a pointer load, so trimming begins in the second cycle of
+phase 3 of the flush handshake. Trimming starts before the handshake ends
+and goes on while a new request waits for an acknowledgment to fall, so
+that a lane whose clock stops before it lowers its acknowledgment cannot
+let the other lanes overflow. The core drops its copy of a lane's marker
+record (section 3.3) in the cycle in which a read passes the record's
+entry, and that lane then waits for its next marker. The marker records
+always point at blocks that are still held, and the FIFOs cannot overflow
+while the link waits for a sparse marker.
 
 4.2 Flush handshake
 -------------------
@@ -455,7 +460,8 @@ shift  1         1          scan shift at 200 MHz through 16 chains
 Each domain has its own active-low reset port (core_rst_n, ctl_rst_n and
 lane_rst_n0 to lane_rst_n3). The port is asynchronous and passes a
 two-stage synchronizer on its own clock, whose output is the synchronous
-reset of every register of that domain. Registers use synchronous reset
+reset of every register of that domain. Each lane reset port also passes a
+two-stage synchronizer on core_clk (section 5.5). Registers use synchronous reset
 because no ASAP7 scan flip-flop has an asynchronous one. In test mode the
 synchronizer is bypassed, so the reset of each domain follows its port and
 the tester controls it directly. Datapath registers that need no reset value
@@ -517,7 +523,12 @@ Each reset takes effect through its own two-stage synchronizer. The release
 edge of a core reset is the second core_clk edge that samples core_rst_n
 high, and the core logic runs normally from the next edge. The core sees a
 lane reset, and the end of it, through one more two-stage synchronizer of
-the lane's reset on core_clk. After the core's reset or the core's view of a
+the lane's reset on core_clk. A lane's own synchronizer holds its power-up
+value until the lane clock runs, so the core also samples each lane reset
+port on core_clk. A lane whose port is low when a core reset ends is taken
+as in reset while its port stays low, until the core has seen the lane's
+own reset end, so none of its events is counted before its reset has
+acted, also when its clock first runs after the core reset. After the core's reset or the core's view of a
 lane reset ends, lane events of the affected lanes are held off for two more
 core cycles, the settle cycles. The table gives what is counted in each
 window.
@@ -592,7 +603,10 @@ lock.
 A control reset acts at its first ctl_clk edge. It clears the AXI channel
 registers and returns every register to its reset value, the two clear
 toggles included. The core masks the toggles' change with the control reset
-in the core cycle that follows, so the reset must still be asserted then.
+as it stood one core cycle earlier, so the change that the reset makes at
+its first acting edge is masked, while a clear whose toggle flips at the
+edge that asserts the reset still acts. The mask ends one core cycle after
+the release edge.
 ENABLE reads 0, and the link then returns to SLEEP, which needs nothing
 more of the reset.
 
@@ -702,7 +716,9 @@ is simulated only at its own clocks.
 
 The deskew controller has the states SLEEP, SEARCH, ALIGN and ALIGNED.
 
-* SLEEP raises the flush request and holds it high. The link is awake while
+* SLEEP raises the flush request once every acknowledgment is low and
+  holds it high, and trims the lane FIFOs while the request is still low
+  (section 4.1). The link is awake while
   sb_wake and CTRL.ENABLE are both 1, and SLEEP then moves to SEARCH.
 * SEARCH runs the flush handshake, then waits until all four lanes are
   locked, and moves to ALIGN.
@@ -1102,8 +1118,8 @@ synchronizers of the lane FIFO receive data, and every such path has a
 maximum delay of one core period (889 ps) from launch to capture without
 clock latency, with no hold check. This bounds the spread of the Gray
 pointer bits and keeps the marker record settled long before the core copies
-it. A reset port reaches the first stage of its synchronizer under the same
-kind of bound, one period of its own clock.
+it. A reset port reaches the first stage of each of its synchronizers under
+the same kind of bound, one period of the port's own clock.
 
 The RTL holds assertions on these crossings, compiled only when the
 testbench defines PASUBIO_RX_ASSERTIONS. Every Gray pointer steps by at most
@@ -1114,7 +1130,9 @@ four times in a lane cycle while it catches up. The marker record stays
 unchanged from its toggle change until the core copies it, and the four
 phases of the flush handshake come in order in the lane and in the core
 domain. Each assertion is off while either side of its crossing is in reset,
-and before the first reset. The testbench's RTL runs check them, and make
+and until both sides have been reset. A lane reset counts once it has held
+for two lane edges in a row, and a lane that has never been clocked counts
+as in reset (section 5.5). The testbench's RTL runs check them, and make
 assert-cases shows each one failing on a mutated copy of the RTL. Synthesis,
 equivalence and the gate-level runs of sign-off do not see them.
 
@@ -1212,7 +1230,7 @@ The RTL is frozen at commit 5f0ebaa, after the first whole sign-off runs
 and the fixes they called for, with line and branch coverage above 99%.
 From then on an RTL change needs a reason from a sign-off report, a review
 or a failing test, and its commit message names it. Two changes to the
-logic have been made since. The alignment is refused when the marker
+logic were made before release 1.4. The alignment is refused when the marker
 numbers spread over more than three, after the gate-level run of
 murphi_cases from seed 2 showed beats leaving from an alignment on a stopped
 lane's stale record. A realignment cause seen during the flush release is
@@ -1226,6 +1244,12 @@ split of release 1.3 (run r22): the memory clocks and the pixel FIFO entries
 are gated, and the lock search's input is isolated while its clock is held.
 The function at the ports is unchanged, and the testbench and reference
 model of release 1.3 pass on the new RTL at both levels' clocks.
+
+Release 1.6 changes the logic in four places, each for a directed test at
+the ports that fails on release 1.5: the core drops a marker copy whose
+block a read has passed and trims in SLEEP (section 4.1), masks the clear
+toggles with the control reset one core cycle late (section 5.6), and
+takes a lane that has never been clocked as in reset (section 5.5).
 
 17 1.25 GHz speed grade
 =======================

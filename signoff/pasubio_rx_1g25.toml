@@ -87,7 +87,7 @@ reason = "only aligned accesses are defined, the protection bits are ignored and
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n", "ctl_rst_n", "lane_rst_n*"]
-reason = "each reset port is asynchronous and enters the two-stage synchronizer of its own domain"
+reason = "each reset port is asynchronous and enters the two-stage synchronizer of its own domain, and each lane reset port also one on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
