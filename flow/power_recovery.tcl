@@ -508,49 +508,53 @@ for {set round 1} {$round <= 3} {incr round} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   read_routed_parasitics 5_3_power_routed
+
+  # Hold in shift mode
+  # In shift mode one scan clock drives every clock port, so the crossings,
+  # which the functional constraints leave untimed for hold, are timed for
+  # hold from a shallow lane tree to the deeper core tree (-8 ps at FF on
+  # the lane FIFO event toggles). They are repaired here under the shift
+  # constraints, and the flow's constraints are then read again. The new
+  # wires can take functional setup below its floor, which the next round
+  # repairs.
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set shift_slack [worst_slack fast min]
+  if {$round == 1} {
+    set shift_start $shift_slack
+  }
+  if {$shift_slack < $hold_margin} {
+    remove_fillers
+    global_route -start_incremental
+    set_dont_touch [get_cells $held]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin [expr {$hold_margin + $allowance}] -verbose
+    set_dont_use $hold_cells
+    unset_dont_touch [get_cells $held]
+    place_changed_cells $cells_before
+    lassign [layout_state] cells_before nets_after
+    incr rerouted [unwire_changed_nets $nets_before $nets_after]
+    set nets_before $nets_after
+    lassign [route_incremental $drc_report] markers again
+    incr routed_again $again
+    if {$markers > 0 || ![design_is_routed]} {
+      write_db $::env(RESULTS_DIR)/5_3_power-failed.odb
+      error "the incremental route leaves $markers violations or open nets, listed in $drc_report"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    read_routed_parasitics 5_3_power_shift
+  }
+  set shift_final [worst_slack fast min]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  read_sdc $::env(RESULTS_DIR)/5_route.sdc
+  set_propagated_clock [all_clocks]
+
   if {$round == 3 || ![below_floor]} {
     break
   }
   remove_fillers
 }
-# ---------------------------------------------------------------------------
-# Hold in shift mode
-# ---------------------------------------------------------------------------
-
-# In shift mode one scan clock drives every clock port, so the crossings,
-# which the functional constraints leave untimed for hold, are timed for
-# hold from a shallow lane tree to the deeper core tree (-8 ps at FF on
-# the lane FIFO event toggles). They are repaired here under the shift
-# constraints, and the flow's constraints are then read again.
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set shift_start [worst_slack fast min]
-if {$shift_start < $hold_margin} {
-  remove_fillers
-  global_route -start_incremental
-  set_dont_touch [get_cells $held]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {$hold_margin + $allowance}] -verbose
-  set_dont_use $hold_cells
-  unset_dont_touch [get_cells $held]
-  place_changed_cells $cells_before
-  lassign [layout_state] cells_before nets_after
-  incr rerouted [unwire_changed_nets $nets_before $nets_after]
-  set nets_before $nets_after
-  lassign [route_incremental $drc_report] markers again
-  incr routed_again $again
-  if {$markers > 0 || ![design_is_routed]} {
-    write_db $::env(RESULTS_DIR)/5_3_power-failed.odb
-    error "the incremental route leaves $markers violations or open nets, listed in $drc_report"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  read_routed_parasitics 5_3_power_shift
-}
-set shift_final [worst_slack fast min]
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-set_propagated_clock [all_clocks]
 
 check_placement -verbose
 
