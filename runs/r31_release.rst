@@ -9,19 +9,7 @@ r31 Release 1.5
 Run r31 built commit 0c226f4 from a clean checkout with an empty build
 folder: make signoff SIGNOFF_ARGS=--record JOBS=7, both levels side by
 side, in 110 min 4 s while DRC draws and a bench check shared the machine.
-make views started beside it once both layouts were written; its Each level's six scenario SDCs read back within 0.001 ps of sign-off in
-every mode, corner and check, and the copy without the late derate fails
-as it must:
-
-.. code-block:: text
-
-   pasubio_rx       func   FF     setup       0.270251     0.270251         +0.000
-   pasubio_rx       shift  SS     setup       1.321002     1.321002         -0.000
-   PASS: every worst slack within 1.0 ps of sign-off
-   pasubio_rx_1g25  func   TT     setup       0.144587     0.144586         +0.001
-   PASS: every worst slack within 1.0 ps of sign-off
-
-The views_sdc_readback row has left tb/pending.
+make views started beside it once both layouts were written; its SDC
 read-backs, which need sign-off's figures, ran again after sign-off had
 ended. make regress (seeds 1 to 50, both levels, six jobs) and make
 idle-power then ran on the same checkout. Both levels' DEFs equal those of

@@ -116,131 +116,25 @@ release in 17 min 26 s, on a clean clone with an empty HOME
 (runs/r31_release.rst); the commits after it change only the integration
 notes, the records and this README.
 
-## Release 1.4
+## Earlier releases
 
-Release 1.4 is commit a898fcb, built by run r28 (runs/r28_release.rst).
-Both levels gave SIGNOFF PASS. It gated the memory clocks and the pixel
-FIFO entries, added a power recovery stage after detailed routing, and
-moved the signals' lowest routing layer to M2, which cut the workload
-power from 64.60 to 34.07 mW at the base level and from 70.08 to 36.56 mW
-at the grade. Its open items, which release 1.5 closed, were the three
-control-reset runs of the regression, the base level's SDC read-back at
-FF (1.056 ps against 1.0), 16 and 17 DRC windows never drawn, and barred
-masters in its layouts, found after the release (run r30).
+Each release's record under runs/ gives its figures and open items.
 
-## Release 1.3
-
-Release 1.3 is commit 5f5d739. Run r21 built it from a clean checkout of
-that commit with an empty build folder: make signoff (with --record), which
-builds, signs off and checks both levels side by side, then make views. The
-figures below come from r21 (runs/r21_release.rst), the regression from the
-same commit (runs/regress.csv).
-
-Both levels give SIGNOFF PASS (28 passed each). The RTL, constraints and
-flow did not change, and both levels' netlists and every DEF from floorplan
-to final equal release 1.2's byte for byte, so every timing, clock, IR and
-layout figure repeats run r19.
-
-| Target | Limit | pasubio_rx (889 ps) | pasubio_rx_1g25 (800 ps) | Source |
-|---|---|---|---|---|
-| Setup, func, SS / TT / FF | met | +116.2 / +228.3 / +275.4 ps | +60.0 / +157.1 / +209.2 ps | sign-off |
-| Hold, func, SS / TT / FF | met | +40.1 / +23.2 / +11.3 ps | +38.7 / +24.0 / +13.5 ps | sign-off |
-| Setup, shift, SS / TT / FF | met | +1.95 / +2.08 / +2.15 ns | +1.93 / +2.06 / +2.14 ns | sign-off |
-| Hold, shift, SS / TT / FF | met | +47.2 / +21.8 / +6.4 ps | +47.3 / +26.9 / +9.6 ps | sign-off |
-| Hold buffers | under 8% of cell area | 1.53% | 1.53% | own check |
-| Insertion delay, worst clock and corner | at most 350 ps | 180.3 ps (core_clk, SS) | 185.8 ps (core_clk, SS) | own check |
-| Skew within a domain | at most 80 ps | 24.5 ps; scan_clk 51.5 ps | 23.4 ps; scan_clk 57.0 ps | own check |
-| SLVT share | at most 25% of cells | 5.21% | 6.16% | own check |
-| Static IR drop, VDD | at most 3% | 2.27% | 2.47% | sign-off |
-| Die outline | at most 16,960 um2 | 16,957 um2 | 16,957 um2 | sign-off |
-| Utilization at the start of placement | 54%, within one point | 53.80% | 53.80% | own check |
-| Placed cells | about 48,000 | 48,489 | 48,387 | sign-off |
-| Power, workload run | reported | 64.60 mW | 70.08 mW | sign-off |
-| Lane blocks per core cycle, workload | at least 0.36 / 0.324 | 0.363 | 0.3267 | bench |
-| Aligned latency, workload | at most 25.483 / 24.415 ns | 16.02 ns | 16.90 ns | bench |
-| Drain rate of a backlog | at least 0.98 | 1.00 | 1.02 | bench |
-| Line and branch coverage | at least 90% | 99.7% / 99.7% | 99.7% / 99.7% | sign-off |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | sign-off |
-| Regression, every run and reset sweep | all pass | 190 of 190, seeds 1 to 10 | 190 of 190, seeds 1 to 10 | make regress |
-
-What changed from 1.2. The RTL, constraints, flow and layouts are unchanged.
-
-* The workload's two bounds follow the run's clocks (specification,
-  sections 8.2 and 17.6): throughput at least 0.36 x (core period /
-  0.889 ns) x (2.963 ns / lane period), and latency at most 5 lane periods
-  and 12 core periods. They are exactly 0.36 and 25.483 ns at the base
-  clocks and 0.324 and 24.415 ns at the grade's, and the run prints them
-  beside its figures. make workload-bounds-case shows each bound fail on a
-  stalled pixel port at both levels' clocks. This closes review finding
-  S5, which held the grade open in release 1.2.
-* The bench takes the lane period from its own plusarg +lane_period_ns, so
-  the grade's patch, its bench copy and make bench-equal are gone, and CI
-  no longer runs them.
-* The reference model runs the lock search's schedule and counts the
-  search blocks with a dropped pass, and the bench checks each lane's
-  CNT_TRK_BUSY exactly in every run. Where it cannot see a search's start,
-  it redraws the stream until every possible start gives the same count
-  (specification, section 18.1). The tracker fill checks an exact nonzero
-  count, and make tracker-case shows a search that drops a pass while a
-  tracker is free caught.
-* The specification states when each lane's search clock runs (section
-  3.1). make check-search-gate, part of the own checks, binds checkers to
-  the clock gate cell and to the block's ports and catches drawn mutant 15
-  (run r20).
-* The grade's power comes from its own workload run again (70.08 mW;
-  release 1.2 took 70.03 mW from the back-pressure run's streaming phase).
-* The regression builds its bench in split functions, as sign-off does; this
-  did not shorten an -O1 build, so the regression stays at -O0.
-
-What is closed and what is open. Both levels are signed off. The open items
-stand in tb/pending:
-
-* mutant_search_gate (tool): drawn mutant 15, the search clock gates' test
-  enable held high, survives sign-off's mutants run at both levels
-  (96.7%, above the 85% bar). No port shows it, and sign-off's design check
-  refuses a checker bound inside the design from its bench, so make
-  check-search-gate stands in for it outside sign-off.
-* views_liberty_port: the base level's timing model reads axi_arvalid setup
-  at SS 12.3 ps pessimistic against the check's 10 ps (run r14); the
-  views are written one corner a session already, so that is not its cause.
-* regress_seeds: the regression of the release ran at seeds 1 to 10 at both
-  levels (380 runs, all pass); seeds 11 to 50 were not run on the
-  release's bench for lack of time. The dropped tracker pass of run r15
-  (reset_sweep, lane 3 reset, seed 22) is now predicted, and that run passes.
-* bench_checks_unseen: three guards added with the tracker drop prediction
-  (a count read before a predicted drop settles, a probe the model cannot
-  lock, the 100-draw end) have not yet been seen to fail on a bad input.
-
-CI (make ci, both levels) passed on the release commit in 24 min 17 s with
-the views and the regression running beside it, and on the records commit
-7f56fd1 in 25 min 1 s on an idle machine, over the 20 minutes aimed at
-(run r21); where its time goes was not measured.
-
-The memories have only a typical timing and power view, so the timing,
-power and IR figures are estimates in that respect. The integration notes
-(doc/integration.rst) give the views of each grade and what the chip must
-provide.
-
-## Release 1.2
-
-Release 1.2 is commit e23986c, built from a clean checkout by run r19
-(runs/r19_release.rst). It signed off pasubio_rx with the figures above.
-pasubio_rx_1g25 met every implementation target but stayed SIGNOFF OPEN,
-because the then locked workload run bounded the throughput at the base
-level's 0.36 lane blocks a core cycle while the grade's lanes offer 0.327.
-
-## Release 1.1
-
-Release 1.1 is commit 726a0ef, built from a clean checkout by run r16
-(runs/r16_release.rst). It gave SIGNOFF PASS with the base level's figures
-above. Its bench swept every reset at its minimum length, and the counter
-mismatch that 1.0 listed was found to be a fault of the bench, fixed there.
-
-## Release 1.0
-
-Release 1.0 is commit 6fc8b3d, built from a clean checkout by run r13
-(runs/r13_release.rst). It gave SIGNOFF PASS with the same layout figures
-but mutants at 93.3%.
+* Release 1.5 (commit 0c226f4, run r31) signed off both levels. It barred
+  the flow's cell list at every repair, wrote the hand-off SDC per
+  scenario, and gave the rectangle check at a control reset. Its IR
+  figures held only for a chip grid that fed every M9 strap, and directed
+  tests later found four faults at its ports, which release 1.6 mends.
+* Release 1.4 (commit a898fcb, run r28) signed off both levels. It gated
+  the memory clocks and the pixel FIFO entries and added the power
+  recovery stage, which cut the workload power from 64.60 to 34.07 mW at
+  the base level.
+* Release 1.3 (commit 5f5d739, run r21) signed off both levels, with the
+  workload's bounds following each level's clocks.
+* Release 1.2 (commit e23986c, run r19) signed off the base level; the
+  grade stayed open on a throughput bound taken at the base clocks.
+* Release 1.1 (commit 726a0ef, run r16) and release 1.0 (commit 6fc8b3d,
+  run r13) signed off the base level.
 
 ## Repository
 
