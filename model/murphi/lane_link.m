@@ -107,7 +107,8 @@ begin
 end;
 
 -- Block numbers matter from the read side reset until the link leaves
--- ALIGNED, and the hole flag only until the pointer load.
+-- ALIGNED, and the hole flag only until the pointer load. The read order and
+-- the expected block are set by the pointer load and read only in ALIGNED.
 function blocks_live() : boolean;
 begin
   return copies_live() | core.state = ALIGNED;
@@ -124,6 +125,10 @@ begin
     if !blocks_live() then
       undefine lane[i].base;
     end;
+  end;
+  if core.state != ALIGNED then
+    undefine core.next_lane;
+    undefine core.expect;
   end;
 end;
 
@@ -274,8 +279,6 @@ begin
     undefine lane[i].queue;
     lane[i].count := 0;
   end;
-  core.next_lane := 0;
-  undefine core.expect;
   drop_idle();
 end;
 
@@ -509,8 +512,6 @@ begin
   end;
   core.state := SLEEP;
   core.again := false;
-  core.next_lane := 0;
-  undefine core.expect;
   drop_idle();
 end;
 
@@ -655,7 +656,7 @@ begin
     lane[i].count := 0;
   end;
 
-  core.next_lane := 0;
+  undefine core.next_lane;
   undefine core.expect;
 end;
 
