@@ -170,7 +170,6 @@ begin
   end;
   core.request := true;
   core.phase := REQUEST;
-  core.state := SEARCH;
 
   -- The synchronized write pointer is idle until the acknowledgment clears it
   for i : lane_t do
@@ -192,6 +191,7 @@ begin
       raise_request();
     endswitch;
   case ALIGN, ALIGNED:
+    core.state := SEARCH;
     raise_request();
   endswitch;
   drop_idle();
@@ -284,11 +284,15 @@ end;
 
 ruleset i : lane_t do
 
+  -- The lane clocks may stop in SLEEP, so a stop while sb_wake is low is not
+  -- counted as the run's event.
   rule "lane clock stops"
-    lane[i].clock & faults < FAULTS
+    lane[i].clock & (faults < FAULTS | !awake)
   ==>
   begin
-    faults := faults + 1;
+    if awake then
+      faults := faults + 1;
+    end;
     lane[i].clock := false;
     lane[i].lag := 0;
   end;
@@ -479,6 +483,12 @@ ruleset i : lane_t do
       assert core.ack[i] "unexpected acknowledgment release";
       core.ack[i] := false;
 
+      -- A request held back by this acknowledgment rises as it falls
+      if !core.request & core.phase = REQUEST
+         & forall j : lane_t do !core.ack[j] end then
+        raise_request();
+      end;
+
     case RESET_ON:
       assert !core.in_reset[i] "unexpected lane reset";
       core.in_reset[i] := true;
@@ -491,26 +501,33 @@ ruleset i : lane_t do
     endswitch;
   end;
 
+  -- Trimming runs whenever the request is low before ALIGNED. A trim that
+  -- passes the entry of the lane's marker copy drops the copy, because the
+  -- block it points at is gone.
   rule "core trims a lane"
-    !core.reset
-    & ((core.state = SEARCH & core.phase != REQUEST) | core.state = ALIGN)
+    !core.reset & !core.request & core.state != ALIGNED
     & level(i) > TRIM & level(i) <= DEPTH
   ==>
   begin
+    if core.copy[i].valid & core.copy[i].ptr = core.raddr[i] then
+      clear_marker(core.copy[i]);
+    end;
     core.raddr[i] := (core.raddr[i] + 1) % POINTERS;
   end;
 
 endruleset;
 
+-- A lane stopped with its acknowledgment high keeps the request low in SLEEP
+-- until its clock starts again, and the other lanes are trimmed meanwhile.
 rule "core sleeps"
   !core.reset & !awake & core.state != SLEEP
-  & !(core.state = SEARCH & core.phase = RELEASE)
 ==>
 begin
-  if !core.request then
+  core.state := SLEEP;
+  core.phase := REQUEST;
+  if !core.request & forall i : lane_t do !core.ack[i] end then
     raise_request();
   end;
-  core.state := SLEEP;
   core.again := false;
   drop_idle();
 end;
@@ -523,7 +540,7 @@ begin
 end;
 
 rule "core resets read side"
-  !core.reset & core.state = SEARCH & core.phase = REQUEST
+  !core.reset & core.request & core.state = SEARCH & core.phase = REQUEST
   & forall i : lane_t do core.ack[i] end
 ==>
 begin
