@@ -22,7 +22,7 @@ type
   number_t  : 0..NUMBERS-1;
   block_t   : 0..BLOCKS-1;
   slot_t    : 0..DEPTH-1;
-  link_t    : enum { ALIGN, ALIGNED };
+  link_t    : enum { SLEEP, ALIGN, ALIGNED };
 
   marker_t : record
     valid  : boolean;
@@ -51,6 +51,7 @@ type
     tsync2    : array [lane_t] of boolean;
     tref      : array [lane_t] of boolean;
     copy      : array [lane_t] of marker_t;
+    snapshot  : array [lane_t] of marker_t;
     next_lane : lane_t;
     read_valid: boolean;
     read_block: block_t;
@@ -83,6 +84,13 @@ begin
   return ((mask >> i) & 1) = 1;
 end;
 
+procedure clear_marker(var m : marker_t);
+begin
+  m.valid := false;
+  undefine m.ptr;
+  undefine m.number;
+end;
+
 procedure deliver(block : block_t);
 begin
   assert block = core.out_block "block lost, duplicated or out of order";
@@ -94,6 +102,61 @@ begin
   end;
 end;
 
+-- The marker records, their toggles, the core copies and the snapshot are
+-- read only in ALIGN, and SLEEP ends in a flush that clears them, so they are
+-- held undefined in ALIGNED and SLEEP.
+procedure drop_idle();
+begin
+  if core.state != ALIGN then
+    for i : lane_t do
+      clear_marker(lane[i].marker);
+      undefine lane[i].toggle;
+      undefine core.tsync1[i];
+      undefine core.tsync2[i];
+      undefine core.tref[i];
+      clear_marker(core.copy[i]);
+      clear_marker(core.snapshot[i]);
+    end;
+  end;
+end;
+
+-- The lanes have just left flush and locked, lane 1 on a later block.
+procedure restart(start : 0..SKEW);
+begin
+  for i : lane_t do
+    if i = 0 then
+      lane[i].next_block := 0;
+    else
+      lane[i].next_block := start;
+    end;
+    lane[i].wait := 0;
+    lane[i].wptr := 0;
+    lane[i].rsync1 := 0;
+    lane[i].rsync2 := 0;
+    clear_marker(lane[i].marker);
+    lane[i].toggle := false;
+    undefine lane[i].memory;
+
+    core.raddr[i] := 0;
+    core.rcross[i] := 0;
+    core.wsync1[i] := 0;
+    core.wsync2[i] := 0;
+    core.tsync1[i] := false;
+    core.tsync2[i] := false;
+    core.tref[i] := false;
+    clear_marker(core.copy[i]);
+    clear_marker(core.snapshot[i]);
+  end;
+  core.state := ALIGN;
+  core.next_lane := 0;
+  core.read_valid := false;
+  undefine core.read_block;
+  undefine core.fifo;
+  core.count := 0;
+  core.out_lane := 0;
+  undefine core.out_block;
+end;
+
 -- ===========================================================================
 -- One core cycle
 -- ===========================================================================
@@ -102,11 +165,16 @@ end;
 -- A lane that sees its FIFO full holds its block, because overflow and the
 -- realignment after it are left to the message model.
 -- Bit i of misses: the write pointer synchronizer misses that edge.
+-- asleep: sb_wake falls in ALIGN, and a lane outside the model holds the
+-- request low in SLEEP by keeping its acknowledgment high.
 ruleset writes : 0..(1 << LANES) - 1;
         misses : 0..(1 << LANES) - 1;
-        ready  : boolean do
+        ready  : boolean;
+        asleep : boolean do
 rule "core cycle"
-  forall i : lane_t do
+  (ready | core.state = ALIGNED)
+  & (!asleep | core.state = ALIGN)
+  & forall i : lane_t do
     (!write(writes, i) | (lane[i].wait = 0
                   & distance(lane[i].wptr, lane[i].rsync1) != DEPTH
                   & forall j : lane_t do
@@ -119,7 +187,10 @@ rule "core cycle"
 var
   old_wptr : array [lane_t] of pointer_t;
   old_raddr: array [lane_t] of pointer_t;
-  issue    : boolean;
+  load     : boolean;
+  trim     : array [lane_t] of boolean;
+  passed   : array [lane_t] of boolean;
+  held     : boolean;
   n        : lane_t;
   common   : number_t;
   ahead    : number_t;
@@ -139,7 +210,7 @@ begin
       assert distance(lane[i].wptr, core.raddr[i]) != DEPTH
         "write over a block not yet read";
       lane[i].memory[lane[i].wptr % DEPTH] := lane[i].next_block;
-      if lane[i].next_block % INTERVAL = 0 then
+      if lane[i].next_block % INTERVAL = 0 & core.state = ALIGN then
         lane[i].marker.valid := true;
         lane[i].marker.ptr := lane[i].wptr;
         lane[i].marker.number := (lane[i].next_block / INTERVAL) % NUMBERS;
@@ -183,7 +254,6 @@ begin
   for i : lane_t do
     old_raddr[i] := core.raddr[i];
   end;
-  issue := false;
   if core.state = ALIGNED then
     n := core.next_lane;
     if level(n) >= 1 & level(n) <= DEPTH & core.count < OUTPUT then
@@ -191,7 +261,6 @@ begin
         "read of an entry that holds no block";
       core.read_block := lane[n].memory[core.raddr[n] % DEPTH];
       core.read_valid := true;
-      issue := true;
       core.raddr[n] := (core.raddr[n] + 1) % POINTERS;
       if n = LANES - 1 then
         core.next_lane := 0;
@@ -201,49 +270,79 @@ begin
     end;
   end;
 
-  -- Trimming before alignment
-  if core.state = ALIGN then
+  -- Trimming before alignment, except in the load cycle. A trim that passes
+  -- the entry of a lane's marker copy drops the copy, and the snapshot of
+  -- the same cycle already takes it as invalid.
+  load := core.state = ALIGN & core.snapshot[0].valid;
+  for i : lane_t do
+    trim[i] := core.state != ALIGNED & !load
+               & level(i) > TRIM & level(i) <= DEPTH;
+    passed[i] := trim[i] & core.copy[i].valid
+                 & core.copy[i].ptr = core.raddr[i];
+  end;
+
+  -- Pointer load from last cycle's snapshot, one cycle
+  if load then
+    common := core.snapshot[0].number;
+    best := 0;
     for i : lane_t do
-      if level(i) > TRIM & level(i) <= DEPTH then
+      ahead := (core.snapshot[i].number + NUMBERS - core.snapshot[0].number) % NUMBERS;
+      assert ahead < NUMBERS / 2 | ahead >= NUMBERS - NUMBERS / 2
+        "marker numbers outside the window";
+      if ahead < NUMBERS / 2 & ahead > best then
+        best := ahead;
+        common := core.snapshot[i].number;
+      end;
+    end;
+    for i : lane_t do
+      core.raddr[i] := (core.snapshot[i].ptr
+        + INTERVAL * ((common + NUMBERS - core.snapshot[i].number) % NUMBERS))
+        % POINTERS;
+    end;
+    core.next_lane := 0;
+    core.out_lane := 0;
+    core.out_block := (common * INTERVAL) % BLOCKS;
+  else
+    for i : lane_t do
+      if trim[i] then
         undefine lane[i].memory[core.raddr[i] % DEPTH];
         core.raddr[i] := (core.raddr[i] + 1) % POINTERS;
       end;
     end;
   end;
 
-  -- Marker load, one cycle
-  if core.state = ALIGN & forall i : lane_t do core.copy[i].valid end then
-    common := core.copy[0].number;
-    best := 0;
+  -- Snapshot, marker toggles and core copies
+  if core.state = ALIGN then
+    held := true;
     for i : lane_t do
-      ahead := (core.copy[i].number + NUMBERS - core.copy[0].number) % NUMBERS;
-      assert ahead < NUMBERS / 2 | ahead >= NUMBERS - NUMBERS / 2
-        "marker numbers outside the window";
-      if ahead < NUMBERS / 2 & ahead > best then
-        best := ahead;
-        common := core.copy[i].number;
+      if !core.copy[i].valid | passed[i] then
+        held := false;
       end;
     end;
     for i : lane_t do
-      core.raddr[i] := (core.copy[i].ptr
-        + INTERVAL * ((common + NUMBERS - core.copy[i].number) % NUMBERS))
-        % POINTERS;
+      if held then
+        core.snapshot[i] := core.copy[i];
+      else
+        clear_marker(core.snapshot[i]);
+      end;
+      if core.tsync2[i] != core.tref[i] then
+        core.tref[i] := core.tsync2[i];
+        core.copy[i] := lane[i].marker;
+      elsif passed[i] then
+        clear_marker(core.copy[i]);
+      end;
+      core.tsync2[i] := core.tsync1[i];
+      core.tsync1[i] := lane[i].toggle;
     end;
-    core.state := ALIGNED;
-    core.next_lane := 0;
-    core.out_lane := 0;
-    core.out_block := (common * INTERVAL) % BLOCKS;
   end;
 
-  -- Marker toggles and core copies
-  for i : lane_t do
-    if core.tsync2[i] != core.tref[i] then
-      core.tref[i] := core.tsync2[i];
-      core.copy[i] := lane[i].marker;
-    end;
-    core.tsync2[i] := core.tsync1[i];
-    core.tsync1[i] := lane[i].toggle;
+  -- Link state
+  if asleep then
+    core.state := SLEEP;
+  elsif load then
+    core.state := ALIGNED;
   end;
+  drop_idle();
 
   -- Crossing pointers
   for i : lane_t do
@@ -260,51 +359,31 @@ begin
 end;
 endruleset;
 
+-- A stopped lane outside the model lowers its acknowledgment, the request
+-- rises and the flush returns the pipeline to its start.
+ruleset start : 0..SKEW do
+rule "flush from SLEEP"
+  core.state = SLEEP
+==>
+begin
+  restart(start);
+end;
+endruleset;
+
 -- ===========================================================================
 -- Start and properties
 -- ===========================================================================
 
--- The lanes have just left flush and locked, lane 1 on a later block.
 ruleset start : 0..SKEW do
 startstate "lanes locked after a flush"
 begin
-  for i : lane_t do
-    if i = 0 then
-      lane[i].next_block := 0;
-    else
-      lane[i].next_block := start;
-    end;
-    lane[i].wait := 0;
-    lane[i].wptr := 0;
-    lane[i].rsync1 := 0;
-    lane[i].rsync2 := 0;
-    lane[i].marker.valid := false;
-    undefine lane[i].marker.ptr;
-    undefine lane[i].marker.number;
-    lane[i].toggle := false;
-    undefine lane[i].memory;
-
-    core.raddr[i] := 0;
-    core.rcross[i] := 0;
-    core.wsync1[i] := 0;
-    core.wsync2[i] := 0;
-    core.tsync1[i] := false;
-    core.tsync2[i] := false;
-    core.tref[i] := false;
-    core.copy[i].valid := false;
-    undefine core.copy[i].ptr;
-    undefine core.copy[i].number;
-  end;
-  core.state := ALIGN;
-  core.next_lane := 0;
-  core.read_valid := false;
-  undefine core.read_block;
-  undefine core.fifo;
-  core.count := 0;
-  core.out_lane := 0;
-  undefine core.out_block;
+  restart(start);
 end;
 endruleset;
+
+invariant "no lane finds its FIFO full before alignment"
+  core.state = ALIGNED
+  | forall i : lane_t do distance(lane[i].wptr, lane[i].rsync1) != DEPTH end;
 
 invariant "lane never sees the FIFO emptier than it is"
   forall i : lane_t do
