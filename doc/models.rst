@@ -25,7 +25,9 @@ per lane. A message that the receiving state does not expect stops the
 check. The core copies a marker record when the marker message arrives, and
 it counts write pointer steps as they arrive. The environment can wake and
 sleep the link, reset the core or a lane, stop and start a lane clock, and
-drop the lock of a lane. The source sends a block whenever every running
+drop the lock of a lane. A lane clock can also stop at any time while
+sb_wake is low, as the lane clocks may in SLEEP, and such a stop is not
+counted as an event. The source sends a block whenever every running
 lane is locked, and block and marker numbers are kept relative to the next
 block sent, so an endless stream needs no counter. The core is free to read
 or trim in any order against the lanes, so a FIFO can overflow and a
@@ -71,11 +73,11 @@ exploration depth          none          none
 Fields that no later step reads are held undefined, so that states which
 differ only there are stored once. The marker records and the core copies
 are kept only from the read side reset to the pointer load, block numbers
-only from the read side reset until the link leaves ALIGNED, and the
-synchronized write pointer only from the acknowledgment to the next
-request. Outside these windows a flush always clears the field before its
-next use. An assertion checks that a marker message never arrives in the
-window without a record behind it.
+only from the read side reset until the link leaves ALIGNED, the read order
+and the expected block only in ALIGNED, and the synchronized write pointer
+only from the acknowledgment to the next request. Outside these windows a
+flush always clears the field before its next use. An assertion checks that
+a marker message never arrives in the window without a record behind it.
 
 The properties are given below.
 
@@ -111,17 +113,25 @@ every schedule that takes each transition enabled infinitely often.
 ================
 
 One rule is one core cycle. In each cycle every lane may write a block at
-its clock edge, the write pointer synchronizer may miss that edge, and
-pix_ready may be high or low. The model holds the lane memories, the marker
-records with their toggles, the core copies, the read addresses, both
-crossing pointers with two synchronizer stages each, the read data register,
-the output FIFO and its credits. It has only the stalls and bypasses of the
-specification: a read is issued only against a credit from registered
-state, a beat passes the output FIFO when it is empty and pix_ready is
-high, the read addresses load in one cycle and no read is issued in that
-cycle, the crossing read pointer steps by one per cycle toward the read
-address, and before alignment a lane holding more than the threshold is
-trimmed by one block a cycle. Lane 1 starts 0 to 3 blocks after lane 0.
+its clock edge, the write pointer synchronizer may miss that edge, pix_ready
+may be high or low, and in ALIGN sb_wake may fall. The model holds the lane
+memories, the marker records with their toggles, the core copies and their
+snapshot, the read addresses, both crossing pointers with two synchronizer
+stages each, the read data register, the output FIFO and its credits. It
+has only the stalls and bypasses of the specification: a read is issued
+only against a credit from registered state, a beat passes the output FIFO
+when it is empty and pix_ready is high, the read addresses load in one
+cycle from the snapshot of the copies taken in the cycle before, once every
+copy was valid then, no read or trim is issued in the load cycle, and the
+crossing read pointer steps by one per cycle toward the read address.
+Before ALIGNED a lane holding more than the threshold is trimmed by one
+block a cycle.
+
+The link starts in ALIGN with both lanes locked, lane 1 starting 0 to 3
+blocks after lane 0. When sb_wake falls, the link enters SLEEP with the
+request low, as it stays while a lane outside the model keeps its
+acknowledgment high, and the lanes go on writing and being trimmed for any
+number of cycles. A flush then returns the pipeline to its start.
 
 The pipeline model is scaled down as given below.
 
@@ -141,26 +151,27 @@ core cycles per lane block about 11      at least 3
 
 The properties are that every beat leaves in stream order with no block
 lost or duplicated, that no read finds an entry without a block, that no
-write lands on a block not yet read, that the lane never sees its FIFO
-emptier than it is, that the output FIFO never overruns, and that the link
-always reaches ALIGNED.
+write lands on a block not yet read, that no lane finds its FIFO full before
+ALIGNED, that the lane never sees its FIFO emptier than it is, that the
+output FIFO never overruns, and that the link always reaches ALIGNED.
 
 3 Results
 =========
 
 The figures below were produced by ``make model`` with two threads, rumur
 2025.02.02 and the C compiler at -O2 -mcx16. Each model is explored over its
-full state space with deadlock detection on, and the message model's time
-includes its liveness pass. The target was run twice with the same counts.
-The times are the range of the two runs, in which the whole target took
-245 s and 253 s with the builds.
+full state space with deadlock detection on, and each model's time includes
+its liveness pass. The target was run twice with the same counts. The times
+are the range of the two runs, in which the whole target took 210 s and
+217 s with the builds.
 
 ============= ============ ============= ========= ============================
 Model         States       Rules fired   Time      Result
 ============= ============ ============= ========= ============================
-lane_link     12,234,125   52,121,652    201-207 s no error, no deadlock,
+lane_link     6,139,495    32,718,385    117-123 s no error, no deadlock,
                                                    liveness holds
-deskew_pipe   1,769,448    7,432,968     38-40 s   no error, full space
+deskew_pipe   2,531,282    12,564,529    85-86 s   no error, no deadlock,
+                                                   liveness holds
 ============= ============ ============= ========= ============================
 
 The checks are seen to fail on bad inputs. ``make model-case`` applies each
@@ -183,14 +194,15 @@ clock_stuck         a stopped lane clock never starts again deadlock
 4 What the models leave out
 ===========================
 
-The message model runs to its full state space within five minutes only
-with one environment event a run. With two events and the other sizes of
-section 1, a run on one thread had not ended after 150 s and 15 million
-states, more than the whole space with one event, and the liveness pass
-takes about twice the time of the search. Sequences that need two
-events are therefore outside the model. They are the stale lock of two
-stopped lane clocks and a lane reset during a release that a stopped clock
-holds open, and both stay covered by their testbench cases (section 6).
+The message model has one environment event a run, and a lane clock that
+stops while sb_wake is low does not count as one. A run with two events and
+the other sizes of section 1 found no error, but took 574 s on two threads
+for 23,030,670 states, most of it in the liveness pass, which runs on one
+thread. Sequences that need two events while the link is awake are
+therefore outside the model. The stale lock of two stopped lane clocks and
+a lane reset during a release that a stopped clock holds open are reached
+when the first clock stops in SLEEP. When both clocks stop while the link
+is awake, they stay covered by their testbench cases (section 6).
 
 Requests still collide at this size, because a wake starts a flush without
 an event and an overflow restarts it without one. A flush request meets
@@ -200,19 +212,37 @@ acknowledgments rise and fall in either order, because each lane has its
 own queue and the core takes messages from either. The single event can
 fall in any phase of the handshake, so a lane reset meets a raised request,
 a lane clock stops between the acknowledgment and the release, and a loss
-of lock meets the release or the pointer load.
+of lock meets the release or the pointer load. A lane clock that stops in
+SLEEP with its acknowledgment high holds the next release open. If the link
+sleeps during that release, the request stays low in SLEEP, and after the
+next wake in the request phase, until the clock starts again. The other
+lane meanwhile locks, writes and is trimmed.
 
 Messages from one lane arrive in the order in which they were sent, which
 holds because the signals of one lane change at least one lane cycle apart
 and every synchronizer takes less than a lane cycle. A lane clock that
 stops while awake is taken to lose lock when it starts again.
 
-The pipeline model starts with the lanes locked after a flush and has no
-flush, reset, sleep, overflow or loss of lock. A lane that sees its FIFO
-full holds its block instead of dropping it. The lane samples the read
+The pipeline model starts in ALIGN with the lanes locked after a flush. Its
+only flush is the one that ends SLEEP, and it has no reset, overflow or
+loss of lock. A wait in SEARCH before ALIGN is represented by SLEEP,
+because ALIGN entered from any cycle of such a wait takes the model to
+15,715,501 states and 721 s on two threads. A lane that sees its FIFO full
+in ALIGNED holds its block instead of dropping it. The lane samples the read
 pointer on core cycles and only ever catches the value from the start of the
-cycle. Neither model has the lock search, the payload, the marker check in
-ALIGNED or the event counters.
+cycle.
+The model computes a lane's level in the cycle that uses it. The RTL
+registers the level for trimming and skips the cycle after a read side
+clear or a pointer load, in which the registered level still follows the
+old read address, and that skip has no counterpart in the model.
+
+Markers come in every block of the message model and in every second block
+of the pipeline model, and trimming keeps more blocks than that, so no trim
+reaches a marker copy and the copy drop never acts in either model. A copy
+passed by trimming needs the sparse markers of ALIGNED, and stays covered by
+the testbench's marker_stale run. Neither model has the lock search, the
+payload, the sparse markers and marker check of ALIGNED, or the event
+counters.
 
 5 Decisions
 ===========
@@ -233,9 +263,12 @@ them as stated here.
 * In ALIGN, marker numbers further apart than the largest skew allows (more
   than three numbers in the design) are not aligned on. The link flushes
   again.
-* Trimming starts once the read side has been reset, two core cycles after
-  the last acknowledgment arrives, so that it never acts on a write pointer
-  from before the flush.
+* Trimming runs in every cycle in which the request is low and the link is
+  not ALIGNED, so in SLEEP and in the request phase of SEARCH as well as in
+  the release, the lock phase and ALIGN. A lane whose clock stops with its
+  acknowledgment high therefore cannot let the other lanes overflow while
+  the link waits for it. The request falls only after the read side reset,
+  so trimming never acts on a write pointer from before the flush.
 * A link that goes to sleep during the flush release raises the request only
   after every acknowledgment has fallen.
 * The source never stops sending for good. A source that stopped after a
@@ -244,6 +277,10 @@ them as stated here.
 * The core copies a marker record in the cycle its toggle arrives, and the
   record holds for longer than that, so a copy is never taken while the
   record changes.
+* A trim that passes the entry of a lane's marker copy drops the copy,
+  which already reads as invalid in the cycle of that trim, so an alignment
+  never rests on a block that has been discarded. A copy that arrives in
+  the same cycle is kept.
 * A lane reset lasts until the core sees it, and a lane cannot lock before
   it sees a raised request. Both rest on lengths in lane cycles (16 for the
   reset, at least LOCK_COUNT blocks for a lock) that are far longer than a
@@ -295,9 +332,10 @@ seeds 1 to 3 and passes after it.
 
 A lane can rewrite its marker record (address 12, number 3 to address 16,
 number 4) at the core edge that loads the read addresses. The load uses only
-the core copies, so it uses one record or the other whole, and both give the
-same start block (12 + 4 = 16 for a common number of 4). The pipeline model
-covers every timing of the rewrite against the load and finds no error.
+the snapshot of the core copies, so it uses one record or the other whole,
+and both give the same start block (12 + 4 = 16 for a common number of 4).
+The pipeline model covers every timing of the rewrite against the load and
+finds no error.
 
 A lane whose read pointer was 70 before sleep is handled by the flush. Lane
 3 cannot acknowledge while its clock is stopped, so lane 0 stays in flush
