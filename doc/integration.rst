@@ -91,23 +91,30 @@ same time as to the neighbors' ports.
 
 The insertion delay of each clock, from its port to the latest flip-flop or
 memory clock pin, and the skew within each domain are given below for each
-corner. They were measured by the project's clock check (make check-clocks)
-on the routed layout with the flow's parasitics, at the late arrival with
-the port driver of the sign-off modes. scan_clk spans all six trees, so its
-skew is the spread between them.
+level and corner, as insertion / skew in ps. They were measured by the
+project's clock check (make check-clocks) on the routed layouts of release
+run r34 with the flow's parasitics, at the late arrival with the port
+driver of the sign-off modes. scan_clk spans all six trees, so its skew is
+the spread between them.
 
-============ ======= ============== ============== ==============
-Clock        Mode    SS (ps)        TT (ps)        FF (ps)
-                     insertion/skew insertion/skew insertion/skew
-============ ======= ============== ============== ==============
-core_clk     func    180.3 / 16.4   132.2 / 12.1   106.0 / 9.9
-ctl_clk      func    172.6 / 1.3    125.3 / 1.5    99.1 / 1.7
-lane_clk0    func    152.7 / 20.6   107.8 / 14.5   83.0 / 11.2
-lane_clk1    func    172.5 / 24.5   121.6 / 16.9   93.0 / 12.7
-lane_clk2    func    151.0 / 22.3   106.3 / 16.2   81.7 / 12.5
-lane_clk3    func    156.7 / 22.8   110.3 / 14.8   84.6 / 11.7
-scan_clk     shift   180.3 / 51.5   132.2 / 42.0   106.0 / 36.9
-============ ======= ============== ============== ==============
+=============== ========= ===== ============ ============ ============
+Level           Clock     Mode  SS (ps)      TT (ps)      FF (ps)
+=============== ========= ===== ============ ============ ============
+pasubio_rx      core_clk  func  224.1 / 33.7 160.3 / 23.4 125.3 / 17.8
+pasubio_rx      ctl_clk   func  223.1 / 3.4  162.2 / 4.3  128.3 / 5.0
+pasubio_rx      lane_clk0 func  217.5 / 37.7 152.3 / 25.2 115.6 / 17.4
+pasubio_rx      lane_clk1 func  224.6 / 43.5 156.3 / 29.0 118.3 / 20.3
+pasubio_rx      lane_clk2 func  228.0 / 34.3 160.3 / 23.9 122.4 / 17.4
+pasubio_rx      lane_clk3 func  220.1 / 41.7 153.2 / 27.8 115.4 / 19.6
+pasubio_rx      scan_clk  shift 228.0 / 49.7 162.2 / 36.8 128.3 / 32.4
+pasubio_rx_1g25 core_clk  func  222.5 / 29.9 162.1 / 24.0 128.7 / 20.4
+pasubio_rx_1g25 ctl_clk   func  209.0 / 1.8  151.0 / 2.0  119.0 / 2.3
+pasubio_rx_1g25 lane_clk0 func  206.5 / 30.3 145.4 / 21.7 111.4 / 16.7
+pasubio_rx_1g25 lane_clk1 func  206.3 / 35.8 144.0 / 24.0 109.1 / 17.0
+pasubio_rx_1g25 lane_clk2 func  219.5 / 39.7 152.7 / 23.9 115.4 / 16.5
+pasubio_rx_1g25 lane_clk3 func  207.3 / 28.8 145.4 / 19.4 110.9 / 13.8
+pasubio_rx_1g25 scan_clk  shift 222.5 / 52.1 162.1 / 42.2 128.7 / 36.7
+=============== ========= ===== ============ ============ ============
 
 Every figure is within the specification's 350 ps of insertion and 80 ps of
 skew. The Liberty models carry the clock latency of each clock pin
@@ -170,9 +177,11 @@ applied meanwhile.
 
 The block has one supply, VDD, and one ground, VSS, with its supply pins on
 the M9 straps. The chip's bump array feeds both nets directly over those
-straps. The bumps stand on a 30 um pitch from the lower-left corner of the
-die, and the feed points that the IR analysis used are given below
-(specification, section 10.2).
+straps, and the block needs no other feed. The bumps stand on a 30 um pitch
+from the lower-left corner of the die, with VDD and VSS in alternate
+columns, and the chip must place them at the points below (specification,
+section 10.2). These are the feed points that the IR analysis used, one
+point a bump on the M9 strap of its net under it.
 
 ====== ==================== ===============================================
 Net    x (um)               y (um)
@@ -182,30 +191,29 @@ VSS    45, 105              15, 45, 75, 105, 135
 ====== ==================== ===============================================
 
 The 3% static IR drop allowed on each rail is divided between the block and
-the chip as given in the specification, section 10.3: the block keeps 2.5%
-from its feed points to every cell, and the chip's 0.5% must cover every
-drop from its supply down to the feed points. The power and IR figures of
-sign-off are given below. The memories are counted at 2.0 mW for each
-two-clock memory and 3.5 mW for the queue memory, as the specification
-states, so both figures are estimates.
+the chip as given in the specification, section 10.3. The block keeps 2.5%
+from its feed points to every cell and memory supply pin, and the chip's
+0.5% must cover every drop from its supply down to the bumps. The power and
+IR figures of sign-off in release run r34 are given below. The memories are
+counted at 2.0 mW for each two-clock memory and 3.5 mW for the queue memory,
+as the specification states, so these figures are estimates.
 
-=================================== =======================================
-Figure                              Value
-=================================== =======================================
-block power at the workload         34.1 mW (64.6 mW in release 1.3)
-block power with the link asleep    23.8 mW, 4.3 mW without the fixed
-                                    memory power (52.3 and 32.8 mW in
-                                    release 1.3)
-static IR drop, VDD                 1.09% (7.6 mV)
-=================================== =======================================
+=================================== ================= =================
+Figure                              pasubio_rx        pasubio_rx_1g25
+=================================== ================= =================
+block power at the workload         34.17 mW              36.61 mW
+block power with the link asleep    23.83 mW              26.38 mW
+static IR drop, VDD (limit 2.5%)    1.150% (8.05 mV)              1.246% (8.72 mV)
+static IR drop, VSS (limit 2.5%)    1.173% (8.21 mV)              1.268% (8.87 mV)
+=================================== ================= =================
 
-The power and IR figures are those of release run r28 (release 1.4), the
-idle figure that of make idle-power on its final netlist (specification,
-section 19.5). In release 1.4 the block gates the clocks of its nine
-memories and of its pixel FIFO entries inside, with ICG cells whose test
-enable is scan_en | test_mode, so every gate is open in shift and capture.
-The chip needs no clock gating of its own on the block's clock ports, and
-with the link asleep only core_clk and ctl_clk need to run.
+The idle figure is that of make idle-power on the final netlist
+(specification, section 19.5), with the fixed memory power of the limits
+included. The block gates the clocks of its nine memories and of its pixel
+FIFO entries inside, with ICG cells whose test enable is scan_en |
+test_mode, so every gate is open in shift and capture. The chip needs no
+clock gating of its own on the block's clock ports, and with the link
+asleep only core_clk and ctl_clk need to run.
 
 6 Test
 ======
@@ -236,35 +244,37 @@ and found no broken chain.
 Port budgets are the specification's (section 12.1). PHY inputs are timed
 against their lane clock at the pin, and the east and south ports against
 the mean clock arrival of their domain's registers, which the hand-off SDC
-gives as a reference pin. The worst slack of the release run is given
-below for each mode and corner.
+gives as a reference pin. The worst slack of sign-off in release run r34
+is given below for each level, mode and corner.
 
-======= ======= ============== ==============
-Mode    Corner  Setup (ps)     Hold (ps)
-======= ======= ============== ==============
-func    SS      +116.2         +40.1
-func    TT      +228.3         +23.2
-func    FF      +275.4         +11.3
-shift   SS      +1949          +47.2
-shift   TT      +2077          +21.8
-shift   FF      +2150          +6.4
-======= ======= ============== ==============
+===== ====== ===================== ==================== ========================== =========================
+Mode  Corner pasubio_rx setup (ps) pasubio_rx hold (ps) pasubio_rx_1g25 setup (ps) pasubio_rx_1g25 hold (ps)
+===== ====== ===================== ==================== ========================== =========================
+func  SS     +46.3                 +43.1                +44.0                      +44.1
+func  TT     +193.6                +25.4                +159.2                     +24.2
+func  FF     +265.5                +14.4                +219.1                     +14.4
+shift SS     +1273.1               +43.1                +1314.1                    +50.2
+shift TT     +2088.2               +25.7                +2062.9                    +29.3
+shift FF     +2176.0               +14.4                +2138.4                    +16.0
+===== ====== ===================== ==================== ========================== =========================
 
 Hold is fixed with data delay only, since the insertion cap leaves no room
-to skew clocks. The hold buffers are given below by class of the hold
-budget (specification, section 12.3), against 8% of the standard-cell area.
+to skew clocks. The hold cells of each level are given below by class of
+the hold budget (specification, section 12.3), as make check-holdbuf
+counted them on the routed layouts of run r34. Every class is within its
+budget, and the total within 8% of the standard-cell area.
 
-============================== ============= =============
-Class                          Area (um2)    Budget (um2)
-============================== ============= =============
-PHY inputs                     10.8          40
-memory inputs                  69.5          160
-east outputs                   1.2           40
-core to ctl paths              0.8           40
-scan shift                     17.0          200
-reserve                        0.6           60
-total                          99.9 (1.53%)  8% of cells
-============================== ============= =============
+================= ============ ================ =====================
+Class             Budget (um2) pasubio_rx (um2) pasubio_rx_1g25 (um2)
+================= ============ ================ =====================
+PHY inputs        40           36.67            36.14
+memory inputs     160          82.06            77.70
+east outputs      40           8.66             0.00
+core to ctl paths 40           0.31             1.31
+scan shift        200          49.59            82.57
+reserve           60           0.48             7.03
+total             8% of cells  177.76 (2.74%)   204.75 (3.13%)
+================= ============ ================ =====================
 
 8 Hand-off views
 ================
@@ -292,9 +302,10 @@ Liberty         per mode and corner, the late and      reset ports and clock pin
                 early model timed together in a        are listed, not compared;
                 harness against flat timing of the     only the constraints' own
                 routed block, instance at derate 1.0   driver and load were tried
-                (run r14): every interface within
-                1.6 ps, every port within 10 ps but
-                axi_arvalid setup at SS, 12.3 ps
+                (run r34): every port within 10 ps
+                at the grade; at the base level the
+                hold of axi_araddr[2], [3], [10] and
+                [11] at SS and TT, 17 to 19 ps
                 pessimistic (a listed miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
@@ -525,32 +536,31 @@ abstract and must fail this comparison.
 -----------
 
 The grade's figures are given below beside those of pasubio_rx, from
-release run r31 (release 1.5); runs/r31_release.rst gives every corner.
-Each level's power is the mean over its own workload run, and the idle
-figure that of make idle-power over the idle window.
+release run r34 (release 1.6). Sections 2 and 7 give every clock at every
+corner, the worst slack of each mode and corner and the hold cells by
+class of both levels. Each level's power is the mean over its own workload
+run, and the idle figure that of make idle-power over the idle window.
 
 =================================== ======================== ========================
 Figure                              pasubio_rx               pasubio_rx_1g25
 =================================== ======================== ========================
-worst setup slack, func, SS         +56.3 ps                 +43.0 ps
-worst hold slack, func, SS, TT, FF  +44.1, +23.9, +13.4 ps   +33.6, +20.4, +12.2 ps
-worst setup slack, shift, SS        +1321 ps                 +1343 ps
-worst hold slack, shift, SS, TT, FF +44.8, +27.6, +13.4 ps   +33.6, +20.4, +12.2 ps
-insertion delay, worst              249.3 ps (lane_clk2, SS) 251.0 ps (lane_clk2, SS)
-skew, worst functional domain       50.2 ps (core_clk, SS)   41.0 ps (lane_clk2, SS)
-skew of scan_clk over the six trees 63.0 ps (SS)             56.7 ps (SS)
-hold-buffer area                    181.83 um2 (2.82%)       182.41 um2 (2.81%)
-block power at the workload         34.07 mW                 36.59 mW
-block power, link asleep            23.84 mW                 26.33 mW
+worst setup slack, func, SS         +46.3 ps                 +44.0 ps
+worst hold slack, func, FF          +14.4 ps                 +14.4 ps
+insertion delay, worst              228.0 ps (lane_clk2, SS) 222.5 ps (core_clk, SS)
+skew, worst functional domain       43.5 ps (lane_clk1, SS)  39.7 ps (lane_clk2, SS)
+skew of scan_clk over the six trees 49.7 ps (SS)             52.1 ps (SS)
+hold-cell area                      177.76 um2 (2.74%)       204.75 um2 (3.13%)
+block power at the workload         34.17 mW                 36.61 mW
+block power, link asleep            23.83 mW                 26.38 mW
+static IR drop, VDD and VSS         1.150% and 1.173%        1.246% and 1.268%
 timing models                       every port within the    every port within the
-                                    check's tolerance        check's tolerance
+                                    check's tolerance but    check's tolerance
+                                    four read address
+                                    inputs' hold (section 8)
 scenario SDC read-back              within 0.001 ps          within 0.001 ps
 =================================== ======================== ========================
 
-Both grades are signed off in release 1.5: each gives SIGNOFF PASS in run
-r31, the grade with its own workload run at 800 ps and lanes of 2,963 ps
+Both grades are signed off in release 1.6: each gives SIGNOFF PASS in run
+r34, the grade with its own workload run at 800 ps and lanes of 2,963 ps
 (0.3267 lane blocks a core cycle against 0.324, 16.90 ns against
-24.415 ns), coverage of 99.7% of lines and branches and 100% of mutants.
-Release 1.5 keeps the outline and pins described above. Its SDC is one
-file a scenario in place of one a mode (section 8), and its views pass
-every check.
+24.415 ns). Release 1.6 keeps the outline and pins described above.
