@@ -789,7 +789,6 @@ module tb_pasubio_rx;
     first_word_pending = 0;
     lock_word_pending  = 0;
     monitors_on        = 0;
-    errors             = 0;
     link_ups           = 0;
     link_downs         = 0;
     stop_requested     = 0;
@@ -2354,6 +2353,14 @@ module tb_pasubio_rx;
     expect_register(ADDR_PANEL, 32'h0000_00A5);
     expect_register(ADDR_LOCK, 32'h5);
     write_register(ADDR_LOCK, 6);
+
+    // Control reset right after an INT_ENABLE write
+    write_register(ADDR_INT_ENABLE, 32'hA5);
+    pulse_ctl_reset(16);
+    wait_ctl(4);
+    read_register(ADDR_INT_ENABLE, value);
+    if (value != 0)
+      fail($sformatf("regs: INT_ENABLE reads %h after a control reset, expected 0", value));
     write_register(ADDR_INT_ENABLE, 0);
   endtask
 
@@ -4439,7 +4446,8 @@ module tb_pasubio_rx;
 
 
   // A comma-separated list runs its tests one after another, each from a
-  // new bench state and a reset of every domain.
+  // new bench state and a reset of every domain. The errors add up over the
+  // list, so that a later test that passes never hides an earlier failure.
   initial begin
     string names [$];
     int    first;
