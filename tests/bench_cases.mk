@@ -183,3 +183,49 @@ release-sleep-trim:
 # The core takes a lane whose clock has never run as out of reset.
 release-lane-reset-view:
 	@$(call release_case,release_lane_reset_view,+test=lane_clock_late +verilator+rand+reset+2 +verilator+seed+2,lane_clock_late$(comma) .* reads\|rx_deskew: acknowledgment\|lane_fifo: )
+
+# ============================================================================
+# Mutants that survived the sign-off draw
+# ============================================================================
+
+# Each mutant, made by tests/cases/NAME.sed on one RTL file, must fail its
+# bench run at seed 1 at the clocks of both levels (outside CI).
+MUTANT_CASES ?= $(BUILD)/mutant_cases
+
+mutant_case_copy = rm -rf $(MUTANT_CASES)/$(1) && mkdir -p $(MUTANT_CASES)/$(1) && \
+                   cp -R rtl model tb design.json $(MUTANT_CASES)/$(1)/ && \
+                   sed -i -f tests/cases/$(1).sed $(MUTANT_CASES)/$(1)/$(2) && \
+                   ! cmp -s $(2) $(MUTANT_CASES)/$(1)/$(2)
+
+# One run of the copy at seed 1 and core period PERIOD, then its errors:
+# $(call mutant_case_run,NAME,PLUSARGS,PERIOD,MORE PLUSARGS)
+mutant_case_run = sh -c 'python3 scripts/regress.py --simulator "$(BENCH_SIM)" \
+                  --models $(REGRESS_MODELS) --jobs 2 --optimize=-O0 --seeds 1 --period $(3) \
+                  --design $(MUTANT_CASES)/$(1)/design.json --build $(MUTANT_CASES)/$(1)/$(3) \
+                  --table $(MUTANT_CASES)/$(1)/$(3)/table.csv --plusargs "$(2) $(4)" \
+                  $(if $(REGRESS_RUNNER),--runner "$(REGRESS_RUNNER)"); \
+                  status=$$?; grep -h "ERROR\|%Error\|BENCH" $(MUTANT_CASES)/$(1)/$(3)/logs/*.log | \
+                  awk "!seen[\$$0]++" | head -n 20; exit $$status'
+
+# Both levels' runs of a mutant: $(call mutant_case,NAME,FILE,PLUSARGS,MESSAGE)
+mutant_case = $(call mutant_case_copy,$(1),$(2)) && \
+              { $(call expect_failure,$(call mutant_case_run,$(1),$(3),0.889,),$(4)); } && \
+              { $(call expect_failure,$(call mutant_case_run,$(1),$(3),0.8,+lane_period_ns=2.963),$(4)); }
+
+MUTANT_CASE_TARGETS := mutant-overflow-lane0 mutant-marker-err-valid mutant-int-enable-write
+
+.PHONY: mutant-cases $(MUTANT_CASE_TARGETS)
+
+mutant-cases: $(MUTANT_CASE_TARGETS)
+
+# Lane 0's overflows go uncounted.
+mutant-overflow-lane0:
+	@$(call mutant_case,mutant_overflow_lane0,rtl/pasubio_rx.sv,+test=overflow$(comma)sleep_lane_stopped,no write counted as dropped on leading lane 0 after the stall)
+
+# A failed marker check in ALIGNED is neither counted nor flagged.
+mutant-marker-err-valid:
+	@$(call mutant_case,mutant_marker_err_valid,rtl/rx_deskew.sv,+test=overflow$(comma)sleep_lane_stopped,overflow: counter 17 reads 0$(comma) expected 1 to 1)
+
+# INT_ENABLE takes the held write data again once a control reset has ended.
+mutant-int-enable-write:
+	@$(call mutant_case,mutant_int_enable_write,rtl/rx_regs.sv,+test=lane_clock_late$(comma)regs$(comma)clear_at_reset +verilator+rand+reset+2 +verilator+seed+2,regs: INT_ENABLE reads 000000a5 after a control reset)
