@@ -3483,13 +3483,6 @@ module tb_pasubio_rx;
   // Lane clocks started after the core reset
   // --------------------------------------------------------------------------
 
-  // Lane clock started with its reset held, released after 16 lane edges
-  task automatic start_lane_in_reset(input int lane);
-    start_lane_clock(lane, $realtime);
-    wait_lane(lane, 16);
-    drive_lane_reset(lane, 1);
-  endtask
-
   // Lane counters and INT_STATUS, which no event has reached, read 0 with
   // no unknown bit
   task automatic expect_no_lane_events(input string where);
@@ -3506,16 +3499,44 @@ module tb_pasubio_rx;
       fail($sformatf("%s: INT_STATUS reads %h", where, data));
   endtask
 
-  // Every lane clock is stopped at power-up, with all six resets held, and
-  // lane 1 starts first, in reset, once the core and control resets have
-  // ended. A lane holds its power-up state until its clock runs. A
-  // four-state run starts it unknown. The two-state runs of design.json
-  // draw it with +verilator+rand+reset+2 from the fixed seed 2, whatever
-  // seed the run has, because the outcome depends on that state. Seed 2
-  // gives lane 1 a state whose first edges, before its reset acts, change
-  // what the core sees of the lane.
+  // Lane clock stopped two edges after the edge that samples the last word
+  // of a block with a header error, so that the error is made at the first
+  // edge after the clock starts again
+  task automatic stop_before_header_error(input int lane);
+    int previous = stream.corrupted[lane];
+    int block;
+    int a_edge;
+    source.corrupt[lane] = 1;
+    while (stream.corrupted[lane] == previous)
+      @(posedge core_clk);
+    block = stream.last_corrupted[lane];
+    while (stream.arrival[block] < 0)
+      @(negedge lane_clk[lane]);
+    a_edge = arrival_edge(lane, block);
+    while (lane_edges[lane] < a_edge + 2)
+      @(negedge lane_clk[lane]);
+    stop_lane_clock(lane);
+  endtask
+
+  // Every lane clock is stopped at power-up, with all six resets held. Once
+  // the core and control resets have ended, the lanes start one after
+  // another, each in reset from its first edge. A lane holds its power-up
+  // state until its clock runs. A four-state run starts it unknown. The
+  // two-state runs of design.json draw it with +verilator+rand+reset+2 from
+  // the fixed seed 2, whatever seed the run has, because the outcome depends
+  // on that state. Seed 2 starts lane 1's reset synchronizer with its first
+  // stage clear, so the lane's reset drops for one edge after its first.
+  //
+  // A drawn state shows a core that ignores a lane's port only where it
+  // leaves that lane's reset synchronizer clear, and the two-state start
+  // holds the event registers of lanes 1 to 3 at 0 whatever the seed, so no
+  // seed judges every lane. The second part therefore stops every lane, out
+  // of reset, one edge before a header error reaches its toggle, holds the
+  // lane ports low through a core reset and starts the clocks again. No
+  // state is drawn there, and every lane is judged at every seed.
   task automatic test_lane_clock_late();
     int    delays [4];
+    int    order [4] = '{1, 0, 2, 3};
     string where = "lane_clock_late";
 
     watchdog_ns = 20000.0;
@@ -3539,24 +3560,45 @@ module tb_pasubio_rx;
     configure(14'd1920, 14'd1080);
     expect_no_lane_events($sformatf("%s, every lane clock stopped", where));
 
-    // Lane 1 in reset from its first edge
-    start_lane_clock(1, $realtime);
-    wait_lane(1, 16);
-    expect_no_lane_events($sformatf("%s, lane 1 clock running before lane_rst_n1 was released",
-                                    where));
-    drive_lane_reset(1, 1);
-    wait_lane(1, 20);
-    check_counters("lane 1 reset released");
-
-    // The other lanes one after another
-    foreach (delays[n])
-      if (n != 1)
-        start_lane_in_reset(n);
-    check_counters("every lane reset released");
+    // Lanes from power-up
+    foreach (order[k]) begin
+      int n = order[k];
+      start_lane_clock(n, $realtime);
+      wait_lane(n, 16);
+      expect_no_lane_events($sformatf("%s, lane %0d clock running before lane_rst_n%0d was released",
+                                      where, n, n));
+      drive_lane_reset(n, 1);
+      wait_lane(n, 20);
+      check_counters($sformatf("lane %0d reset released", n));
+    end
 
     resume();
     random_delays(delays, 2, -1);
     bring_up(delays, 1);
+    wait_groups(30);
+
+    // Lanes stopped out of reset
+    fork
+      stop_before_header_error(0);
+      stop_before_header_error(1);
+      stop_before_header_error(2);
+      stop_before_header_error(3);
+    join
+    drive_lane_resets(0);
+    pulse_core_reset(16);
+    expect_no_lane_events($sformatf("%s, every lane clock stopped after the core reset", where));
+    for (int n = 0; n < 4; n++)
+      start_lane_clock(n, stopped_at[n]);
+    fork
+      wait_lane(0, 16);
+      wait_lane(1, 16);
+      wait_lane(2, 16);
+      wait_lane(3, 16);
+    join
+    expect_no_lane_events($sformatf("%s, lane clocks started again before the lane resets were released",
+                                    where));
+    drive_lane_resets(1);
+    wait_link_up(8000.0);
     wait_groups(30);
     sleep_link();
     check_counters(where);
