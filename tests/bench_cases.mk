@@ -229,3 +229,21 @@ mutant-marker-err-valid:
 # INT_ENABLE takes the held write data again once a control reset has ended.
 mutant-int-enable-write:
 	@$(call mutant_case,mutant_int_enable_write,rtl/rx_regs.sv,+test=lane_clock_late$(comma)regs$(comma)clear_at_reset +verilator+rand+reset+2 +verilator+seed+2,regs: INT_ENABLE reads 000000a5 after a control reset)
+
+# ============================================================================
+# Lane reset ports
+# ============================================================================
+
+# lane_clock_late must fail, at the clocks of both levels, on a copy of the
+# tree in which one lane FIFO takes its reset port as always high (outside
+# CI). Whatever the start state, the stuck lane then counts a header error
+# before its reset has acted, when its clock starts again after a core reset.
+LANE_PORT_CASES := lane-port-stuck0 lane-port-stuck1 lane-port-stuck2 lane-port-stuck3
+LANE_PORT_RUN   := +test=lane_clock_late +verilator+rand+reset+2 +verilator+seed+2
+
+.PHONY: lane-port-cases $(LANE_PORT_CASES)
+
+lane-port-cases: $(LANE_PORT_CASES)
+
+$(LANE_PORT_CASES): lane-port-stuck%:
+	@$(call mutant_case,lane_port_stuck$*,rtl/pasubio_rx.sv,$(LANE_PORT_RUN),lane_clock_late$(comma) lane clocks started again .*: CNT_HDR_ERR$* reads 00000001)
