@@ -56,4 +56,9 @@ r30   barred masters, base     sign-off  +56.3    0        +13.4  0        0    
 r30   barred masters, grade    sign-off  +43.0    0        +12.2  0        0     48,290  6,494
 r31   release 1.5, base        sign-off  +56.3    0        +13.4  0        0     48,207  6,459
 r31   release 1.5, grade       sign-off  +43.0    0        +12.2  0        0     48,290  6,494
+r32   bump feed, base          IR        --       --       --     --       --    48,175  6,478
+r33   lane-root target, base   slack     +45.6    0        +13.0  --       --    48,101  6,469
+r34   release 1.6, base        sign-off  +46.3    0        +14.4  0        0     47,755  6,477
+r34   release 1.6, grade       sign-off  +44.0    0        +14.4  0        0     49,082  6,544
+r35   bench after 1.6          bench     --       --       --     --       --    --      --
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
