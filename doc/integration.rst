@@ -434,11 +434,13 @@ shift   TT      -1.08 (phy_lane)     +1.50 (phy_lane)     -8.82
 shift   FF      -1.44 (axi, sb)      +1.42 (phy_lane)     -6.64
 ======= ======= ==================== ==================== ================
 
-Every port is within the 10 ps tolerance but axi_arvalid's setup at SS,
-which the model gives 12.3 ps less slack than flat timing. The model
-writer's timer times one OA33x2 stage on that path 11.5 ps slower than
-the cell's own tables give, so the model is pessimistic there and safe
-for the chip.
+In run r14 every port was within the 10 ps tolerance but axi_arvalid's
+setup at SS, which the model gave 12.3 ps less slack than flat timing. In
+release run r34 every interface and every port of the grade is within it.
+At the base level the hold of axi_araddr[2], [3], [10] and [11] at SS and
+TT, in both modes, reads 17 to 19 ps less slack in the model than in flat
+timing (a listed miss), so the model is pessimistic there and safe for the
+chip.
 
 9 1.25 GHz speed grade
 ======================
