@@ -63,9 +63,11 @@ INT_ENABLE after a control reset (4f83e9d), and lane_clock_late stops every
 lane out of reset before a core reset (c568519). make mutant-cases and make
 lane-port-cases show each survivor caught on an RTL copy at both levels'
 clocks. Run r35 ran sign-off's bench, coverage, mutation and gate-level
-checks again at 4f83e9d on both levels (each passed): the base level's draw
+checks again at 4f83e9d on both levels (each passed): each level's draw
 caught 30 of 30 mutants and 19 of 20 control mutants, mutant 96 the one
-left.
+left. Run r36 ran the base level's bench and mutation check at c568519:
+30 of 30 and 20 of 20, with mutant 96 caught by lane_clock_late. The
+grade's draw was not run again at c568519.
 
 2 Figures
 =========

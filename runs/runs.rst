@@ -61,4 +61,5 @@ r33   lane-root target, base   slack     +45.6    0        +13.0  --       --   
 r34   release 1.6, base        sign-off  +46.3    0        +14.4  0        0     47,755  6,477
 r34   release 1.6, grade       sign-off  +44.0    0        +14.4  0        0     49,082  6,544
 r35   bench after 1.6          bench     --       --       --     --       --    --      --
+r36   lane port test, base     bench     --       --       --     --       --    --      --
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========

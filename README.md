@@ -123,11 +123,12 @@ The open items are these:
   judges every lane (make mutant-cases and make lane-port-cases show each
   survivor caught on an RTL copy). Run r35 ran sign-off's bench,
   coverage, mutation and gate-level checks of both levels again at
-  commit 4f83e9d, which keeps the error count: they pass, and the base
+  commit 4f83e9d, which keeps the error count: they pass, and each
   level's draw caught 30 of 30 and 19 of 20 control mutants, with only
-  mutant 96 left, which the lane_clock_late of c568519 catches on each
-  lane's copy (make lane-port-cases). Sign-off's draw was not rerun on
-  c568519 before this README was written.
+  mutant 96 left. Run r36 ran the base level's bench and mutation check at
+  c568519, whose lane_clock_late stops every lane out of reset: 30 of 30
+  and 20 of 20, mutant 96 caught. The grade's draw was not rerun at
+  c568519.
 * sweep_wake_edge_race (tb/pending): seeds 51 to 100 of the regression,
   run once in release 1.5, fail one run at each level on a race of the
   bench's wake trial. They were not run again for 1.6.
