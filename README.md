@@ -149,6 +149,10 @@ The open items are these:
   over its twelve runs, over the 40 s that sign-off advises for its gate
   and mutant runs.
 
+CI (make ci, both levels) passed on 1581fa0 in 20 min 15 s, on a clean
+clone with an empty HOME; the commits after it change only the integration
+notes, the records and this README.
+
 The commits after 1703de5 change only the bench and its cases, the
 protocol models, scripts/handoff_tables.py, the documents and the records;
 the RTL, constraints, flow and sign-off configuration are those of the
