@@ -113,7 +113,9 @@ two-stage synchronizer on its own clock, so a reset takes effect two to
 three cycles after the port falls and ends two to three cycles after the
 port rises, with the clock running. A lane reset port is also sampled on
 core_clk, so that the core takes a lane whose clock has not yet run as in
-reset. The minimum lengths and the effect of
+reset. While the core takes a lane as in reset, it shows and acts on
+nothing that it takes from the lane, its lock and flush acknowledgment
+included. The minimum lengths and the effect of
 each reset alone are given in the Pasubio-RX specification, section 5. While the logic behind a
 port is in reset, the port accepts no transfer.
 
@@ -210,7 +212,9 @@ header error. A flush clears the lock at the lane edge at which it clears
 the write pointer, and a lane reset at the first edge at which it acts
 (that document, section 5.6). Bit N of LOCKED follows at the third core_clk
 edge after the lane edge at which the lock changes, two to three core
-cycles after it.
+cycles after it. While the core takes lane N as in reset (section 1.4),
+bit N reads 0, also before lane_clkN has first run, so a lane reset clears
+it at the third core_clk edge after the lane edge that asserts the reset.
 
 sb_link_up and STATUS.LINK_UP show the ALIGNED state as the ctl_clk edges
 sample it. A lane, control or core reset that meets the end of an alignment

@@ -528,7 +528,12 @@ value until the lane clock runs, so the core also samples each lane reset
 port on core_clk. A lane whose port is low when a core reset ends is taken
 as in reset while its port stays low, until the core has seen the lane's
 own reset end, so none of its events is counted before its reset has
-acted, also when its clock first runs after the core reset. After the core's reset or the core's view of a
+acted, also when its clock first runs after the core reset. While the core
+takes a lane as in reset, it shows and acts on nothing that it takes from
+the lane: the deskew controller reads the lane's lock, flush
+acknowledgment and FIFO level as low, so STATUS shows no lock for it, the
+flush handshake waits for its acknowledgment, and the lane is neither read
+nor trimmed. After the core's reset or the core's view of a
 lane reset ends, lane events of the affected lanes are held off for two more
 core cycles, the settle cycles. The table gives what is counted in each
 window.
@@ -1250,6 +1255,9 @@ the ports that fails on release 1.5: the core drops a marker copy whose
 block a read has passed and trims in SLEEP (section 4.1), masks the clear
 toggles with the control reset one core cycle late (section 5.6), and
 takes a lane that has never been clocked as in reset (section 5.5).
+Release 1.7 changes it in one place, for a directed test at the ports that
+fails on release 1.6: the deskew controller takes no lock, acknowledgment
+or FIFO level from a lane that the core takes as in reset (section 5.5).
 
 17 1.25 GHz speed grade
 =======================

@@ -59,6 +59,9 @@ module rx_deskew
   logic         settled;
   logic         trim_enable;
   logic         levels_settled;
+  logic [3:0]   lane_out;
+  logic [3:0]   locked_seen;
+  logic [3:0]   ack_seen;
   logic         all_acks_high;
   logic         all_acks_low;
   logic         request_wanted;
@@ -124,11 +127,18 @@ module rx_deskew
 
   assign trim_enable = ~flush_req & ~aligned & levels_settled;
 
-  assign all_acks_high = &flush_ack;
-  assign all_acks_low  = ~|flush_ack;
+  // The core takes nothing from a lane that it holds in reset: its lock,
+  // acknowledgment and level read as low. A lane whose clock has not yet
+  // run holds its power-up values there, and lane_rst_core already holds it.
+  assign lane_out    = ~lane_rst_core;
+  assign locked_seen = locked_core & lane_out;
+  assign ack_seen    = flush_ack & lane_out;
+
+  assign all_acks_high = &ack_seen;
+  assign all_acks_low  = ~|ack_seen;
 
   // Realign causes
-  assign lock_lost  = |(lanes_locked & ~locked_core);
+  assign lock_lost  = |(lanes_locked & ~locked_seen);
   assign spread_fault = aligning & snapshot_valid & spread_wide;
   assign link_fault   = lock_lost | (|lane_rst_core) | (|ev_overflow_core) | (aligned & ev_marker_err)
                       | spread_fault;
@@ -189,7 +199,7 @@ module rx_deskew
               end
             end
             default: begin
-              if (&locked_core) begin
+              if (&locked_seen) begin
                 link_state <= LINK_ALIGN;
               end
             end
@@ -239,7 +249,7 @@ module rx_deskew
     end
     else begin
       link_up        <= align_entry | (aligned & ~leave_aligned);
-      lanes_locked   <= locked_core;
+      lanes_locked   <= locked_seen;
       ev_link_up     <= align_entry;
       ev_link_down   <= aligned & link_awake & link_fault;
       leave_pending  <= leave_aligned;
@@ -330,8 +340,9 @@ module rx_deskew
     end
     else begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_available[lane] <= ~rd_load & (rd_level[lane] != 7'd0) & (~rd_level[lane][6] | (rd_level[lane] == 7'd64));
-        lane_over_half[lane] <= (rd_level[lane] > 7'd32) & (rd_level[lane] <= 7'd64);
+        lane_available[lane] <= lane_out[lane] & ~rd_load & (rd_level[lane] != 7'd0)
+                              & (~rd_level[lane][6] | (rd_level[lane] == 7'd64));
+        lane_over_half[lane] <= lane_out[lane] & (rd_level[lane] > 7'd32) & (rd_level[lane] <= 7'd64);
       end
     end
   end
@@ -478,17 +489,17 @@ module rx_deskew
 
   // Phase 1, request only after the last handshake ended
   flush_request_rise: assert property (@(posedge core_clk) disable iff (judge_off)
-    $rose(flush_req) |-> $past(flush_ack == 4'b0000))
+    $rose(flush_req) |-> $past(ack_seen == 4'b0000))
     else $error("rx_deskew: flush request raised while an acknowledgment was high");
 
   // Phases 2 and 4, acknowledgments follow the request
   flush_ack_order: assert property (@(posedge core_clk) disable iff (judge_off)
-    ((flush_ack ^ $past(flush_ack)) & (flush_ack ^ {4{flush_req}})) == 4'b0000)
+    ((ack_seen ^ $past(ack_seen)) & (ack_seen ^ {4{flush_req}})) == 4'b0000)
     else $error("rx_deskew: acknowledgment changed against the flush request");
 
   // Phase 3, clear only behind every acknowledgment
   flush_clear_acked: assert property (@(posedge core_clk) disable iff (judge_off)
-    rd_clear |-> (flush_req && (&flush_ack)))
+    rd_clear |-> (flush_req && (&ack_seen)))
     else $error("rx_deskew: read side cleared before every acknowledgment was high");
 
   // Phase 3, request lowered one cycle after the clear
