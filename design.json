@@ -106,7 +106,7 @@
       "+test=lock_search",
       "+test=lock_sweep",
       "+test=sdp_rect",
-      "+test=lane_clock_late,regs,clear_at_reset +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=unclocked_status,lane_clock_late,regs,clear_at_reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=resets",
       "+test=reset_random",
       "+test=overflow,sleep_lane_stopped",

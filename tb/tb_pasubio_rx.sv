@@ -347,7 +347,10 @@ module tb_pasubio_rx;
       wait (bench_ready);
       #(1.0 + lane_period * ($urandom_range(0, 999) / 1000.0));
       forever begin
-        if (!lane_running[n]) begin
+        // Looked at again after each wait, so that a test that stops the
+        // clock in the time step in which the bench was built starts it
+        // with no edge
+        while (!lane_running[n]) begin
           lane_clk[n] = 0;
           wait (lane_running[n]);
         end
@@ -3518,6 +3521,65 @@ module tb_pasubio_rx;
     stop_lane_clock(lane);
   endtask
 
+  // STATUS with every lane clock stopped since power-up and every lane reset
+  // port held low, once the core and control resets have ended and the core
+  // is configured and enabled: no lane is locked, whatever state the lanes
+  // powered up in, in SLEEP and in SEARCH. No lane clock runs, so a test
+  // after this one in a run's list still starts the lanes from power-up.
+  task automatic test_unclocked_status();
+    string       where = "unclocked_status";
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    watchdog_ns = 20000.0;
+    build(0);
+    lane_running = 0;
+
+    fork
+      wait_core(16);
+      wait_ctl(16);
+    join
+    ctl_slot();
+    core_rst_n = 1;
+    ctl_rst_n  = 1;
+    wait_ctl(3);
+    core_in_reset = 0;
+    ctl_in_reset  = 0;
+    board.link_lost($realtime, 1);
+    reset_expectations();
+    keep_search_drops();
+    monitors_on = 1;
+    configure(14'd1920, 14'd1080);
+
+    for (int k = 0; k < 4; k++) begin
+      axi.read(ADDR_STATUS, data, response);
+      if (response != OKAY || $isunknown(data) || data != 32'h0000_0000)
+        fail($sformatf("%s: STATUS reads %h (response %0d) in SLEEP, read %0d, expected 00000000",
+                       where, data, response, k));
+      wait_core(40);
+    end
+
+    // A wake with no lane clock running leaves the link in SEARCH
+    ctl_slot();
+    sb_wake = 1;
+    wait_core(200);
+    for (int k = 0; k < 4; k++) begin
+      axi.read(ADDR_STATUS, data, response);
+      if (response != OKAY || $isunknown(data) || data != 32'h0000_0010)
+        fail($sformatf("%s: STATUS reads %h (response %0d) in SEARCH, read %0d, expected 00000010",
+                       where, data, response, k));
+      wait_core(40);
+    end
+    ctl_slot();
+    sb_wake = 0;
+    wait_core(40);
+    axi.read(ADDR_STATUS, data, response);
+    if (response != OKAY || $isunknown(data) || data != 32'h0000_0000)
+      fail($sformatf("%s: STATUS reads %h (response %0d) after the sleep, expected 00000000",
+                     where, data, response));
+    expect_no_lane_events(where);
+  endtask
+
   // Every lane clock is stopped at power-up, with all six resets held. Once
   // the core and control resets have ended, the lanes start one after
   // another, each in reset from its first edge. A lane holds its power-up
@@ -4527,6 +4589,7 @@ module tb_pasubio_rx;
         "clear_at_reset":     test_clear_at_reset();
         "sleep_lane_stopped": test_sleep_lane_stopped();
         "lane_clock_late":    test_lane_clock_late();
+        "unclocked_status":   test_unclocked_status();
         default: begin
           build(0);
           fail($sformatf("unknown test %s", names[t]));
