@@ -126,18 +126,21 @@ control-reset-grade:
 	$(call control_reset_case,9$(comma)50,design_pasubio_rx_1g25.json,grade,+test=resets +lane_period_ns=2.963)
 
 # ============================================================================
-# Release 1.5 faults
+# Release 1.5 and 1.6 faults
 # ============================================================================
 
-# Each directed run of a fault found at the ports of release 1.5 must fail,
-# at the clocks of both levels, on a copy of the tree whose RTL has that
-# fault's mend undone (outside CI). The mended RTL is rtl/ unless
+# Each directed run of a fault found at the ports of releases 1.5 and 1.6
+# must fail, at the clocks of both levels, on a copy of the tree whose RTL
+# has that fault's mend undone (outside CI). The mended RTL is rtl/ unless
 # RELEASE_RTL names another folder, and a patch that does not apply to it
-# fails the case. The reverse patches were made from the mend commits:
+# fails the case. The reverse patches were made from the mend commits, and
+# release_sleep_trim.patch again on the RTL of 515d34d, whose mend changed
+# its context:
 #   git diff 09f9a37 09f9a37~1 -- rtl > tests/cases/release_marker_copy.patch
 #   git diff 952211c 952211c~1 -- rtl > tests/cases/release_clear_mask.patch
 #   git diff a90afaf a90afaf~1 -- rtl > tests/cases/release_sleep_trim.patch
 #   git diff 6b36115 6b36115~1 -- rtl > tests/cases/release_lane_reset_view.patch
+#   git diff 515d34d 515d34d~1 -- rtl > tests/cases/release_unclocked_status.patch
 RELEASE_CASES ?= $(BUILD)/release_cases
 RELEASE_RTL   ?= rtl
 
@@ -162,7 +165,8 @@ release_case = $(call release_case_copy,$(1)) && \
                { $(call expect_failure,$(call release_case_run,$(1),$(2),0.889,),$(3)); } && \
                { $(call expect_failure,$(call release_case_run,$(1),$(2),0.8,+lane_period_ns=2.963),$(3)); }
 
-RELEASE_FAULT_CASES := release-marker-copy release-clear-mask release-sleep-trim release-lane-reset-view
+RELEASE_FAULT_CASES := release-marker-copy release-clear-mask release-sleep-trim release-lane-reset-view \
+                       release-unclocked-status
 
 .PHONY: release-fault-cases $(RELEASE_FAULT_CASES)
 
@@ -183,6 +187,10 @@ release-sleep-trim:
 # The core takes a lane whose clock has never run as out of reset.
 release-lane-reset-view:
 	@$(call release_case,release_lane_reset_view,+test=lane_clock_late +verilator+rand+reset+2 +verilator+seed+2,lane_clock_late$(comma) .* reads\|rx_deskew: acknowledgment\|lane_fifo: )
+
+# STATUS shows the power-up lock of a lane whose clock has never run.
+release-unclocked-status:
+	@$(call release_case,release_unclocked_status,+test=unclocked_status +verilator+rand+reset+2 +verilator+seed+2,unclocked_status: STATUS reads)
 
 # ============================================================================
 # Mutants that survived the sign-off draw
@@ -228,7 +236,7 @@ mutant-marker-err-valid:
 
 # INT_ENABLE takes the held write data again once a control reset has ended.
 mutant-int-enable-write:
-	@$(call mutant_case,mutant_int_enable_write,rtl/rx_regs.sv,+test=lane_clock_late$(comma)regs$(comma)clear_at_reset +verilator+rand+reset+2 +verilator+seed+2,regs: INT_ENABLE reads 000000a5 after a control reset)
+	@$(call mutant_case,mutant_int_enable_write,rtl/rx_regs.sv,+test=unclocked_status$(comma)lane_clock_late$(comma)regs$(comma)clear_at_reset +verilator+rand+reset+2 +verilator+seed+2,regs: INT_ENABLE reads 000000a5 after a control reset)
 
 # ============================================================================
 # Lane reset ports
