@@ -172,12 +172,20 @@ CNT_SDP_OTHER and dropped.
 ------------------
 
 After a wake, the source sends a resync marker group in every fourth group,
-for at least 128 groups. Its sequence number counts up by one from marker to
-marker, modulo 16. Once the link is aligned, the source sends a marker group
-every 256 groups, and the sequence number goes on counting. Marker groups
-are always a multiple of four groups apart, also across a wake, because a
-lane can record a marker sent before the wake once the wake's flush is
-done, and the alignment takes each number behind as four groups (section 6).
+for at least 128 groups. Once the link is aligned, the source sends a marker
+group every 256 groups. Each marker group carries a 4-bit sequence number.
+Two marker groups fewer than 64 groups apart differ in sequence number,
+modulo 16, by one for every four groups between them, also across a wake
+and where the sparse period begins, so such marker groups are a multiple of
+four groups apart. In the dense period the number therefore counts up by
+one from marker to marker; marker groups 64 or more groups apart, as those
+of the sparse period are, are not bound. A lane can record a marker sent
+before the wake once the wake's flush is done, and a loss of alignment can
+fall between the last dense marker and the first sparse one, so an
+alignment can meet a record of each of two such markers. The alignment
+takes each number behind as four groups (section 6), and the receiver
+cannot tell a record that breaks the rule from one that keeps it, so the
+rule is an obligation of the source.
 
 2.6 Lines and frames
 --------------------
@@ -735,7 +743,11 @@ The deskew controller has the states SLEEP, SEARCH, ALIGN and ALIGNED.
   alignment, counts a marker error and starts the flush again. Each lane's read
   address is loaded with its marker's pointer plus 4 for each number that
   lane is behind, modulo 128, in one core cycle, and the state moves to
-  ALIGNED.
+  ALIGNED. This is the lane's distance in groups from the common marker
+  because the source numbers marker groups fewer than 64 groups apart by
+  the groups between them (section 2.5); a source that breaks that rule
+  makes the controller read blocks out of stream order until the first
+  marker check fails.
 * ALIGNED reads the lanes in lane order, one block a cycle, as long as the
   next lane holds its next block and the output FIFO has a credit.
   sb_link_up is high.
