@@ -161,16 +161,15 @@ output FIFO never overruns, and that the link always reaches ALIGNED.
 The figures below were produced by ``make model`` with two threads, rumur
 2025.02.02 and the C compiler at -O2 -mcx16. Each model is explored over its
 full state space with deadlock detection on, and each model's time includes
-its liveness pass. The target was run twice with the same counts. The times
-are the range of the two runs, in which the whole target took 210 s and
-217 s with the builds.
+its liveness pass. The target was run once, beside a layout run, and took
+257 s with the builds.
 
 ============= ============ ============= ========= ============================
 Model         States       Rules fired   Time      Result
 ============= ============ ============= ========= ============================
-lane_link     6,139,495    32,718,385    117-123 s no error, no deadlock,
+lane_link     6,139,495    32,700,049    143 s     no error, no deadlock,
                                                    liveness holds
-deskew_pipe   2,531,282    12,564,529    85-86 s   no error, no deadlock,
+deskew_pipe   2,531,282    12,564,529    101 s     no error, no deadlock,
                                                    liveness holds
 ============= ============ ============= ========= ============================
 
@@ -264,7 +263,8 @@ them as stated here.
   than three numbers in the design) are not aligned on. The link flushes
   again.
 * Trimming runs in every cycle in which the request is low and the link is
-  not ALIGNED, so in SLEEP and in the request phase of SEARCH as well as in
+  not ALIGNED, on every lane that the core does not take as in reset, so in
+  SLEEP and in the request phase of SEARCH as well as in
   the release, the lock phase and ALIGN. A lane whose clock stops with its
   acknowledgment high therefore cannot let the other lanes overflow while
   the link waits for it. The request falls only after the read side reset,

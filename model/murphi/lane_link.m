@@ -501,11 +501,12 @@ ruleset i : lane_t do
     endswitch;
   end;
 
-  -- Trimming runs whenever the request is low before ALIGNED. A trim that
-  -- passes the entry of the lane's marker copy drops the copy, because the
-  -- block it points at is gone.
+  -- Trimming runs whenever the request is low before ALIGNED, on every lane
+  -- that the core does not take as in reset. A trim that passes the entry
+  -- of the lane's marker copy drops the copy, because the block it points
+  -- at is gone.
   rule "core trims a lane"
-    !core.reset & !core.request & core.state != ALIGNED
+    !core.reset & !core.request & core.state != ALIGNED & !core.in_reset[i]
     & level(i) > TRIM & level(i) <= DEPTH
   ==>
   begin
