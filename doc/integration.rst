@@ -93,27 +93,27 @@ The insertion delay of each clock, from its port to the latest flip-flop or
 memory clock pin, and the skew within each domain are given below for each
 level and corner, as insertion / skew in ps. They were measured by the
 project's clock check (make check-clocks) on the routed layouts of release
-run r34 with the flow's parasitics, at the late arrival with the port
+run r37 with the flow's parasitics, at the late arrival with the port
 driver of the sign-off modes. scan_clk spans all six trees, so its skew is
 the spread between them.
 
 =============== ========= ===== ============ ============ ============
 Level           Clock     Mode  SS (ps)      TT (ps)      FF (ps)
 =============== ========= ===== ============ ============ ============
-pasubio_rx      core_clk  func  224.1 / 33.7 160.3 / 23.4 125.3 / 17.8
-pasubio_rx      ctl_clk   func  223.1 / 3.4  162.2 / 4.3  128.3 / 5.0
-pasubio_rx      lane_clk0 func  217.5 / 37.7 152.3 / 25.2 115.6 / 17.4
-pasubio_rx      lane_clk1 func  224.6 / 43.5 156.3 / 29.0 118.3 / 20.3
-pasubio_rx      lane_clk2 func  228.0 / 34.3 160.3 / 23.9 122.4 / 17.4
-pasubio_rx      lane_clk3 func  220.1 / 41.7 153.2 / 27.8 115.4 / 19.6
-pasubio_rx      scan_clk  shift 228.0 / 49.7 162.2 / 36.8 128.3 / 32.4
-pasubio_rx_1g25 core_clk  func  222.5 / 29.9 162.1 / 24.0 128.7 / 20.4
-pasubio_rx_1g25 ctl_clk   func  209.0 / 1.8  151.0 / 2.0  119.0 / 2.3
-pasubio_rx_1g25 lane_clk0 func  206.5 / 30.3 145.4 / 21.7 111.4 / 16.7
-pasubio_rx_1g25 lane_clk1 func  206.3 / 35.8 144.0 / 24.0 109.1 / 17.0
-pasubio_rx_1g25 lane_clk2 func  219.5 / 39.7 152.7 / 23.9 115.4 / 16.5
-pasubio_rx_1g25 lane_clk3 func  207.3 / 28.8 145.4 / 19.4 110.9 / 13.8
-pasubio_rx_1g25 scan_clk  shift 222.5 / 52.1 162.1 / 42.2 128.7 / 36.7
+pasubio_rx      core_clk  func  232.1 / 44.5 166.1 / 29.1 130.1 / 21.2
+pasubio_rx      ctl_clk   func  218.3 / 5.7  158.3 / 5.4  124.5 / 5.2
+pasubio_rx      lane_clk0 func  216.7 / 27.8 152.5 / 19.0 117.0 / 13.9
+pasubio_rx      lane_clk1 func  224.6 / 33.2 158.4 / 22.5 121.5 / 16.7
+pasubio_rx      lane_clk2 func  228.9 / 38.1 161.3 / 26.5 123.3 / 19.7
+pasubio_rx      lane_clk3 func  230.1 / 36.5 161.4 / 25.0 123.0 / 17.9
+pasubio_rx      scan_clk  shift 232.1 / 44.5 166.1 / 32.6 130.1 / 27.0
+pasubio_rx_1g25 core_clk  func  234.4 / 42.4 167.2 / 28.8 130.7 / 21.7
+pasubio_rx_1g25 ctl_clk   func  211.3 / 1.8  153.1 / 2.3  120.6 / 2.6
+pasubio_rx_1g25 lane_clk0 func  214.7 / 22.2 151.3 / 15.8 116.0 / 12.0
+pasubio_rx_1g25 lane_clk1 func  214.6 / 31.0 150.1 / 21.1 114.2 / 15.0
+pasubio_rx_1g25 lane_clk2 func  245.1 / 49.7 170.7 / 31.1 128.9 / 21.2
+pasubio_rx_1g25 lane_clk3 func  219.9 / 25.3 154.6 / 17.6 118.2 / 12.8
+pasubio_rx_1g25 scan_clk  shift 245.1 / 61.5 170.7 / 41.7 130.7 / 31.6
 =============== ========= ===== ============ ============ ============
 
 Every figure is within the specification's 350 ps of insertion and 80 ps of
@@ -194,17 +194,17 @@ The 3% static IR drop allowed on each rail is divided between the block and
 the chip as given in the specification, section 10.3. The block keeps 2.5%
 from its feed points to every cell and memory supply pin, and the chip's
 0.5% must cover every drop from its supply down to the bumps. The power and
-IR figures of sign-off in release run r34 are given below. The memories are
+IR figures of sign-off in release run r37 are given below. The memories are
 counted at 2.0 mW for each two-clock memory and 3.5 mW for the queue memory,
 as the specification states, so these figures are estimates.
 
 =================================== ================= =================
 Figure                              pasubio_rx        pasubio_rx_1g25
 =================================== ================= =================
-block power at the workload         34.17 mW              36.61 mW
-block power with the link asleep    23.83 mW              26.38 mW
-static IR drop, VDD (limit 2.5%)    1.150% (8.05 mV)              1.246% (8.72 mV)
-static IR drop, VSS (limit 2.5%)    1.173% (8.21 mV)              1.268% (8.87 mV)
+block power at the workload         34.25 mW          36.68 mW
+block power with the link asleep    23.89 mW          26.41 mW
+static IR drop, VDD (limit 2.5%)    1.152% (8.07 mV)  1.250% (8.75 mV)
+static IR drop, VSS (limit 2.5%)    1.174% (8.21 mV)  1.268% (8.88 mV)
 =================================== ================= =================
 
 The idle figure is that of make idle-power on the final netlist
@@ -244,36 +244,38 @@ and found no broken chain.
 Port budgets are the specification's (section 12.1). PHY inputs are timed
 against their lane clock at the pin, and the east and south ports against
 the mean clock arrival of their domain's registers, which the hand-off SDC
-gives as a reference pin. The worst slack of sign-off in release run r34
+gives as a reference pin. The worst slack of sign-off in release run r37
 is given below for each level, mode and corner.
 
 ===== ====== ===================== ==================== ========================== =========================
 Mode  Corner pasubio_rx setup (ps) pasubio_rx hold (ps) pasubio_rx_1g25 setup (ps) pasubio_rx_1g25 hold (ps)
 ===== ====== ===================== ==================== ========================== =========================
-func  SS     +46.3                 +43.1                +44.0                      +44.1
-func  TT     +193.6                +25.4                +159.2                     +24.2
-func  FF     +265.5                +14.4                +219.1                     +14.4
-shift SS     +1273.1               +43.1                +1314.1                    +50.2
-shift TT     +2088.2               +25.7                +2062.9                    +29.3
-shift FF     +2176.0               +14.4                +2138.4                    +16.0
+func  SS     +46.3                 +42.4                +43.4                      +40.5
+func  TT     +192.7                +24.6                +157.3                     +26.3
+func  FF     +262.0                +14.1                +213.7                     +13.0
+shift SS     +1334.1               +42.4                +1333.7                    +40.5
+shift TT     +2092.1               +26.0                +2102.9                    +26.3
+shift FF     +2163.0               +14.1                +2172.6                    +13.0
 ===== ====== ===================== ==================== ========================== =========================
 
 Hold is fixed with data delay only, since the insertion cap leaves no room
 to skew clocks. The hold cells of each level are given below by class of
 the hold budget (specification, section 12.3), as make check-holdbuf
-counted them on the routed layouts of run r34. Every class is within its
-budget, and the total within 8% of the standard-cell area.
+counted them on the routed layouts of run r37. The total is within 8% of
+the standard-cell area at both levels, and every class is within its
+budget but the PHY inputs, which exceed theirs by 0.94 um2 at the base
+level and 3.11 um2 at the grade (an open item of the release).
 
 ================= ============ ================ =====================
 Class             Budget (um2) pasubio_rx (um2) pasubio_rx_1g25 (um2)
 ================= ============ ================ =====================
-PHY inputs        40           36.67            36.14
-memory inputs     160          82.06            77.70
-east outputs      40           8.66             0.00
-core to ctl paths 40           0.31             1.31
-scan shift        200          49.59            82.57
-reserve           60           0.48             7.03
-total             8% of cells  177.76 (2.74%)   204.75 (3.13%)
+PHY inputs        40           40.94            43.11
+memory inputs     160          78.60            68.69
+east outputs      40           3.32             0.23
+core to ctl paths 40           0.13             0.87
+scan shift        200          50.49            49.50
+reserve           60           0.42             1.44
+total             8% of cells  173.91 (2.69%)   163.85 (2.51%)
 ================= ============ ================ =====================
 
 8 Hand-off views
@@ -302,10 +304,10 @@ Liberty         per mode and corner, the late and      reset ports and clock pin
                 early model timed together in a        are listed, not compared;
                 harness against flat timing of the     only the constraints' own
                 routed block, instance at derate 1.0   driver and load were tried
-                (run r34): every port within 10 ps
+                (run r37): every port within 10 ps
                 at the grade; at the base level the
                 hold of axi_araddr[2], [3], [10] and
-                [11] at SS and TT, 17 to 19 ps
+                [11] at SS and TT, 12 to 20 ps
                 pessimistic (a listed miss)
 netlist         16 chains traced from scan_in to       equivalence and the scan
                 scan_out against the stitch order;     shift simulation run on the
@@ -436,9 +438,9 @@ shift   FF      -1.44 (axi, sb)      +1.42 (phy_lane)     -6.64
 
 In run r14 every port was within the 10 ps tolerance but axi_arvalid's
 setup at SS, which the model gave 12.3 ps less slack than flat timing. In
-release run r34 every interface and every port of the grade is within it.
+release run r37 every interface and every port of the grade is within it.
 At the base level the hold of axi_araddr[2], [3], [10] and [11] at SS and
-TT, in both modes, reads 17 to 19 ps less slack in the model than in flat
+TT, in both modes, reads 12 to 20 ps less slack in the model than in flat
 timing (a listed miss), so the model is pessimistic there and safe for the
 chip.
 
@@ -538,7 +540,7 @@ abstract and must fail this comparison.
 -----------
 
 The grade's figures are given below beside those of pasubio_rx, from
-release run r34 (release 1.6). Sections 2 and 7 give every clock at every
+release run r37 (release 1.7). Sections 2 and 7 give every clock at every
 corner, the worst slack of each mode and corner and the hold cells by
 class of both levels. Each level's power is the mean over its own workload
 run, and the idle figure that of make idle-power over the idle window.
@@ -546,15 +548,15 @@ run, and the idle figure that of make idle-power over the idle window.
 =================================== ======================== ========================
 Figure                              pasubio_rx               pasubio_rx_1g25
 =================================== ======================== ========================
-worst setup slack, func, SS         +46.3 ps                 +44.0 ps
-worst hold slack, func, FF          +14.4 ps                 +14.4 ps
-insertion delay, worst              228.0 ps (lane_clk2, SS) 222.5 ps (core_clk, SS)
-skew, worst functional domain       43.5 ps (lane_clk1, SS)  39.7 ps (lane_clk2, SS)
-skew of scan_clk over the six trees 49.7 ps (SS)             52.1 ps (SS)
-hold-cell area                      177.76 um2 (2.74%)       204.75 um2 (3.13%)
-block power at the workload         34.17 mW                 36.61 mW
-block power, link asleep            23.83 mW                 26.38 mW
-static IR drop, VDD and VSS         1.150% and 1.173%        1.246% and 1.268%
+worst setup slack, func, SS         +46.3 ps                 +43.4 ps
+worst hold slack, func, FF          +14.1 ps                 +13.0 ps
+insertion delay, worst              232.1 ps (core_clk, SS)  245.1 ps (lane_clk2, SS)
+skew, worst functional domain       44.5 ps (core_clk, SS)   49.7 ps (lane_clk2, SS)
+skew of scan_clk over the six trees 44.5 ps (SS)             61.5 ps (SS)
+hold-cell area                      173.91 um2 (2.69%)       163.85 um2 (2.51%)
+block power at the workload         34.25 mW                 36.68 mW
+block power, link asleep            23.89 mW                 26.41 mW
+static IR drop, VDD and VSS         1.152% and 1.174%        1.250% and 1.268%
 timing models                       every port within the    every port within the
                                     check's tolerance but    check's tolerance
                                     four read address
@@ -562,7 +564,7 @@ timing models                       every port within the    every port within t
 scenario SDC read-back              within 0.001 ps          within 0.001 ps
 =================================== ======================== ========================
 
-Both grades are signed off in release 1.6: each gives SIGNOFF PASS in run
-r34, the grade with its own workload run at 800 ps and lanes of 2,963 ps
+Both grades are signed off in release 1.7: each gives SIGNOFF PASS in run
+r37, the grade with its own workload run at 800 ps and lanes of 2,963 ps
 (0.3267 lane blocks a core cycle against 0.324, 16.90 ns against
-24.415 ns). Release 1.6 keeps the outline and pins described above.
+24.415 ns). Release 1.7 keeps the outline and pins described above.

@@ -62,4 +62,6 @@ r34   release 1.6, base        sign-off  +46.3    0        +14.4  0        0    
 r34   release 1.6, grade       sign-off  +44.0    0        +14.4  0        0     49,082  6,544
 r35   bench after 1.6          bench     --       --       --     --       --    --      --
 r36   lane port test, base     bench     --       --       --     --       --    --      --
+r37   release 1.7, base        sign-off  +46.3    0        +14.1  0        0     47,543  6,464
+r37   release 1.7, grade       sign-off  +43.4    0        +13.0  0        0     48,674  6,536
 ===== ======================== ========= ======== ======== ====== ======== ===== ======= =========
